@@ -1,0 +1,165 @@
+Anteater-FLA interface
+======================
+
+This is what software and the surrounding chip see of the block: its ports, its registers and memory windows, and the outcome wherever two requests meet. The function behind them is in :doc:`spec`.
+
+Ports
+-----
+
+=================  =====  ===========  ====  ==========================================
+port               dir    width        side  clock, meaning
+=================  =====  ===========  ====  ==========================================
+clk_core           in     1            W     video clock, 140 MHz
+rst_core_n         in     1            W     core reset, active low, asynchronous assertion
+la_tdata           in     40           W     clk_core, look-ahead video ``{Cr, Y1, Cb, Y0}``
+la_tvalid          in     1            W     clk_core
+la_tready          out    1            W     clk_core, from a flop
+la_tuser           in     2            W     clk_core, bit 0 SOF, bit 1 ancillary
+la_tlast           in     1            W     clk_core, last beat of a line
+dv_tdata           in     40           W     clk_core, delayed video, same format
+dv_tvalid          in     1            W     clk_core
+dv_tready          out    1            W     clk_core, from a flop
+dv_tuser           in     2            W     clk_core
+dv_tlast           in     1            W     clk_core
+cv_tdata           out    40           E     clk_core, corrected video
+cv_tvalid          out    1            E     clk_core, no ``tready``: the output never stalls
+cv_tuser           out    2            E     clk_core
+cv_tlast           out    1            E     clk_core
+clk_fab            in     1            E     register clock, 50 MHz
+rst_fab_n          in     1            E     register reset, active low
+ahb_hsel           in     1            E     clk_fab, AHB-Lite slave select
+ahb_haddr          in     16           E     clk_fab
+ahb_htrans         in     2            E     clk_fab
+ahb_hwrite         in     1            E     clk_fab
+ahb_hsize          in     3            E     clk_fab
+ahb_hwdata         in     32           E     clk_fab
+ahb_hready         in     1            E     clk_fab
+ahb_hreadyout      out    1            E     clk_fab
+ahb_hrdata         out    32           E     clk_fab
+ahb_hresp          out    1            E     clk_fab
+irq                out    1            E     clk_fab, level, from a flop
+clk_fs             in     1            S     pass-through clock, 125 MHz
+rst_fs_n           in     1            S     pass-through reset, active low
+fsi_data           in     128          S     clk_fs, frame-store read data
+fsi_ctrl           in     16           S     clk_fs, frame-store read control
+fso_data           out    128          N     clk_fs, ``fsi_data`` two cycles later
+fso_ctrl           out    16           N     clk_fs, ``fsi_ctrl`` two cycles later
+scan_en            in     1            E     scan shift enable
+test_mode          in     1            E     test mode, bypasses reset synchronizers
+scan_in            in     10           E     scan chain inputs
+scan_out           out    10           E     scan chain outputs
+=================  =====  ===========  ====  ==========================================
+
+Timing budgets at the ports, counted from the mean clock arrival at the port registers:
+
+===========================  ==============  ===============
+ports                        input delay     output delay
+===========================  ==============  ===============
+la_*                         2.5 ns          3.2 ns (la_tready)
+dv_*                         3.6 ns          3.2 ns (dv_tready)
+cv_*                                         3.2 ns
+ahb_*, irq                   9 ns            9 ns
+fsi_*                        3.6 ns
+fso_*                                        4.0 ns
+scan_in, scan_out (shift)    10 ns           10 ns
+===========================  ==============  ===============
+
+Every port is specified with an ``sg13g2_buf_4`` driver and a 10 fF load.
+
+Video ports
+~~~~~~~~~~~
+
+``la_tready`` and ``dv_tready`` are high whenever the core is out of reset and its initialization pass is over, and low otherwise. A beat is accepted at a rising edge of clk_core where ``tvalid`` and ``tready`` are both high. While they are high the block accepts a beat on both inputs in every cycle. A delayed beat accepted at edge t appears on ``cv_*`` from edge t + 6 for one cycle, with ``cv_tvalid`` high, its ``tuser`` and ``tlast`` unchanged, and its data corrected (:doc:`spec`, Pixel limiter). Ancillary beats keep their data. ``cv_tvalid`` is low in every other cycle, and from the first clk_core edge of a core reset.
+
+Pass-through
+~~~~~~~~~~~~
+
+``fso_data`` and ``fso_ctrl`` equal ``fsi_data`` and ``fsi_ctrl`` two clk_fs cycles earlier. Both stages are cleared by ``rst_fs_n``, so the outputs are zero from its assertion until two cycles after its release.
+
+AHB-Lite slave
+--------------
+
+The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). Only 32-bit aligned transfers are supported. A transfer with ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an address that the map does not name ends with a two-cycle ERROR response and has no effect. Register transfers complete with no wait state. A read of an unused bit returns 0.
+
+During ``rst_fab_n`` the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and registers no address phase, so no transfer has an effect. The master must not address the block during that reset.
+
+Registers
+~~~~~~~~~
+
+=======  ===========  ====  ===========  =======================================================
+offset   name         type  reset        fields
+=======  ===========  ====  ===========  =======================================================
+0x000    ID           RO    0x464C_4101  block identifier
+0x004    CTRL         RW    0x0000_0000  [0] ENABLE
+0x008    ACTIVE       RW    0x0438_0780  [10:0] ACTIVE_WIDTH (16 to 2044, a multiple of 4), [26:16] ACTIVE_HEIGHT (1 to 2047)
+0x00C    TILE         RW    0x0040_0040  [7:0] TILE_WIDTH (16 to 128, a multiple of 4), [23:16] TILE_HEIGHT (4 to 128, even)
+0x010    STEP         RW    0x0000_199A  [15:0] STEP_THRESHOLD (1 to 65535)
+0x014    DARK         RW    0x0000_CCCC  [15:0] DARK_THRESHOLD
+0x018    WINDOW       RW    0x0000_063C  [6:0] WINDOW_FRAMES (1 to 127), [10:8] FLASH_LIMIT (1 to 6)
+0x01C    AREA_LIMIT   RW    0x0007_E900  [21:0] AREA_LIMIT, pixels
+0x020    ATTEN        RW    0x0000_4000  [15:0] ATTEN_GAIN (0 to 32768)
+0x024    LOOP         RW    0x0000_4002  [2:0] GAIN_SHIFT, [15:8] TRIM_STEP
+0x028    CEILING      RW    0x0000_6666  [15:0] OUT_CEILING
+0x02C    GRID         RO    derived      [4:0] COLS_USED, [12:8] ROWS_USED, [23:16] LAST_WIDTH, [31:24] LAST_HEIGHT
+0x030    RECIP        RO    derived      [12:0] RECIP_WIDTH, [30:16] RECIP_HEIGHT
+0x034    NORM0..3     RO    derived      0x034, 0x038, 0x03C, 0x040: [16:0] RECIP, [27:24] SHIFT of class 0 to 3
+0x044    STATUS       RO    0x0000_0000  [0] READY, [1] BYPASS, [2] DERIVING, [3] VIOLATION, [15:8] FRAME
+0x048    FLASH_AREA   RO    0x0000_0000  [21:0] AREA of the last enabled look-ahead frame
+0x04C    EVENTS       RO    0x0000_0000  [7:0] violation frames, [15:8] late sweeps (counts, wrapping)
+0x050    IRQ_STATUS   W1C   0x0000_0000  [0] violation, [1] late sweep
+0x054    IRQ_ENABLE   RW    0x0000_0000  [0] violation, [1] late sweep
+=======  ===========  ====  ===========  =======================================================
+
+A write of a value outside a field's range ends with ERROR and leaves the register unchanged. ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. The reset values are those of a 1920 x 1080 raster with 64 x 64 tiles, a 60-frame window, three flashes (six transitions), a quarter of the picture, and thresholds for a table whose full scale 65535 stands for 200 cd/m2 (20 cd/m2 step, 160 cd/m2 dark level).
+
+The derived registers (GRID, RECIP, NORM0 to NORM3, defined in :doc:`spec`, Tiles) are recomputed after every write of ACTIVE or TILE and after ``rst_fab_n``. DERIVING is high for at most 200 clk_fab cycles meanwhile, and no configuration copy is given to the core until it clears.
+
+STATUS.READY is high while the core is out of reset and its initialization pass is over. STATUS.BYPASS is the core's bypass state (:doc:`spec`, Initialization and bypass). READY and BYPASS reach clk_fab through two-flop synchronizers. VIOLATION, FRAME, FLASH_AREA and EVENTS arrive with each configuration copy. When a copy brings a changed violation count, IRQ_STATUS[0] is set, and a changed late-sweep count sets IRQ_STATUS[1].
+
+Memory windows
+~~~~~~~~~~~~~~
+
+==============================  ====  ====================================================
+address                         type  content
+==============================  ====  ====================================================
+0x1000 + 0x200 t + 8 s + 4 h    RW    linearization table t (0 to 3, = ``u_lin_ram[t]``), entry s (0 to 63), half h (0: bits 31:0, 1: bits 63:32)
+0x2000 + 0x800 b + 8 a + 4 h    RO    ``u_hist_ram[b]`` word a, half h (1: bits 47:32)
+0x4000 + 0x400 b + 4 a          RO    ``u_orec_ram[b]`` (b = 0, 1) word a
+0x5000 + 0x400 b + 4 a          RO    ``u_gain_ram[b]`` (b = 0 to 3) word a
+==============================  ====  ====================================================
+
+A window access is accepted only when CTRL.ENABLE is 0, STATUS.READY and STATUS.BYPASS are 1, and the last configuration copy given to the core had ENABLE clear. Any other window access ends with ERROR and has no effect, and so does a write to a read-only window. An accepted access holds ``ahb_hreadyout`` low for at most 16 clk_fab cycles with clk_core at 140 MHz. A table write writes one half of the entry through the bit mask.
+
+Where requests meet
+-------------------
+
+=========================================================  ==========================================================
+case                                                        outcome
+=========================================================  ==========================================================
+pixel access and sweep on one memory bank                  pixel side first (updater, meters, interpolator), the sweep waits
+updater and sweep on a history bank in one cycle           updater first, the sweep waits one slot
+sweep and output meter on an output record                  cannot meet: a sweep starts only when no delayed frame is in progress and the output meter is idle
+sweep and interpolator on a gain bank                       cannot meet, for the same reason; they also use different halves
+AHB window access and any video access                      cannot meet: windows are open only in bypass, where no unit reads the memories
+AHB access while the core is reset or initializing          ERROR at once, or ERROR when the reset arrives during the access
+ENABLE written while a look-ahead frame is open             applies from the next look-ahead frame, corrected one frame later
+ACTIVE or TILE written while frames run                     the same; the first frame with the new size is fresh
+two look-ahead frames end before a sweep can start          the older pending sweep is discarded
+delayed SOF before the token of its frame                   previous half and configuration reused, late-sweep count + 1
+a delayed frame dropped or repeated by the frame store      next delayed frame takes the newest token; pairing recovers at once
+look-ahead SOF before the counted end                       the open frame closes, the new one opens, a copy is requested
+rst_fab_n during a table access already taken by the core    the access completes with the data held before the reset
+rst_fab_n during a configuration copy                        the core takes either the held copy or the reset values, never a mixture
+rst_core_n during a table access                            the AHB transfer ends with ERROR; a write may or may not have taken effect
+rst_core_n while a table write is at the SRAM pins          the write completes to the right word or not at all
+=========================================================  ==========================================================
+
+Register bridge
+---------------
+
+Two 4-phase handshakes cross between clk_fab and clk_core, each synchronized by two flops on each side:
+
+- Table access, requested by clk_fab. Address, data and direction are held in reset-free registers while the request is high. The core captures them in the cycle its synchronized request rises, performs the access in bypass, and raises its acknowledge with the read data held stable until the request falls.
+- Configuration copy, requested by clk_core. The core holds its status snapshot stable while its request is high. On the synchronized request clk_fab captures the status and loads the reset-free shadow with the registers, then acknowledges. The core captures the shadow in the cycle its synchronized acknowledge rises.
+
+A new request waits until the previous acknowledge has fallen. READY and BYPASS are single-bit levels with their own synchronizers.

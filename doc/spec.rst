@@ -1,0 +1,301 @@
+Anteater-FLA specification
+==========================
+
+Anteater-FLA enforces the ITU-R BT.1702 flash rule on one HD channel of 10-bit 4:2:2 video. It measures a look-ahead copy of every frame, decides per tile how far each flashing tile must be attenuated, and applies those gains when the external frame store returns the same frame one frame later. The block is one flat level, ``anteater``, in IHP SG13G2. It runs at 140 MHz and carries two pixels per clock without stall.
+
+The ports and registers, and the outcome wherever requests meet, are in :doc:`interface`. The floorplan is in :doc:`floorplan`. This document gives the function, the arithmetic, the pipelines and the derived sizes.
+
+Video
+-----
+
+Both inputs and the output carry two pixels per beat as ``{Cr, Y1, Cb, Y0}``, 10 bits each, Y0 in bits 9:0. ``tuser[0]`` marks the first beat of a frame, ``tuser[1]`` an ancillary beat and ``tlast`` the last beat of a line.
+
+Raster position
+~~~~~~~~~~~~~~~
+
+Every unit counts positions by the same rules:
+
+- An ancillary beat passes through unchanged and never moves the position, whatever its ``tuser[0]`` and ``tlast``.
+- An active beat with ``tuser[0]`` set is the start of frame (SOF). It has x = 0 and y = 0.
+- After an active beat with ``tlast`` the next active beat has x = 0 and y + 1. Otherwise x grows by 2.
+- A beat covers pixels x (Y0) and x + 1 (Y1). Cb and Cr belong to pixel x.
+- A beat is inside the active raster when x < ACTIVE_WIDTH and y < ACTIVE_HEIGHT and a frame is open.
+
+A frame opens at its SOF. It closes at its counted end, the active beat with ``tlast`` on line ACTIVE_HEIGHT - 1. An SOF that arrives while a frame is still open closes that frame first (an early close) and then opens the new one. Beats between a close and the next SOF are outside the active raster.
+
+Lines may be longer than ACTIVE_WIDTH. Beats past it are outside. A line that is shorter, or a frame that closes early, leaves some tiles incomplete, and an incomplete tile is neither measured nor updated in that frame.
+
+Tiles
+~~~~~
+
+The grid has ``TILE_COLUMNS`` columns (a parameter, 20 to 30, 30 as built) and 17 rows. Pixel (x, y) lies in tile column c = x div TW and row r = y div TH, where TW and TH are the programmed tile width and height. TW is a multiple of 4 and TH is even, so a beat never straddles a tile and every tile centre lies on an even pixel.
+
+The configuration derives, once per register change:
+
+=================  ===============================================
+value              definition
+=================  ===============================================
+COLS_USED          min(ceil(AW / TW), TILE_COLUMNS)
+ROWS_USED          min(ceil(AH / TH), 17)
+LAST_WIDTH         min(TW, AW - (COLS_USED - 1) TW)
+LAST_HEIGHT        min(TH, AH - (ROWS_USED - 1) TH)
+RECIP_WIDTH        floor(65536 / TW)
+RECIP_HEIGHT       floor(65536 / TH)
+NORM[k]            (RECIP, SHIFT) for the pixel count N of class k
+=================  ===============================================
+
+AW and AH are the active width and height. A tile is used when c < COLS_USED and r < ROWS_USED. Pixels outside the used grid are never measured and always get unity gain. The pixel count of tile (c, r) is N = w(c) h(r), where w is TW except LAST_WIDTH in the last used column, and h is TH except LAST_HEIGHT in the last used row. The four classes are k = 0 (full), 1 (last column), 2 (last row) and 3 (both). For each class SHIFT is the smallest K with N <= 2^K and RECIP = floor(2^(16 + K) / N), so RECIP lies in [65536, 131071].
+
+Luminance meter
+---------------
+
+The meter (``lum_meter``) is used twice: ``u_meter_in`` on the look-ahead stream and ``u_meter_out`` on the corrected stream. Each lane linearizes its Y sample through a 64-entry table in its own SRAM. Entry s holds BASE in bits 15:0 and SLOPE in bits 27:16. Bits 63:28 are stored but not used.
+
+.. code-block:: text
+
+   s        = Y[9:4]
+   lin(Y)   = min(65535, BASE[s] + ((SLOPE[s] * Y[3:0]) >> 4))
+   beat     = lin(Y0) + lin(Y1)                        17 bits
+   SUM      = sum of beat over the inside beats of the tile   30 bits
+   mean     = min(65535, (SUM * NORM.RECIP) >> (16 + NORM.SHIFT))
+
+Lane 0 of the input meter reads ``u_lin_ram[0]`` and lane 1 reads ``u_lin_ram[1]``. The output meter uses ``u_lin_ram[2]`` and ``u_lin_ram[3]``. A tile is complete at the beat that holds its last pixel, x = min((c + 1) TW, AW) - 2 on line min((r + 1) TH, AH) - 1. The meter keeps one accumulator per tile column. The first inside beat of a tile loads the accumulator, and later beats add to it, so a tile that was left incomplete never leaks into the next row or frame. A tile is measured only in an enabled frame.
+
+The input meter hands each completed tile to the history updater. The output meter writes each completed tile's mean into bits 15:0 of the tile's output record with a bit mask, so the integrator bits are not touched.
+
+Tile history
+------------
+
+Each tile has two 48-bit history words in the bank of its column parity. Word A is in ``u_hist_ram[0]`` (even columns) or ``u_hist_ram[1]`` (odd columns), word B at the same address in ``u_hist_ram[2]`` or ``u_hist_ram[3]``. The address of tile (c, r) is r x ceil(TILE_COLUMNS / 2) + c div 2.
+
+=======  =====  ===========================================================
+word     bits   field
+=======  =====  ===========================================================
+A        15:0   MEAN, the tile's mean in the last updated frame
+A        31:16  EXTREME, the luminance of the last extreme
+A        32     DIRECTION, 1 when EXTREME is a maximum
+A        35:33  COUNT, number of valid stamps (0 to 6)
+A        36     VALID, 0 after initialization or a fresh frame
+A        47:37  zero
+B        47:0   six 8-bit frame stamps, newest in bits 7:0
+=======  =====  ===========================================================
+
+The frame stamp F is an 8-bit counter that is cleared by the core reset and grows by one at every look-ahead SOF, so the first frame after a reset has stamp 1. For each completed used tile of an enabled frame, with mean m, the updater (``tile_history``) reads both words and writes back:
+
+1. If VALID is 0 or the frame is fresh (see Configuration), word A becomes MEAN = EXTREME = m, DIRECTION = 0, COUNT = 0, VALID = 1, word B becomes 0, and no transition is counted.
+2. Otherwise the stamps are aged first. The age of stamp i is (F - stamp[i]) mod 256. The aged count is the number of leading stamps i < COUNT whose age is below WINDOW_FRAMES, counted from the newest and stopping at the first that is not.
+3. Transitions follow the BT.1702 definition of a potentially harmful change (the luminance step is at least STEP_THRESHOLD, and the darker of the two states is below DARK_THRESHOLD), counting only changes opposite to the last one:
+
+   - DIRECTION 1: if m > EXTREME, EXTREME becomes m. Else, if EXTREME - m >= STEP_THRESHOLD and m < DARK_THRESHOLD, a downward transition sets EXTREME to m and DIRECTION to 0.
+   - DIRECTION 0: if m < EXTREME, EXTREME becomes m. Else, if m - EXTREME >= STEP_THRESHOLD and EXTREME < DARK_THRESHOLD, an upward transition sets EXTREME to m and DIRECTION to 1.
+
+4. On a transition the stamps shift by one place toward the oldest, stamp 0 becomes F, and COUNT becomes min(aged count + 1, 6). Otherwise the stamps stay and COUNT becomes the aged count.
+5. MEAN becomes m. The tile is flagged when COUNT >= FLASH_LIMIT.
+
+A stamp older than the window is dropped from COUNT within one frame of leaving it, and a used tile is updated every enabled frame, so an 8-bit stamp that wraps is never counted again. Tiles that stop being used are not aged. Their history is ignored when they return, because the geometry change that brings them back makes the frame fresh.
+
+Violation predictor
+-------------------
+
+The predictor (``flash_predictor``) sums the pixel counts N of the flagged tiles of each enabled look-ahead frame into AREA (22 bits). When the frame has closed and its last tile is written, VIOLATION = AREA > AREA_LIMIT. The default AREA_LIMIT is a quarter of a 1920 x 1080 picture (518,400 pixels), the BT.1702 area limit.
+
+Gain controller
+---------------
+
+Each look-ahead frame ends with a sweep (``gain_ctrl``) that computes its tile gains. Gains are 16-bit with unity at 32768 (0x8000) and never above it. Each gain word holds two gains, half 0 in bits 15:0 and half 1 in bits 31:16, and a sweep writes one half with the bit mask while the delayed stream reads the other. Tile (c, r) lies in ``u_gain_ram[2 (r mod 2) + (c mod 2)]`` at address (r div 2) x ceil(TILE_COLUMNS / 2) + c div 2, so the four corners of any interpolation cell are in four different banks. The output record of the tile is in ``u_orec_ram[c mod 2]`` at the history address, with the re-measured mean MO in bits 15:0 and the loop integrator I, signed, in bits 31:16.
+
+The sweep writes half H, the half not named by the newest published token. For every used tile, in raster order, with G_prev the gain of half not H:
+
+.. code-block:: text
+
+   if fresh:          I = 0, G_prev = 32768
+   flagged          = VALID and COUNT >= FLASH_LIMIT          (word A)
+   attenuate        = VIOLATION and flagged
+   T                = attenuate ? ATTEN_GAIN : 32768
+   if not attenuate:                                 I' = 0
+   elif trim and G_prev < 32768 and MO > OUT_CEILING: I' = max(I - TRIM_STEP, -16384)
+   elif trim and G_prev < 32768:                     I' = min(I + TRIM_STEP, 0)
+   else:                                             I' = I
+   GT               = max(T + I', 0)
+   G                = GT                                       if GT <= G_prev
+                      G_prev + ((GT - G_prev + 2^S - 1) >> S)  otherwise, S = GAIN_SHIFT
+
+A drop in gain is taken at once, because the flash is in the frame being corrected, and the return to unity is recursive so that the correction itself does not flicker. The rounding up makes the gain reach unity. ``trim`` is true when a corrected enabled frame has ended since the previous sweep started, so MO is the re-measured output of the frame that last used G_prev. The integrator deepens the attenuation while the corrected tile still exceeds OUT_CEILING and relaxes it otherwise.
+
+The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory and publishes a token with the enable bit clear and the half unchanged.
+
+The sweep reads word A, the output record and the gain word of a tile in one cycle and writes two of them later, so it issues a tile at most every second cycle. The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per used tile plus 64, so 2,104 cycles for 510 tiles.
+
+Frame pairing
+-------------
+
+Frames are paired by order. The controller (``frame_ctrl``) keeps these copies of the configuration:
+
+=============  ===========================================  =========================
+copy           loaded                                       used by
+=============  ===========================================  =========================
+pending        when a configuration copy arrives            the next look-ahead SOF
+look-ahead     at each look-ahead SOF, from pending         input meter, updater, predictor
+sweep pending  when a look-ahead frame closes               the next sweep
+sweep          when the sweep starts                        the sweep
+token          when the sweep ends                          the next delayed SOF
+delayed        at a delayed SOF that finds a new token      interpolator, limiter, output meter
+=============  ===========================================  =========================
+
+A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, no delayed frame is in progress, the input meter, updater and output meter have nothing to write, and the initialization pass is over. A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. So a dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good.
+
+A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame, and, if a sweep is pending or running, the late-sweep counter grows by one. Until the first token after a core reset, delayed frames pass with unity gain.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+Registers live in clk_fab. The core takes copies through the register bridge:
+
+- back to back while no look-ahead frame is open, including after the initialization pass,
+- once after every early close.
+
+A copy that completes before a look-ahead SOF is applied to that frame. A register written while a look-ahead frame is open, or at least 64 clk_core cycles before the next SOF, is therefore applied from the next look-ahead frame, and corrected one frame later. After an early close the copy applies at the following SOF, so a stream that shrinks below the programmed height recovers within two frames.
+
+Gain-field interpolator
+-----------------------
+
+The delayed stream's gain field is bilinear between tile centres. Centres lie at x = c TW + TW/2 and y = r TH + TH/2. For a pixel (x, y) inside the active raster of an enabled frame:
+
+.. code-block:: text
+
+   yc = y - TH/2
+   if yc < 0:                            r0 = r1 = 0,             wy = 0
+   elif yc div TH >= ROWS_USED - 1:      r0 = r1 = ROWS_USED - 1, wy = 0
+   else:  r0 = yc div TH, r1 = r0 + 1,   wy = (yc mod TH) * RECIP_HEIGHT
+   the same for x with TW, COLS_USED and RECIP_WIDTH gives c0, c1 and dx = xc mod TW
+   gv(c) = g(c, r0) + (((g(c, r1) - g(c, r0)) * wy) >>> 16)
+   gl    = gv(c0),  gr = gv(c1)
+   step  = (gr - gl) * RECIP_WIDTH
+   gain  = ((gl << 16) + dx * step) >>> 16          dx = 0 where c0 = c1
+
+Here g(c, r) is half H of the gain word of tile (c, r), where H is the delayed frame's half, and >>> is an arithmetic shift (division rounded toward minus infinity). Every other pixel gets unity gain: outside the active raster, outside the used grid, in a disabled frame, and before the first token.
+
+The interpolator (``gain_interp``) keeps no memory read in the pixel latency. It walks the segments between tile centres along each line and reads the four corners of the next segment ahead of the beat, and it steps the gain along the segment by adding the step. Segment boundaries lie on even pixels, so one beat never straddles two segments. Between delayed frames, and never while a sweep runs, it reads the corners of the first cell (address 0 of all four banks, both halves) in every cycle, so the first beats of a frame need no read. The 8-cycle delay before a token is visible lets this read see the sweep's last write. The first segment of a line is at least TW/4 beats long.
+
+Pixel limiter
+-------------
+
+The limiter (``pixel_limiter``) applies the gain around black and around the chroma midpoint, and clamps every video beat to the legal range:
+
+.. code-block:: text
+
+   Y' = clamp((((Y - 64) * g) >>> 15) + 64, 64, 940)
+   C' = clamp((((C - 512) * g) >>> 15) + 512, 64, 960)
+
+Y0 uses its pixel's gain g0 and Y1 uses g1. Cb and Cr use g0. With unity gain the limiter only clamps, which is the bypass behaviour. Ancillary beats pass unchanged.
+
+Pixel pipeline
+~~~~~~~~~~~~~~
+
+A delayed beat accepted at clock edge t is driven on ``cv_*`` from edge t + 6, with its ``tuser`` and ``tlast``. ``cv_tvalid`` is high for exactly one cycle per accepted delayed beat. The latency is fixed at 6 cycles, within the 7 that the output formatter's ancillary alignment allows.
+
+=====  ===============================================  ===========
+edge   stage                                            unit
+=====  ===============================================  ===========
+t      input register                                   top
+t + 1  gain step for both pixels                        gain_interp
+t + 2  transport toward the east side                   gain_interp
+t + 3  products (Y - 64) g and (C - 512) g              pixel_limiter
+t + 4  product sum and shift                            pixel_limiter
+t + 5  offset and clamp                                 pixel_limiter
+t + 6  output register                                  out_format
+=====  ===============================================  ===========
+
+The output meter measures the corrected beats as they leave the output register.
+
+Initialization and bypass
+-------------------------
+
+After ``rst_core_n`` is released, an initialization pass writes all 256 words of every history, output-record and gain memory: word A and word B zero (no valid history, no stamps), output records zero and gain words 0x8000_8000 (unity in both halves). It takes 256 cycles. ``la_tready`` and ``dv_tready`` stay low until it ends. The linearization tables are not written and survive a core reset.
+
+The block starts in bypass and stays there until software sets ENABLE. In bypass the meters, updater and sweep are idle and every delayed beat gets unity gain. The core reports bypass when no enabled look-ahead or delayed frame is open, no sweep is pending or running, no unit has a write pending, and the pending copy has its enable bit clear. AHB reaches the memories only in bypass, so no table changes in the middle of a frame.
+
+Vertical blanking
+-----------------
+
+A delayed frame gets the gains of its own look-ahead frame only if the sweep has finished before the delayed SOF. From the later of the look-ahead frame's last beat and the previous delayed frame's last beat, the block needs:
+
+==================================  ========
+step                                cycles
+==================================  ========
+corrected pipeline and output meter       32
+updater's last write                      32
+sweep, 510 tiles, worst case           2,104
+token publication                           8
+margin                                    224
+total (VBLANK_MIN)                     2,400
+==================================  ========
+
+VBLANK_MIN is 2,400 clk_core cycles (17 us), and it binds both streams: neither the next look-ahead SOF nor the next delayed SOF may come earlier than VBLANK_MIN after the later of the look-ahead frame's last beat and the previous delayed frame's last beat. The sweep then ends before the next look-ahead frame can update any tile, so it reads the history of its own frame. 1080p60 has 45 blank lines, about 93,000 clk_core cycles. A shorter blanking is legal, but a delayed frame may then reuse the previous gains and count a late sweep, and the sweep may read tiles that the next look-ahead frame has already updated.
+
+Clocks and resets
+-----------------
+
+==========  ========  ===================================================
+clock       period    domain
+==========  ========  ===================================================
+clk_core    7.142 ns  video, meters, history, sweep, interpolator, SRAMs
+clk_fab     20 ns     AHB-Lite slave and registers
+clk_fs      8 ns      pass-through pipeline
+==========  ========  ===================================================
+
+The three clocks are asynchronous. Only clk_fab and clk_core exchange data, through ``reg_bridge`` (see :doc:`interface`). Each domain has an active-low reset with asynchronous assertion, released through a ``reset_sync`` in its domain.
+
+In clk_core every register is reset synchronously by ``core_reset``, a flop that follows the synchronized reset at each edge, and the SRAM wrappers clear their enables from the same flop. So every flop whose output reaches a wrapper input changes only at a clock edge, and no reset can present a new address with an old write enable. Only the port handshake flops (``la_tready``, ``dv_tready``) take the asynchronous reset, so that the inputs stop accepting as soon as the reset is asserted.
+
+=============  ===========  =====================================================
+reset          minimum      effect alone
+=============  ===========  =====================================================
+rst_core_n     8 clk_core   tready low and cv_tvalid low from the first edge; all
+                            pipelines, frames, tokens and copies cleared; an
+                            outstanding table access ends with ERROR; after release
+                            the initialization pass runs, then bypass until a copy
+                            with ENABLE arrives. Tables and registers are kept.
+rst_fab_n      8 clk_fab    registers and IRQ state to their reset values; a table
+                            access the core has already taken completes in the core;
+                            the next copy brings ENABLE = 0, so the core drops to
+                            bypass after its open frames. Memories are kept.
+rst_fs_n       4 clk_fs     both pass-through stages cleared.
+=============  ===========  =====================================================
+
+The minimum lengths hold with all three clocks running. Eight clk_fab cycles (160 ns) cover the core's view of a dropped request and the return of its acknowledge. After a core reset the initialization pass (1.8 us) outlasts any handshake still in flight, so no stale acknowledge is taken for a new request. The holding registers of a table access and the configuration shadow carry no reset, and the core captures them once, in the cycle in which its synchronized request rises, so a ``rst_fab_n`` in mid-transfer never changes what the core writes.
+
+Modes and test
+--------------
+
+``func`` is the normal mode. In ``shift``, ``scan_en`` and ``test_mode`` are high and every clock runs at 40 ns (25 MHz). Every flop is a scan flop. There are ten chains, eight on clk_core, one on clk_fab and one on clk_fs, so no chain changes clock and no lockup latch is needed. Scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by placement. Scan ports have an input budget of 10 ns and an output budget of 10 ns in ``shift``. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on ``scan_en``. ``test_mode`` bypasses the reset synchronizers.
+
+Memories
+--------
+
+All fourteen memories are single-port IHP macros behind wrappers that register every input and capture ``A_DOUT`` in flops at the macro's pins. A read requested in cycle t returns data in cycle t + 3. ``A_DLY`` is tied high and the BIST port is tied off.
+
+================  ===============================  =======================================
+instances         macro                            content
+================  ===============================  =======================================
+u_hist_ram[0..3]  RM_IHPSG13_1P_256x48_c2_bm_bist  word A (0 even, 1 odd), word B (2, 3)
+u_orec_ram[0..1]  RM_IHPSG13_1P_256x32_c2_bm_bist  MO and I, by column parity
+u_gain_ram[0..3]  RM_IHPSG13_1P_256x32_c2_bm_bist  two gain halves, by row and column parity
+u_lin_ram[0..3]   RM_IHPSG13_1P_64x64_c2_bm_bist   input lanes 0 and 1, output lanes 0 and 1
+================  ===============================  =======================================
+
+Clock offset of the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs are clocked from an early branch of the clk_core tree. The offset must cover the macros' input hold with stepping B's 60 ps uncertainty at both corners, and leave the read path its margin. In the slow-corner Liberty views the input hold requirement is largest on ``A_DIN``, 1.08 to 1.11 ns for a clock slew up to 0.1 ns and a sharp data edge, and ``A_ADDR`` needs about 0.85 ns. Clock to ``A_DOUT`` is 5.26 to 5.57 ns over the load range. The wrapper flop that drives the pin launches 0.30 ns after its clock at the fast end of the slow corner, and we allow 0.05 ns of skew inside the macro branch:
+
+.. code-block:: text
+
+   offset >= hold + uncertainty - clock_to_q + skew = 1.09 + 0.06 - 0.30 + 0.05 = 0.90 ns
+
+The read path then has 7.142 - 0.200 (uncertainty) - 5.57 (clock to ``A_DOUT``, 5.3 ns with the 5% derate) + 0.90 - 0.15 (capture setup) = 2.1 ns of slack, and the fast-corner hold of the ``A_DOUT`` capture flops keeps over 1 ns. The offset is built by the clock tree and measured at both corners by the project's clock script.
+
+Size
+----
+
+The block holds about 31,000 cells at ``TILE_COLUMNS`` = 30. The count at first synthesis and the choice of ``TILE_COLUMNS`` are recorded in the run table. The core size follows from 52% utilization in :doc:`floorplan`.
