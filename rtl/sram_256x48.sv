@@ -1,0 +1,69 @@
+// Registered wrapper around the 256 x 48 single-port SRAM macro.
+module sram_256x48 (
+  input  logic        clk,
+  input  logic        clear,
+  input  logic        req,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [47:0] wdata,
+  input  logic [47:0] wmask,
+  output logic [47:0] rdata
+);
+
+  // A read in cycle t gives rdata after edge t+3, held to the next read, and a write in cycle t lands at edge t+2.
+
+  logic        men_q;
+  logic        wen_q;
+  logic        ren_q;
+  logic [7:0]  addr_q;
+  logic [47:0] wdata_q;
+  logic [47:0] wmask_q;
+  logic [47:0] dout;
+  logic [47:0] rdata_q;
+
+  // PIN REGISTERS
+  // No flop here has an asynchronous reset, and clear acts on the enables only at the edge.
+  // The macro pins then change only at clock edges, and a reset cannot turn an access into a
+  // write to another word.
+  always_ff @(posedge clk) begin
+    men_q <= req & ~clear;
+    wen_q <= req & write & ~clear;
+    ren_q <= req & ~write & ~clear;
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q  <= addr;
+    wdata_q <= wdata;
+    wmask_q <= wmask;
+  end
+
+  // MACRO
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men_q),
+    .A_WEN       (wen_q),
+    .A_REN       (ren_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (wdata_q),
+    .A_BM        (wmask_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+  // READ CAPTURE
+  // Keep A_DOUT straight into these flops, because the read uses most of the period.
+  always_ff @(posedge clk) begin
+    rdata_q <= dout;
+  end
+
+  assign rdata = rdata_q;
+
+endmodule

@@ -1,0 +1,12 @@
+--timescale 1ns/1ps
++define+FUNCTIONAL
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+rtl/sram_256x48.sv
+rtl/sram_256x32.sv
+rtl/sram_64x64.sv
+rtl/fs_pipe.sv
+tb/unit/tb_sram_wrappers.sv
+tb/unit/tb_fs_pipe.sv
