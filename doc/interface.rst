@@ -110,7 +110,7 @@ offset   name         type  reset        fields
 0x054    IRQ_ENABLE   RW    0x0000_0000  [0] violation, [1] late sweep
 =======  ===========  ====  ===========  =======================================================
 
-A write of a value outside a field's range ends with ERROR and leaves the register unchanged. ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. The reset values are those of a 1920 x 1080 raster with 64 x 64 tiles, a 60-frame window, three flashes (six transitions), a quarter of the picture, and thresholds for a table whose full scale 65535 stands for 200 cd/m2 (20 cd/m2 step, 160 cd/m2 dark level).
+A write of a value outside a field's range ends with ERROR and leaves the register unchanged. Bits outside the fields are ignored on writes. A write to a read-only register completes with OKAY and has no effect. ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. The reset values are those of a 1920 x 1080 raster with 64 x 64 tiles, a 60-frame window, three flashes (six transitions), a quarter of the picture, and thresholds for a table whose full scale 65535 stands for 200 cd/m2 (20 cd/m2 step, 160 cd/m2 dark level).
 
 The derived registers (GRID, RECIP, NORM0 to NORM3, defined in :doc:`spec`, Tiles) are recomputed after every write of ACTIVE or TILE and after ``rst_fab_n``. DERIVING is high for at most 200 clk_fab cycles meanwhile, and no configuration copy is given to the core until it clears.
 

@@ -23,7 +23,7 @@ Every unit counts positions by the same rules:
 
 A frame opens at its SOF. It closes at its counted end, the active beat with ``tlast`` on line ACTIVE_HEIGHT - 1. An SOF that arrives while a frame is still open closes that frame first (an early close) and then opens the new one. Beats between a close and the next SOF are outside the active raster.
 
-Lines may be longer than ACTIVE_WIDTH. Beats past it are outside. A line that is shorter, or a frame that closes early, leaves some tiles incomplete, and an incomplete tile is neither measured nor updated in that frame.
+Lines may be longer than ACTIVE_WIDTH. Beats past it are outside. A line that is shorter, or a frame that closes early, can leave tiles incomplete (see Luminance meter).
 
 Tiles
 ~~~~~
@@ -59,7 +59,7 @@ The meter (``lum_meter``) is used twice: ``u_meter_in`` on the look-ahead stream
    SUM      = sum of beat over the inside beats of the tile   30 bits
    mean     = min(65535, (SUM * NORM.RECIP) >> (16 + NORM.SHIFT))
 
-Lane 0 of the input meter reads ``u_lin_ram[0]`` and lane 1 reads ``u_lin_ram[1]``. The output meter uses ``u_lin_ram[2]`` and ``u_lin_ram[3]``. A tile is complete at the beat that holds its last pixel, x = min((c + 1) TW, AW) - 2 on line min((r + 1) TH, AH) - 1. The meter keeps one accumulator per tile column. The first inside beat of a tile loads the accumulator, and later beats add to it, so a tile that was left incomplete never leaks into the next row or frame. A tile is measured only in an enabled frame.
+Lane 0 of the input meter reads ``u_lin_ram[0]`` and lane 1 reads ``u_lin_ram[1]``. The output meter uses ``u_lin_ram[2]`` and ``u_lin_ram[3]``. A tile is complete at the beat that holds its last pixel, x = min((c + 1) TW, AW) - 2 on line min((r + 1) TH, AH) - 1. The meter keeps one accumulator per tile column. The first inside beat of a tile loads the accumulator, and later beats add to it, so a tile that was left incomplete never leaks into the next row or frame. A tile whose last beat arrives is measured with the beats it received, so beats missing from a short line are simply not in its sum. A tile whose last beat never arrives in the frame is not measured. A tile is measured only in an enabled frame.
 
 The input meter hands each completed tile to the history updater. The output meter writes each completed tile's mean into bits 15:0 of the tile's output record with a bit mask, so the integrator bits are not touched.
 
@@ -142,7 +142,12 @@ token          when the sweep ends                          the next delayed SOF
 delayed        at a delayed SOF that finds a new token      interpolator, limiter, output meter
 =============  ===========================================  =========================
 
-A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, no delayed frame is in progress, the input meter, updater and output meter have nothing to write, and the initialization pass is over. A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. So a dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good.
+A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, the input meter, updater and output meter have nothing to write, the initialization pass is over, and either:
+
+- no delayed frame is in progress, or
+- the delayed frame in progress opened after the pending look-ahead frame closed, and it reads the half of the newest published token (or reads no gains, in a disabled frame).
+
+A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. In normal operation the delayed frame N - 1 is still in progress when look-ahead frame N closes, so the sweep waits for the corrected frame N - 1 and its trim sees the whole re-measured frame. The second condition only matters when delayed frames close early or never reach their counted end: the sweep then runs during the next delayed frame, in the half that frame does not read. So a dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good, and no stream can stop the sweeps.
 
 A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame, and, if a sweep is pending or running, the late-sweep counter grows by one. Until the first token after a core reset, delayed frames pass with unity gain.
 
