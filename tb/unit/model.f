@@ -1,0 +1,2 @@
+model/anteater_model.sv
+tb/unit/tb_model.sv
