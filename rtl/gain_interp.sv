@@ -1,0 +1,645 @@
+// Bilinear gain field of the delayed stream, two pixels per beat.
+module gain_interp
+  import anteater_pkg::*;
+#(
+  parameter int TILE_COLUMNS = 30
+) (
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic             beat_valid,
+  input  logic [39:0]      beat_data,
+  input  logic [1:0]       beat_user,
+  input  logic             beat_last,
+  input  geom_t            geom,
+  input  logic             enable,
+  input  logic             half,
+  input  logic             sweep_busy,
+
+  output logic [3:0]       gain_req,
+  output logic [3:0][7:0]  gain_address,
+  input  logic [3:0][31:0] gain_rdata,
+
+  output logic             out_valid,
+  output logic [39:0]      out_data,
+  output logic [1:0]       out_user,
+  output logic             out_last,
+  output logic [15:0]      out_gain0,
+  output logic [15:0]      out_gain1
+);
+
+  // Segments prepared or in flight. Four cover the read and multiply latency at
+  // one beat per cycle for every legal tile size.
+  localparam int QUEUE_DEPTH = 4;
+
+  typedef struct packed {
+    logic [10:0] y;
+    logic [6:0]  phase;      // lines since the last centre row, or since the SOF while top
+    logic [4:0]  band;       // centre row above the line
+    logic [4:0]  row;        // tile row of the line
+    logic        top;        // above the first centre row
+    logic [15:0] weight;     // vertical weight wy
+  } line_t;
+
+  typedef struct packed {
+    logic [15:0] gain;       // gain at the segment start
+    logic [29:0] step;       // (gr - gl) * RECIP_WIDTH
+  } segment_t;
+
+  localparam line_t FIRST_LINE = '{top: 1'b1, default: '0};
+
+  function automatic line_t next_line(input line_t line, input logic [7:0] height, input logic [14:0] recip);
+    logic at_centre;
+    logic at_row;
+    next_line = line;
+    at_centre = ({1'b0, line.phase} + 8'd1) == height;
+    at_row = ({1'b0, line.phase} + 8'd1) == {1'b0, height[7:1]};
+    if (line.y != 11'h7FF) begin
+      next_line.y = line.y + 11'd1;
+    end
+    if (line.top) begin
+      next_line.phase = at_row ? 7'd0 : line.phase + 7'd1;
+      next_line.top = ~at_row;
+    end else begin
+      next_line.phase = at_centre ? 7'd0 : line.phase + 7'd1;
+      next_line.weight = at_centre ? 16'd0 : line.weight + 16'(recip);
+      if (at_centre && line.band != 5'h1F) begin
+        next_line.band = line.band + 5'd1;
+      end
+      if (at_row && line.row != 5'h1F) begin
+        next_line.row = line.row + 5'd1;
+      end
+    end
+  endfunction
+
+  // FRAME SETTINGS
+  logic        start;
+  logic        frame_enable;
+  logic        frame_half;
+  logic [10:0] frame_width;
+  logic [10:0] frame_height;
+  logic [7:0]  tile_width;
+  logic [7:0]  tile_height;
+  logic [4:0]  cols;
+  logic [4:0]  rows;
+  logic [12:0] recip_width;
+  logic [14:0] recip_height;
+  logic        enable_now;
+  logic [10:0] width_now;
+  logic [10:0] height_now;
+  logic [7:0]  tile_width_now;
+  logic [7:0]  tile_height_now;
+  logic [14:0] recip_height_now;
+
+  assign start = beat_valid & ~beat_user[1] & beat_user[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_enable <= 1'b0;
+    end else if (start) begin
+      frame_enable <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      frame_half <= half;
+      frame_width <= geom.active_width;
+      frame_height <= geom.active_height;
+      tile_width <= geom.tile_width;
+      tile_height <= geom.tile_height;
+      cols <= geom.cols_used;
+      rows <= geom.rows_used;
+      recip_width <= geom.recip_width;
+      recip_height <= geom.recip_height;
+    end
+  end
+
+  assign enable_now = start ? enable : frame_enable;
+  assign width_now = start ? geom.active_width : frame_width;
+  assign height_now = start ? geom.active_height : frame_height;
+  assign tile_width_now = start ? geom.tile_width : tile_width;
+  assign tile_height_now = start ? geom.tile_height : tile_height;
+  assign recip_height_now = start ? geom.recip_height : recip_height;
+
+  // RASTER POSITION
+  logic [10:0] x;
+  logic        active;
+  logic        frame_open;
+  logic        in_raster;
+  logic        frame_end;
+  logic        open_after;
+
+  raster_pos u_raster_pos (
+    .clk            (clk),
+    .reset          (reset),
+    .beat_valid     (beat_valid),
+    .beat_sof       (beat_user[0]),
+    .beat_ancillary (beat_user[1]),
+    .beat_last      (beat_last),
+    .active_width   (width_now),
+    .active_height  (height_now),
+    .x              (x),
+    .y              (),
+    .active         (active),
+    .frame_open     (frame_open),
+    .in_raster      (in_raster),
+    .frame_end      (frame_end),
+    .early_close    ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_after <= 1'b0;
+    end else if (active) begin
+      open_after <= frame_open & ~frame_end;
+    end
+  end
+
+  // FIRST CELL
+  // The corners of the first cell are read between frames, so the first two
+  // segments of every top line need no read after the SOF.
+  logic [3:0]  preread_stage;
+  logic [31:0] first_word0;
+  logic [31:0] first_word1;
+  logic [15:0] first_gain0;
+  logic [15:0] first_gain1;
+  logic [15:0] top_gain0;
+  logic [15:0] top_gain1;
+  logic [29:0] top_step;
+  logic        top_ready;
+  logic        start_q;
+
+  always_ff @(posedge clk) begin
+    if (preread_stage[3]) begin
+      first_word0 <= gain_rdata[0];
+      first_word1 <= gain_rdata[1];
+    end
+  end
+
+  assign first_gain0 = half ? first_word0[31:16] : first_word0[15:0];
+  assign first_gain1 = (geom.cols_used == 5'd1) ? first_gain0 : (half ? first_word1[31:16] : first_word1[15:0]);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      top_gain0 <= first_gain0;
+      top_gain1 <= first_gain1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
+  // BEAT SIDE
+  segment_t [QUEUE_DEPTH-1:0] queue;
+  logic [2:0]  queue_count;
+  logic        pop;
+  line_t       line;
+  line_t       line_now;
+  line_t       line_following;
+  logic        row_in;
+  logic        top_now;
+  logic [4:0]  slot;
+  logic [11:0] boundary;
+  logic        beyond;
+  logic        lost;
+  logic        line_start;
+  logic        boundary_hit;
+  logic        grid_end;
+  logic        segment_start;
+  logic        from_top;
+  logic        need_queue;
+  logic        lost_before;
+  logic        miss;
+  logic        lost_now;
+  logic        beyond_now;
+  logic        use_gain;
+  logic [4:0]  slot_after;
+  logic [11:0] boundary_after;
+  logic [11:0] segment_length;
+  logic        short_line;
+  logic        resync;
+
+  assign line_now = start ? FIRST_LINE : line;
+  assign line_following = next_line(line_now, tile_height_now, recip_height_now);
+  assign row_in = start | (line.row < rows);
+  assign top_now = start | line.top;
+
+  assign line_start = in_raster & (x == 11'd0);
+  assign boundary_hit = in_raster & ~line_start & ~beyond & ({1'b0, x} == boundary);
+  assign grid_end = boundary_hit & (slot == cols);
+  assign segment_start = enable_now & row_in & (line_start | (boundary_hit & ~grid_end));
+  assign from_top = top_now & (line_start | (slot == 5'd0));
+  assign need_queue = segment_start & ~from_top;
+  assign lost_before = lost & ~line_start;
+  assign miss = segment_start & ~lost_before & (from_top ? ~line_start & ~top_ready : queue_count == 3'd0);
+  assign pop = need_queue & ~lost_before & (queue_count != 3'd0);
+  assign lost_now = lost_before | miss;
+  assign beyond_now = ~line_start & (beyond | grid_end);
+  assign use_gain = enable_now & row_in & in_raster & ~beyond_now & ~lost_now;
+
+  // The clamp segment at the right edge is half a tile long.
+  assign segment_length = (slot + 5'd1 == cols) ? {5'd0, tile_width[7:1]} : {4'd0, tile_width};
+
+  always_comb begin
+    slot_after = slot;
+    boundary_after = boundary;
+    if (line_start) begin
+      slot_after = '0;
+      boundary_after = {5'd0, tile_width_now[7:1]};
+    end else if (boundary_hit && !grid_end) begin
+      slot_after = slot + 5'd1;
+      boundary_after = boundary + segment_length;
+    end
+  end
+
+  // A line that ends before its last segment leaves queue entries behind, so
+  // the queue is flushed and refilled from the next line.
+  assign short_line = active & frame_open & beat_last & ~frame_end & enable_now & row_in & ~lost_now
+                    & (slot_after < cols) & (boundary_after < {1'b0, width_now});
+  assign resync = short_line | miss;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line <= FIRST_LINE;
+      slot <= '0;
+      boundary <= '0;
+      beyond <= 1'b0;
+      lost <= 1'b0;
+    end else begin
+      if (active && frame_open) begin
+        line <= beat_last ? line_following : line_now;
+      end
+      if (in_raster) begin
+        slot <= slot_after;
+        boundary <= boundary_after;
+        beyond <= beyond_now;
+        lost <= lost_now;
+      end
+    end
+  end
+
+  // GAIN STEP
+  logic [15:0] segment_gain;
+  logic [29:0] segment_step;
+  logic [31:0] accumulator;
+  logic [29:0] step;
+  logic [31:0] gain_start;
+  logic [31:0] step_now;
+  logic [31:0] second_pixel;
+  logic [31:0] next_beat;
+  logic        stage_valid;
+  logic [39:0] stage_data;
+  logic [1:0]  stage_user;
+  logic        stage_last;
+  logic [15:0] stage_gain0;
+  logic [15:0] stage_gain1;
+
+  always_comb begin
+    if (from_top) begin
+      segment_gain = start ? first_gain0 : top_gain0;
+      segment_step = line_start ? '0 : top_step;
+    end else begin
+      segment_gain = queue[0].gain;
+      segment_step = queue[0].step;
+    end
+  end
+
+  assign gain_start = segment_start ? {segment_gain, 16'd0} : accumulator;
+  assign step_now = 32'(signed'(segment_start ? segment_step : step));
+  assign second_pixel = gain_start + step_now;
+  assign next_beat = gain_start + {step_now[30:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (use_gain) begin
+      accumulator <= next_beat;
+      step <= step_now[29:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      stage_valid <= beat_valid;
+      out_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data <= beat_data;
+    stage_user <= beat_user;
+    stage_last <= beat_last;
+    stage_gain0 <= use_gain ? gain_start[31:16] : UNITY_GAIN;
+    stage_gain1 <= use_gain ? second_pixel[31:16] : UNITY_GAIN;
+  end
+
+  // TRANSPORT
+  always_ff @(posedge clk) begin
+    out_data <= stage_data;
+    out_user <= stage_user;
+    out_last <= stage_last;
+    out_gain0 <= stage_gain0;
+    out_gain1 <= stage_gain1;
+  end
+
+  // SEGMENT ENGINE
+  // Each token is one segment of one line: read the column at the two centre
+  // rows, blend them vertically, then take the difference to the previous
+  // column and scale it by RECIP_WIDTH.
+  logic        flush;
+  logic        producing;
+  line_t       produce_line;
+  logic [4:0]  produce_slot;
+  logic [11:0] produce_start;
+  logic [2:0]  outstanding;
+  logic        gain_line;
+  logic        slot_exists;
+  logic        issue;
+  logic        preread;
+  logic [4:0]  column;
+  logic        bottom;
+  logic [4:0]  row0;
+  logic [4:0]  row1;
+  logic [15:0] weight;
+  logic [1:0]  bank0;
+  logic [1:0]  bank1;
+  logic [3:0]  request;
+  logic [3:0][7:0] address;
+  line_t       produce_following;
+  line_t       load_line;
+  logic [11:0] fifo_start;
+
+  assign flush = start | resync | frame_end;
+
+  assign gain_line = (produce_line.y < frame_height) & (produce_line.row < rows);
+  assign slot_exists = (produce_slot <= cols) & (produce_start < {1'b0, frame_width});
+  assign issue = producing & ~flush & gain_line & slot_exists & (outstanding < 3'(QUEUE_DEPTH));
+  assign preread = ~open_after & ~start & ~sweep_busy;
+
+  assign column = (produce_slot == cols) ? cols - 5'd1 : produce_slot;
+  assign bottom = ~produce_line.top & (produce_line.band >= rows - 5'd1);
+  assign row0 = produce_line.top ? 5'd0 : (bottom ? rows - 5'd1 : produce_line.band);
+  assign row1 = (produce_line.top | bottom) ? row0 : produce_line.band + 5'd1;
+  assign weight = (produce_line.top | bottom) ? 16'd0 : produce_line.weight;
+  assign bank0 = {row0[0], column[0]};
+  assign bank1 = {row1[0], column[0]};
+
+  always_comb begin
+    request = '0;
+    address = '0;
+    if (issue) begin
+      request[bank0] = 1'b1;
+      request[bank1] = 1'b1;
+      address[bank0] = tile_address(column, {1'b0, row0[4:1]}, TILE_COLUMNS);
+      address[bank1] = tile_address(column, {1'b0, row1[4:1]}, TILE_COLUMNS);
+    end else if (preread) begin
+      request = '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gain_req <= '0;
+      preread_stage <= '0;
+    end else begin
+      gain_req <= request;
+      preread_stage <= {preread_stage[2:0], preread & ~issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (request[bank]) begin
+        gain_address[bank] <= address[bank];
+      end
+    end
+  end
+
+  // A top line takes its first two segments from the first cell, so the
+  // engine starts such a line at slot 2.
+  assign produce_following = next_line(produce_line, tile_height, recip_height);
+  assign load_line = resync ? line_following : line_now;
+  assign fifo_start = {4'd0, tile_width_now} + {5'd0, tile_width_now[7:1]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      producing <= 1'b0;
+      produce_line <= FIRST_LINE;
+      produce_slot <= '0;
+      produce_start <= '0;
+    end else if (flush) begin
+      producing <= (start | resync) & enable_now & ~frame_end;
+      produce_line <= load_line;
+      produce_slot <= load_line.top ? 5'd2 : 5'd0;
+      produce_start <= load_line.top ? fifo_start : 12'd0;
+    end else if (producing) begin
+      if (!gain_line) begin
+        producing <= 1'b0;
+      end else if (issue) begin
+        produce_slot <= produce_slot + 5'd1;
+        produce_start <= produce_start + ((produce_slot == 5'd0) ? {5'd0, tile_width[7:1]} : {4'd0, tile_width});
+      end else if (!slot_exists) begin
+        produce_line <= produce_following;
+        produce_slot <= produce_following.top ? 5'd2 : 5'd0;
+        produce_start <= produce_following.top ? {4'd0, tile_width} + {5'd0, tile_width[7:1]} : 12'd0;
+      end
+    end
+  end
+
+  // READ WAIT
+  typedef struct packed {
+    logic        first;      // slot 0, flat at gv(0)
+    logic        after_top;  // slot 2 of a top line, starts at the first cell's gv(1)
+    logic        column;
+    logic        row0;
+    logic        row1;
+    logic [15:0] weight;
+  } token_t;
+
+  logic [3:0]         wait_valid;
+  token_t [3:0]       wait_token;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_valid <= '0;
+    end else begin
+      wait_valid <= {wait_valid[2:0], issue} & {4{~flush}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_token[0] <= '{first: produce_slot == 5'd0, after_top: produce_line.top & (produce_slot == 5'd2),
+                       column: column[0], row0: row0[0], row1: row1[0], weight: weight};
+    wait_token[3:1] <= wait_token[2:0];
+  end
+
+  // VERTICAL BLEND
+  logic [15:0] upper;
+  logic [15:0] lower;
+  logic [31:0] upper_word;
+  logic [31:0] lower_word;
+  logic        blend_valid;
+  logic        blend_first;
+  logic        blend_after_top;
+  logic [15:0] blend_upper;
+  logic [16:0] blend_difference;
+  logic [15:0] blend_weight;
+  logic        product_valid;
+  logic        product_first;
+  logic        product_after_top;
+  logic [15:0] product_upper;
+  logic [25:0] product_low;
+  logic [25:0] product_high;
+  logic [33:0] column_sum;
+  logic        column_valid;
+  logic        column_first;
+  logic        column_after_top;
+  logic [15:0] column_gain;
+  logic [15:0] previous_gain;
+
+  assign upper_word = gain_rdata[{wait_token[3].row0, wait_token[3].column}];
+  assign lower_word = gain_rdata[{wait_token[3].row1, wait_token[3].column}];
+  assign upper = frame_half ? upper_word[31:16] : upper_word[15:0];
+  assign lower = frame_half ? lower_word[31:16] : lower_word[15:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      blend_valid <= 1'b0;
+      product_valid <= 1'b0;
+      column_valid <= 1'b0;
+    end else begin
+      blend_valid <= wait_valid[3] & ~flush;
+      product_valid <= blend_valid & ~flush;
+      column_valid <= product_valid & ~flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    blend_first <= wait_token[3].first;
+    blend_after_top <= wait_token[3].after_top;
+    blend_upper <= upper;
+    blend_difference <= {1'b0, lower} - {1'b0, upper};
+    blend_weight <= wait_token[3].weight;
+
+    product_first <= blend_first;
+    product_after_top <= blend_after_top;
+    product_upper <= blend_upper;
+    product_low <= 26'($signed(blend_difference) * $signed({1'b0, blend_weight[7:0]}));
+    product_high <= 26'($signed(blend_difference) * $signed({1'b0, blend_weight[15:8]}));
+
+    column_first <= product_first;
+    column_after_top <= product_after_top;
+    column_gain <= column_sum[31:16];
+  end
+
+  assign column_sum = {2'b0, product_upper, 16'd0} + {product_high, 8'd0} + {{8{product_low[25]}}, product_low};
+
+  // HORIZONTAL STEP
+  logic [15:0] left_gain;
+  logic        scale_valid;
+  logic        scale_top;
+  logic [15:0] scale_gain;
+  logic [16:0] scale_difference;
+  logic        sum_valid;
+  logic        sum_top;
+  logic [15:0] sum_gain;
+  logic [24:0] sum_low;
+  logic [22:0] sum_high;
+  logic [29:0] segment_sum;
+
+  assign left_gain = column_first ? column_gain : (column_after_top ? top_gain1 : previous_gain);
+
+  always_ff @(posedge clk) begin
+    if (column_valid) begin
+      previous_gain <= column_gain;
+    end
+  end
+
+  // The first cell's step enters here in the cycle after the SOF, when the
+  // flush has emptied the stages behind it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scale_valid <= 1'b0;
+      scale_top <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_top <= 1'b0;
+    end else begin
+      scale_valid <= column_valid & ~flush;
+      scale_top <= start_q & ~start;
+      sum_valid <= scale_valid & ~flush;
+      sum_top <= scale_top & ~start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_gain <= start_q ? top_gain0 : left_gain;
+    scale_difference <= start_q ? {1'b0, top_gain1} - {1'b0, top_gain0} : {1'b0, column_gain} - {1'b0, left_gain};
+
+    sum_gain <= scale_gain;
+    sum_low <= 25'($signed(scale_difference) * $signed({1'b0, recip_width[6:0]}));
+    sum_high <= 23'($signed(scale_difference) * $signed({1'b0, recip_width[12:7]}));
+  end
+
+  assign segment_sum = {sum_high, 7'd0} + {{5{sum_low[24]}}, sum_low};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      top_ready <= 1'b0;
+    end else if (start) begin
+      top_ready <= 1'b0;
+    end else if (sum_top) begin
+      top_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_top) begin
+      top_step <= segment_sum;
+    end
+  end
+
+  // SEGMENT QUEUE
+  // The head is always entry 0, so the beat side reads it without a mux.
+  logic push;
+
+  assign push = sum_valid & ~flush;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_count <= '0;
+      outstanding <= '0;
+    end else if (flush) begin
+      queue_count <= '0;
+      outstanding <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+      outstanding <= outstanding + 3'(issue) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (pop) begin
+        if (push && index == int'(queue_count) - 1) begin
+          queue[index] <= '{gain: sum_gain, step: segment_sum};
+        end else if (index < QUEUE_DEPTH - 1) begin
+          queue[index] <= queue[index + 1];
+        end
+      end else if (push && index == int'(queue_count)) begin
+        queue[index] <= '{gain: sum_gain, step: segment_sum};
+      end
+    end
+  end
+
+  // CHECKS
+  queue_never_starves: assert property (@(posedge clk) disable iff (reset) !miss);
+  queue_never_overflows: assert property (@(posedge clk) disable iff (reset) !(push && !pop && queue_count == 3'(QUEUE_DEPTH)));
+
+endmodule
