@@ -1,0 +1,436 @@
+// Tile luminance meter: linearizes each beat, sums it per tile and normalizes every completed tile.
+module lum_meter
+  import anteater_pkg::*;
+#(
+  parameter int TILE_COLUMNS = 30
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             beat_valid,
+  input  logic             beat_sof,
+  input  logic             beat_ancillary,
+  input  logic             beat_last,
+  input  logic [9:0]       beat_y0,
+  input  logic [9:0]       beat_y1,
+  input  geom_t            geom,
+  input  logic             enable,
+  output logic [1:0]       lin_req,
+  output logic [1:0][5:0]  lin_address,
+  input  logic [1:0][63:0] lin_rdata,
+  output logic             tile_valid,
+  output logic [4:0]       tile_column,
+  output logic [4:0]       tile_row,
+  output logic [15:0]      tile_mean,
+  output logic [14:0]      tile_pixels,
+  output logic             busy
+);
+
+  localparam int LOOKUP_STAGES = 3;  // table read latency
+
+  typedef struct packed {
+    logic            load;       // first inside beat of the tile
+    logic [4:0]      column;
+    logic [1:0][3:0] y_low;
+  } lookup_t;
+
+  typedef struct packed {
+    logic [4:0]  row;
+    logic [14:0] pixels;
+    norm_t       norm;
+  } tile_record_t;
+
+  // FRAME GEOMETRY
+  // Latched at the SOF beat and held for the whole frame, because the inputs may
+  // move on to the next frame while tiles of this one are still in the pipeline.
+  logic        active;
+  logic        frame_start;
+  logic        geom_clock;
+  logic        enable_q;
+  logic        measuring;
+  logic [10:0] active_width_q;
+  logic [10:0] active_height_q;
+  logic [7:0]  tile_width_q;
+  logic [7:0]  tile_height_q;
+  logic [4:0]  cols_used_q;
+  logic [4:0]  rows_used_q;
+  logic [7:0]  last_width_q;
+  logic [7:0]  last_height_q;
+  norm_t [3:0] norm_q;
+
+  assign active = beat_valid & ~beat_ancillary;
+  assign frame_start = active & beat_sof;
+
+  clock_gate u_geom_gate (
+    .clk     (clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (geom_clock)
+  );
+
+  always_ff @(posedge geom_clock) begin
+    active_width_q <= geom.active_width;
+    active_height_q <= geom.active_height;
+    tile_width_q <= geom.tile_width;
+    tile_height_q <= geom.tile_height;
+    cols_used_q <= geom.cols_used;
+    rows_used_q <= geom.rows_used;
+    last_width_q <= geom.last_width;
+    last_height_q <= geom.last_height;
+    norm_q <= geom.norm;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable_q <= 1'b0;
+    end else if (frame_start) begin
+      enable_q <= enable;
+    end
+  end
+
+  assign measuring = frame_start ? enable : enable_q;
+
+  // RASTER POSITION
+  // The latch still holds the previous frame during the SOF beat. The height comes
+  // from the input there, and the SOF beat is inside for every legal width.
+  logic [10:0] active_height;
+  logic [10:0] x;
+  logic [10:0] y;
+  logic        in_raster;
+  logic        inside_raster;
+
+  assign active_height = frame_start ? geom.active_height : active_height_q;
+
+  raster_pos u_raster_pos (
+    .clk            (clk),
+    .reset          (reset),
+    .beat_valid     (beat_valid),
+    .beat_sof       (beat_sof),
+    .beat_ancillary (beat_ancillary),
+    .beat_last      (beat_last),
+    .active_width   (active_width_q),
+    .active_height  (active_height),
+    .x              (x),
+    .y              (y),
+    .active         (),
+    .frame_open     (),
+    .in_raster      (in_raster),
+    .frame_end      (),
+    .early_close    ()
+  );
+
+  assign inside_raster = frame_start | in_raster;
+
+  // TILE POSITION
+  logic [5:0]  tile_beat_q;     // beat within the tile line
+  logic [4:0]  column_q;
+  logic [6:0]  tile_line_q;     // line within the tile row
+  logic [4:0]  row_q;
+  logic [4:0]  band_columns_q;  // columns covered by every earlier line of the tile row
+  logic [5:0]  tile_beat;
+  logic [4:0]  column;
+  logic [6:0]  tile_line;
+  logic [4:0]  row;
+  logic        first_line;
+  logic        column_end;
+  logic        band_end;
+  logic        line_reaches_end;
+  logic        row_end;
+  logic        used;
+  logic [4:0]  covered;
+  logic        in_tile;
+  logic        complete;
+
+  assign tile_beat = frame_start ? '0 : tile_beat_q;
+  assign column = frame_start ? '0 : column_q;
+  assign tile_line = frame_start ? '0 : tile_line_q;
+  assign row = frame_start ? '0 : row_q;
+  assign first_line = (tile_line == '0);
+
+  // No tile ends at the SOF beat, so the stale latch is kept out of these terms there.
+  assign column_end = ~frame_start & ({1'b0, tile_beat} + 7'd1 == tile_width_q[7:1]);
+  assign band_end = ~frame_start & ({1'b0, tile_line} + 8'd1 == tile_height_q);
+  assign line_reaches_end = ~frame_start & ({1'b0, x} + 12'd2 >= {1'b0, active_width_q});
+  assign row_end = band_end | (y + 11'd1 == active_height);
+  assign used = frame_start | ((column != cols_used_q) & (row != rows_used_q));
+
+  // A line that stops short leaves every tile right of its end incomplete for the whole tile row.
+  assign covered = (line_reaches_end | (column == cols_used_q)) ? 5'd31 : column + 5'(column_end);
+
+  assign in_tile = inside_raster & measuring & used;
+  assign complete = in_tile & (column_end | line_reaches_end) & row_end & (first_line | (column < band_columns_q));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_beat_q <= '0;
+      column_q <= '0;
+      tile_line_q <= '0;
+      row_q <= '0;
+      band_columns_q <= '0;
+    end else if (active) begin
+      tile_beat_q <= (beat_last | column_end) ? '0 : tile_beat + 6'd1;
+      if (beat_last) begin
+        column_q <= '0;
+      end else if (column_end && column != cols_used_q) begin
+        column_q <= column + 5'd1;
+      end else begin
+        column_q <= column;
+      end
+      if (beat_last && band_end) begin
+        tile_line_q <= '0;
+        row_q <= (row == rows_used_q) ? row : row + 5'd1;
+      end else begin
+        tile_line_q <= beat_last ? tile_line + 7'd1 : tile_line;
+        row_q <= row;
+      end
+      if (beat_last) begin
+        band_columns_q <= (first_line || covered < band_columns_q) ? covered : band_columns_q;
+      end
+    end
+  end
+
+  // TABLE LOOKUP
+  assign lin_req = {2{in_tile}};
+  assign lin_address = {beat_y1[9:4], beat_y0[9:4]};
+
+  logic [LOOKUP_STAGES:1]    lookup_in_tile;
+  logic [LOOKUP_STAGES:1]    lookup_complete;
+  lookup_t [LOOKUP_STAGES:1] lookup;
+  logic [4:0]                position_row;
+  logic                      position_last_row;
+  logic                      position_last_column;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_in_tile <= '0;
+      lookup_complete <= '0;
+    end else begin
+      lookup_in_tile <= {lookup_in_tile[LOOKUP_STAGES-1:1], in_tile};
+      lookup_complete <= {lookup_complete[LOOKUP_STAGES-1:1], complete};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup[1].load <= (tile_beat == '0) & first_line;
+    lookup[1].column <= column;
+    lookup[1].y_low <= {beat_y1[3:0], beat_y0[3:0]};
+    for (int stage = 2; stage <= LOOKUP_STAGES; stage++) begin
+      lookup[stage] <= lookup[stage - 1];
+    end
+    position_row <= row;
+    position_last_row <= (row == rows_used_q - 5'd1);
+    position_last_column <= (column == cols_used_q - 5'd1);
+  end
+
+  // TILE RECORDS
+  // One record per column parity, written one cycle after the completing beat while the
+  // latch still holds its frame. Tiles of one parity complete at least 8 cycles apart and a
+  // record is last read 8 cycles after its tile completed, so two records are enough.
+  tile_record_t       record_data;
+  tile_record_t [1:0] record;
+  logic [1:0]         record_write;
+  logic [1:0]         record_clock;
+  logic [7:0]         record_width;
+  logic [7:0]         record_height;
+  logic [15:0]        record_area;
+
+  assign record_width = position_last_column ? last_width_q : tile_width_q;
+  assign record_height = position_last_row ? last_height_q : tile_height_q;
+  assign record_data.row = position_row;
+  assign record_area = record_width * record_height;
+  assign record_data.pixels = record_area[14:0];
+  assign record_data.norm = norm_q[{position_last_row, position_last_column}];
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_record
+    assign record_write[parity] = lookup_complete[1] & (lookup[1].column[0] == parity[0]);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (record_write[parity]),
+      .scan_en (scan_en),
+      .gclk    (record_clock[parity])
+    );
+
+    tile_record_t value;
+
+    always_ff @(posedge record_clock[parity]) begin
+      value <= record_data;
+    end
+
+    assign record[parity] = value;
+  end
+
+  // LINEARIZATION
+  function automatic logic [15:0] linearize(input logic [27:0] entry, input logic [3:0] y_low);
+    logic [15:0] product;
+    logic [16:0] value;
+    product = entry[27:16] * y_low;
+    value = {1'b0, entry[15:0]} + {5'b0, product[15:4]};
+    return value[16] ? 16'hFFFF : value[15:0];
+  endfunction
+
+  logic             linear_in_tile;
+  logic             linear_load;
+  logic             linear_complete;
+  logic [4:0]       linear_column;
+  logic [1:0][15:0] linear_value;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      linear_in_tile <= 1'b0;
+      linear_complete <= 1'b0;
+    end else begin
+      linear_in_tile <= lookup_in_tile[LOOKUP_STAGES];
+      linear_complete <= lookup_complete[LOOKUP_STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    linear_load <= lookup[LOOKUP_STAGES].load;
+    linear_column <= lookup[LOOKUP_STAGES].column;
+    for (int lane = 0; lane < 2; lane++) begin
+      linear_value[lane] <= linearize(lin_rdata[lane][27:0], lookup[LOOKUP_STAGES].y_low[lane]);
+    end
+  end
+
+  // BEAT SUM AND OPERAND SELECT
+  // The column select is registered ahead of the add. A beat for the column being
+  // written in the same cycle takes the new sum instead of the stale accumulator.
+  logic                          gather_in_tile;
+  logic                          gather_load;
+  logic                          gather_complete;
+  logic [4:0]                    gather_column;
+  logic [16:0]                   gather_beat;
+  logic [29:0]                   gather_operand;
+  logic [29:0]                   sum;
+  logic [TILE_COLUMNS-1:0][29:0] accumulator;
+  logic [29:0]                   selected;
+  logic                          forward;
+
+  assign forward = gather_in_tile & (gather_column == linear_column);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gather_in_tile <= 1'b0;
+      gather_complete <= 1'b0;
+    end else begin
+      gather_in_tile <= linear_in_tile;
+      gather_complete <= linear_complete;
+    end
+  end
+
+  // Columns past the grid select nothing, because no beat ever uses them.
+  always_comb begin
+    selected = '0;
+    for (int index = 0; index < TILE_COLUMNS; index++) begin
+      selected |= (linear_column == 5'(index)) ? accumulator[index] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gather_load <= linear_load;
+    gather_column <= linear_column;
+    gather_beat <= {1'b0, linear_value[0]} + {1'b0, linear_value[1]};
+    gather_operand <= forward ? sum : selected;
+  end
+
+  // COLUMN ACCUMULATORS
+  logic [TILE_COLUMNS-1:0] column_write;
+  logic [TILE_COLUMNS-1:0] column_clock;
+
+  assign sum = (gather_load ? 30'd0 : gather_operand) + {13'b0, gather_beat};
+
+  for (genvar index = 0; index < TILE_COLUMNS; index++) begin : g_column
+    assign column_write[index] = gather_in_tile & (gather_column == 5'(index));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (column_write[index]),
+      .scan_en (scan_en),
+      .gclk    (column_clock[index])
+    );
+
+    logic [29:0] value;
+
+    always_ff @(posedge column_clock[index]) begin
+      value <= sum;
+    end
+
+    assign accumulator[index] = value;
+  end
+
+  // NORMALIZATION
+  // The 30 x 17 product is split at bit 9 of the reciprocal and summed in the next
+  // stage. Only product bits 46:16 reach the shift. The low 9 bits of the lower partial
+  // product are product bits 8:0 and carry nothing, so they are dropped.
+  logic        total_done;
+  logic [4:0]  total_column;
+  logic [29:0] total_sum;
+  norm_t       total_norm;
+  logic        partial_done;
+  logic [4:0]  partial_column;
+  logic [29:0] partial_low;
+  logic [37:0] partial_high;
+  logic        product_done;
+  logic [4:0]  product_column;
+  logic [30:0] product;
+  logic [38:0] low_product;
+  logic [37:0] product_sum;
+  tile_record_t product_record;
+  logic [30:0] shifted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      total_done <= 1'b0;
+      partial_done <= 1'b0;
+      product_done <= 1'b0;
+      tile_valid <= 1'b0;
+    end else begin
+      total_done <= gather_complete;
+      partial_done <= total_done;
+      product_done <= partial_done;
+      tile_valid <= product_done;
+    end
+  end
+
+  assign total_norm = record[total_column[0]].norm;
+  assign low_product = total_sum * total_norm.recip[8:0];
+  assign product_sum = {8'b0, partial_low} + partial_high;
+  assign product_record = record[product_column[0]];
+  assign shifted = product >> product_record.norm.shift;
+
+  always_ff @(posedge clk) begin
+    total_column <= gather_column;
+    total_sum <= sum;
+    partial_column <= total_column;
+    partial_low <= low_product[38:9];
+    partial_high <= total_sum * total_norm.recip[16:9];
+    product_column <= partial_column;
+    product <= product_sum[37:7];
+    tile_column <= product_column;
+    tile_row <= product_record.row;
+    tile_pixels <= product_record.pixels;
+    tile_mean <= (shifted[30:16] != '0) ? 16'hFFFF : shifted[15:0];
+  end
+
+  // BUSY
+  assign busy = in_tile | (|lookup_in_tile) | linear_in_tile | gather_in_tile | total_done | partial_done | product_done | tile_valid;
+
+  // INVARIANTS
+  // Tiles of one column parity must be far enough apart for the two records.
+  logic [1:0] record_pending;
+
+  always_comb begin
+    record_pending = '0;
+    for (int stage = 2; stage <= LOOKUP_STAGES; stage++) begin
+      record_pending[lookup[stage].column[0]] |= lookup_complete[stage];
+    end
+    record_pending[linear_column[0]] |= linear_complete;
+    record_pending[gather_column[0]] |= gather_complete;
+    record_pending[total_column[0]] |= total_done;
+    record_pending[partial_column[0]] |= partial_done;
+  end
+
+  assert property (@(posedge clk) disable iff (reset) (record_write & record_pending) == '0);
+
+endmodule
