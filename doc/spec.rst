@@ -23,7 +23,7 @@ Every unit counts positions by the same rules:
 
 A frame opens at its SOF. It closes at its counted end, the active beat with ``tlast`` on line ACTIVE_HEIGHT - 1. An SOF that arrives while a frame is still open closes that frame first (an early close) and then opens the new one. Beats between a close and the next SOF are outside the active raster.
 
-Lines may be longer than ACTIVE_WIDTH. Beats past it are outside. A line that is shorter, or a frame that closes early, can leave tiles incomplete (see Luminance meter).
+Lines may be longer than ACTIVE_WIDTH. Beats past it are outside. A line that is shorter, or a frame that closes early, leaves some tiles incomplete, and an incomplete tile is neither measured nor updated in that frame.
 
 Tiles
 ~~~~~
@@ -59,7 +59,7 @@ The meter (``lum_meter``) is used twice: ``u_meter_in`` on the look-ahead stream
    SUM      = sum of beat over the inside beats of the tile   30 bits
    mean     = min(65535, (SUM * NORM.RECIP) >> (16 + NORM.SHIFT))
 
-Lane 0 of the input meter reads ``u_lin_ram[0]`` and lane 1 reads ``u_lin_ram[1]``. The output meter uses ``u_lin_ram[2]`` and ``u_lin_ram[3]``. A tile is complete at the beat that holds its last pixel, x = min((c + 1) TW, AW) - 2 on line min((r + 1) TH, AH) - 1. The meter keeps one accumulator per tile column. The first inside beat of a tile loads the accumulator, and later beats add to it, so a tile that was left incomplete never leaks into the next row or frame. A tile whose last beat arrives is measured with the beats it received, so beats missing from a short line are simply not in its sum. A tile whose last beat never arrives in the frame is not measured. A tile is measured only in an enabled frame.
+Lane 0 of the input meter reads ``u_lin_ram[0]`` and lane 1 reads ``u_lin_ram[1]``. The output meter uses ``u_lin_ram[2]`` and ``u_lin_ram[3]``. A tile is complete at the beat that holds its last pixel, x = min((c + 1) TW, AW) - 2 on line min((r + 1) TH, AH) - 1. The meter keeps one accumulator per tile column. The first inside beat of a tile loads the accumulator, and later beats add to it, so a tile that was left incomplete never leaks into the next row or frame. A tile is measured only if every one of its beats arrived in the frame, and only in an enabled frame.
 
 The input meter hands each completed tile to the history updater. The output meter writes each completed tile's mean into bits 15:0 of the tile's output record with a bit mask, so the integrator bits are not touched.
 
