@@ -14,6 +14,7 @@ rtl/frame_ctrl.sv
 rtl/lum_meter.sv
 rtl/tile_history.sv
 rtl/flash_predictor.sv
+rtl/tile_walker.sv
 rtl/gain_ctrl.sv
 rtl/gain_interp.sv
 rtl/pixel_limiter.sv

@@ -1,0 +1,518 @@
+// Frame pairing, configuration copies, sweep scheduling, initialization and status.
+module frame_ctrl
+  import anteater_pkg::*;
+#(
+  parameter int TILE_COLUMNS = 30
+) (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        la_valid,
+  input  logic        la_sof,
+  input  logic        la_ancillary,
+  input  logic        la_last,
+  input  logic        dv_valid,
+  input  logic        dv_sof,
+  input  logic        dv_ancillary,
+  input  logic        dv_last,
+  input  logic        out_valid,
+  input  logic        out_sof,
+  input  logic        out_ancillary,
+  input  logic        out_last,
+
+  output cfg_t        la_cfg,
+  output logic        la_fresh,
+  output logic [7:0]  la_stamp,
+  output geom_t       dv_geom,
+  output logic        dv_enable,
+  output logic        dv_half,
+  output geom_t       frame_geom,
+  output logic        frame_enable,
+
+  input  logic        meter_in_busy,
+  input  logic        history_busy,
+  input  logic        meter_out_busy,
+  output logic        predictor_clear,
+  input  logic [21:0] predictor_area,
+  input  logic        predictor_violation,
+
+  output logic        sweep_start,
+  input  logic        sweep_busy,
+  input  logic        sweep_done,
+  output logic [4:0]  sweep_cols,
+  output logic [4:0]  sweep_rows,
+  output logic [2:0]  sweep_flash_limit,
+  output loop_t       sweep_loop,
+  output logic        sweep_fresh,
+  output logic        sweep_violation,
+  output logic        sweep_trim,
+  output logic        sweep_half,
+
+  output logic        init_active,
+  output logic [7:0]  init_address,
+  output logic        core_ready,
+  output logic        core_bypass,
+
+  output logic        copy_enable,
+  output logic        copy_once,
+  input  logic        copy_valid,
+  input  cfg_t        copy_cfg,
+  output status_t     status
+);
+
+  // INITIALIZATION PASS
+  logic       init_active_q;
+  logic [7:0] init_address_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_active_q <= 1'b1;
+      init_address_q <= '0;
+    end else if (init_active_q) begin
+      init_active_q <= init_address_q != 8'hFF;
+      init_address_q <= init_address_q + 8'd1;
+    end
+  end
+
+  assign init_active = init_active_q;
+  assign init_address = init_address_q;
+  assign core_ready = ~init_active_q;
+
+  // LOOK-AHEAD STREAM
+  logic la_start;
+  logic la_open;
+  logic la_end;
+  logic la_early;
+  logic la_close;
+
+  assign la_start = la_valid & ~la_ancillary & la_sof;
+  assign la_close = la_end | la_early;
+
+  raster_pos u_la_position (
+    .clk            (clk),
+    .reset          (reset),
+    .beat_valid     (la_valid),
+    .beat_sof       (la_sof),
+    .beat_ancillary (la_ancillary),
+    .beat_last      (la_last),
+    .active_width   (la_cfg.geom.active_width),
+    .active_height  (la_cfg.geom.active_height),
+    .x              (),
+    .y              (),
+    .active         (),
+    .frame_open     (la_open),
+    .in_raster      (),
+    .frame_end      (la_end),
+    .early_close    (la_early)
+  );
+
+  // PENDING COPY
+  // Until the first copy, frames run disabled at the reset size of the registers. Only the
+  // fields that decide a frame's end and its fresh bit are reset.
+  cfg_t pending_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_q.enable <= 1'b0;
+      pending_q.geom.active_width <= 11'd1920;
+      pending_q.geom.active_height <= 11'd1080;
+      pending_q.geom.tile_width <= 8'd64;
+      pending_q.geom.tile_height <= 8'd64;
+    end else if (copy_valid) begin
+      pending_q <= copy_cfg;
+    end
+  end
+
+  // A copy in flight when a frame opens lands during the frame and waits for the next SOF.
+  assign copy_enable = core_ready & ~la_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy_once <= 1'b0;
+    end else begin
+      copy_once <= la_early;
+    end
+  end
+
+  // LOOK-AHEAD COPY
+  cfg_t       look_q;
+  logic       fresh_q;
+  logic       first_q;
+  logic [7:0] stamp_q;
+  logic       fresh_now;
+
+  assign fresh_now = first_q
+                   | (pending_q.enable != look_q.enable)
+                   | (pending_q.geom.active_width != look_q.geom.active_width)
+                   | (pending_q.geom.active_height != look_q.geom.active_height)
+                   | (pending_q.geom.tile_width != look_q.geom.tile_width)
+                   | (pending_q.geom.tile_height != look_q.geom.tile_height);
+
+  // Only the enable bit is reset. The other fields hold until the first SOF loads them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      look_q.enable <= 1'b0;
+    end else if (la_start) begin
+      look_q <= pending_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh_q <= 1'b0;
+      first_q <= 1'b1;
+      stamp_q <= '0;
+    end else if (la_start) begin
+      fresh_q <= fresh_now;
+      first_q <= 1'b0;
+      stamp_q <= stamp_q + 8'd1;
+    end
+  end
+
+  assign la_cfg = la_start ? pending_q : look_q;
+  assign la_fresh = la_start ? fresh_now : fresh_q;
+  assign la_stamp = la_start ? stamp_q + 8'd1 : stamp_q;
+
+  // SWEEP PENDING COPY
+  // The closing frame's settings are taken at the close, because an early close replaces the
+  // look-ahead copy in the same cycle. A frame that ends on its own SOF beat is in the
+  // look-ahead copy only a cycle later, so it is taken then. The predictor result follows
+  // once the last tile is in, and no sweep may start in between.
+  logic       end_at_start;
+  logic       end_at_start_q;
+  logic       take_closing;
+  geom_t      next_geom_q;
+  logic       next_enable_q;
+  loop_t      next_loop_q;
+  logic [2:0] next_flash_limit_q;
+  logic       next_fresh_q;
+  logic       next_violation_q;
+  logic       close_wait_q;       // closed, waiting for its last tile
+  logic       next_valid_q;       // a sweep is pending
+  logic       capture;
+  logic       clear_wait_q;
+  logic       sweep_begin;
+
+  assign end_at_start = la_end & la_start & ~la_early;
+  assign take_closing = (la_close & ~end_at_start) | end_at_start_q;
+  assign capture = close_wait_q & ~meter_in_busy & ~history_busy;
+
+  always_ff @(posedge clk) begin
+    if (take_closing) begin
+      next_geom_q <= look_q.geom;
+      next_loop_q <= look_q.loop;
+      next_flash_limit_q <= look_q.detect.flash_limit;
+      next_fresh_q <= fresh_q;
+    end
+    if (capture) begin
+      next_violation_q <= predictor_violation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_enable_q <= 1'b0;
+      end_at_start_q <= 1'b0;
+      close_wait_q <= 1'b0;
+      next_valid_q <= 1'b0;
+    end else begin
+      end_at_start_q <= end_at_start;
+      if (take_closing) begin
+        next_enable_q <= look_q.enable;
+      end
+      close_wait_q <= la_close | (close_wait_q & ~capture);
+      if (capture) begin
+        next_valid_q <= 1'b1;
+      end else if (sweep_begin) begin
+        next_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // The predictor clear of a frame that opens while the previous one is still draining waits
+  // for that frame's capture, so the tail of the old area is not lost.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_wait_q <= 1'b0;
+    end else if (la_start) begin
+      clear_wait_q <= pending_q.enable & (close_wait_q | la_early);
+    end else if (capture) begin
+      clear_wait_q <= 1'b0;
+    end
+  end
+
+  assign predictor_clear = (la_start & pending_q.enable & ~close_wait_q & ~la_early)
+                         | (capture & clear_wait_q);
+
+  // DELAYED AND CORRECTED STREAMS
+  logic dv_start;
+  logic dv_open;
+  logic out_start;
+  logic out_open;
+  logic out_end;
+  logic out_early;
+  logic out_expect_q;     // a delayed SOF has not yet left the pipeline
+  logic out_enable_q;     // enable of the frame on the corrected stream
+  logic delayed_busy;
+
+  assign dv_start = dv_valid & ~dv_ancillary & dv_sof;
+  assign out_start = out_valid & ~out_ancillary & out_sof;
+
+  raster_pos u_dv_position (
+    .clk            (clk),
+    .reset          (reset),
+    .beat_valid     (dv_valid),
+    .beat_sof       (dv_sof),
+    .beat_ancillary (dv_ancillary),
+    .beat_last      (dv_last),
+    .active_width   (dv_geom.active_width),
+    .active_height  (dv_geom.active_height),
+    .x              (),
+    .y              (),
+    .active         (),
+    .frame_open     (dv_open),
+    .in_raster      (),
+    .frame_end      (),
+    .early_close    ()
+  );
+
+  raster_pos u_out_position (
+    .clk            (clk),
+    .reset          (reset),
+    .beat_valid     (out_valid),
+    .beat_sof       (out_sof),
+    .beat_ancillary (out_ancillary),
+    .beat_last      (out_last),
+    .active_width   (frame_geom.active_width),
+    .active_height  (frame_geom.active_height),
+    .x              (),
+    .y              (),
+    .active         (),
+    .frame_open     (out_open),
+    .in_raster      (),
+    .frame_end      (out_end),
+    .early_close    (out_early)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_expect_q <= 1'b0;
+      out_enable_q <= 1'b0;
+    end else begin
+      out_expect_q <= dv_start | (out_expect_q & ~out_start);
+      if (out_start) begin
+        out_enable_q <= frame_enable;
+      end
+    end
+  end
+
+  assign delayed_busy = dv_open | out_expect_q | out_open;
+
+  logic token_half_q;
+  logic delayed_enable_q;
+  logic delayed_half_q;
+
+  // SWEEP SCHEDULE
+  // A disabled frame touches no memory, so its token goes out as soon as the sweep before it
+  // has finished, without waiting for the delayed stream.
+  logic  running_q;
+  geom_t sweep_geom_q;
+  logic  sweep_enable_q;
+  logic  sweep_finish;
+  logic  trim_q;
+  logic  units_idle;
+
+  // A sweep may also run beside a delayed frame that opened after the pending close and
+  // reads the newest token's half, so delayed frames that never reach their counted end
+  // cannot stop the sweeps. The top arbitrates the output meter's record writes then.
+  logic  beside_q;
+  logic  reads_newest;
+
+  assign reads_newest = ~delayed_enable_q | (delayed_half_q == token_half_q);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beside_q <= 1'b0;
+    end else if (la_close) begin
+      beside_q <= 1'b0;
+    end else if (dv_start) begin
+      beside_q <= next_valid_q | close_wait_q;
+    end
+  end
+
+  assign units_idle = ~meter_in_busy & ~history_busy & ~meter_out_busy;
+  assign sweep_begin = next_valid_q & ~close_wait_q & ~running_q & core_ready
+                     & (~next_enable_q
+                        | (units_idle & ~delayed_busy)
+                        | (~meter_in_busy & ~history_busy & beside_q & reads_newest));
+  assign sweep_start = sweep_begin & next_enable_q;
+  assign sweep_finish = running_q & (sweep_done | ~sweep_enable_q);
+
+  always_ff @(posedge clk) begin
+    if (sweep_begin) begin
+      sweep_geom_q <= next_geom_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running_q <= 1'b0;
+      sweep_enable_q <= 1'b0;
+      trim_q <= 1'b0;
+    end else begin
+      if (sweep_begin) begin
+        running_q <= 1'b1;
+        sweep_enable_q <= next_enable_q;
+      end else if (sweep_finish) begin
+        running_q <= 1'b0;
+      end
+      if (sweep_start) begin
+        trim_q <= 1'b0;
+      end else if ((out_end | out_early) & out_enable_q) begin
+        trim_q <= 1'b1;
+      end
+    end
+  end
+
+  assign sweep_cols = next_geom_q.cols_used;
+  assign sweep_rows = next_geom_q.rows_used;
+  assign sweep_flash_limit = next_flash_limit_q;
+  assign sweep_loop = next_loop_q;
+  assign sweep_fresh = next_fresh_q;
+  assign sweep_violation = next_violation_q;
+  assign sweep_trim = trim_q;
+
+  // TOKEN
+  // sweep_half also sets the gain write mask, so it must hold for the whole sweep. The token
+  // half changes only when a sweep finishes, which keeps it steady.
+  geom_t      token_geom_q;
+  logic       token_enable_q;
+  logic       token_new_q;
+  logic [2:0] token_wait_q;
+  logic       token_visible;
+  logic       take;
+
+  assign sweep_half = ~token_half_q;
+  assign token_visible = token_new_q & (token_wait_q == 3'd0);
+  assign take = dv_start & token_visible;
+
+  always_ff @(posedge clk) begin
+    if (sweep_finish) begin
+      token_geom_q <= sweep_geom_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      token_enable_q <= 1'b0;
+      token_half_q <= 1'b0;
+      token_new_q <= 1'b0;
+      token_wait_q <= '0;
+    end else if (sweep_finish) begin
+      token_enable_q <= sweep_enable_q;
+      token_half_q <= token_half_q ^ sweep_enable_q;
+      token_new_q <= 1'b1;
+      token_wait_q <= 3'd7;
+    end else begin
+      if (take) begin
+        token_new_q <= 1'b0;
+      end
+      if (token_wait_q != 3'd0) begin
+        token_wait_q <= token_wait_q - 3'd1;
+      end
+    end
+  end
+
+  // DELAYED COPY
+  // Until the first token the delayed height is one line, so the delayed frames close quickly
+  // and cannot hold off the first sweep.
+  geom_t delayed_geom_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      delayed_geom_q.active_height <= 11'd1;
+    end else if (take) begin
+      delayed_geom_q <= token_geom_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      delayed_enable_q <= 1'b0;
+      delayed_half_q <= 1'b0;
+    end else if (take) begin
+      delayed_enable_q <= token_enable_q;
+      delayed_half_q <= token_half_q;
+    end
+  end
+
+  assign frame_geom = delayed_geom_q;
+  assign dv_geom = take ? token_geom_q : delayed_geom_q;
+  assign frame_enable = delayed_enable_q;
+  assign dv_enable = take ? token_enable_q : delayed_enable_q;
+  assign dv_half = take ? token_half_q : delayed_half_q;
+
+  // STATUS
+  logic        violation_q;
+  logic [21:0] flash_area_q;
+  logic [7:0]  violation_count_q;
+  logic [7:0]  late_count_q;
+  logic        late;
+
+  assign late = dv_start & ~token_visible & (next_valid_q | close_wait_q | running_q);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      violation_q <= 1'b0;
+      flash_area_q <= '0;
+      violation_count_q <= '0;
+      late_count_q <= '0;
+    end else begin
+      if (capture & next_enable_q) begin
+        violation_q <= predictor_violation;
+        flash_area_q <= predictor_area;
+      end
+      if (sweep_start & next_violation_q) begin
+        violation_count_q <= violation_count_q + 8'd1;
+      end
+      if (late) begin
+        late_count_q <= late_count_q + 8'd1;
+      end
+    end
+  end
+
+  assign status.frame = stamp_q;
+  assign status.violation = violation_q;
+  assign status.flash_area = flash_area_q;
+  assign status.violation_count = violation_count_q;
+  assign status.late_count = late_count_q;
+
+  // BYPASS
+  // Registered, because the fabric side synchronizes it.
+  logic enabled_work;
+
+  assign enabled_work = (la_open & la_cfg.enable)
+                      | (delayed_busy & (dv_enable | frame_enable | out_enable_q))
+                      | ((next_valid_q | close_wait_q) & next_enable_q)
+                      | (running_q & sweep_enable_q) | sweep_busy
+                      | meter_in_busy | history_busy | meter_out_busy
+                      | pending_q.enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_bypass <= 1'b0;
+    end else begin
+      core_bypass <= core_ready & ~enabled_work;
+    end
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(sweep_done && !(running_q && sweep_enable_q)));
+      assert (!(sweep_begin && init_active_q));
+      assert (!(copy_valid && copy_cfg.geom.cols_used > 5'(TILE_COLUMNS)));
+    end
+  end
+
+endmodule
