@@ -122,7 +122,7 @@ The sweep writes half H, the half not named by the newest published token. For e
 
 A drop in gain is taken at once, because the flash is in the frame being corrected, and the return to unity is recursive so that the correction itself does not flicker. The rounding up makes the gain reach unity. ``trim`` is true when a corrected enabled frame has ended since the previous sweep started, so MO is the re-measured output of the frame that last used G_prev. The integrator deepens the attenuation while the corrected tile still exceeds OUT_CEILING and relaxes it otherwise.
 
-The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory and publishes a token with the enable bit clear and the half unchanged.
+The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory, so it does not wait for the delayed stream: it runs as soon as no other sweep runs, and publishes a token with the enable bit clear and the half unchanged.
 
 The sweep reads word A, the output record and the gain word of a tile in one cycle and writes two of them later, so it issues a tile at most every second cycle. The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per used tile plus 64, so 2,104 cycles for 510 tiles.
 
@@ -142,14 +142,14 @@ token          when the sweep ends                          the next delayed SOF
 delayed        at a delayed SOF that finds a new token      interpolator, limiter, output meter
 =============  ===========================================  =========================
 
-A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, the input meter, updater and output meter have nothing to write, the initialization pass is over, and either:
+A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, no other sweep runs, the input meter and updater have nothing to write, the initialization pass is over, and either:
 
-- no delayed frame is in progress, or
-- the delayed frame in progress opened after the pending look-ahead frame closed, and it reads the half of the newest published token (or reads no gains, in a disabled frame).
+- no delayed frame is in progress and the output meter has nothing to write, or
+- the delayed frame in progress opened after the pending look-ahead frame closed, and it reads the half of the newest published token (or reads no gains, in a disabled frame). The output meter's record writes then win their banks.
 
 A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. In normal operation the delayed frame N - 1 is still in progress when look-ahead frame N closes, so the sweep waits for the corrected frame N - 1 and its trim sees the whole re-measured frame. The second condition only matters when delayed frames close early or never reach their counted end: the sweep then runs during the next delayed frame, in the half that frame does not read. So a dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good, and no stream can stop the sweeps.
 
-A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame, and, if a sweep is pending or running, the late-sweep counter grows by one. Until the first token after a core reset, delayed frames pass with unity gain.
+A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame, and, if a sweep is pending or running, the late-sweep counter grows by one. Until the first token after a core reset, delayed frames pass with unity gain and close after their first line. Until the first copy after a core reset, look-ahead frames are disabled and counted at the registers' reset size (1920 x 1080).
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
