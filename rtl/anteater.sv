@@ -175,7 +175,9 @@ module anteater
   logic        tbl_done;
   logic [31:0] tbl_rdata;
 
-  ahb_regs u_ahb_regs (
+  ahb_regs #(
+    .TILE_COLUMNS (TILE_COLUMNS)
+  ) u_ahb_regs (
     .clk            (clk_fab),
     .reset_n        (fab_reset_n),
     .hsel           (ahb_hsel),
@@ -724,24 +726,32 @@ module anteater
   );
 
   // GAIN MEMORIES
-  // The interpolator reads ahead of the pixels and wins every conflict.
+  // The interpolator reads ahead of the pixels and wins every conflict with the sweep.
+  // A table read, which only happens in bypass, may take the bank from the
+  // interpolator's background read of the first cell, whose words a disabled frame
+  // never uses and which is read again in the next cycle.
   logic [3:0]        gain_request;
   logic [3:0]        gain_write;
   logic [3:0][7:0]   gain_address;
   logic [3:0][31:0]  gain_wdata;
   logic [3:0][31:0]  gain_wmask;
   logic [3:0]        gain_sweep_hit;
+  logic [3:0]        gain_table_hit;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
+      gain_table_hit[bank] = tbl_req & (tbl_kind == 2'd3) & (tbl_bank == 2'(bank));
       gain_sweep_busy[bank] = init_active | gain_interp_req[bank];
       gain_sweep_hit[bank] = gain_sweep_req[bank] & ~gain_sweep_busy[bank];
-      gain_request[bank] = init_active | gain_interp_req[bank] | gain_sweep_hit[bank] | (tbl_req & (tbl_kind == 2'd3) & (tbl_bank == 2'(bank)));
+      gain_request[bank] = init_active | gain_interp_req[bank] | gain_sweep_hit[bank] | gain_table_hit[bank];
       gain_wdata[bank] = init_active ? GAIN_INIT : {gain_sweep_gain[bank], gain_sweep_gain[bank]};
       gain_wmask[bank] = init_active ? '1 : (sweep_half ? {16'hFFFF, 16'h0} : {16'h0, 16'hFFFF});
       if (init_active) begin
         gain_write[bank] = 1'b1;
         gain_address[bank] = init_address;
+      end else if (gain_table_hit[bank]) begin
+        gain_write[bank] = 1'b0;
+        gain_address[bank] = tbl_address;
       end else if (gain_interp_req[bank]) begin
         gain_write[bank] = 1'b0;
         gain_address[bank] = gain_interp_address[bank];

@@ -64,19 +64,23 @@ module frame_ctrl
   logic       init_active_q;
   logic [7:0] init_address_q;
 
+  // core_ready crosses to clk_fab, so it comes straight from a flop.
   always_ff @(posedge clk) begin
     if (reset) begin
       init_active_q <= 1'b1;
       init_address_q <= '0;
-    end else if (init_active_q) begin
-      init_active_q <= init_address_q != 8'hFF;
-      init_address_q <= init_address_q + 8'd1;
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= ~init_active_q;
+      if (init_active_q) begin
+        init_active_q <= init_address_q != 8'hFF;
+        init_address_q <= init_address_q + 8'd1;
+      end
     end
   end
 
   assign init_active = init_active_q;
   assign init_address = init_address_q;
-  assign core_ready = ~init_active_q;
 
   // LOOK-AHEAD STREAM
   logic la_start;

@@ -869,6 +869,9 @@ module tb_control;
     end
     expect_int("initialization cycles", init_cycles, 256);
     expect_true("initialization addresses 0 to 255 in order", first_address_ok == 1);
+    // core_ready is registered, so it rises one cycle after the last write.
+    expect_true("not ready in the last cycle of the pass", !core_ready);
+    @(negedge clk);
     expect_true("ready after initialization", core_ready);
     for (int a = 0; a < 256; a++) begin
       for (int b = 0; b < 2; b++) begin
