@@ -1,0 +1,109 @@
+include tools/tools.mk
+
+DESIGN := anteater
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+RTL_LIST ?= rtl/files.f
+LAYOUT_THREADS ?= 8
+SYNTH_THREADS ?= 4
+SIGNOFF_THREADS ?= 4
+OPENROAD ?= openroad
+SIGNOFF_CONFIG ?= signoff/anteater.toml
+
+export PDK_ROOT FLOW_HOME
+export RESULTS := $(BUILD)
+
+rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST))
+layout_common = flow/settings.tcl flow/open.tcl
+
+.PHONY: synth floorplan pdn place groute equivalence early check-floorplan test-check-floorplan clean FORCE
+
+synth: $(BUILD)/synth/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb $(BUILD)/place.png
+groute: $(BUILD)/groute.odb
+equivalence: $(STAMPS)/equivalence.pass
+early: $(STAMPS)/early.pass
+
+# CONTENT STAMPS
+# A stage runs again only when the sum over its inputs' contents changes, because a
+# new checkout gives every file a new date. Each stamp is renewed on every call.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Runs one step with its log, and shows the log's end when it fails.
+define run
+	@echo "$(1): $(LOGS)/$(1).log"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(RTL_LIST) $(rtl_files) constraints/func.sdc tools/synth.tcl flow/settings.tcl)
+
+$(BUILD)/synth/synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(BUILD)/synth
+	$(call run,synth,env RTL_FILES=$(RTL_LIST) SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE))
+
+# LAYOUT
+$(STAMPS)/floorplan.sum: $(BUILD)/synth/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc $(layout_common))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+$(STAMPS)/pdn.sum: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(layout_common))
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.sum
+	$(call run,pdn,$(LAYOUT) flow/pdn.tcl)
+
+$(STAMPS)/place.sum: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl constraints/func.sdc $(layout_common))
+
+$(BUILD)/place.odb: $(STAMPS)/place.sum
+	$(call run,place,$(LAYOUT) flow/place.tcl)
+
+$(STAMPS)/groute.sum: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/groute.tcl constraints/func.sdc $(layout_common))
+
+$(BUILD)/groute.odb: $(STAMPS)/groute.sum
+	$(call run,groute,$(LAYOUT) flow/groute.tcl)
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
+	$(call run,picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
+
+# CHECKS
+$(STAMPS)/equivalence.sum: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.v $(RTL_LIST) $(rtl_files) tools/equivalence.sh)
+
+$(STAMPS)/equivalence.pass: $(STAMPS)/equivalence.sum
+	$(call run,equivalence,$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/place.v $(RTL_LIST) $(BUILD)/synth/stages)
+	@touch $@
+
+$(STAMPS)/early.sum: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.def $(SIGNOFF_CONFIG) signoff/anteater.limits.toml constraints/func.sdc constraints/shift.sdc)
+
+$(STAMPS)/early.pass: $(STAMPS)/early.sum
+	$(call run,early,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(BUILD)/place.def --out $(BUILD)/early)
+	@touch $@
+
+check-floorplan: $(BUILD)/place.odb
+	env CHECK_DEF=$(BUILD)/place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The check must run to its end on a floorplan that breaks its rules, and fail it.
+test-check-floorplan:
+	@mkdir -p $(LOGS)
+	@if env CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q "^check_floorplan: [0-9]* misses" $(LOGS)/bad_floorplan.log || { tail -5 $(LOGS)/bad_floorplan.log; exit 1; }
+	@grep "^MISS" $(LOGS)/bad_floorplan.log | head -5
+	@echo "check_floorplan failed the bad floorplan, as it must"
+
+clean:
+	rm -rf $(BUILD)
