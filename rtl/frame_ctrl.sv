@@ -298,19 +298,25 @@ module frame_ctrl
     .early_close    (out_early)
   );
 
+  // The corrected stream leaves by the east edge, so its open state reaches the sweep
+  // start through a flop. It then falls a cycle late, which only delays a sweep.
+  logic out_open_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       out_expect_q <= 1'b0;
       out_enable_q <= 1'b0;
+      out_open_q <= 1'b0;
     end else begin
       out_expect_q <= dv_start | (out_expect_q & ~out_start);
+      out_open_q <= out_open;
       if (out_start) begin
         out_enable_q <= frame_enable;
       end
     end
   end
 
-  assign delayed_busy = dv_open | out_expect_q | out_open;
+  assign delayed_busy = dv_open | out_expect_q | out_open_q;
 
   logic token_half_q;
   logic delayed_enable_q;

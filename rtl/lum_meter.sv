@@ -40,9 +40,39 @@ module lum_meter
     norm_t       norm;
   } tile_record_t;
 
+  // INPUT REGISTER
+  // The corrected stream reaches the output meter from across the die, so every beat
+  // is registered before the raster position and the table request see it.
+  logic       beat_valid_q;
+  logic       beat_sof_q;
+  logic       beat_ancillary_q;
+  logic       beat_last_q;
+  logic [9:0] beat_y0_q;
+  logic [9:0] beat_y1_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_sof_q <= beat_sof;
+    beat_ancillary_q <= beat_ancillary;
+    beat_last_q <= beat_last;
+    beat_y0_q <= beat_y0;
+    beat_y1_q <= beat_y1;
+  end
+
   // FRAME GEOMETRY
   // Latched at the SOF beat and held for the whole frame, because the inputs may
   // move on to the next frame while tiles of this one are still in the pipeline.
+  // geom and enable are sampled with the registered SOF beat, a cycle after it was on
+  // the inputs. On the look-ahead stream they change with that SOF, and the top's
+  // look-ahead copy already holds the same values from the next cycle to the end of
+  // the frame. The delayed frame's copy is steady through the frame.
   logic        active;
   logic        frame_start;
   logic        geom_clock;
@@ -58,8 +88,8 @@ module lum_meter
   logic [7:0]  last_height_q;
   norm_t [3:0] norm_q;
 
-  assign active = beat_valid & ~beat_ancillary;
-  assign frame_start = active & beat_sof;
+  assign active = beat_valid_q & ~beat_ancillary_q;
+  assign frame_start = active & beat_sof_q;
 
   clock_gate u_geom_gate (
     .clk     (clk),
@@ -104,10 +134,10 @@ module lum_meter
   raster_pos u_raster_pos (
     .clk            (clk),
     .reset          (reset),
-    .beat_valid     (beat_valid),
-    .beat_sof       (beat_sof),
-    .beat_ancillary (beat_ancillary),
-    .beat_last      (beat_last),
+    .beat_valid     (beat_valid_q),
+    .beat_sof       (beat_sof_q),
+    .beat_ancillary (beat_ancillary_q),
+    .beat_last      (beat_last_q),
     .active_width   (active_width_q),
     .active_height  (active_height),
     .x              (x),
@@ -168,22 +198,22 @@ module lum_meter
       row_q <= '0;
       band_columns_q <= '0;
     end else if (active) begin
-      tile_beat_q <= (beat_last | column_end) ? '0 : tile_beat + 6'd1;
-      if (beat_last) begin
+      tile_beat_q <= (beat_last_q | column_end) ? '0 : tile_beat + 6'd1;
+      if (beat_last_q) begin
         column_q <= '0;
       end else if (column_end && column != cols_used_q) begin
         column_q <= column + 5'd1;
       end else begin
         column_q <= column;
       end
-      if (beat_last && band_end) begin
+      if (beat_last_q && band_end) begin
         tile_line_q <= '0;
         row_q <= (row == rows_used_q) ? row : row + 5'd1;
       end else begin
-        tile_line_q <= beat_last ? tile_line + 7'd1 : tile_line;
+        tile_line_q <= beat_last_q ? tile_line + 7'd1 : tile_line;
         row_q <= row;
       end
-      if (beat_last) begin
+      if (beat_last_q) begin
         band_columns_q <= (first_line || covered < band_columns_q) ? covered : band_columns_q;
       end
     end
@@ -191,7 +221,7 @@ module lum_meter
 
   // TABLE LOOKUP
   assign lin_req = {2{in_tile}};
-  assign lin_address = {beat_y1[9:4], beat_y0[9:4]};
+  assign lin_address = {beat_y1_q[9:4], beat_y0_q[9:4]};
 
   logic [LOOKUP_STAGES:1]    lookup_in_tile;
   logic [LOOKUP_STAGES:1]    lookup_complete;
@@ -213,7 +243,7 @@ module lum_meter
   always_ff @(posedge clk) begin
     lookup[1].load <= (tile_beat == '0) & first_line;
     lookup[1].column <= column;
-    lookup[1].y_low <= {beat_y1[3:0], beat_y0[3:0]};
+    lookup[1].y_low <= {beat_y1_q[3:0], beat_y0_q[3:0]};
     for (int stage = 2; stage <= LOOKUP_STAGES; stage++) begin
       lookup[stage] <= lookup[stage - 1];
     end
@@ -360,22 +390,26 @@ module lum_meter
   end
 
   // NORMALIZATION
-  // The 30 x 17 product is split at bit 9 of the reciprocal and summed in the next
-  // stage. Only product bits 46:16 reach the shift. The low 9 bits of the lower partial
-  // product are product bits 8:0 and carry nothing, so they are dropped.
+  // The reciprocal is taken from the record one stage early, so the product starts
+  // from flops. The 30 x 17 product is split into four partial products by RECIP bits
+  // 16:13, 12:9, 8:4 and 3:0, and the next stage adds them. Only product bits 46:16
+  // reach the shift. The low 4 bits of the last partial product are product bits 3:0
+  // and carry nothing, so they are dropped.
   logic        total_done;
   logic [4:0]  total_column;
   logic [29:0] total_sum;
-  norm_t       total_norm;
+  logic [16:0] total_recip;
   logic        partial_done;
   logic [4:0]  partial_column;
-  logic [29:0] partial_low;
-  logic [37:0] partial_high;
+  logic [33:0] partial_13;     // total x RECIP[16:13]
+  logic [33:0] partial_9;      // total x RECIP[12:9]
+  logic [34:0] partial_4;      // total x RECIP[8:4]
+  logic [29:0] partial_0;      // total x RECIP[3:0], bits 33:4
+  logic [33:0] low_product;
   logic        product_done;
   logic [4:0]  product_column;
   logic [30:0] product;
-  logic [38:0] low_product;
-  logic [37:0] product_sum;
+  logic [42:0] product_sum;    // product bits 46:4
   tile_record_t product_record;
   logic [30:0] shifted;
 
@@ -393,20 +427,22 @@ module lum_meter
     end
   end
 
-  assign total_norm = record[total_column[0]].norm;
-  assign low_product = total_sum * total_norm.recip[8:0];
-  assign product_sum = {8'b0, partial_low} + partial_high;
+  assign low_product = total_sum * total_recip[3:0];
+  assign product_sum = {partial_13, 9'b0} + {4'b0, partial_9, 5'b0} + {8'b0, partial_4} + {13'b0, partial_0};
   assign product_record = record[product_column[0]];
   assign shifted = product >> product_record.norm.shift;
 
   always_ff @(posedge clk) begin
     total_column <= gather_column;
     total_sum <= sum;
+    total_recip <= record[gather_column[0]].norm.recip;
     partial_column <= total_column;
-    partial_low <= low_product[38:9];
-    partial_high <= total_sum * total_norm.recip[16:9];
+    partial_13 <= total_sum * total_recip[16:13];
+    partial_9 <= total_sum * total_recip[12:9];
+    partial_4 <= total_sum * total_recip[8:4];
+    partial_0 <= low_product[33:4];
     product_column <= partial_column;
-    product <= product_sum[37:7];
+    product <= product_sum[42:12];
     tile_column <= product_column;
     tile_row <= product_record.row;
     tile_pixels <= product_record.pixels;
@@ -414,7 +450,12 @@ module lum_meter
   end
 
   // BUSY
-  assign busy = in_tile | (|lookup_in_tile) | linear_in_tile | gather_in_tile | total_done | partial_done | product_done | tile_valid;
+  // A beat on the inputs that can be measured already counts, so busy rises in the
+  // cycle the beat arrives, as it did before the input register.
+  logic beat_arriving;
+
+  assign beat_arriving = beat_valid & ~beat_ancillary & (enable | enable_q);
+  assign busy = beat_arriving | in_tile | (|lookup_in_tile) | linear_in_tile | gather_in_tile | total_done | partial_done | product_done | tile_valid;
 
   // INVARIANTS
   // Tiles of one column parity must be far enough apart for the two records.
