@@ -126,16 +126,19 @@ place [macro u_orec_ram 0] [expr {$west_edge - $width(orec)}] $s3 MX {west east 
 place [macro u_orec_ram 1] $east_edge $s3 MX {west east north}
 
 # GAIN CLUSTER
-# Centred in the band between the stacks, east of the corridor, facing its own channel.
+# Centred in the band between the stacks and in the room east of the corridor, so its
+# channel opens both onto the corridor and toward the limiter by the east edge.
 set band_bottom [expr {$s3 + $height(orec) + $macro_halo}]
 set band_top [expr {$n2 - $macro_halo}]
 set cluster_height [expr {2 * $height(gain) + $gain_channel}]
 set g_low [row [expr {$band_bottom + ($band_top - $band_bottom - $cluster_height) / 2}] round]
 set g_high [row [expr {$g_low + $height(gain) + $gain_channel}] ceil]
-set g_east [expr {$east_edge + $width(gain) + $macro_halo}]
-place [macro u_gain_ram 0] $east_edge $g_high R0 {west east north}
+set cluster_width [expr {2 * $width(gain) + $macro_halo}]
+set g_west [expr {$east_edge + ($x0 + $core_width - $east_edge - $cluster_width) / 2}]
+set g_east [expr {$g_west + $width(gain) + $macro_halo}]
+place [macro u_gain_ram 0] $g_west $g_high R0 {west east north}
 place [macro u_gain_ram 1] $g_east $g_high R0 {west east north}
-place [macro u_gain_ram 2] $east_edge $g_low MX {west east south}
+place [macro u_gain_ram 2] $g_west $g_low MX {west east south}
 place [macro u_gain_ram 3] $g_east $g_low MX {west east south}
 
 cut_rows

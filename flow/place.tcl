@@ -7,7 +7,9 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density
+# Routability-driven, because the first full-size run left cells packed at the
+# channel mouths while the die's corners stayed empty.
+global_placement -density $place_density -routability_driven
 
 # PIN CHANNELS
 # The gaps between facing macro rows, taken from the placed macros.
@@ -184,12 +186,16 @@ foreach clock [lsort -unique $chain_clocks] {
 close $report
 
 # REPAIR AND LEGALIZE
-# Repair buffers the high fan-out nets, scan_en among them.
+# Repair buffers the high fan-out nets, scan_en among them, then sizes and buffers the
+# setup paths with placement parasitics, before the clock tree exists.
 global_connect
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns -max_utilization $place_max_utilization
 detailed_placement
 check_placement
+report_worst_slack -max
+report_tns
 
 write_db $results/place.odb
 write_def $results/place.def

@@ -23,8 +23,9 @@ foreach master $macro_masters {
 # FLOORPLAN
 set target_utilization 0.52
 set aspect_ratio 1.3
-# The tree, timing repair and scan flops add this share to the synthesized cell area.
-set cell_growth 1.25
+# Scan flops, repair, the tree and hold buffers add this share to the synthesized cell
+# area. Placement alone reached 1.26 on the first full-size run.
+set cell_growth 1.32
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -61,6 +62,9 @@ set scan_out_buffer sg13g2_buf_2
 
 # PLACEMENT
 set place_density 0.60
+set place_setup_margin 0.05
+set place_repair_tns 100
+set place_max_utilization 70
 # Sites of padding on each side of a cell in a macro pin channel, which keeps the
 # channels about half empty for later buffers.
 set channel_padding 2
