@@ -30,7 +30,8 @@ module gain_interp
 
   // Segments prepared or in flight. Four cover the read and multiply latency at
   // one beat per cycle for every legal tile size.
-  localparam int QUEUE_DEPTH = 4;
+  localparam int POINTER_WIDTH = 2;
+  localparam int QUEUE_DEPTH = 1 << POINTER_WIDTH;
 
   typedef struct packed {
     logic [10:0] y;
@@ -88,8 +89,6 @@ module gain_interp
   logic [10:0] width_now;
   logic [10:0] height_now;
   logic [7:0]  tile_width_now;
-  logic [7:0]  tile_height_now;
-  logic [14:0] recip_height_now;
 
   assign start = beat_valid & ~beat_user[1] & beat_user[0];
 
@@ -119,8 +118,6 @@ module gain_interp
   assign width_now = start ? geom.active_width : frame_width;
   assign height_now = start ? geom.active_height : frame_height;
   assign tile_width_now = start ? geom.tile_width : tile_width;
-  assign tile_height_now = start ? geom.tile_height : tile_height;
-  assign recip_height_now = start ? geom.recip_height : recip_height;
 
   // RASTER POSITION
   logic [10:0] x;
@@ -129,6 +126,7 @@ module gain_interp
   logic        in_raster;
   logic        frame_end;
   logic        open_after;
+  logic        last_line;
 
   raster_pos u_raster_pos (
     .clk            (clk),
@@ -144,7 +142,7 @@ module gain_interp
     .active         (active),
     .frame_open     (frame_open),
     .in_raster      (in_raster),
-    .frame_end      (frame_end),
+    .frame_end      (),
     .early_close    ()
   );
 
@@ -197,8 +195,12 @@ module gain_interp
 
   // BEAT SIDE
   segment_t [QUEUE_DEPTH-1:0] queue;
+  segment_t    head;
   logic [2:0]  queue_count;
+  logic [2:0]  queue_level;
+  logic        queue_ready;
   logic        pop;
+  logic        pop_pending;
   line_t       line;
   line_t       line_now;
   line_t       line_following;
@@ -222,13 +224,29 @@ module gain_interp
   logic [4:0]  slot_after;
   logic [11:0] boundary_after;
   logic [11:0] segment_length;
+  logic [11:0] boundary_next;
+  logic        slot_open;
+  logic        width_open;
   logic        short_line;
   logic        resync;
+  logic        resync_pending;
+  line_t       resync_line;
 
   assign line_now = start ? FIRST_LINE : line;
-  assign line_following = next_line(line_now, tile_height_now, recip_height_now);
+  assign line_following = start ? next_line(FIRST_LINE, geom.tile_height, geom.recip_height)
+                                : next_line(line, tile_height, recip_height);
   assign row_in = start | (line.row < rows);
   assign top_now = start | line.top;
+
+  // The counted end is taken from the line register, which follows the raster
+  // counter while a frame is open, so the SOF only picks between two finished
+  // compares on its way into the flush.
+  assign last_line = line.y == frame_height - 11'd1;
+  assign frame_end = active & beat_last & (start ? geom.active_height == 11'd1 : open_after & last_line);
+
+  // A flush after a short line or a miss is still pending for one cycle, and
+  // the stale entries must not be taken in that cycle.
+  assign queue_ready = (queue_level != 3'd0) & ~resync_pending;
 
   assign line_start = in_raster & (x == 11'd0);
   assign boundary_hit = in_raster & ~line_start & ~beyond & ({1'b0, x} == boundary);
@@ -237,14 +255,15 @@ module gain_interp
   assign from_top = top_now & (line_start | (slot == 5'd0));
   assign need_queue = segment_start & ~from_top;
   assign lost_before = lost & ~line_start;
-  assign miss = segment_start & ~lost_before & (from_top ? ~line_start & ~top_ready : queue_count == 3'd0);
-  assign pop = need_queue & ~lost_before & (queue_count != 3'd0);
+  assign miss = segment_start & ~lost_before & (from_top ? ~line_start & ~top_ready : ~queue_ready);
+  assign pop = need_queue & ~lost_before & queue_ready;
   assign lost_now = lost_before | miss;
   assign beyond_now = ~line_start & (beyond | grid_end);
   assign use_gain = enable_now & row_in & in_raster & ~beyond_now & ~lost_now;
 
   // The clamp segment at the right edge is half a tile long.
   assign segment_length = (slot + 5'd1 == cols) ? {5'd0, tile_width[7:1]} : {4'd0, tile_width};
+  assign boundary_next = boundary + segment_length;
 
   always_comb begin
     slot_after = slot;
@@ -254,14 +273,29 @@ module gain_interp
       boundary_after = {5'd0, tile_width_now[7:1]};
     end else if (boundary_hit && !grid_end) begin
       slot_after = slot + 5'd1;
-      boundary_after = boundary + segment_length;
+      boundary_after = boundary_next;
+    end
+  end
+
+  // Each bound is compared for all three outcomes ahead of the segment decision.
+  always_comb begin
+    if (line_start) begin
+      slot_open = cols != 5'd0;
+      width_open = {5'd0, tile_width_now[7:1]} < {1'b0, width_now};
+    end else if (boundary_hit && !grid_end) begin
+      slot_open = slot + 5'd1 < cols;
+      width_open = boundary_next < {1'b0, width_now};
+    end else begin
+      slot_open = slot < cols;
+      width_open = boundary < {1'b0, width_now};
     end
   end
 
   // A line that ends before its last segment leaves queue entries behind, so
-  // the queue is flushed and refilled from the next line.
-  assign short_line = active & frame_open & beat_last & ~frame_end & enable_now & row_in & ~lost_now
-                    & (slot_after < cols) & (boundary_after < {1'b0, width_now});
+  // the queue is flushed and refilled from the next line. A miss resyncs in
+  // any case, so the short line need not wait for it.
+  assign short_line = active & frame_open & beat_last & ~frame_end & enable_now & row_in & ~lost_before
+                    & slot_open & width_open;
   assign resync = short_line | miss;
 
   always_ff @(posedge clk) begin
@@ -284,15 +318,42 @@ module gain_interp
     end
   end
 
+  // The flush after a short line or a miss takes effect one cycle later, and
+  // the engine restarts from the line after the one that was cut short or
+  // missed. This keeps the segment decision out of the engine's registers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resync_pending <= 1'b0;
+    end else begin
+      resync_pending <= resync & ~frame_end;
+    end
+  end
+
+  // Taken in every cycle, so that the decision does not reach this register
+  // as an enable.
+  always_ff @(posedge clk) begin
+    resync_line <= line_following;
+  end
+
   // GAIN STEP
-  logic [15:0] segment_gain;
-  logic [29:0] segment_step;
+  // Every candidate sum is formed from registers, and the segment decision
+  // only selects among them.
   logic [31:0] accumulator;
   logic [29:0] step;
-  logic [31:0] gain_start;
-  logic [31:0] step_now;
-  logic [31:0] second_pixel;
-  logic [31:0] next_beat;
+  logic [31:0] step_wide;
+  logic [31:0] top_step_wide;
+  logic [31:0] head_step_wide;
+  logic [31:0] accumulator_second;
+  logic [31:0] accumulator_next;
+  logic [31:0] top_second;
+  logic [31:0] top_next;
+  logic [31:0] head_second;
+  logic [31:0] head_next;
+  logic [15:0] line_gain;
+  logic [15:0] gain_first;
+  logic [15:0] gain_second;
+  logic [31:0] gain_next;
+  logic [29:0] step_next;
   logic        stage_valid;
   logic [39:0] stage_data;
   logic [1:0]  stage_user;
@@ -300,25 +361,46 @@ module gain_interp
   logic [15:0] stage_gain0;
   logic [15:0] stage_gain1;
 
+  assign step_wide = 32'(signed'(step));
+  assign top_step_wide = 32'(signed'(top_step));
+  assign head_step_wide = 32'(signed'(head.step));
+
+  assign accumulator_second = accumulator + step_wide;
+  assign accumulator_next = accumulator + {step_wide[30:0], 1'b0};
+  assign top_second = {top_gain0, 16'd0} + top_step_wide;
+  assign top_next = {top_gain0, 16'd0} + {top_step_wide[30:0], 1'b0};
+  assign head_second = {head.gain, 16'd0} + head_step_wide;
+  assign head_next = {head.gain, 16'd0} + {head_step_wide[30:0], 1'b0};
+  assign line_gain = start ? first_gain0 : top_gain0;
+
   always_comb begin
-    if (from_top) begin
-      segment_gain = start ? first_gain0 : top_gain0;
-      segment_step = line_start ? '0 : top_step;
+    if (!segment_start) begin
+      gain_first = accumulator[31:16];
+      gain_second = accumulator_second[31:16];
+      gain_next = accumulator_next;
+      step_next = step;
+    end else if (from_top && line_start) begin
+      gain_first = line_gain;
+      gain_second = line_gain;
+      gain_next = {line_gain, 16'd0};
+      step_next = '0;
+    end else if (from_top) begin
+      gain_first = top_gain0;
+      gain_second = top_second[31:16];
+      gain_next = top_next;
+      step_next = top_step;
     end else begin
-      segment_gain = queue[0].gain;
-      segment_step = queue[0].step;
+      gain_first = head.gain;
+      gain_second = head_second[31:16];
+      gain_next = head_next;
+      step_next = head.step;
     end
   end
 
-  assign gain_start = segment_start ? {segment_gain, 16'd0} : accumulator;
-  assign step_now = 32'(signed'(segment_start ? segment_step : step));
-  assign second_pixel = gain_start + step_now;
-  assign next_beat = gain_start + {step_now[30:0], 1'b0};
-
   always_ff @(posedge clk) begin
     if (use_gain) begin
-      accumulator <= next_beat;
-      step <= step_now[29:0];
+      accumulator <= gain_next;
+      step <= step_next;
     end
   end
 
@@ -332,12 +414,14 @@ module gain_interp
     end
   end
 
+  // An ancillary beat is never in the raster, so it always leaves with unity
+  // gain. The limiter relies on this to pass such beats unchanged.
   always_ff @(posedge clk) begin
     stage_data <= beat_data;
     stage_user <= beat_user;
     stage_last <= beat_last;
-    stage_gain0 <= use_gain ? gain_start[31:16] : UNITY_GAIN;
-    stage_gain1 <= use_gain ? second_pixel[31:16] : UNITY_GAIN;
+    stage_gain0 <= use_gain ? gain_first : UNITY_GAIN;
+    stage_gain1 <= use_gain ? gain_second : UNITY_GAIN;
   end
 
   // TRANSPORT
@@ -359,6 +443,7 @@ module gain_interp
   logic [4:0]  produce_slot;
   logic [11:0] produce_start;
   logic [2:0]  outstanding;
+  logic [2:0]  outstanding_level;
   logic        gain_line;
   logic        slot_exists;
   logic        issue;
@@ -375,12 +460,13 @@ module gain_interp
   line_t       produce_following;
   line_t       load_line;
   logic [11:0] fifo_start;
+  logic [11:0] frame_fifo_start;
 
-  assign flush = start | resync | frame_end;
+  assign flush = start | resync_pending | frame_end;
 
   assign gain_line = (produce_line.y < frame_height) & (produce_line.row < rows);
   assign slot_exists = (produce_slot <= cols) & (produce_start < {1'b0, frame_width});
-  assign issue = producing & ~flush & gain_line & slot_exists & (outstanding < 3'(QUEUE_DEPTH));
+  assign issue = producing & ~flush & gain_line & slot_exists & (outstanding_level < 3'(QUEUE_DEPTH));
   assign preread = ~open_after & ~start & ~sweep_busy;
 
   assign column = (produce_slot == cols) ? cols - 5'd1 : produce_slot;
@@ -425,8 +511,9 @@ module gain_interp
   // A top line takes its first two segments from the first cell, so the
   // engine starts such a line at slot 2.
   assign produce_following = next_line(produce_line, tile_height, recip_height);
-  assign load_line = resync ? line_following : line_now;
-  assign fifo_start = {4'd0, tile_width_now} + {5'd0, tile_width_now[7:1]};
+  assign load_line = (resync_pending & ~start) ? resync_line : line_now;
+  assign frame_fifo_start = {4'd0, tile_width} + {5'd0, tile_width[7:1]};
+  assign fifo_start = start ? {4'd0, geom.tile_width} + {5'd0, geom.tile_width[7:1]} : frame_fifo_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -435,7 +522,7 @@ module gain_interp
       produce_slot <= '0;
       produce_start <= '0;
     end else if (flush) begin
-      producing <= (start | resync) & enable_now & ~frame_end;
+      producing <= (start | resync_pending) & enable_now & ~frame_end;
       produce_line <= load_line;
       produce_slot <= load_line.top ? 5'd2 : 5'd0;
       produce_start <= load_line.top ? fifo_start : 12'd0;
@@ -448,7 +535,7 @@ module gain_interp
       end else if (!slot_exists) begin
         produce_line <= produce_following;
         produce_slot <= produce_following.top ? 5'd2 : 5'd0;
-        produce_start <= produce_following.top ? {4'd0, tile_width} + {5'd0, tile_width[7:1]} : 12'd0;
+        produce_start <= produce_following.top ? frame_fifo_start : 12'd0;
       end
     end
   end
@@ -606,40 +693,51 @@ module gain_interp
   end
 
   // SEGMENT QUEUE
-  // The head is always entry 0, so the beat side reads it without a mux.
-  logic push;
+  // A ring whose pops reach the read pointer and the counts one cycle late,
+  // so that the segment decision drives no register of the queue. The levels
+  // take the pending pop off the registered counts, and a count can briefly
+  // read one above the depth.
+  logic                     push;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] write_pointer;
 
   assign push = sum_valid & ~flush;
+  assign queue_level = queue_count - 3'(pop_pending);
+  assign outstanding_level = outstanding - 3'(pop_pending);
+  assign head = queue[read_pointer + POINTER_WIDTH'(pop_pending)];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= '0;
       outstanding <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      pop_pending <= 1'b0;
     end else if (flush) begin
       queue_count <= '0;
       outstanding <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      pop_pending <= 1'b0;
     end else begin
-      queue_count <= queue_count + 3'(push) - 3'(pop);
-      outstanding <= outstanding + 3'(issue) - 3'(pop);
+      queue_count <= queue_count + 3'(push) - 3'(pop_pending);
+      outstanding <= outstanding + 3'(issue) - 3'(pop_pending);
+      read_pointer <= read_pointer + POINTER_WIDTH'(pop_pending);
+      write_pointer <= write_pointer + POINTER_WIDTH'(push);
+      pop_pending <= pop;
     end
   end
 
+  // An entry written in a flush cycle lies beyond the cleared count and is
+  // never read.
   always_ff @(posedge clk) begin
-    for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      if (pop) begin
-        if (push && index == int'(queue_count) - 1) begin
-          queue[index] <= '{gain: sum_gain, step: segment_sum};
-        end else if (index < QUEUE_DEPTH - 1) begin
-          queue[index] <= queue[index + 1];
-        end
-      end else if (push && index == int'(queue_count)) begin
-        queue[index] <= '{gain: sum_gain, step: segment_sum};
-      end
+    if (sum_valid) begin
+      queue[write_pointer] <= '{gain: sum_gain, step: segment_sum};
     end
   end
 
   // CHECKS
   queue_never_starves: assert property (@(posedge clk) disable iff (reset) !miss);
-  queue_never_overflows: assert property (@(posedge clk) disable iff (reset) !(push && !pop && queue_count == 3'(QUEUE_DEPTH)));
+  queue_never_overflows: assert property (@(posedge clk) disable iff (reset) !(push && !pop && queue_level == 3'(QUEUE_DEPTH)));
 
 endmodule

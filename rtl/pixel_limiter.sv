@@ -1,7 +1,5 @@
 // Gain and legal-range clamp of each video beat around black and the chroma midpoint.
-module pixel_limiter
-  import anteater_pkg::*;
-(
+module pixel_limiter (
   input  logic        clk,
   input  logic        reset,
   input  logic        beat_valid,
@@ -29,14 +27,11 @@ module pixel_limiter
   logic [1:0][1:0]  user;
   logic [1:0]       last;
 
-  // Ancillary beats run at unity with the clamp off, which returns every
-  // sample unchanged, so no copy of the data rides along.
-  always_comb begin
-    gain[0] = beat_user[1] ? UNITY_GAIN : gain0;
-    gain[1] = gain[0];
-    gain[2] = beat_user[1] ? UNITY_GAIN : gain1;
-    gain[3] = gain[0];
-  end
+  // Ancillary beats arrive with unity gain from the interpolator and pass the
+  // clamp stage with the clamp off, which returns every sample unchanged. The
+  // gain is not forced here because that select would sit in front of the
+  // multipliers, so no copy of the data rides along either.
+  assign gain = {gain0, gain1, gain0, gain0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
