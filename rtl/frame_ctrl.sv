@@ -60,6 +60,8 @@ module frame_ctrl
   output status_t     status
 );
 
+  cfg_t la_now;      // configuration of the look-ahead beat in this cycle
+
   // INITIALIZATION PASS
   logic       init_active_q;
   logic [7:0] init_address_q;
@@ -99,8 +101,8 @@ module frame_ctrl
     .beat_sof       (la_sof),
     .beat_ancillary (la_ancillary),
     .beat_last      (la_last),
-    .active_width   (la_cfg.geom.active_width),
-    .active_height  (la_cfg.geom.active_height),
+    .active_width   (la_now.geom.active_width),
+    .active_height  (la_now.geom.active_height),
     .x              (),
     .y              (),
     .active         (),
@@ -173,9 +175,13 @@ module frame_ctrl
     end
   end
 
-  assign la_cfg = la_start ? pending_q : look_q;
-  assign la_fresh = la_start ? fresh_now : fresh_q;
-  assign la_stamp = la_start ? stamp_q + 8'd1 : stamp_q;
+  // The units take the look-ahead frame's registered copy from the cycle after its
+  // SOF, so the SOF decision at the west input register fans out to no one else.
+  // Only this unit's own frame counting needs the new size in the SOF cycle.
+  assign la_now = la_start ? pending_q : look_q;
+  assign la_cfg = look_q;
+  assign la_fresh = fresh_q;
+  assign la_stamp = stamp_q;
 
   // SWEEP PENDING COPY
   // The closing frame's settings are taken at the close, because an early close replaces the
@@ -501,7 +507,7 @@ module frame_ctrl
   // Registered, because the fabric side synchronizes it.
   logic enabled_work;
 
-  assign enabled_work = (la_open & la_cfg.enable)
+  assign enabled_work = (la_open & la_now.enable)
                       | (delayed_busy & (dv_enable | frame_enable | out_enable_q))
                       | ((next_valid_q | close_wait_q) & next_enable_q)
                       | (running_q & sweep_enable_q) | sweep_busy

@@ -582,11 +582,16 @@ module tb_control;
   int            out_end_cycle;
   bit            check_copy_enable;
 
+  // The look-ahead copy is registered: it holds the new frame's values from the
+  // cycle after its SOF.
+  bit la_sof_seen;
+
   always @(negedge clk) begin
     if (!reset) begin
-      if (la_valid && la_sof && !la_ancillary) begin
-        la_log.push_back('{cycle, la_cfg, la_fresh, int'(la_stamp)});
+      if (la_sof_seen) begin
+        la_log.push_back('{cycle - 1, la_cfg, la_fresh, int'(la_stamp)});
       end
+      la_sof_seen = la_valid && la_sof && !la_ancillary;
       if (dv_valid && dv_sof && !dv_ancillary) begin
         dv_log.push_back('{cycle, dv_enable, dv_half, dv_geom});
       end
@@ -951,6 +956,7 @@ module tb_control;
     // A frame before any copy runs with the register reset values and is fresh.
     config_a = make_cfg(1'b1, 32, 4, 16, 4);
     la_single_sof();
+    step();
     expect_int("first frame stamp", la_log[$].stamp, 1);
     expect_true("first frame fresh", la_log[$].fresh);
     expect_int("reset width", la_log[$].cfg.geom.active_width, 1920);
