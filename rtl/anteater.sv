@@ -2,7 +2,7 @@
 module anteater
   import anteater_pkg::*;
 #(
-  parameter int TILE_COLUMNS = 30
+  parameter int TILE_COLUMNS = 20
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -603,8 +603,25 @@ module anteater
     endcase
   end
 
-  assign tbl_done = tbl_pending[2];
-  assign tbl_rdata = tbl_half_q[2] ? tbl_word[63:32] : tbl_word[31:0];
+  // The read data of all fourteen memories meet here, from every side of the die, so
+  // the selected word is registered before it goes on to the bridge.
+  logic        tbl_done_q;
+  logic [31:0] tbl_rdata_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      tbl_done_q <= 1'b0;
+    end else begin
+      tbl_done_q <= tbl_pending[2];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    tbl_rdata_q <= tbl_half_q[2] ? tbl_word[63:32] : tbl_word[31:0];
+  end
+
+  assign tbl_done = tbl_done_q;
+  assign tbl_rdata = tbl_rdata_q;
 
   // LINEARIZATION MEMORIES
   logic [3:0]        lin_request;
