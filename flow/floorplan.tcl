@@ -107,10 +107,12 @@ proc place {inst x y orientation halo_sides} {
 set top [expr {$y0 + $core_height}]
 set n1 [row [expr {$top - $height(hist)}] floor]
 set n2 [row [expr {$n1 - $north_channel - $height(hist)}] floor]
-place [macro u_hist_ram 0] [expr {$west_edge - $width(hist)}] $n1 R0 {west east}
-place [macro u_hist_ram 1] $east_edge $n1 R0 {west east}
-place [macro u_hist_ram 2] [expr {$west_edge - $width(hist)}] $n2 MX {west east south}
-place [macro u_hist_ram 3] $east_edge $n2 MX {west east south}
+set hist_west [expr {$west_edge - $history_spread - $width(hist)}]
+set hist_east [expr {$east_edge + $history_spread}]
+place [macro u_hist_ram 0] $hist_west $n1 R0 {west east}
+place [macro u_hist_ram 1] $hist_east $n1 R0 {west east}
+place [macro u_hist_ram 2] $hist_west $n2 MX {west east south}
+place [macro u_hist_ram 3] $hist_east $n2 MX {west east south}
 
 # SOUTH STACK
 # Row S1 faces north and row S2 south, across the lane channel. S3 sits back to back
@@ -133,13 +135,22 @@ set band_top [expr {$n2 - $macro_halo}]
 set cluster_height [expr {2 * $height(gain) + $gain_channel}]
 set g_low [row [expr {$band_bottom + ($band_top - $band_bottom - $cluster_height) / 2}] round]
 set g_high [row [expr {$g_low + $height(gain) + $gain_channel}] ceil]
-set cluster_width [expr {2 * $width(gain) + $macro_halo}]
+set cluster_width [expr {2 * $width(gain) + $gain_gap}]
 set g_west [expr {$east_edge + ($x0 + $core_width - $east_edge - $cluster_width) / 2}]
-set g_east [expr {$g_west + $width(gain) + $macro_halo}]
+set g_east [expr {$g_west + $width(gain) + $gain_gap}]
 place [macro u_gain_ram 0] $g_west $g_high R0 {west east north}
 place [macro u_gain_ram 1] $g_east $g_high R0 {west east north}
 place [macro u_gain_ram 2] $g_west $g_low MX {west east south}
 place [macro u_gain_ram 3] $g_east $g_low MX {west east south}
+
+# CORRIDOR BLOCKAGES
+# Between the macro halves of each stack the corridor carries the pass-through bus
+# and the stacks' own exits, so no cell is placed there. Its foot and head stay open
+# for the two pass-through stages by their pins.
+set corridor_x_low [expr {$x0 + $corridor_west}]
+set corridor_x_high [expr {$x0 + $corridor_east}]
+create_blockage -region [list $corridor_x_low [expr {$y0 + $corridor_foot}] $corridor_x_high [expr {$s3 + $height(orec) + $macro_halo}]]
+create_blockage -region [list $corridor_x_low [expr {$n2 - $macro_halo}] $corridor_x_high [expr {$top - $corridor_foot}]]
 
 cut_rows
 

@@ -32,10 +32,24 @@ set row_height 3.78
 set core_margin_x 7.68
 set core_margin_y 7.56
 set corridor_width 150.0
+# Room at each end of the corridor for one pass-through stage of 144 flops.
+set corridor_foot 80.0
 set macro_halo 20.0
-set north_channel 100.0
-set south_channel 90.0
-set gain_channel 80.0
+# Both channels ran out of Metal3 tracks at their mouths beside the corridor at
+# 100 and 90 um, and the history channel still did at 120 um.
+set north_channel 140.0
+set south_channel 110.0
+# The interpolator's segment engine, about 7,500 cells, did not fit an 80 um channel:
+# the placer put half of it north of the cluster, and those nets crossed the upper
+# macros, which block Metal2 to Metal4, with detours of several hundred um.
+set gain_channel 160.0
+# Vertical nets between the gain channel and the band pass only between the two macros
+# of a row, which overflowed at 20 um.
+set gain_gap 60.0
+# The history channel's nets reach the band through the N2 row's gap at the corridor,
+# which overflowed beside the pass-through bus. Each history pair stands this much
+# further out, and about 300 um of open ground stays at each end.
+set history_spread 90.0
 
 # PINS
 set pin_layers_horizontal {Metal3}

@@ -96,19 +96,17 @@ foreach inst $macros {
 }
 
 # CORRIDOR
-# The widest x range that no macro covers, less the gap kept on each side.
+# The widest x range between macros that no macro covers, less the gap kept on each
+# side. The margins at the core's edges are not the corridor.
 set spans [lsort -integer -index 0 [lmap inst $macros { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] }]]
-set reach [$core xMin]
+set reach [lindex $spans 0 1]
 set best {0 0}
-foreach span $spans {
+foreach span [lrange $spans 1 end] {
   lassign $span low high
   if {$low - $reach > [lindex $best 1] - [lindex $best 0]} {
     set best [list $reach $low]
   }
   set reach [expr {max($reach, $high)}]
-}
-if {[$core xMax] - $reach > [lindex $best 1] - [lindex $best 0]} {
-  set best [list $reach [$core xMax]]
 }
 set corridor_low [expr {[lindex $best 0] + round($macro_halo * $dbu)}]
 set corridor_high [expr {[lindex $best 1] - round($macro_halo * $dbu)}]
@@ -236,26 +234,31 @@ foreach inst $cells {
 }
 verdict [expr {$plain == 0}] "scan flops" "$flops scan flops, $plain plain flops left"
 
-# Repair may put buffers into a chain, so each link is followed through buffers to the
-# next SCD pin or to the scan output.
+# Repair may put buffers and inverter pairs into a chain, so each link is followed
+# through them to the next SCD pin or to the scan output. A link through an odd number
+# of inverters would invert the shifted data, and counts as a branch of its own.
 proc link {net} {
   global scan_masters
-  set queue [list $net]
+  set queue [list [list $net 0]]
   set targets {}
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend targets [list port [$bterm getName]] }
+      if {[string match scan_out* [$bterm getName]]} { lappend targets [list port [$bterm getName] $inversions] }
     }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD" && $master in $scan_masters} {
-        lappend targets [list flop $inst]
+        lappend targets [list flop $inst $inversions]
       } elseif {[string match sg13g2_buf_* $master]} {
         set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} { lappend queue $out }
+        if {$out ne "NULL"} { lappend queue [list $out $inversions] }
+      } elseif {[string match sg13g2_inv_* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend queue [list $out [expr {$inversions + 1}]] }
       }
     }
   }
@@ -277,7 +280,11 @@ foreach clock $chain_clocks chain [lsearch -all $chain_clocks *] {
       set end "[llength $targets] branches"
       break
     }
-    lassign [lindex $targets 0] kind target
+    lassign [lindex $targets 0] kind target inversions
+    if {$inversions % 2} {
+      set end "an inverting link"
+      break
+    }
     if {$kind eq "port"} {
       set end $target
       break
