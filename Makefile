@@ -17,7 +17,7 @@ export RESULTS := $(BUILD)
 rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST))
 layout_common = flow/settings.tcl flow/open.tcl
 
-.PHONY: synth floorplan pdn place groute equivalence early check-floorplan test-check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place groute equivalence early check-floorplan test-check-floorplan function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -104,6 +104,17 @@ test-check-floorplan:
 	@grep -q "^check_floorplan: [0-9]* misses" $(LOGS)/bad_floorplan.log || { tail -5 $(LOGS)/bad_floorplan.log; exit 1; }
 	@grep "^MISS" $(LOGS)/bad_floorplan.log | head -5
 	@echo "check_floorplan failed the bad floorplan, as it must"
+
+# FUNCTION
+# The sign-off command's checks that need only the sources: the lock, design.json,
+# every bench run and the mutants.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# CONTINUOUS INTEGRATION
+ci: function place equivalence check-floorplan test-check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,110 @@
+{
+  "top": "anteater",
+  "files": [
+    "rtl/anteater_pkg.sv",
+    "rtl/raster_pos.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x48.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/fs_pipe.sv",
+    "rtl/cfg_derive.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/reg_bridge.sv",
+    "rtl/frame_ctrl.sv",
+    "rtl/lum_meter.sv",
+    "rtl/tile_history.sv",
+    "rtl/flash_predictor.sv",
+    "rtl/tile_walker.sv",
+    "rtl/gain_ctrl.sv",
+    "rtl/gain_interp.sv",
+    "rtl/pixel_limiter.sv",
+    "rtl/out_format.sv",
+    "rtl/anteater.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_fs",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fs_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "anteater_tb",
+    "files": [
+      "model/anteater_model.sv",
+      "tb/anteater_tb_pkg.sv",
+      "tb/anteater_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=duty",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_fs",
+      "+test=reset_min",
+      "+test=pairing",
+      "+test=stamps",
+      "+test=tables",
+      "+test=raster",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/anteater_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
