@@ -17,7 +17,7 @@ export RESULTS := $(BUILD)
 rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST))
 layout_common = flow/settings.tcl flow/open.tcl
 
-.PHONY: synth floorplan pdn place groute equivalence early check-floorplan test-check-floorplan function ci clean FORCE
+.PHONY: synth floorplan pdn place groute equivalence early check-floorplan test-check-floorplan picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -104,6 +104,12 @@ test-check-floorplan:
 	@grep -q "^check_floorplan: [0-9]* misses" $(LOGS)/bad_floorplan.log || { tail -5 $(LOGS)/bad_floorplan.log; exit 1; }
 	@grep "^MISS" $(LOGS)/bad_floorplan.log | head -5
 	@echo "check_floorplan failed the bad floorplan, as it must"
+
+# SMALL PICTURE
+# The README's picture of the placed design, drawn from the DEF.
+picture: $(BUILD)/place.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place.def $(BUILD)/layout.png \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD) tclsh flow/views.tcl),--lef $(lef))
 
 # FUNCTION
 # The sign-off command's checks that need only the sources: the lock, design.json,
