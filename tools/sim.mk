@@ -1,0 +1,49 @@
+# SIMULATION
+VERILATOR ?= verilator
+POPPY ?= poppy
+BENCH_PIN ?= taskset -c 0-3
+BENCH_DIR = build/bench
+BENCH_TESTS = workload duty reset_core reset_fab reset_fs reset_min pairing stamps tables raster random
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS ?= 7.142
+BENCH_SOURCES = tb/bench.f $(wildcard tb/*.sv) model/anteater_model.sv rtl/files.f $(shell cat rtl/files.f)
+
+# A run passes when its log holds BENCH PASS and no BENCH FAIL. Each
+# target runs every test, prints one line per test and fails at the end if
+# any test failed.
+define bench_verdict
+if grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1); then verdict=PASS; else verdict=FAIL; failed=1; fi
+endef
+
+.PHONY: bench bench-verilator bench-poppy
+
+bench: bench-verilator bench-poppy
+
+$(BENCH_DIR)/verilator/obj/anteater_tb: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)/verilator
+	$(BENCH_PIN) $(VERILATOR) --binary --timing -Wno-fatal --top-module anteater_tb -f tb/bench.f \
+	  -Mdir $(BENCH_DIR)/verilator/obj -o anteater_tb --build-jobs 4 > $(BENCH_DIR)/verilator/build.log 2>&1
+
+bench-verilator: $(BENCH_DIR)/verilator/obj/anteater_tb
+	@failed=0; rm -f $(BENCH_DIR)/verilator/summary.txt; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/verilator/$$test.log; start=$$(date +%s.%N); \
+	  $(BENCH_PIN) $(BENCH_DIR)/verilator/obj/anteater_tb +test=$$test +seed=$(BENCH_SEED) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(call bench_verdict,$$log); \
+	  printf '%-12s %s %6.2f s\n' $$test $$verdict $$seconds | tee -a $(BENCH_DIR)/verilator/summary.txt; \
+	done; \
+	test $$failed = 0
+
+bench-poppy: $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)/poppy; failed=0; rm -f $(BENCH_DIR)/poppy/summary.txt; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/poppy/$$test.log; start=$$(date +%s.%N); \
+	  $(BENCH_PIN) $(POPPY) sim -f tb/bench.f --top anteater_tb --seed $(BENCH_SEED) --threads 1 --build-threads 4 \
+	    +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(call bench_verdict,$$log); \
+	  printf '%-12s %s %6.2f s\n' $$test $$verdict $$seconds | tee -a $(BENCH_DIR)/poppy/summary.txt; \
+	done; \
+	test $$failed = 0
