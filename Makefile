@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sim.mk
 
 DESIGN := anteater
 BUILD := build/$(DESIGN)
