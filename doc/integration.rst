@@ -27,7 +27,7 @@ Clocks and resets
 
 - clk_core (140 MHz), clk_fab (50 MHz) and clk_fs (125 MHz) are asynchronous to each other. The block needs no phase relation and no clock forwarding.
 - All three clocks must run during a reset of any domain. The minimum reset lengths are 8 clk_core cycles for ``rst_core_n``, 8 clk_fab cycles for ``rst_fab_n`` and 4 clk_fs cycles for ``rst_fs_n``. The resets can be asserted and released in any order.
-- The AHB master must not address the block while ``rst_fab_n`` is low.
+- The AHB master must not address the block while ``rst_fab_n`` is low, nor in the two clk_fab cycles after it rises, while the reset synchronizer still holds the register bus in reset.
 
 Frame store
 -----------

@@ -81,7 +81,7 @@ AHB-Lite slave
 
 The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). Only 32-bit aligned transfers are supported. A transfer with ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an address that the map does not name ends with a two-cycle ERROR response and has no effect. Register reads, and writes to registers without a range, complete with no wait state. A write to ACTIVE, TILE, STEP, WINDOW or ATTEN takes one wait state, in which the value is checked. A read of an unused bit returns 0.
 
-During ``rst_fab_n`` the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and registers no address phase, so no transfer has an effect. The master must not address the block during that reset.
+During ``rst_fab_n`` the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and registers no address phase, so no transfer has an effect. The reset ends two clk_fab cycles after ``rst_fab_n`` rises, when the reset synchronizer releases it, and the first transfer may have its address phase in the next cycle. The master must not address the block before then.
 
 Registers
 ~~~~~~~~~

@@ -122,7 +122,7 @@ The sweep writes half H, the half not named by the newest published token. For e
 
 A drop in gain is taken at once, because the flash is in the frame being corrected, and the return to unity is recursive so that the correction itself does not flicker. The rounding up makes the gain reach unity. ``trim`` is true when a corrected enabled frame has ended since the previous sweep started, so MO is the re-measured output of the frame that last used G_prev. The integrator deepens the attenuation while the corrected tile still exceeds OUT_CEILING and relaxes it otherwise.
 
-The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory, so it does not wait for the delayed stream: it runs as soon as no other sweep runs, and publishes a token with the enable bit clear and the half unchanged.
+The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory, so it waits neither for the delayed stream nor for the look-ahead stream: it runs as soon as no other sweep runs, and publishes a token with the enable bit clear and the half unchanged.
 
 The sweep reads word A, the output record and the gain word of a tile in one cycle and writes two of them later, so it issues a tile at most every second cycle. The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per used tile plus 64, so 2,104 cycles for 510 tiles.
 
@@ -142,12 +142,14 @@ token          when the sweep ends                          the next delayed SOF
 delayed        at a delayed SOF that finds a new token      interpolator, limiter, output meter
 =============  ===========================================  =========================
 
-A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, no other sweep runs, the input meter and updater have nothing to write, the initialization pass is over, and either:
+A closed frame's AREA and VIOLATION are taken 24 cycles after its close, when its last tile has left the meter and the updater and before the next frame can complete a tile (three lines of eight beats at the least). The predictor is cleared for the next frame then. A frame that closes early, when the next one opens on the same beat, is swept beside the next delayed frame, or, if a later look-ahead frame closes first, discarded for the newer one.
 
-- no delayed frame is in progress and the output meter has nothing to write, or
-- the delayed frame in progress opened after the pending look-ahead frame closed, and it reads the half of the newest published token (or reads no gains, in a disabled frame). The output meter's record writes then win their banks.
+A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, its frame's AREA has been taken, no other sweep runs, the initialization pass is over, and either:
 
-A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. In normal operation the delayed frame N - 1 is still in progress when look-ahead frame N closes, so the sweep waits for the corrected frame N - 1 and its trim sees the whole re-measured frame. The second condition only matters when delayed frames close early or never reach their counted end: the sweep then runs during the next delayed frame, in the half that frame does not read. So a dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good, and no stream can stop the sweeps.
+- no look-ahead frame is open, no delayed frame is in progress, and the meters and the updater have nothing to write, or
+- the delayed frame in progress opened after the pending look-ahead frame closed, at a moment when no look-ahead frame was open or the open one had taken only its SOF beat, its SOF has reached the corrected stream, and it reads the half of the newest published token (or reads no gains, in a disabled frame). The output meter's record writes then win their banks.
+
+A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. In normal operation the delayed frame N - 1 is still in progress when look-ahead frame N closes, so the sweep waits for the corrected frame N - 1 and its trim sees the whole re-measured frame. The second condition only matters when delayed frames close early or never reach their counted end, as when the source drops below the programmed height and both streams run in step: the sweep then runs during the next delayed frame, in the half that frame does not read. It starts within 30 cycles of that delayed SOF, before the new look-ahead frame can complete a tile (32 beats and 14 cycles at the least), and reads a tile row in at most 4 cycles a tile, where that frame needs at least TH lines of AW/2 beats, so it still reads the history of its own frame. So a dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good, and no stream can stop the sweeps.
 
 A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame, and, if a sweep is pending or running, the late-sweep counter grows by one. Until the first token after a core reset, delayed frames pass with unity gain and close after their first line. Until the first copy after a core reset, look-ahead frames are disabled and counted at the registers' reset size (1920 x 1080).
 
@@ -157,7 +159,7 @@ Configuration copies
 Registers live in clk_fab. The core takes copies through the register bridge:
 
 - back to back while no look-ahead frame is open, including after the initialization pass,
-- once after every early close.
+- once after every early close, when the closed frame's AREA has been taken.
 
 A copy that completes before a look-ahead SOF is applied to that frame. A register written while a look-ahead frame is open, or at least 64 clk_core cycles before the next SOF, is therefore applied from the next look-ahead frame, and corrected one frame later. After an early close the copy applies at the following SOF, so a stream that shrinks below the programmed height recovers within two frames.
 

@@ -524,6 +524,7 @@ module anteater
   out_format u_out_format (
     .clk        (clk_core),
     .reset      (core_reset),
+    .reset_n    (core_reset_n),
     .beat_valid (limit_valid),
     .beat_data  (limit_data),
     .beat_user  (limit_user),

@@ -132,11 +132,17 @@ module frame_ctrl
   // A copy in flight when a frame opens lands during the frame and waits for the next SOF.
   assign copy_enable = core_ready & ~la_open;
 
+  // The copy after an early close waits for the closed frame's capture, so that the
+  // status it carries holds that frame's area.
+  logic early_copy_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      early_copy_q <= 1'b0;
       copy_once <= 1'b0;
     end else begin
-      copy_once <= la_early;
+      early_copy_q <= la_early | (early_copy_q & ~capture);
+      copy_once <= early_copy_q & capture;
     end
   end
 
@@ -179,9 +185,6 @@ module frame_ctrl
   // SOF, so the SOF decision at the west input register fans out to no one else.
   // Only this unit's own frame counting needs the new size in the SOF cycle.
   assign la_now = la_start ? pending_q : look_q;
-  assign la_cfg = look_q;
-  assign la_fresh = fresh_q;
-  assign la_stamp = stamp_q;
 
   // SWEEP PENDING COPY
   // The closing frame's settings are taken at the close, because an early close replaces the
@@ -205,7 +208,65 @@ module frame_ctrl
 
   assign end_at_start = la_end & la_start & ~la_early;
   assign take_closing = (la_close & ~end_at_start) | end_at_start_q;
-  assign capture = close_wait_q & ~meter_in_busy & ~history_busy;
+  // The closed frame's last tile leaves the meter and the updater within a fixed number
+  // of cycles, and the next frame cannot complete a tile in fewer than 32 (three lines
+  // of eight beats), so the capture waits a fixed drain time. Waiting for the meter to
+  // go idle never ends when frames follow each other without a gap.
+  localparam int DRAIN_CYCLES = 24;
+
+  logic [4:0] drain_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_q <= '0;
+    end else if (la_close) begin
+      drain_q <= 5'(DRAIN_CYCLES);
+    end else if (drain_q != '0) begin
+      drain_q <= drain_q - 5'd1;
+    end
+  end
+
+  assign capture = close_wait_q & (drain_q == 5'd1);
+
+  // HISTORY PARAMETERS
+  // Tiles of a closed frame still leave the meter and the updater during the drain, so
+  // the updater and the predictor take the next frame's thresholds, stamp and fresh bit
+  // only when the drain has ended, or at its SOF when no drain is pending.
+  detect_t    hist_detect_q;
+  logic       hist_fresh_q;
+  logic [7:0] hist_stamp_q;
+  logic       hist_at_start;
+
+  assign hist_at_start = la_start & ~la_early & (~close_wait_q | capture);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hist_fresh_q <= 1'b1;
+      hist_stamp_q <= '0;
+    end else if (hist_at_start) begin
+      hist_fresh_q <= fresh_now;
+      hist_stamp_q <= stamp_q + 8'd1;
+    end else if (capture) begin
+      hist_fresh_q <= fresh_q;
+      hist_stamp_q <= stamp_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hist_at_start) begin
+      hist_detect_q <= pending_q.detect;
+    end else if (capture) begin
+      hist_detect_q <= look_q.detect;
+    end
+  end
+
+  always_comb begin
+    la_cfg = look_q;
+    la_cfg.detect = hist_detect_q;
+  end
+
+  assign la_fresh = hist_fresh_q;
+  assign la_stamp = hist_stamp_q;
 
   always_ff @(posedge clk) begin
     if (take_closing) begin
@@ -340,11 +401,30 @@ module frame_ctrl
 
   // A sweep may also run beside a delayed frame that opened after the pending close and
   // reads the newest token's half, so delayed frames that never reach their counted end
-  // cannot stop the sweeps. The top arbitrates the output meter's record writes then.
+  // cannot stop the sweeps. The top arbitrates the output meter's record writes then. It
+  // waits for the new SOF to reach the corrected stream, where the close of the previous
+  // frame sets the trim flag.
+  // The look-ahead side must then be closed, or have taken only its SOF beat, when the
+  // delayed SOF arrives: the sweep then starts within the drain, before the next frame
+  // can complete a tile, and reads in raster order faster than its tiles complete.
   logic  beside_q;
   logic  reads_newest;
+  logic  la_sof_only_q;
+  logic  la_quiet;
 
   assign reads_newest = ~delayed_enable_q | (delayed_half_q == token_half_q);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      la_sof_only_q <= 1'b0;
+    end else if (la_start) begin
+      la_sof_only_q <= 1'b1;
+    end else if (la_valid & ~la_ancillary) begin
+      la_sof_only_q <= 1'b0;
+    end
+  end
+
+  assign la_quiet = ~la_open | la_start | la_sof_only_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -352,15 +432,17 @@ module frame_ctrl
     end else if (la_close) begin
       beside_q <= 1'b0;
     end else if (dv_start) begin
-      beside_q <= next_valid_q | close_wait_q;
+      beside_q <= (next_valid_q | close_wait_q) & la_quiet;
     end
   end
 
   assign units_idle = ~meter_in_busy & ~history_busy & ~meter_out_busy;
+  // Otherwise an enabled sweep starts only while no look-ahead frame is open, so it
+  // always reads the history of its own frame.
   assign sweep_begin = next_valid_q & ~close_wait_q & ~running_q & core_ready
                      & (~next_enable_q
-                        | (units_idle & ~delayed_busy)
-                        | (~meter_in_busy & ~history_busy & beside_q & reads_newest));
+                        | (~la_open & units_idle & ~delayed_busy)
+                        | (~out_expect_q & beside_q & reads_newest));
   assign sweep_start = sweep_begin & next_enable_q;
   assign sweep_finish = running_q & (sweep_done | ~sweep_enable_q);
 

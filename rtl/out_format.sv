@@ -2,6 +2,7 @@
 module out_format (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_n,      // synchronized core reset, sampled here as data
   input  logic        beat_valid,
   input  logic [39:0] beat_data,
   input  logic [1:0]  beat_user,
@@ -12,8 +13,11 @@ module out_format (
   output logic        cv_tlast
 );
 
+  // The synchronous reset flop acts one edge after the reset is asserted, so the
+  // output valid also samples the synchronized reset itself and clears at the first
+  // edge of the reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || !reset_n) begin
       cv_tvalid <= 1'b0;
     end else begin
       cv_tvalid <= beat_valid;

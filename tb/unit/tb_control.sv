@@ -582,16 +582,22 @@ module tb_control;
   int            out_end_cycle;
   bit            check_copy_enable;
 
-  // The look-ahead copy is registered: it holds the new frame's values from the
-  // cycle after its SOF.
-  bit la_sof_seen;
+  // The look-ahead copy is registered, and the history parameters follow the drain of
+  // a frame closed early, so a frame's values are logged 25 cycles after its SOF.
+  localparam int LA_SETTLE = 25;
+  int la_sof_age = 0;
+  int la_sof_cycle;
 
   always @(negedge clk) begin
     if (!reset) begin
-      if (la_sof_seen) begin
-        la_log.push_back('{cycle - 1, la_cfg, la_fresh, int'(la_stamp)});
+      if (la_sof_age > 0) begin
+        la_sof_age = la_sof_age - 1;
+        if (la_sof_age == 0) la_log.push_back('{la_sof_cycle, la_cfg, la_fresh, int'(la_stamp)});
       end
-      la_sof_seen = la_valid && la_sof && !la_ancillary;
+      if (la_valid && la_sof && !la_ancillary) begin
+        la_sof_age = LA_SETTLE;
+        la_sof_cycle = cycle;
+      end
       if (dv_valid && dv_sof && !dv_ancillary) begin
         dv_log.push_back('{cycle, dv_enable, dv_half, dv_geom});
       end
@@ -956,7 +962,7 @@ module tb_control;
     // A frame before any copy runs with the register reset values and is fresh.
     config_a = make_cfg(1'b1, 32, 4, 16, 4);
     la_single_sof();
-    step();
+    step(LA_SETTLE);
     expect_int("first frame stamp", la_log[$].stamp, 1);
     expect_true("first frame fresh", la_log[$].fresh);
     expect_int("reset width", la_log[$].cfg.geom.active_width, 1920);
@@ -972,7 +978,8 @@ module tb_control;
     fork
       la_frame(16, 4, 1'b1, 1);
       begin
-        step(2);
+        // The copy waits for the closed frame's capture, 24 cycles after the close.
+        step(26);
         expect_int("copy_once after an early close", copy_once_count, 1);
       end
     join
@@ -989,7 +996,8 @@ module tb_control;
     step(10);
     expect_int("sweep before the last tile is in", start_log.size(), 0);
     meter_in_busy = 1'b0;
-    step(3);
+    // The capture comes 24 cycles after the close, at the end of the drain.
+    step(16);
     predictor_area = 22'd0;
     predictor_violation = 1'b0;
     expect_int("sweep A started", start_log.size(), 1);
@@ -1107,7 +1115,8 @@ module tb_control;
     la_frame(24, 4);
     expect_true("disabled frame fresh", la_log[$].fresh);
     expect_int("predictor clear in a disabled frame", clear_log.size(), last_start);
-    step(VISIBLE_AFTER + 6);
+    // Its token goes out at the end of the 24-cycle drain and is visible 8 cycles later.
+    step(VISIBLE_AFTER + 30);
     expect_int("sweep of a disabled frame", start_log.size(), mark);
     dv_frame(24, 4);
     expect_true("disabled token", !dv_log[$].enable && dv_log[$].half);
