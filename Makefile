@@ -114,8 +114,8 @@ picture: $(BUILD)/place.odb
 
 # FUNCTION
 # The sign-off command's checks that need only the sources: the lock, design.json,
-# every bench run and the mutants.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# every bench run, coverage and the mutants.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function

@@ -74,7 +74,7 @@ Video ports
 Pass-through
 ~~~~~~~~~~~~
 
-``fso_data`` and ``fso_ctrl`` equal ``fsi_data`` and ``fsi_ctrl`` two clk_fs cycles earlier. Both stages are cleared by ``rst_fs_n``, so the outputs are zero from its assertion until two cycles after its release.
+``fso_data`` and ``fso_ctrl`` equal ``fsi_data`` and ``fsi_ctrl`` two clk_fs cycles earlier. Both stages are cleared by ``rst_fs_n``, so the outputs are zero from its assertion. The reset synchronizer releases the stages at the second rising clk_fs edge after ``rst_fs_n`` rises, so the outputs carry data again from the fourth edge.
 
 AHB-Lite slave
 --------------
