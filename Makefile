@@ -121,7 +121,11 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: function place equivalence check-floorplan test-check-floorplan early
+# Make stops at the first step that fails, so the count is printed only when all pass.
+CI_STEPS = function place equivalence check-floorplan test-check-floorplan early
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
