@@ -28,7 +28,7 @@ Lines may be longer than ACTIVE_WIDTH. Beats past it are outside. A line that is
 Tiles
 ~~~~~
 
-The grid has ``TILE_COLUMNS`` columns (a parameter, 20 to 30, 30 as built) and 17 rows. Pixel (x, y) lies in tile column c = x div TW and row r = y div TH, where TW and TH are the programmed tile width and height. TW is a multiple of 4 and TH is even, so a beat never straddles a tile and every tile centre lies on an even pixel.
+The grid has ``TILE_COLUMNS`` columns (a parameter, 20 to 30, 20 as built) and 17 rows. At 1920 active pixels the built grid uses 96-pixel tiles. Pixel (x, y) lies in tile column c = x div TW and row r = y div TH, where TW and TH are the programmed tile width and height. TW is a multiple of 4 and TH is even, so a beat never straddles a tile and every tile centre lies on an even pixel.
 
 The configuration derives, once per register change:
 
@@ -305,4 +305,4 @@ The read path then has 7.142 - 0.200 (uncertainty) - 5.57 (clock to ``A_DOUT``, 
 Size
 ----
 
-The block holds about 31,000 cells at ``TILE_COLUMNS`` = 30. The count at first synthesis and the choice of ``TILE_COLUMNS`` are recorded in the run table. The core size follows from 52% utilization in :doc:`floorplan`.
+The estimate was about 31,000 cells. The first synthesis counted 40,524 logic cells at 30 tile columns and 39,241 at 20 (buffers and ties aside), so the block is built with ``TILE_COLUMNS`` = 20, the nearer count. The core size follows from 52% utilization in :doc:`floorplan`.
