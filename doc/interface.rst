@@ -150,7 +150,7 @@ a delayed frame dropped or repeated by the frame store      next delayed frame t
 look-ahead SOF before the counted end                       the open frame closes, the new one opens, a copy is requested
 rst_fab_n during a table access already taken by the core    the access completes with the data held before the reset
 rst_fab_n during a configuration copy                        the core takes either the held copy or the reset values, never a mixture
-rst_core_n during a table access                            the AHB transfer ends with ERROR; a write may or may not have taken effect
+rst_core_n during a table access                            the AHB transfer ends within 6 clk_fab cycles of the assertion (two clk_core cycles for READY to fall, three clk_fab cycles through its synchronizer and the bridge, two for the ERROR response), with OKAY only if the core had already completed the access, and a write that ends with ERROR may or may not have taken effect
 rst_core_n while a table write is at the SRAM pins          the write completes to the right word or not at all
 =========================================================  ==========================================================
 

@@ -182,7 +182,7 @@ The delayed stream's gain field is bilinear between tile centres. Centres lie at
 
 Here g(c, r) is half H of the gain word of tile (c, r), where H is the delayed frame's half, and >>> is an arithmetic shift (division rounded toward minus infinity). Every other pixel gets unity gain: outside the active raster, outside the used grid, in a disabled frame, and before the first token.
 
-The interpolator (``gain_interp``) keeps no memory read in the pixel latency. It walks the segments between tile centres along each line and reads the four corners of the next segment ahead of the beat, and it steps the gain along the segment by adding the step. Segment boundaries lie on even pixels, so one beat never straddles two segments. Between delayed frames, and never while a sweep runs, it reads the corners of the first cell (address 0 of all four banks, both halves) in every cycle, so the first beats of a frame need no read. The 8-cycle delay before a token is visible lets this read see the sweep's last write. The first segment of a line is at least TW/4 beats long.
+The interpolator (``gain_interp``) keeps no memory read in the pixel latency. It walks the segments between tile centres along each line and reads the four corners of the next segment ahead of the beat, and it steps the gain along the segment by adding the step. Segment boundaries lie on even pixels, so one beat never straddles two segments. Between delayed frames, and never while a sweep runs, it reads the corners of the first cell (address 0 of all four banks, both halves) in every cycle, so the first beats of a frame need no read. The 8-cycle delay before a token is visible lets this read see the sweep's last write. The first segment of a line is at least TW/4 beats long. A delayed line that ends before the active width leaves prepared segments behind, and the engine needs at least 16 cycles without a delayed beat before the next line to restart; a line that follows sooner is corrected with unity gain, and exact gains resume on a later line.
 
 Pixel limiter
 -------------
