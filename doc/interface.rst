@@ -92,7 +92,7 @@ offset   name         type  reset        fields
 0x000    ID           RO    0x464C_4101  block identifier
 0x004    CTRL         RW    0x0000_0000  [0] ENABLE
 0x008    ACTIVE       RW    0x0438_0780  [10:0] ACTIVE_WIDTH (16 to 2044, a multiple of 4), [26:16] ACTIVE_HEIGHT (1 to 2047)
-0x00C    TILE         RW    0x0040_0040  [7:0] TILE_WIDTH (16 to 128, a multiple of 4), [23:16] TILE_HEIGHT (4 to 128, even)
+0x00C    TILE         RW    0x0040_0060  [7:0] TILE_WIDTH (16 to 128, a multiple of 4), [23:16] TILE_HEIGHT (4 to 128, even)
 0x010    STEP         RW    0x0000_199A  [15:0] STEP_THRESHOLD (1 to 65535)
 0x014    DARK         RW    0x0000_CCCC  [15:0] DARK_THRESHOLD
 0x018    WINDOW       RW    0x0000_063C  [6:0] WINDOW_FRAMES (1 to 127), [10:8] FLASH_LIMIT (1 to 6)
@@ -110,7 +110,7 @@ offset   name         type  reset        fields
 0x054    IRQ_ENABLE   RW    0x0000_0000  [0] violation, [1] late sweep
 =======  ===========  ====  ===========  =======================================================
 
-A write of a value outside a field's range ends with ERROR and leaves the register unchanged. Bits outside the fields are ignored on writes. A write to a read-only register completes with OKAY and has no effect. ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. The reset values are those of a 1920 x 1080 raster with 64 x 64 tiles, a 60-frame window, three flashes (six transitions), a quarter of the picture, and thresholds for a table whose full scale 65535 stands for 200 cd/m2 (20 cd/m2 step, 160 cd/m2 dark level).
+A write of a value outside a field's range ends with ERROR and leaves the register unchanged. Bits outside the fields are ignored on writes. A write to a read-only register completes with OKAY and has no effect. ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. The reset values are those of a 1920 x 1080 raster with tiles 64 lines high and just wide enough for the built columns to cover the line (96 pixels at ``TILE_COLUMNS`` = 20, 64 at 30), a 60-frame window, three flashes (six transitions), a quarter of the picture, and thresholds for a table whose full scale 65535 stands for 200 cd/m2 (20 cd/m2 step, 160 cd/m2 dark level).
 
 The derived registers (GRID, RECIP, NORM0 to NORM3, defined in :doc:`spec`, Tiles) are recomputed after every write of ACTIVE or TILE and after ``rst_fab_n``. DERIVING is high for at most 200 clk_fab cycles meanwhile, and no configuration copy is given to the core until it clears.
 

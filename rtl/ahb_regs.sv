@@ -37,6 +37,9 @@ module ahb_regs
   input  logic        shadow_enable     // ENABLE of the last copy given to the core
 );
 
+  // Tiles wide enough for the built columns to cover a 1920-pixel line: 96 at 20 columns.
+  localparam logic [7:0] RESET_TILE_WIDTH = 8'(4 * ((1920 + 4 * TILE_COLUMNS - 1) / (4 * TILE_COLUMNS)));
+
   // REGISTER INDEX (offset / 4)
   localparam logic [4:0] REG_ID = 5'd0;
   localparam logic [4:0] REG_CTRL = 5'd1;
@@ -305,7 +308,7 @@ module ahb_regs
       enable <= 1'b0;
       active_width <= 11'd1920;
       active_height <= 11'd1080;
-      tile_width <= 8'd64;
+      tile_width <= RESET_TILE_WIDTH;
       tile_height <= 8'd64;
       step_threshold <= 16'h199A;
       dark_threshold <= 16'hCCCC;

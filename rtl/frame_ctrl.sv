@@ -122,7 +122,7 @@ module frame_ctrl
       pending_q.enable <= 1'b0;
       pending_q.geom.active_width <= 11'd1920;
       pending_q.geom.active_height <= 11'd1080;
-      pending_q.geom.tile_width <= 8'd64;
+      pending_q.geom.tile_width <= 8'(4 * ((1920 + 4 * TILE_COLUMNS - 1) / (4 * TILE_COLUMNS)));
       pending_q.geom.tile_height <= 8'd64;
     end else if (copy_valid) begin
       pending_q <= copy_cfg;
