@@ -19,8 +19,9 @@ module reset_sync (
     end
   end
 
-  // Scan needs the reset under pin control, so test_mode bypasses the flops.
-  // The AND form cannot glitch on assertion, where a mux could.
-  assign rst_out_n = rst_in_n & (stage2_q | test_mode);
+  // Scan needs the reset under pin control, so test_mode bypasses the flops. A mux,
+  // and not an AND with the pin, keeps the raw reset off every other flop once
+  // test_mode is held low; test_mode is static, so the mux cannot glitch.
+  assign rst_out_n = test_mode ? rst_in_n : stage2_q;
 
 endmodule
