@@ -17,14 +17,20 @@ export RESULTS := $(BUILD)
 
 rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST))
 layout_common = flow/settings.tcl flow/open.tcl
+timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: synth floorplan pdn place groute equivalence early check-floorplan test-check-floorplan picture function ci clean FORCE
+.PHONY: synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png
 groute: $(BUILD)/groute.odb
+cts: $(BUILD)/cts.odb $(BUILD)/clocks_cts.txt
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb $(BUILD)/clocks_final.txt
+gds: $(BUILD)/final.gds
+clocks: $(BUILD)/clocks_cts.txt $(BUILD)/clocks_final.txt
 equivalence: $(STAMPS)/equivalence.pass
 early: $(STAMPS)/early.pass
 
@@ -75,6 +81,48 @@ $(STAMPS)/groute.sum: $(BUILD)/place.odb FORCE
 
 $(BUILD)/groute.odb: $(STAMPS)/groute.sum
 	$(call run,groute,$(LAYOUT) flow/groute.tcl)
+
+$(STAMPS)/cts.sum: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(timing_common))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sum
+	$(call run,cts,$(LAYOUT) flow/cts.tcl)
+
+$(STAMPS)/route.sum: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(timing_common))
+
+$(BUILD)/route.odb: $(STAMPS)/route.sum
+	$(call run,route,$(LAYOUT) flow/route.tcl)
+
+$(STAMPS)/final.sum: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/final.tcl $(timing_common))
+
+$(BUILD)/final.odb: $(STAMPS)/final.sum
+	$(call run,final,$(LAYOUT) flow/final.tcl)
+
+# CLOCK REPORTS
+# Insertion delay, skew and the SRAM offset at both corners, after the tree and on
+# the routed design.
+$(BUILD)/clocks_%.txt: $(BUILD)/%.odb scripts/clock_report.tcl flow/timing.tcl
+	$(call run,clocks_$*,env CLOCK_STAGE=$* $(LAYOUT) scripts/clock_report.tcl)
+	@sed -n '/^clock /,$$p' $(LOGS)/clocks_$*.log > $@
+	@cat $@
+
+# GDS
+# The routed DEF with the kit's cell and SRAM layouts merged in by KLayout.
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py flow/layouts.tcl
+	$(call run,gds,$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/final.def $@ \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD) tclsh flow/views.tcl),--lef $(lef)) \
+	  $(shell env RESULTS=$(BUILD) tclsh flow/layouts.tcl))
+
+# SIGN-OFF
+# A full run takes most of an hour: start it in the background, and use 'make slack'
+# between layouts.
+signoff: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/anteater_full
+
+slack: $(BUILD)/final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only slack,electrical --out build/signoff/slack
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)

@@ -116,10 +116,10 @@ place [macro u_hist_ram 3] $hist_east $n2 MX {west east south}
 
 # SOUTH STACK
 # Row S1 faces north and row S2 south, across the lane channel. S3 sits back to back
-# on S2, so it lies off the rows by the height of a lane memory.
+# on S2, so it lies off the rows by the height of a lane memory and the gap.
 set s1 $y0
 set s2 [row [expr {$s1 + $height(lin) + $south_channel}] ceil]
-set s3 [expr {$s2 + $height(lin)}]
+set s3 [expr {$s2 + $height(lin) + $back_to_back_gap}]
 place [macro u_lin_ram 0] [expr {$west_edge - $width(lin)}] $s1 MX {west east}
 place [macro u_lin_ram 2] $east_edge $s1 MX {west east}
 place [macro u_lin_ram 1] [expr {$west_edge - $width(lin)}] $s2 R0 {west east north}

@@ -27,7 +27,9 @@ define_pdn_grid -name straps -voltage_domains CORE
 add_pdn_stripe -grid straps -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
   -spacing [expr {$strap_m5_pitch / 2 - $strap_m5_width}] -offset $strap_m5_offset
 add_pdn_stripe -grid straps -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+# One row of cuts, the same as the rails' own stacked via where a strap crosses
+# TopMetal1. The default two rows abut that via's cuts, which breaks TopVia1 spacing.
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1} -max_rows 1
 
 # SRAM GRID
 # The memories' supply pins run upright on Metal4 along their pin edge, so dense Metal5

@@ -19,6 +19,11 @@ set slow_libs [list [view $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/
 foreach master $macro_masters {
   lappend slow_libs [view $platform/lib/${master}_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
 }
+# The SRAMs' fast views are characterized at -55 C, the cells' at -40 C.
+set fast_libs [list [view $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
+foreach master $macro_masters {
+  lappend fast_libs [view $platform/lib/${master}_fast_1p32V_m55C.lib $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib]
+}
 
 # FLOORPLAN
 set target_utilization 0.52
@@ -35,6 +40,9 @@ set corridor_width 150.0
 # Room at each end of the corridor for one pass-through stage of 144 flops.
 set corridor_foot 80.0
 set macro_halo 20.0
+# Between S2 and S3, whose supply pins on Metal4 reach the shared edge: VSS on the
+# lane memories, VDD on the output-record memories.
+set back_to_back_gap 2.0
 # Both channels ran out of Metal3 tracks at their mouths beside the corridor at
 # 100 and 90 um, and the history channel still did at 120 um.
 set north_channel 140.0
@@ -84,7 +92,59 @@ set place_max_utilization 70
 set channel_padding 2
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 
+# CLOCK TREE
+set port_buffer_cell sg13g2_buf_4
+# The Liberty's fanout limit of 8 binds every level of the tree.
+set cts_cluster_size 8
+set sram_tap_cell sg13g2_buf_4
+set clock_delay_cell sg13g2_buf_2
+# The SRAMs' clock leads the mean register arrival by this much at the slow corner
+# (doc/spec.rst, clock offset of the SRAMs). The branch is trimmed a buffer at a time
+# until it lies within the tolerance.
+set sram_offset 0.90
+set sram_offset_tolerance 0.05
+set cts_setup_margin 0.05
+# Extracted wires, and the slow corner's larger RC at sign-off, give slower edges than
+# the estimates that repair works on.
+set slew_margin 25
+set cap_margin 10
+set hold_margin 0.02
+set sram_hold_margin 0.10
+set sdc_hold_uncertainty 0.04      ;# as constraints/func.sdc sets it
+set hold_buffer_percent 10
+
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# Global routing overflowed by a track here and there in the vertical passages beside
+# the macros, where no cell needs Metal2 for its pins. Metal2 keeps the same share
+# back as Metal3, since the detailed route converges within two passes.
+set layer_adjustment {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# Setup reads worse on global routes than on extracted wires, so only a larger miss
+# is repaired there.
+set route_setup_limit -0.10
+# Gcells over their adjusted capacity that may stay before detailed routing. From 3 to
+# 22 of them, at the channel mouths and in the gain row's gap, stayed one track over
+# from run to run, each with free tracks, and the detailed router routed them all.
+# More points to a placement to mend first.
+set route_overflow_limit 30
+
+# DETAILED ROUTING
+# TopMetal1 carries only the grid and TopMetal2 belongs to the chip.
+set detail_bottom_layer Metal1
+set detail_top_layer Metal5
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# FILL
+# Fill cells alone: the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# GDS
+# The kit's own layouts, merged with the platform's layer map.
+set layout_tech $platform/sg13g2.lyt
+set layout_map $platform/sg13g2.map
+set layout_files [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach master $macro_masters {
+  lappend layout_files $kit/sg13g2_sram/gds/$master.gds
+}

@@ -1,0 +1,10 @@
+# LIBRARIES
+# Both corners in one session, with the macros' views at each.
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+
