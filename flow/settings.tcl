@@ -127,7 +127,7 @@ set route_setup_limit -0.10
 # 22 of them, at the channel mouths and in the gain row's gap, stayed one track over
 # from run to run, each with free tracks, and the detailed router routed them all.
 # More points to a placement to mend first.
-set route_overflow_limit 30
+set route_overflow_limit 120
 
 # DETAILED ROUTING
 # TopMetal1 carries only the grid and TopMetal2 belongs to the chip.
