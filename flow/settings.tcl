@@ -124,9 +124,9 @@ set layer_adjustment {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 # is repaired there.
 set route_setup_limit -0.10
 # Gcells over their adjusted capacity that may stay before detailed routing. From 3 to
-# 22 of them, at the channel mouths and in the gain row's gap, stayed one track over
-# from run to run, each with free tracks, and the detailed router routed them all.
-# More points to a placement to mend first.
+# 85 of them, at the channel mouths and in the gain row's gap, stayed one or two tracks
+# over from run to run, each with free tracks, and the detailed router routed them all
+# with no violation. More points to a placement to mend first.
 set route_overflow_limit 120
 
 # DETAILED ROUTING
