@@ -43,7 +43,7 @@ S2     ``u_lin_ram[1]`` / ``u_lin_ram[3]``         R0           south, into the 
 S1     ``u_lin_ram[0]`` / ``u_lin_ram[2]``         MX           north, into the lane channel
 =====  ==========================================  ===========  ======================================
 
-S3 abuts S2 back to back. Each row is split about the corridor with 20 um beside it, except the history rows, whose pairs stand a further 90 um out. The gain cluster is centred in the room east of the corridor.
+S3 stands 2 um off S2, back to back: the two rows' Metal4 supply pins touched along a shared edge. Each row is split about the corridor with 20 um beside it, except the history rows, whose pairs stand a further 90 um out. The gain cluster is centred in the room east of the corridor.
 
 Channels and gaps
 -----------------
@@ -75,12 +75,12 @@ ports                                                  edge   where
 ``fso_*``                                              north  at the corridor's head
 =====================================================  =====  ==================================
 
-Horizontal pins are on Metal3 and vertical ones on Metal2 and Metal4. Signals route on Metal2 to Metal5.
+Horizontal pins are on Metal3 and vertical ones on Metal2 and Metal4. Signals route on Metal2 to Metal5. Global routing keeps 40% of Metal2 and Metal3 and 15% of Metal4 and Metal5 in reserve, and up to 120 gcells may stay over that adjusted capacity before detailed routing, because the router has routed every such layout with no violation (runs/ records 16 and 17).
 
 Power grid
 ----------
 
-- Metal1 rails follow the rows and join the TopMetal1 straps by stacked vias.
+- Metal1 rails follow the rows and join the TopMetal1 straps by stacked vias, with one row of TopVia1 cuts, because a second row abutted the stacked vias of the other straps.
 - TopMetal1 straps run vertically, 2.2 um wide, a VDD and VSS pair every 75.6 um. They are the block's supply pins.
 - Metal5 straps run horizontally, 2.2 um wide, VDD and VSS alternating every 34.02 um, each on a rail of its own net.
 - Over each SRAM, Metal5 straps every 12 um cross the memory's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1.

@@ -300,7 +300,7 @@ The SRAMs are clocked from an early branch of the clk_core tree. The offset must
 
    offset >= hold + uncertainty - clock_to_q + skew = 1.09 + 0.06 - 0.30 + 0.05 = 0.90 ns
 
-The read path then has 7.142 - 0.200 (uncertainty) - 5.57 (clock to ``A_DOUT``, 5.3 ns with the 5% derate) + 0.90 - 0.15 (capture setup) = 2.1 ns of slack, and the fast-corner hold of the ``A_DOUT`` capture flops keeps over 1 ns. The offset is built by the clock tree and measured at both corners by the project's clock script.
+The read path then has 7.142 - 0.200 (uncertainty) - 5.57 (clock to ``A_DOUT``, 5.3 ns with the 5% derate) + 0.90 - 0.15 (capture setup) = 2.1 ns of slack, and the fast-corner hold of the ``A_DOUT`` capture flops keeps over 1 ns. The offset is built by the clock tree and measured at both corners by the project's clock script (``make clocks``). On the routed layout it is 0.77 ns at the slow corner and 0.33 ns at the fast one, short of the derived 0.90 ns, and hold repair with a 0.1 ns margin into the SRAM pins closes the difference at both corners (runs/ record 16).
 
 Size
 ----

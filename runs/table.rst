@@ -1,7 +1,7 @@
 Run table
 =========
 
-Every run below is the full-size design at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 0.2 ns setup uncertainty, and ideal clocks, since no clock tree is built yet. Placement timing uses placement parasitics, global-route timing the global router's. No run is detailed-routed yet, so hold and DRC are not judged.
+Every run below is the full-size design at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 0.2 ns setup uncertainty. Runs 1 to 15 stop at global route with ideal clocks: placement timing uses placement parasitics and global-route timing the global router's, and hold and DRC are not judged there. Runs 16 and 17 are routed; their timing comes from extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -143,5 +143,21 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 12
      - 981,785
      - :doc:`15_twenty_columns`
+   * - 16
+     - clock trees, routing, fill and GDS; first full sign-off
+     - sign-off
+     - setup +0.311, hold +0.065 (sign-off)
+     - 0 router violations
+     - 22
+     - 1,042,141
+     - :doc:`16_first_route`
+   * - 17
+     - run 16's flow on commit e49cddc and later, overflow gate 120
+     - GDS
+     - setup +0.605, hold +0.031 (flow)
+     - 0 router violations
+     - 85
+     - not recorded
+     - :doc:`16_first_route`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
