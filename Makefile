@@ -19,7 +19,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan picture function ci clean FORCE
+.PHONY: synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -153,6 +153,11 @@ test-check-floorplan:
 	@grep -q "^check_floorplan: [0-9]* misses" $(LOGS)/bad_floorplan.log || { tail -5 $(LOGS)/bad_floorplan.log; exit 1; }
 	@grep "^MISS" $(LOGS)/bad_floorplan.log | head -5
 	@echo "check_floorplan failed the bad floorplan, as it must"
+
+# HOLD AT STEPPING B'S UNCERTAINTY
+# Stepping A's routed layout timed for hold at 60 ps, where the ECO cannot move the tree.
+hold-margin: $(BUILD)/final.odb
+	$(LAYOUT) scripts/hold_margin.tcl
 
 # SMALL PICTURE
 # The README's picture of the placed design, drawn from the DEF.
