@@ -19,7 +19,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan hold-margin picture function ci clean FORCE
+.PHONY: routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -28,7 +28,7 @@ place: $(BUILD)/place.odb $(BUILD)/place.png
 groute: $(BUILD)/groute.odb
 cts: $(BUILD)/cts.odb $(BUILD)/clocks_cts.txt
 route: $(BUILD)/route.odb
-final: $(BUILD)/final.odb $(BUILD)/clocks_final.txt
+final: $(BUILD)/final.odb $(BUILD)/clocks_final.txt $(BUILD)/final.png
 gds: $(BUILD)/final.gds
 clocks: $(BUILD)/clocks_cts.txt $(BUILD)/clocks_final.txt
 equivalence: $(STAMPS)/equivalence.pass
@@ -126,6 +126,14 @@ slack: $(BUILD)/final.odb
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
+
+# The routed design, with its signal wires.
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
+	$(call run,final_picture,env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -no_init -exit flow/picture.tcl)
+
+# The README's picture of the routed design, scaled down from the one above.
+routed-picture: $(BUILD)/final.png
+	convert $(BUILD)/final.png -resize 800x -colors 32 -strip PNG8:doc/images/routed.png
 
 # CHECKS
 $(STAMPS)/equivalence.sum: $(BUILD)/place.odb FORCE
