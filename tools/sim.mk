@@ -47,3 +47,37 @@ bench-poppy: $(BENCH_SOURCES)
 	  printf '%-12s %s %6.2f s\n' $$test $$verdict $$seconds | tee -a $(BENCH_DIR)/poppy/summary.txt; \
 	done; \
 	test $$failed = 0
+
+# FOUR-STATE RESET
+XRESET_PIN ?= taskset -c 8-11
+XRESET_DIR = build/xreset
+XRESET_SEED ?= 1
+XRESET_CASE = tests/cases/xreset_unreset_flop.patch
+XRESET_RUN = $(XRESET_PIN) $(POPPY) sim -f tb/xreset/xreset.f --top xreset_tb --seed $(XRESET_SEED) --threads 1 --build-threads 4
+
+.PHONY: xreset test-xreset
+
+# Passes on exit 0 with XRESET PASS as the last line of the log.
+xreset:
+	@mkdir -p $(XRESET_DIR); log=$(XRESET_DIR)/xreset.log; start=$$(date +%s.%N); \
+	$(XRESET_RUN) > $$log 2>&1; status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep '^xreset:' $$log; tail -n 1 $$log; printf 'exit %s, %.2f s\n' $$status $$seconds; \
+	test $$status = 0 && test "$$(tail -n 1 $$log)" = "XRESET PASS"
+
+# Runs the same testbench on a copy of the RTL whose irq register has lost its
+# reset. Passes only when that run exits non-zero, ends with XRESET FAIL and names
+# irq among its failed checks.
+test-xreset:
+	@rm -rf $(XRESET_DIR)/unreset; mkdir -p $(XRESET_DIR)/unreset/tb; \
+	cp -r rtl $(XRESET_DIR)/unreset/rtl; cp -r tb/xreset $(XRESET_DIR)/unreset/tb/xreset; \
+	patch -s -p1 -d $(XRESET_DIR)/unreset < $(XRESET_CASE) || exit 1; \
+	log=$(XRESET_DIR)/unreset.log; start=$$(date +%s.%N); \
+	(cd $(XRESET_DIR)/unreset && $(XRESET_RUN)) > $$log 2>&1; status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep '^xreset:' $$log; tail -n 1 $$log; printf 'exit %s, %.2f s\n' $$status $$seconds; \
+	if test $$status != 0 && test "$$(tail -n 1 $$log)" = "XRESET FAIL" && grep -q '^xreset: irq.* failed at' $$log; then \
+	  echo 'test-xreset: PASS, the unreset irq flop is caught'; \
+	else \
+	  echo 'test-xreset: FAIL, the unreset irq flop was not caught'; exit 1; \
+	fi
