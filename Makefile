@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
 
 DESIGN := anteater
 BUILD := build/$(DESIGN)
@@ -19,7 +20,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan hold-margin picture function ci clean FORCE
+.PHONY: routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -118,8 +119,13 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py flow/layouts.tcl
 # SIGN-OFF
 # A full run takes most of an hour: start it in the background, and use 'make slack'
 # between layouts.
+OWN_CHECKS = xreset test-xreset scan-shift test-scan-shift layout-targets test-layout-targets
+
+# The command first, then the project's own scripts, each of which runs even when
+# another one fails.
 signoff: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/anteater_full
+	$(MAKE) -k $(OWN_CHECKS)
 
 slack: $(BUILD)/final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only slack,electrical --out build/signoff/slack
@@ -162,6 +168,32 @@ test-check-floorplan:
 	@grep "^MISS" $(LOGS)/bad_floorplan.log | head -5
 	@echo "check_floorplan failed the bad floorplan, as it must"
 
+# LAYOUT TARGETS
+# Hold buffer share, outline, utilization, the clock trees and the SRAM clock lead on
+# the routed design. Every figure is printed before the script exits on a miss.
+layout-targets: $(BUILD)/final.odb
+	env LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl
+
+# The placed design has no clock tree and so no SRAM lead, and the flood case adds hold
+# buffers beyond the limit to it. Each case must fail for its own reason.
+test-layout-targets: $(BUILD)/place.odb tests/cases/hold_flood.tcl
+	@mkdir -p build/targets
+	@if env LAYOUT_STAGE=place $(LAYOUT) scripts/layout_targets.tcl > build/targets/place.log 2>&1; then \
+	  echo "layout_targets passed a design with no clock tree"; exit 1; fi
+	@grep -q "^layout_targets: [0-9]* misses on place" build/targets/place.log || { tail -5 build/targets/place.log; exit 1; }
+	@if grep "^ok    clock clk" build/targets/place.log; then echo "layout_targets passed a clock with no tree"; exit 1; fi
+	@grep -q "^MISS  clock .*no clock tree" build/targets/place.log || { echo "no clock missed its tree"; exit 1; }
+	@grep -q "^MISS  SRAM clock lead" build/targets/place.log || { echo "the SRAM clock lead did not miss"; exit 1; }
+	@grep -q "^ok    hold buffers" build/targets/place.log || { echo "the placed design's hold buffers did not pass"; exit 1; }
+	@grep "^MISS" build/targets/place.log
+	@if env LAYOUT_STAGE=place LAYOUT_AMEND=tests/cases/hold_flood.tcl $(LAYOUT) scripts/layout_targets.tcl > build/targets/hold_flood.log 2>&1; then \
+	  echo "layout_targets passed the hold buffer flood"; exit 1; fi
+	@grep "^MISS  hold buffers" build/targets/hold_flood.log || { tail -5 build/targets/hold_flood.log; exit 1; }
+	@if env LAYOUT_STAGE=absent $(LAYOUT) scripts/layout_targets.tcl > build/targets/absent.log 2>&1; then \
+	  echo "layout_targets passed with no database"; exit 1; fi
+	@grep "^MISS  inputs: .* not found" build/targets/absent.log || { tail -5 build/targets/absent.log; exit 1; }
+	@echo "layout_targets failed every bad case, as it must"
+
 # HOLD AT STEPPING B'S UNCERTAINTY
 # Stepping A's routed layout timed for hold at 60 ps, where the ECO cannot move the tree.
 hold-margin: $(BUILD)/final.odb
@@ -183,7 +215,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
-CI_STEPS = function place equivalence check-floorplan test-check-floorplan early
+CI_STEPS = function xreset test-xreset place equivalence check-floorplan test-check-floorplan early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
