@@ -146,18 +146,26 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
    * - 16
      - clock trees, routing, fill and GDS; first full sign-off
      - sign-off
-     - setup +0.311, hold +0.065 (sign-off)
-     - 0 router violations
+     - 
+     - setup +0.311, hold +0.065 (sign-off), 0 router violations
      - 22
      - 1,042,141
      - :doc:`16_first_route`
    * - 17
      - run 16's flow on commit e49cddc and later, overflow gate 120
      - GDS
-     - setup +0.605, hold +0.031 (flow)
-     - 0 router violations
+     - 
+     - setup +0.605, hold +0.031 (flow), 0 router violations
      - 85
      - not recorded
      - :doc:`16_first_route`
+   * - 18
+     - full sign-off of run 17's layout after the bench fix, commit 8703b52
+     - sign-off
+     - 
+     - setup +0.473, hold +0.0035 (sign-off), 0 router violations
+     - 85
+     - 1,052,123
+     - :doc:`18_full_signoff`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.

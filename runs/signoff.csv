@@ -1,0 +1,16 @@
+name,figure,value
+anteater,bench_cycles,120895
+anteater,bench_pixels_per_cycle,2
+anteater,cell_area_um2,1.05212e+06
+anteater,core_area_um2,3.5138e+06
+anteater,die_area_um2,3.5716e+06
+anteater,excepted_endpoints,3358
+anteater,exceptions,24
+anteater,hold_slack_ns,0.003519
+anteater,max_delays_ns,35.142
+anteater,period_ns,7.142
+anteater,power_mw,84.0088
+anteater,setup_slack_ns,0.473342
+anteater,synth_cells,43203
+anteater,timed_endpoints,44130
+anteater,wire_length_um,4.17978e+06
