@@ -6,6 +6,9 @@ DESIGN := anteater
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
+BUILD_B := $(BUILD)_b
+STAMPS_B := $(BUILD_B)/stamps
+LOGS_B := $(BUILD_B)/logs
 RTL_LIST ?= rtl/files.f
 LAYOUT_THREADS ?= 8
 SYNTH_THREADS ?= 4
@@ -20,7 +23,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
+.PHONY: handoff handoff-b eco-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -121,11 +124,14 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py flow/layouts.tcl
 # between layouts.
 OWN_CHECKS = xreset test-xreset scan-shift test-scan-shift layout-targets test-layout-targets
 
-# The command first, then the project's own scripts, each of which runs even when
-# another one fails.
-signoff: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/anteater_full
-	$(MAKE) -k $(OWN_CHECKS)
+# Both steppings: the command first, then the project's own scripts, each of which
+# runs even when another one fails.
+signoff: $(BUILD)/final.gds $(BUILD_B)/final.gds
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/anteater_full || failed=1; \
+	signoff run signoff/anteater_b.toml -j $(SIGNOFF_THREADS) --out build/signoff/anteater_b || failed=1; \
+	$(MAKE) -k $(OWN_CHECKS) own-checks-b || failed=1; \
+	test $$failed = 0
 
 slack: $(BUILD)/final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only slack,electrical --out build/signoff/slack
@@ -193,6 +199,58 @@ test-layout-targets: $(BUILD)/place.odb tests/cases/hold_flood.tcl
 	  echo "layout_targets passed with no database"; exit 1; fi
 	@grep "^MISS  inputs: .* not found" build/targets/absent.log || { tail -5 build/targets/absent.log; exit 1; }
 	@echo "layout_targets failed every bad case, as it must"
+
+# STEPPING B
+# The timing ECO on stepping A's routed database, written to a folder of its own.
+$(STAMPS_B)/eco_b.sum: $(BUILD)/final.odb FORCE
+	@mkdir -p $(STAMPS_B) $(LOGS_B)
+	$(call stamp,$< $(BUILD)/final.spef flow/eco_b.tcl flow/settings_b.tcl constraints/func_b.sdc $(timing_common))
+
+$(BUILD_B)/final.odb: $(STAMPS_B)/eco_b.sum
+	@echo "eco_b: $(LOGS_B)/eco_b.log"
+	@env RESULTS=$(BUILD_B) $(LAYOUT) flow/eco_b.tcl > $(LOGS_B)/eco_b.log 2>&1 || { tail -30 $(LOGS_B)/eco_b.log; exit 1; }
+	@grep -E '^(start|eco|repaired|final)[ :]' $(LOGS_B)/eco_b.log
+
+$(BUILD_B)/final.gds: $(BUILD_B)/final.odb scripts/merge_gds.py flow/layouts.tcl
+	@echo "gds_b: $(LOGS_B)/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_B)/final.def $@ \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD_B) tclsh flow/views.tcl),--lef $(lef)) \
+	  $(shell env RESULTS=$(BUILD_B) tclsh flow/layouts.tcl) > $(LOGS_B)/gds.log 2>&1 || { tail -30 $(LOGS_B)/gds.log; exit 1; }
+
+eco-b: $(BUILD_B)/final.odb
+gds-b: $(BUILD_B)/final.gds
+
+signoff-b: $(BUILD_B)/final.gds
+	signoff run signoff/anteater_b.toml -j $(SIGNOFF_THREADS) --out build/signoff/anteater_b
+
+# The own scripts on stepping B's layout: the chains, the layout targets and hold at 60 ps.
+own-checks-b: $(BUILD_B)/final.odb
+	@failed=0; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_B)/final.v SCAN_DIR=build/scan_b || failed=1; \
+	env RESULTS=$(BUILD_B) LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl || failed=1; \
+	env RESULTS=$(BUILD_B) $(LAYOUT) scripts/hold_margin.tcl || failed=1; \
+	test $$failed = 0
+
+# HAND-OFF VIEWS
+# Arguments: results folder, functional SDC, shift SDC.
+define handoff
+	@mkdir -p $(1)/handoff $(1)/logs
+	@for view in slow fast shift; do \
+	  echo "handoff $$view: $(1)/logs/handoff_$$view.log"; \
+	  env RESULTS=$(1) HANDOFF_VIEW=$$view HANDOFF_FUNC_SDC=$(2) HANDOFF_SHIFT_SDC=$(3) $(LAYOUT) flow/handoff.tcl \
+	    > $(1)/logs/handoff_$$view.log 2>&1 || { tail -20 $(1)/logs/handoff_$$view.log; exit 1; }; \
+	done
+	cp $(1)/final.gds $(1)/handoff/anteater.gds
+	cp $(1)/final.v $(1)/handoff/anteater.v
+	cp $(1)/final.spef $(1)/handoff/anteater.spef
+	@ls $(1)/handoff
+endef
+
+handoff: $(BUILD)/final.gds flow/handoff.tcl
+	$(call handoff,$(BUILD),constraints/func.sdc,constraints/shift.sdc)
+
+handoff-b: $(BUILD_B)/final.gds flow/handoff.tcl
+	$(call handoff,$(BUILD_B),constraints/func_b.sdc,constraints/shift_b.sdc)
 
 # HOLD AT STEPPING B'S UNCERTAINTY
 # Stepping A's routed layout timed for hold at 60 ps, where the ECO cannot move the tree.

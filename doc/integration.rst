@@ -6,19 +6,21 @@ Anteater-FLA is delivered as a hard block, ``anteater``, for a chip that carries
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database:
+``make handoff`` builds the views of stepping A from its routed database into ``build/anteater/handoff``, and ``make handoff-b`` those of stepping B into ``build/anteater_b/handoff``:
 
 =========================  ====================================================
 view                       content
 =========================  ====================================================
 ``anteater.gds``           layout with the kit's cells and SRAMs merged
-``anteater.lef``           abstract with pins, obstructions on Metal1 to Metal5 and TopMetal1
-``anteater_<corner>.lib``  timing views at the slow, typical and fast corners, each written in a session of its own
+``anteater.lef``           abstract with pins and obstructions
+``anteater_<corner>.lib``  timing views at the slow and fast corners, each written in a session of its own
 ``anteater.v``             final netlist with scan
-``anteater_<corner>.spef`` extracted parasitics, minimum and maximum RC
+``anteater.spef``          extracted parasitics, nominal RC
 ``anteater_func.sdc``      constraints of the functional mode
 ``anteater_shift.sdc``     constraints of the scan shift mode
 =========================  ====================================================
+
+The timing views leave out the path exceptions that use ``-through`` or ``-to``, as the writer warns, so they may be slightly pessimistic. No typical-corner view is written.
 
 Stepping A and stepping B have the same abstract, because stepping B changes no pin, macro, clock tree or grid.
 

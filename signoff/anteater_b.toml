@@ -1,0 +1,30 @@
+include = ["signoff/anteater_b.limits.toml", "signoff/anteater_block.toml"]
+design = "design.json"
+
+# Stepping B is the timing ECO on stepping A's routed database, built into its own folder.
+[vars]
+results = "build/anteater_b"
+start = "build/anteater"
+
+[files]
+synth = "$start/synth/synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_b.sdc"]
+
+[frozen]
+start = "$start/final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "The ECO may size and buffer, and move at most 2% of the instances; the clock tree, macros, pins and outline stay as stepping A has them."
+
+# At most 2% of stepping A's 55,716 placed instances may move.
+[[goal]]
+figure = "cells_moved"
+max = 1114
