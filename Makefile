@@ -23,7 +23,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: handoff handoff-b eco-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
+.PHONY: handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -211,6 +211,14 @@ $(BUILD_B)/final.odb: $(STAMPS_B)/eco_b.sum
 	@env RESULTS=$(BUILD_B) $(LAYOUT) flow/eco_b.tcl > $(LOGS_B)/eco_b.log 2>&1 || { tail -30 $(LOGS_B)/eco_b.log; exit 1; }
 	@grep -E '^(start|eco|repaired|final)[ :]' $(LOGS_B)/eco_b.log
 
+# The ECO's netlist proved equal to the RTL, as the placed netlist is in CI.
+equivalence-b: $(BUILD_B)/final.odb
+	@mkdir -p $(LOGS_B)
+	@echo "equivalence_b: $(LOGS_B)/equivalence.log"
+	@$(EQUIVALENCE) $(BUILD_B)/equivalence $(BUILD_B)/final.v $(RTL_LIST) $(BUILD)/synth/stages \
+	  > $(LOGS_B)/equivalence.log 2>&1 || { tail -30 $(LOGS_B)/equivalence.log; exit 1; }
+	@tail -3 $(LOGS_B)/equivalence.log
+
 $(BUILD_B)/final.gds: $(BUILD_B)/final.odb scripts/merge_gds.py flow/layouts.tcl
 	@echo "gds_b: $(LOGS_B)/gds.log"
 	@$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_B)/final.def $@ \
@@ -226,6 +234,7 @@ signoff-b: $(BUILD_B)/final.gds
 # The own scripts on stepping B's layout: the chains, the layout targets and hold at 60 ps.
 own-checks-b: $(BUILD_B)/final.odb
 	@failed=0; \
+	$(MAKE) equivalence-b || failed=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_B)/final.v SCAN_DIR=build/scan_b || failed=1; \
 	env RESULTS=$(BUILD_B) LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl || failed=1; \
 	env RESULTS=$(BUILD_B) $(LAYOUT) scripts/hold_margin.tcl || failed=1; \
