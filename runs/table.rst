@@ -167,5 +167,13 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 85
      - 1,052,123
      - :doc:`18_full_signoff`
+   * - 19
+     - stepping B, the timing ECO on run 17's layout, two rounds
+     - sign-off
+     - 
+     - setup +0.550, hold +0.082 at 60 ps (sign-off), 0 router violations
+     - 
+     - 1,062,320
+     - :doc:`19_stepping_b`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
