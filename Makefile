@@ -23,7 +23,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
+.PHONY: feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -261,6 +261,20 @@ handoff: $(BUILD)/final.gds flow/handoff.tcl
 handoff-b: $(BUILD_B)/final.gds flow/handoff.tcl
 	$(call handoff,$(BUILD_B),constraints/func_b.sdc,constraints/shift_b.sdc)
 
+# CHIP FEED POINTS
+# The sign-off IR run's sources, where the chip's TopMetal2 straps cross the block's
+# TopMetal1 straps (integration notes, power). The grid is frozen in stepping B, so
+# one file serves both steppings. A DEF with no grid must fail.
+feed-points: $(BUILD)/final.odb scripts/feed_points.py
+	python3 scripts/feed_points.py $(BUILD)/final.def signoff/anteater_feed.toml
+
+test-feed-points:
+	@mkdir -p $(LOGS)
+	@if python3 scripts/feed_points.py tests/cases/bad_floorplan.def $(LOGS)/bad_feed.toml > $(LOGS)/bad_feed.log 2>&1; then \
+	  echo "feed_points passed a DEF with no grid"; exit 1; fi
+	@cat $(LOGS)/bad_feed.log
+	@echo "feed_points failed the DEF with no grid, as it must"
+
 # HOLD AT STEPPING B'S UNCERTAINTY
 # Stepping A's routed layout timed for hold at 60 ps, where the ECO cannot move the tree.
 hold-margin: $(BUILD)/final.odb
@@ -282,7 +296,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
-CI_STEPS = function xreset test-xreset place equivalence check-floorplan test-check-floorplan early
+CI_STEPS = function xreset test-xreset test-feed-points place equivalence check-floorplan test-check-floorplan early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -44,3 +44,5 @@ coverage, lines / branches                 99.7% / 98.7%
 =========================================  ============================
 
 Left unchecked by the command, as its notes say: the kit's extra DRC rules (``decks.extra_rules`` is false), density, the inside of the SRAM macros, the shift mode in the crossing search, and glitch power. The scan outputs are compared only with ``scan_en`` at 0. The project's own scripts cover the scan shift, the four-state reset run and the layout targets; the SRAM clock lead misses there (``signoff/pending``).
+
+After run 18 the IR check was given the chip's feed points as its sources: ``scripts/feed_points.py`` puts one where each TopMetal2 strap of the chip, at the 150 um pitch of the integration notes, crosses a TopMetal1 strap of the block (308 for VDD, 309 for VSS, in ``signoff/anteater_feed.toml``). Run 18 had fed the grid over the block's TopMetal1 pins (0.092% and 0.100%). ``signoff run --only ir`` with the feed points gives 0.095% on VDD and 0.113% on VSS. The full run has not been repeated with them.

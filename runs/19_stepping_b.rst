@@ -53,3 +53,5 @@ power, workload, typical                  84.1 mW
 ========================================  ============================
 
 The sign-off command counts 319 resized cells and 2,987 rerouted nets, where the ECO's own count gives 194 and 2,532, because it compares the final DEF with stepping A's, antenna jumpers and the router's repairs included.
+
+With the chip's feed points as sources (see the record of run 18), ``signoff run --only ir`` on stepping B gives 0.093% on VDD and 0.113% on VSS.

@@ -1,4 +1,4 @@
-include = ["signoff/anteater.limits.toml", "signoff/anteater_block.toml"]
+include = ["signoff/anteater.limits.toml", "signoff/anteater_block.toml", "signoff/anteater_feed.toml"]
 design = "design.json"
 
 # A layout built into another folder is judged with -D results=FOLDER.

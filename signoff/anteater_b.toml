@@ -1,4 +1,4 @@
-include = ["signoff/anteater_b.limits.toml", "signoff/anteater_block.toml"]
+include = ["signoff/anteater_b.limits.toml", "signoff/anteater_block.toml", "signoff/anteater_feed.toml"]
 design = "design.json"
 
 # Stepping B is the timing ECO on stepping A's routed database, built into its own folder.
