@@ -300,7 +300,15 @@ The SRAMs are clocked from an early branch of the clk_core tree. The offset must
 
    offset >= hold + uncertainty - clock_to_q + skew = 1.09 + 0.06 - 0.30 + 0.05 = 0.90 ns
 
-The read path then has 7.142 - 0.200 (uncertainty) - 5.57 (clock to ``A_DOUT``, 5.3 ns with the 5% derate) + 0.90 - 0.15 (capture setup) = 2.1 ns of slack, and the fast-corner hold of the ``A_DOUT`` capture flops keeps over 1 ns. The offset is built by the clock tree and measured at both corners by the project's clock script (``make clocks``). On the routed layout it is 0.77 ns at the slow corner and 0.33 ns at the fast one, short of the derived 0.90 ns, and hold repair with a 0.1 ns margin into the SRAM pins closes the difference at both corners (runs/ record 16).
+At the fast corner the same terms come from the fast views. ``A_DIN`` of the 256x48 macro needs the most, 0.42 to 0.43 ns for the same clock slews and a sharp data edge (``A_ADDR`` 0.34 to 0.39 ns), and the wrapper flop launches 0.12 ns after its clock at the smallest load:
+
+.. code-block:: text
+
+   offset_fast >= 0.43 + 0.06 - 0.12 + 0.05 = 0.42 ns
+
+The offset is measured as the mean register clock arrival less the mean SRAM clock pin arrival. The read path then has 7.142 - 0.200 (uncertainty) - 5.57 (clock to ``A_DOUT``, 5.3 ns with the 5% derate) + 0.90 - 0.15 (capture setup) = 2.1 ns of slack at the least offset, and the fast-corner hold of the ``A_DOUT`` capture flops keeps over 1 ns.
+
+The clock tree builds the register trees without the macros and hangs the SRAMs on a branch of their own from a tap beside the clock port. Buffers then go ahead of the register trees' root, one at a time, until both offsets are met with 0.04 ns to spare. The trim estimates the tree's wires with Metal4's resistance and capacitance, because the platform's figure for clock wires put the offset 0.10 ns above the extracted one at both corners (runs/ record 20). The fast figure binds, and on the routed layout of run 21 the offset is 1.068 ns at the slow corner and 0.455 ns at the fast one (``make layout-targets``, ``make clocks``).
 
 Size
 ----

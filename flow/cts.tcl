@@ -68,21 +68,29 @@ detailed_placement
 clock_tree_synthesis -clk_nets [lmap clock [dict keys $macro_pins] { string cat $clock _sram }] \
   -sink_clustering_size $cts_cluster_size
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# SRAM OFFSET
-# One buffer at a time goes ahead of the tap while the macros lead by too much, or
-# ahead of the register tree's root while they lead by too little.
+# SRAM LEAD
+# One buffer at a time goes ahead of the register tree's root while the macros lead by
+# too little at either corner, or ahead of the tap while they lead by too much.
 dict for {clock pins} $macro_pins {
   set port [dict get $clock_ports $clock]
+  set met 0
   for {set step 0} {$step < 20} {incr step} {
-    set lead [expr {-[macro_offset $clock slow]}]
-    puts [format "%s: SRAMs lead the registers by %.3f ns at the slow corner" $clock $lead]
-    if {abs($lead - $sram_offset) <= $sram_offset_tolerance} break
+    set slow [expr {-[macro_offset $clock slow]}]
+    set fast [expr {-[macro_offset $clock fast]}]
+    puts [format "%s: SRAMs lead the registers by %.3f ns slow, %.3f ns fast" $clock $slow $fast]
+    set short [expr {$slow < $sram_lead_slow + $sram_lead_guard || $fast < $sram_lead_fast + $sram_lead_guard}]
+    set long [expr {$slow > $sram_lead_max}]
+    if {$short && $long} break
+    if {!$short && !$long} {
+      set met 1
+      break
+    }
     set root [[$block findBTerm $port] getNet]
-    set tap_input [get_pins ${clock}_sram_tap/A]
-    if {$lead > $sram_offset} {
-      set loads $tap_input
+    if {$long} {
+      set loads [get_pins ${clock}_sram_tap/A]
       set name ${clock}_sram_delay
     } else {
       set loads {}
@@ -97,8 +105,8 @@ dict for {clock pins} $macro_pins {
     insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads -buffer_name $name -net_name $name
     estimate_parasitics -placement
   }
-  if {abs($lead - $sram_offset) > $sram_offset_tolerance} {
-    error "$clock: the SRAM branch did not reach its offset"
+  if {!$met} {
+    error "$clock: the SRAM branch did not reach its lead at both corners"
   }
 }
 detailed_placement
@@ -121,7 +129,7 @@ report_corners cts
 report_hold_buffers cts
 foreach clock [dict keys $macro_pins] {
   foreach scene {slow fast} {
-    puts [format "%s: SRAM offset %.3f ns at the %s corner" $clock [macro_offset $clock $scene] $scene]
+    puts [format "%s: SRAM lead %.3f ns at the %s corner" $clock [expr {-[macro_offset $clock $scene]}] $scene]
   }
 }
 

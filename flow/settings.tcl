@@ -98,11 +98,22 @@ set port_buffer_cell sg13g2_buf_4
 set cts_cluster_size 8
 set sram_tap_cell sg13g2_buf_4
 set clock_delay_cell sg13g2_buf_2
-# The SRAMs' clock leads the mean register arrival by this much at the slow corner
-# (doc/spec.rst, clock offset of the SRAMs). The branch is trimmed a buffer at a time
-# until it lies within the tolerance.
-set sram_offset 0.90
-set sram_offset_tolerance 0.05
+# The SRAMs' clock leads the mean register arrival by at least these figures at each
+# corner (doc/spec.rst, clock offset of the SRAMs). The branch is trimmed a buffer at a
+# time until both leads are met with the guard, which covers the spread between the
+# trim's estimate and the extracted tree.
+set sram_lead_slow 0.90
+set sram_lead_fast 0.42
+set sram_lead_guard 0.04
+# Above this slow-corner lead the macros' write paths lose more than they need to give.
+set sram_lead_max 1.40
+# The trim and the repairs after it estimate the tree's wires with Metal4's resistance
+# and capacitance. Run 18's routed tree lay 21, 22, 25 and 31% on Metal2 to Metal5 by
+# length, its trunks on Metal4 and Metal5, and the platform's clock wire figure (2.49
+# ohm/um) had put its lead 0.10 ns over the extraction at both corners. The tree itself
+# is still built on the platform's figure: built on Metal4's, it routed 0.2 ns short of
+# its trimmed lead (run 20).
+set clock_wire_layer Metal4
 set cts_setup_margin 0.05
 # Extracted wires, and the slow corner's larger RC at sign-off, give slower edges than
 # the estimates that repair works on.

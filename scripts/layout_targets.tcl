@@ -7,10 +7,10 @@ set hold_share_limit 10.0
 set aspect_tolerance 0.05
 set utilization_target 52.0
 set utilization_tolerance 2.0
-# The least lead that the specification derives for the SRAM clock pins (clock offset
-# of the SRAMs). It is the requirement, not the flow's aim, so it must not follow the
-# tree's settings.
-set sram_lead_minimum 0.90
+# The least leads that the specification derives for the SRAM clock pins (clock offset
+# of the SRAMs). They are the requirement, not the flow's aim, so they must not follow
+# the tree's settings.
+set sram_lead_minimum {slow 0.90 fast 0.42}
 
 set misses 0
 proc verdict {ok what detail} {
@@ -218,12 +218,41 @@ foreach clock $clocks {
     }
     lassign $spread low mean high
     set lead [expr {[dict get $register_mean $clock $scene] - $mean}]
-    verdict [expr {$lead >= $sram_lead_minimum}] $what \
+    set minimum [dict get $sram_lead_minimum $scene]
+    verdict [expr {$lead >= $minimum}] $what \
       [format "%.3f ns ahead of the registers over %d SRAM clock pins (%.3f to %.3f ns), at least %.2f ns needed" \
-        $lead [llength $macros] $low $high $sram_lead_minimum]
+        $lead [llength $macros] $low $high $minimum]
   }
 }
 verdict [expr {$macro_count > 0 && $reached >= $macro_count}] "SRAM clocks" \
   "$reached clock pins reached on $macro_count SRAMs"
+
+# HOLD BUFFERS INTO THE SRAMS
+# Each chain of hold buffers that ends on a macro input, followed back to its first
+# cell. No target: the figure shows how much of the hold repair the lead leaves.
+set sram_hold {}
+set sram_inputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    incr sram_inputs
+    set net [$iterm getNet]
+    while {1} {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin getIoType] eq "OUTPUT"} { set driver [$pin getInst] }
+      }
+      if {$driver eq "" || ![string match hold* [$driver getName]]} break
+      dict set sram_hold [$driver getName] 1
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+}
+verdict [expr {$sram_inputs > 0}] "hold buffers into the SRAMs" \
+  [format "%d cells on the nets of %d SRAM input pins, no numeric target" [dict size $sram_hold] $sram_inputs]
 
 finish $stage
