@@ -55,7 +55,7 @@ XRESET_SEED ?= 1
 XRESET_CASE = tests/cases/xreset_unreset_flop.patch
 XRESET_RUN = $(XRESET_PIN) $(POPPY) sim -f tb/xreset/xreset.f --top xreset_tb --seed $(XRESET_SEED) --threads 1 --build-threads 4
 
-.PHONY: xreset test-xreset
+.PHONY: xreset test-xreset xreset-netlist test-xreset-response
 
 # Passes on exit 0 with XRESET PASS as the last line of the log.
 xreset:
@@ -80,4 +80,47 @@ test-xreset:
 	  echo 'test-xreset: PASS, the unreset irq flop is caught'; \
 	else \
 	  echo 'test-xreset: FAIL, the unreset irq flop was not caught'; exit 1; \
+	fi
+
+# FOUR-STATE RESET, NETLIST
+# The synthesized netlist runs the same testbench on the kit's cell models at zero
+# delay. Its gates carry an unknown state through to the outputs where the RTL's case
+# default turns it into a known value.
+XRESET_NETLIST ?= build/anteater/synth/synth.v
+XRESET_RESPONSE_CASE = tests/cases/xreset_unreset_response.patch
+XRESET_NETLIST_SOURCES = tb/xreset/xreset_netlist.f tb/xreset/xreset_tb.sv
+XRESET_NETLIST_RUN = $(XRESET_PIN) $(POPPY) sim -f tb/xreset/xreset_netlist.f -nospecify --top xreset_tb \
+  --seed $(XRESET_SEED) --threads 1 --build-threads 4
+
+# Passes on exit 0 with XRESET PASS as the last line of the log.
+xreset-netlist: $(XRESET_NETLIST) $(XRESET_NETLIST_SOURCES)
+	@mkdir -p $(XRESET_DIR); log=$(XRESET_DIR)/netlist.log; start=$$(date +%s.%N); \
+	$(XRESET_NETLIST_RUN) $(XRESET_NETLIST) > $$log 2>&1; status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep '^xreset:' $$log; tail -n 1 $$log; printf 'netlist %s, exit %s, %.2f s\n' $(XRESET_NETLIST) $$status $$seconds; \
+	test $$status = 0 && test "$$(tail -n 1 $$log)" = "XRESET PASS"
+
+# Synthesizes a copy of the RTL whose AHB response state has lost its reset, and runs
+# its netlist. Passes only when that run exits non-zero, ends with XRESET FAIL and
+# names hreadyout or hresp among its failed checks.
+test-xreset-response: SYNTH_OUT = $(XRESET_DIR)/response/synth
+test-xreset-response: $(XRESET_RESPONSE_CASE) $(XRESET_NETLIST_SOURCES) tools/synth.tcl
+	@copy=$(XRESET_DIR)/response; rm -rf $$copy; mkdir -p $(SYNTH_OUT); cp -r rtl $$copy/rtl; \
+	patch -s -p1 -d $$copy < $(XRESET_RESPONSE_CASE) || exit 1; \
+	sed 's|^rtl/|'$$copy'/rtl/|' rtl/files.f > $$copy/files.f; \
+	start=$$(date +%s.%N); \
+	$(XRESET_PIN) env RTL_FILES=$$copy/files.f SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_OUT) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE) > $$copy/synth.log 2>&1 || \
+	  { tail -20 $$copy/synth.log; echo 'test-xreset-response: FAIL, the patched copy did not synthesize'; exit 1; }; \
+	synth_seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	log=$(XRESET_DIR)/response.log; start=$$(date +%s.%N); \
+	$(XRESET_NETLIST_RUN) $(SYNTH_OUT)/synth.v > $$log 2>&1; status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep '^xreset:' $$log; tail -n 1 $$log; \
+	printf 'synthesis %.2f s, netlist run exit %s, %.2f s\n' $$synth_seconds $$status $$seconds; \
+	if test $$status != 0 && test "$$(tail -n 1 $$log)" = "XRESET FAIL" && \
+	  grep -qE '^xreset: ahb_(hreadyout|hresp).* failed at' $$log; then \
+	  echo 'test-xreset-response: PASS, the unreset response state is caught'; \
+	else \
+	  echo 'test-xreset-response: FAIL, the unreset response state was not caught'; exit 1; \
 	fi
