@@ -122,7 +122,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py flow/layouts.tcl
 # SIGN-OFF
 # A full run takes most of an hour: start it in the background, and use 'make slack'
 # between layouts.
-OWN_CHECKS = xreset test-xreset scan-shift test-scan-shift layout-targets test-layout-targets
+OWN_CHECKS = xreset test-xreset xreset-netlist test-xreset-response scan-shift test-scan-shift layout-targets test-layout-targets
 
 # Both steppings: the command first, then the project's own scripts, each of which
 # runs even when another one fails.
@@ -296,7 +296,9 @@ function:
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
-CI_STEPS = function xreset test-xreset test-feed-points place equivalence check-floorplan test-check-floorplan early
+# The reset run on the netlist follows place, which synthesizes the design.
+CI_STEPS = function xreset test-xreset test-feed-points place xreset-netlist test-xreset-response equivalence \
+  check-floorplan test-check-floorplan early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
