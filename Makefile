@@ -57,9 +57,11 @@ endef
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(RTL_LIST) $(rtl_files) constraints/func.sdc tools/synth.tcl flow/settings.tcl)
 
+# The synthesis command line names its run record from SYNTH_OUT too.
+$(BUILD)/synth/synth.v: SYNTH_OUT = $(BUILD)/synth
 $(BUILD)/synth/synth.v: $(STAMPS)/synth.sum
-	@mkdir -p $(BUILD)/synth
-	$(call run,synth,env RTL_FILES=$(RTL_LIST) SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE))
+	@mkdir -p $(SYNTH_OUT)
+	$(call run,synth,env RTL_FILES=$(RTL_LIST) SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_OUT) SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE))
 
 # LAYOUT
 $(STAMPS)/floorplan.sum: $(BUILD)/synth/synth.v FORCE
