@@ -1,179 +1,275 @@
 Run table
 =========
 
-Every run below is the full-size design at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 0.2 ns setup uncertainty. Runs 1 to 15 stop at global route with ideal clocks: placement timing uses placement parasitics and global-route timing the global router's, and hold and DRC are not judged there. Runs 16 and 17 are routed; their timing comes from extracted parasitics.
+Every run below is the full-size design at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 0.2 ns setup uncertainty. Runs 1 to 15 stop at global route with ideal clocks: placement timing uses placement parasitics and global-route timing the global router's, and hold and DRC are not judged there. Runs 16 and later are routed, and their timing comes from extracted parasitics: from the sign-off command's slack check where no mark follows the figure, from the flow's own report where (flow) follows it. Hold is the fast corner's worst slack at the 40 ps of stepping A unless named. DRC counts the sign-off command's markers over 590 rules, or the router's violations where the command did not run. TNS is 0 wherever WNS is positive.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 10 12 12 10 11 10
+   :widths: 5 28 9 9 9 9 11 9 9 11 9
 
    * - run
      - change
-     - stage
+     - stage reached
      - WNS placed (ns)
-     - WNS, TNS routed (ns)
-     - overflow
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow (gcells)
+     - DRC markers
      - cell area (um2)
      - record
    * - 0
      - first synthesis, 30 and 20 tile columns
      - synthesis
+     -
      - -0.27 estimate
-     - 
-     - 
+     - not recorded
+     - not judged
+     - not run
+     - not run
      - 800,000
      - :doc:`00_first_synthesis`
    * - 1
      - flow on the real RTL, no setup repair
      - global route
      - -2.17
-     - -3.01, -247.2
+     - -3.01
+     - -247.2
+     - not judged
      - 3,382
+     - not run
      - 1,006,665
      - :doc:`01_first_placement`
    * - 2
      - setup repair at placement, growth 1.32
      - global route
      - +0.25
-     - -2.81, -44.3
+     - -2.81
+     - -44.3
+     - not judged
      - 4,387
+     - not run
      - not recorded
      - :doc:`01_first_placement`
    * - 3
      - meter and interpolator RTL fixes, gain cluster centred, routability-driven placement
      - global route
      - +0.29
-     - -2.74, -88.5
+     - -2.74
+     - -88.5
+     - not judged
      - 3,823
+     - not run
      - not recorded
      - :doc:`03_macro_detours`
    * - 4
      - 160 um gain channel, registered look-ahead configuration and table word
      - global route
      - +0.35
-     - -0.09, -0.09
+     - -0.09
+     - -0.09
+     - not judged
      - 1,238
+     - not run
      - not recorded
      - :doc:`03_macro_detours`
    * - 5
      - 60 um gap in the gain rows, history pairs 90 um out
      - global route
      - +0.34
-     - -0.01, -0.01
+     - -0.01
+     - -0.01
+     - not judged
      - 690
+     - not run
      - not recorded
      - :doc:`05_corridor`
    * - 6
      - meter placement regions by instance name
      - global route
      - -1.52
-     - -1.53, -135.2
+     - -1.53
+     - -135.2
+     - not judged
      - 67,807
+     - not run
      - not recorded
      - :doc:`05_corridor`
    * - 7
      - corridor inside the stacks kept free of cells (run 6 reverted)
      - global route
      - +0.28
-     - -1.18, -1.74
+     - -1.18
+     - -1.74
+     - not judged
      - 226
+     - not run
      - not recorded
      - :doc:`05_corridor`
    * - 8
      - whole N2 gap kept free of cells
      - global route
      - +0.23
-     - -1.97, -15.71
+     - -1.97
+     - -15.71
+     - not judged
      - 941
+     - not run
      - not recorded
      - :doc:`05_corridor`
    * - 9
      - run 7 again, to see that runs repeat
      - global route
      - +0.28
-     - -1.18, -1.74
+     - -1.18
+     - -1.74
+     - not judged
      - 226
+     - not run
      - not recorded
-     - 
+     -
    * - 10
      - history channel 120 um, lane channel 110 um
      - global route
      - +0.27
-     - -0.23, -0.27
+     - -0.23
+     - -0.27
+     - not judged
      - 83
+     - not run
      - not recorded
      - :doc:`05_corridor`
    * - 11
      - history channel 140 um
      - global route
      - +0.32
-     - -0.25, -0.62
+     - -0.25
+     - -0.62
+     - not judged
      - 41
+     - not run
      - not recorded
      - :doc:`05_corridor`
    * - 12
      - gap beside the N2 row kept free
      - global route
      - +0.31
-     - -0.17, -0.23
+     - -0.17
+     - -0.23
+     - not judged
      - 132
+     - not run
      - not recorded
      - :doc:`05_corridor`
    * - 13
      - placement density 0.55
      - global route
      - +0.28
-     - -0.78, -2.95
+     - -0.78
+     - -2.95
+     - not judged
      - 62
+     - not run
      - not recorded
      - :doc:`05_corridor`
    * - 14
      - east history pair 40 um further out
      - global route
      - +0.28
-     - -0.18, -0.70
+     - -0.18
+     - -0.70
+     - not judged
      - 40
+     - not run
      - not recorded
      - :doc:`05_corridor`
    * - 15
      - run 11's floorplan at TILE_COLUMNS = 20
      - global route
      - +0.36
-     - -0.40, -0.77
+     - -0.40
+     - -0.77
+     - not judged
      - 12
+     - not run
      - 981,785
      - :doc:`15_twenty_columns`
    * - 16
      - clock trees, routing, fill and GDS; first full sign-off
      - sign-off
-     - 
-     - setup +0.311, hold +0.065 (sign-off), 0 router violations
+     -
+     - +0.311
+     - 0
+     - +0.065
      - 22
+     - 0
      - 1,042,141
      - :doc:`16_first_route`
    * - 17
      - run 16's flow on commit e49cddc and later, overflow gate 120
      - GDS
-     - 
-     - setup +0.605, hold +0.031 (flow), 0 router violations
+     -
+     - +0.605 (flow)
+     - 0
+     - +0.031 (flow)
      - 85
+     - not run
      - not recorded
      - :doc:`16_first_route`
    * - 18
      - full sign-off of run 17's layout after the bench fix, commit 8703b52
      - sign-off
-     - 
-     - setup +0.473, hold +0.0035 (sign-off), 0 router violations
+     -
+     - +0.473
+     - 0
+     - +0.0035
      - 85
+     - 0
      - 1,052,123
      - :doc:`18_full_signoff`
    * - 19
      - stepping B, the timing ECO on run 17's layout, two rounds
      - sign-off
-     - 
-     - setup +0.550, hold +0.082 at 60 ps (sign-off), 0 router violations
-     - 
+     -
+     - +0.550
+     - 0
+     - +0.082 at 60 ps
+     - not recorded
+     - 0
      - 1,062,320
      - :doc:`19_stepping_b`
+   * - 20
+     - clock tree built and trimmed on Metal4 wire estimates, both corners' SRAM leads
+     - routed
+     -
+     - +0.111 (flow)
+     - 0
+     - +0.042 (flow)
+     - 61
+     - 0 router violations
+     - 1,039,432
+     - :doc:`20_sram_lead`
+   * - 21
+     - tree built on the platform's estimate, trimmed on Metal4's, both leads; commit 3014a7a
+     - routed
+     -
+     - +0.582
+     - 0
+     - +0.048
+     - 63
+     - 0 router violations
+     - 1,043,106
+     - :doc:`20_sram_lead`
+   * - 22
+     - stepping B's ECO on run 21's layout
+     - routed
+     -
+     - +0.551
+     - 0
+     - +0.073 at 60 ps
+     - not recorded
+     - 0 router violations
+     - 1,052,410
+     - :doc:`20_sram_lead`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
