@@ -22,7 +22,8 @@ sdc = ["constraints/shift_b.sdc"]
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "The ECO may size and buffer, and move at most 2% of the instances; the clock tree, macros, pins and outline stay as stepping A has them."
+layers = ["TopMetal1", "TopVia1"]
+reason = "The ECO may size and buffer, and move at most 2% of the instances; the clock tree, macros, pins, outline and power grid stay as stepping A has them. TopMetal1 and TopVia1 carry only the grid."
 
 # At most 2% of stepping A's 55,716 placed instances may move.
 [[goal]]
