@@ -23,7 +23,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
+.PHONY: frozen-b test-frozen-b feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -233,14 +233,50 @@ gds-b: $(BUILD_B)/final.gds
 signoff-b: $(BUILD_B)/final.gds
 	signoff run signoff/anteater_b.toml -j $(SIGNOFF_THREADS) --out build/signoff/anteater_b
 
-# The own scripts on stepping B's layout: the chains, the layout targets and hold at 60 ps.
+# The own scripts on stepping B's layout: the frozen SRAMs and grid, the chains, the
+# layout targets and hold at 60 ps.
 own-checks-b: $(BUILD_B)/final.odb
 	@failed=0; \
 	$(MAKE) equivalence-b || failed=1; \
+	$(MAKE) frozen-b || failed=1; \
+	$(MAKE) test-frozen-b || failed=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_B)/final.v SCAN_DIR=build/scan_b || failed=1; \
 	env RESULTS=$(BUILD_B) LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl || failed=1; \
 	env RESULTS=$(BUILD_B) $(LAYOUT) scripts/hold_margin.tcl || failed=1; \
 	test $$failed = 0
+
+# FROZEN SRAMS AND GRID
+# Every SRAM's place and the VDD and VSS wiring on every layer, against stepping A's
+# routed DEF. The sign-off layer check cannot take Metal5, which carries signals
+# beside the straps, and its placement figure counts the ECO's moved cells.
+frozen-b: $(BUILD_B)/final.odb scripts/compare_frozen.py
+	python3 scripts/compare_frozen.py $(BUILD)/final.def $(BUILD_B)/final.def
+
+# Bad copies of stepping B's DEF, made here and removed after: one SRAM moved, one VSS
+# strap on Metal5 removed, and SPECIALNETS cut short. Each must fail with its own
+# line, and so must a DEF that is not there.
+FROZEN_TEST = build/frozen_test
+
+test-frozen-b: scripts/compare_frozen.py tests/cases/frozen_break.py
+	@mkdir -p $(FROZEN_TEST)
+	@for case in macro strap cut; do \
+	  python3 tests/cases/frozen_break.py $(BUILD_B)/final.def $(FROZEN_TEST)/$$case.def --case $$case || exit 1; \
+	  if python3 scripts/compare_frozen.py $(BUILD)/final.def $(FROZEN_TEST)/$$case.def > $(FROZEN_TEST)/$$case.log 2>&1; then \
+	    echo "compare_frozen passed the $$case case"; rm -f $(FROZEN_TEST)/*.def; exit 1; fi; \
+	  rm -f $(FROZEN_TEST)/$$case.def; \
+	done
+	@rm -f $(FROZEN_TEST)/absent.def
+	@if python3 scripts/compare_frozen.py $(BUILD)/final.def $(FROZEN_TEST)/absent.def > $(FROZEN_TEST)/absent.log 2>&1; then \
+	  echo "compare_frozen passed a missing DEF"; exit 1; fi
+	@test "$$(grep -c '^MISS' $(FROZEN_TEST)/macro.log)" = 1 && grep '^MISS  macro u_hist_ram' $(FROZEN_TEST)/macro.log || \
+	  { echo "the moved SRAM did not miss alone"; tail -3 $(FROZEN_TEST)/macro.log; exit 1; }
+	@test "$$(grep -c '^MISS' $(FROZEN_TEST)/strap.log)" = 1 && grep '^MISS  VSS Metal5: .* 1 only in A, 0 only in B' $(FROZEN_TEST)/strap.log || \
+	  { echo "the removed strap did not miss alone"; tail -3 $(FROZEN_TEST)/strap.log; exit 1; }
+	@grep '^compare_frozen: .*section SPECIALNETS has no END' $(FROZEN_TEST)/cut.log || \
+	  { echo "the cut SPECIALNETS was not refused"; tail -3 $(FROZEN_TEST)/cut.log; exit 1; }
+	@grep '^compare_frozen: cannot read .*absent.def' $(FROZEN_TEST)/absent.log || \
+	  { echo "the missing DEF was not refused"; tail -3 $(FROZEN_TEST)/absent.log; exit 1; }
+	@echo "compare_frozen failed every bad copy, as it must"
 
 # HAND-OFF VIEWS
 # Arguments: results folder, functional SDC, shift SDC.
