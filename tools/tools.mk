@@ -17,3 +17,6 @@ LAYOUT = $(LAYPNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 # EQUIVALENCE
 # Arguments: work folder, netlist, RTL file list, synthesis stages.
 EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/equivalence.sh
+
+# Arguments: work folder, golden netlist, candidate netlist.
+EQUIVALENCE_NETLISTS = EQCHECK=$(EQCHECK) sh tools/equivalence_netlists.sh
