@@ -23,7 +23,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: frozen-b test-frozen-b feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
+.PHONY: frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -221,6 +221,30 @@ equivalence-b: $(BUILD_B)/final.odb
 	  > $(LOGS_B)/equivalence.log 2>&1 || { tail -30 $(LOGS_B)/equivalence.log; exit 1; }
 	@tail -3 $(LOGS_B)/equivalence.log
 
+# The ECO's netlist proved equal to stepping A's routed netlist, register by register.
+# An undecided proof fails.
+equivalence-ba: $(BUILD_B)/final.odb
+	@mkdir -p $(LOGS_B)
+	@echo "equivalence_ba: $(LOGS_B)/equivalence_ba.log"
+	@$(EQUIVALENCE_NETLISTS) $(BUILD_B)/equivalence_ba $(BUILD)/final.v $(BUILD_B)/final.v \
+	  > $(LOGS_B)/equivalence_ba.log 2>&1 || { tail -5 $(LOGS_B)/equivalence_ba.log; exit 1; }
+	@tail -1 $(LOGS_B)/equivalence_ba.log
+
+# A copy of the ECO's netlist with one NAND2 made a NOR2 must be found unequal, with
+# that gate among the suspects.
+EQUIVALENCE_TEST = build/equivalence_test
+
+test-equivalence-ba: tests/cases/gate_swap.py
+	@mkdir -p $(EQUIVALENCE_TEST)
+	@python3 tests/cases/gate_swap.py $(BUILD_B)/final.v $(EQUIVALENCE_TEST)/gate_swap.v > $(EQUIVALENCE_TEST)/gate_swap.txt
+	@cat $(EQUIVALENCE_TEST)/gate_swap.txt
+	@if $(EQUIVALENCE_NETLISTS) $(EQUIVALENCE_TEST)/work $(BUILD)/final.v $(EQUIVALENCE_TEST)/gate_swap.v \
+	  > $(EQUIVALENCE_TEST)/gate_swap.log 2>&1; then echo "the netlist proof passed a changed gate"; exit 1; fi
+	@gate=$$(awk '{print $$2}' $(EQUIVALENCE_TEST)/gate_swap.txt); \
+	grep "^equivalence: not equivalent, .*suspects: .*$$gate" $(EQUIVALENCE_TEST)/gate_swap.log || \
+	  { tail -5 $(EQUIVALENCE_TEST)/gate_swap.log; echo "the changed gate $$gate was not found"; exit 1; }
+	@echo "the netlist proof failed the changed gate, as it must"
+
 $(BUILD_B)/final.gds: $(BUILD_B)/final.odb scripts/merge_gds.py flow/layouts.tcl
 	@echo "gds_b: $(LOGS_B)/gds.log"
 	@$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_B)/final.def $@ \
@@ -233,11 +257,13 @@ gds-b: $(BUILD_B)/final.gds
 signoff-b: $(BUILD_B)/final.gds
 	signoff run signoff/anteater_b.toml -j $(SIGNOFF_THREADS) --out build/signoff/anteater_b
 
-# The own scripts on stepping B's layout: the frozen SRAMs and grid, the chains, the
-# layout targets and hold at 60 ps.
+# The own scripts on stepping B's layout: equivalence with the RTL and with stepping A's
+# netlist, the frozen SRAMs and grid, the chains, the layout targets and hold at 60 ps.
 own-checks-b: $(BUILD_B)/final.odb
 	@failed=0; \
 	$(MAKE) equivalence-b || failed=1; \
+	$(MAKE) equivalence-ba || failed=1; \
+	$(MAKE) test-equivalence-ba || failed=1; \
 	$(MAKE) frozen-b || failed=1; \
 	$(MAKE) test-frozen-b || failed=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_B)/final.v SCAN_DIR=build/scan_b || failed=1; \
