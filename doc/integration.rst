@@ -22,7 +22,7 @@ view                       content
 
 The timing views leave out the path exceptions that use ``-through`` or ``-to``, as the writer warns, so they may be slightly pessimistic. No typical-corner view is written.
 
-Stepping A and stepping B have the same abstract, because stepping B changes no pin, macro, clock tree or grid.
+Stepping A and stepping B have the same abstract, because stepping B changes no pin, macro, clock tree or grid. Stepping B's sign-off holds its pins, outline, clock tree and the TopMetal1 and TopVia1 grid, and ``make frozen-b`` compares every SRAM's place and the VDD and VSS wiring on every layer with stepping A's routed DEF. ``make equivalence-ba`` proves stepping B's netlist equal to stepping A's.
 
 Clocks and resets
 -----------------

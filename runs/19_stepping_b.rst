@@ -55,3 +55,14 @@ power, workload, typical                  84.1 mW
 The sign-off command counts 319 resized cells and 2,987 rerouted nets, where the ECO's own count gives 194 and 2,532, because it compares the final DEF with stepping A's, antenna jumpers and the router's repairs included.
 
 With the chip's feed points as sources (see the record of run 18), ``signoff run --only ir`` on stepping B gives 0.093% on VDD and 0.113% on VSS.
+
+Frozen grid and SRAMs
+---------------------
+
+The frozen check of this run left out the grid and the SRAMs. On the same two databases we then ran three more checks:
+
+- ``signoff run signoff/anteater_b.toml --only frozen`` with ``layers = ["TopMetal1", "TopVia1"]``, the two layers that carry only the grid, gives ``PASS  frozen  8 of 8 items passed`` in 60 s, with 0 changes on both layers.
+- ``make frozen-b`` (``scripts/compare_frozen.py``) finds all 14 SRAMs at stepping A's place, orientation and status, and the VDD and VSS wiring unchanged on every layer, Metal5 straps included (4,852 and 4,878 Metal5 segments, 6,009 and 6,078 TopVia1 vias). It takes 3 s.
+- ``make equivalence-ba`` proves the ECO's netlist equal to stepping A's routed netlist, with 9,910 registers paired by name and 52,637 points compared, in 1.6 s.
+
+The failing cases ``make test-frozen-b`` and ``make test-equivalence-ba`` fail as they must. The full sign-off run was not repeated with the grid layers held.
