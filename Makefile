@@ -23,7 +23,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin picture function ci clean FORCE
+.PHONY: frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin test-hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -124,14 +124,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py flow/layouts.tcl
 # SIGN-OFF
 # A full run takes most of an hour: start it in the background, and use 'make slack'
 # between layouts.
-OWN_CHECKS = xreset test-xreset xreset-netlist test-xreset-response scan-shift test-scan-shift layout-targets test-layout-targets
+OWN_CHECKS = xreset test-xreset xreset-netlist test-xreset-response scan-shift test-scan-shift layout-targets test-layout-targets \
+  test-hold-margin check-floorplan test-check-floorplan test-feed-points
 
 # Both steppings: the command first, then the project's own scripts, each of which
-# runs even when another one fails.
+# runs even when another one fails. Each run adds its figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
 signoff: $(BUILD)/final.gds $(BUILD_B)/final.gds
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/anteater_full || failed=1; \
-	signoff run signoff/anteater_b.toml -j $(SIGNOFF_THREADS) --out build/signoff/anteater_b || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_full || failed=1; \
+	signoff run signoff/anteater_b.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_b || failed=1; \
 	$(MAKE) -k $(OWN_CHECKS) own-checks-b || failed=1; \
 	test $$failed = 0
 
@@ -343,6 +345,16 @@ test-feed-points:
 # Stepping A's routed layout timed for hold at 60 ps, where the ECO cannot move the tree.
 hold-margin: $(BUILD)/final.odb
 	$(LAYOUT) scripts/hold_margin.tcl
+
+# Half a nanosecond of hold uncertainty must leave endpoints below zero, and the check
+# must count them to its end.
+test-hold-margin: $(BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	@if env HOLD_UNCERTAINTY=0.5 $(LAYOUT) scripts/hold_margin.tcl > $(LOGS)/hold_flood.log 2>&1; then \
+	  echo "hold_margin passed 0.5 ns of hold uncertainty"; exit 1; fi
+	@grep -q "^hold_margin: [1-9][0-9]* endpoints below zero" $(LOGS)/hold_flood.log || { tail -5 $(LOGS)/hold_flood.log; exit 1; }
+	@grep "^hold at" $(LOGS)/hold_flood.log
+	@echo "hold_margin failed 0.5 ns of hold uncertainty, as it must"
 
 # SMALL PICTURE
 # The README's picture of the placed design, drawn from the DEF.

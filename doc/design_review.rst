@@ -45,8 +45,8 @@ The plan was reviewed against the requirements before any design work, by workin
    * - R7
      - With the tree frozen, stepping B cannot fix SRAM input hold at 60 ps uncertainty.
      - serious
-     - The SRAM clock offset is sized in stepping A for 60 ps at both corners (0.90 ns).
-     - stepping A timing at 60 ps hold uncertainty, stepping B sign-off
+     - The SRAM clock offset is sized in stepping A for 60 ps at both corners (0.90 ns slow, 0.42 ns fast).
+     - SRAM lead at both corners in ``make layout-targets``, stepping A timing at 60 ps hold uncertainty, stepping B sign-off
    * - R8
      - The sweep meets the output meter's last record write on a single-port bank.
      - minor

@@ -11,6 +11,11 @@ synth = "$start/synth/synth.v"
 def = "$results/final.def"
 gds = "$results/final.gds"
 
+# The kit's extra rules run on one core and add over an hour at this size; a release
+# run leaves them out above 10,000 cells too.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_b.sdc"]

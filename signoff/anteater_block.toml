@@ -1,8 +1,3 @@
-# The kit's extra rules run on one core and add over an hour at this size; a release
-# run leaves them out above 10,000 cells too.
-[decks]
-extra_rules = false
-
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
