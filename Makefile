@@ -306,26 +306,51 @@ test-frozen-b: scripts/compare_frozen.py tests/cases/frozen_break.py
 	  { echo "the missing DEF was not refused"; tail -3 $(FROZEN_TEST)/absent.log; exit 1; }
 	@echo "compare_frozen failed every bad copy, as it must"
 
-# HAND-OFF VIEWS
-# Arguments: results folder, functional SDC, shift SDC.
+# HAND-OFF
+# Arguments: results folder, sign-off run, functional SDC, shift SDC. The folder is
+# made anew, so no file of an earlier hand-off stays in it. Each corner's parasitics are
+# those that sign-off timed with, and the timing views and reports are made from them.
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SESSIONS = func/all shift/all func/slow func/typ func/fast shift/slow shift/typ shift/fast
+SIGNOFF_RUN = build/signoff/anteater_full
+SIGNOFF_RUN_B = build/signoff/anteater_b
+
 define handoff
-	@mkdir -p $(1)/handoff $(1)/logs
-	@for view in slow fast shift; do \
-	  echo "handoff $$view: $(1)/logs/handoff_$$view.log"; \
-	  env RESULTS=$(1) HANDOFF_VIEW=$$view HANDOFF_FUNC_SDC=$(2) HANDOFF_SHIFT_SDC=$(3) $(LAYOUT) flow/handoff.tcl \
-	    > $(1)/logs/handoff_$$view.log 2>&1 || { tail -20 $(1)/logs/handoff_$$view.log; exit 1; }; \
+	@rm -rf $(1)/handoff
+	@mkdir -p $(1)/handoff/reports $(1)/logs
+	@for corner in $(HANDOFF_CORNERS); do \
+	  test -f $(2)/parasitics/$$corner.spef || { echo "handoff: $(2)/parasitics/$$corner.spef not found, run make signoff"; exit 1; }; \
+	  cp $(2)/parasitics/$$corner.spef $(1)/handoff/anteater_$$corner.spef; \
 	done
+	cp $(1)/final.odb $(1)/handoff/anteater.odb
+	cp $(1)/final.def $(1)/handoff/anteater.def
 	cp $(1)/final.gds $(1)/handoff/anteater.gds
 	cp $(1)/final.v $(1)/handoff/anteater.v
-	cp $(1)/final.spef $(1)/handoff/anteater.spef
-	@ls $(1)/handoff
+	@for session in $(HANDOFF_SESSIONS); do \
+	  mode=$${session%/*}; corner=$${session#*/}; \
+	  echo "handoff $$mode $$corner: $(1)/logs/handoff_$${mode}_$$corner.log"; \
+	  env RESULTS=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_FUNC_SDC=$(3) HANDOFF_SHIFT_SDC=$(4) $(LAYOUT) flow/handoff.tcl \
+	    > $(1)/logs/handoff_$${mode}_$$corner.log 2>&1 || { tail -20 $(1)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
+	done
 endef
 
-handoff: $(BUILD)/final.gds flow/handoff.tcl
-	$(call handoff,$(BUILD),constraints/func.sdc,constraints/shift.sdc)
+# Arguments: results folder, sign-off run, stepping.
+define manifest
+	python3 scripts/handoff_manifest.py $(1) $(2) $(3)
+	@cat $(1)/handoff/manifest.txt
+endef
 
-handoff-b: $(BUILD_B)/final.gds flow/handoff.tcl
-	$(call handoff,$(BUILD_B),constraints/func_b.sdc,constraints/shift_b.sdc)
+handoff: $(BUILD)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
+	$(call handoff,$(BUILD),$(SIGNOFF_RUN),constraints/func.sdc,constraints/shift.sdc)
+	$(call manifest,$(BUILD),$(SIGNOFF_RUN),A)
+
+# Stepping B also carries its ECO script and a summary of the ECO's log.
+handoff-b: $(BUILD_B)/final.gds flow/handoff.tcl scripts/handoff_manifest.py scripts/eco_summary.py
+	$(call handoff,$(BUILD_B),$(SIGNOFF_RUN_B),constraints/func_b.sdc,constraints/shift_b.sdc)
+	@mkdir -p $(BUILD_B)/handoff/eco
+	cp flow/eco_b.tcl flow/settings_b.tcl $(BUILD_B)/handoff/eco
+	python3 scripts/eco_summary.py $(LOGS_B)/eco_b.log $(SIGNOFF_RUN_B)/report.json flow/settings_b.tcl $(BUILD_B)/handoff/eco/eco_summary.txt
+	$(call manifest,$(BUILD_B),$(SIGNOFF_RUN_B),B)
 
 # CHIP FEED POINTS
 # The sign-off IR run's sources, where the chip's TopMetal2 straps cross the block's
