@@ -3,51 +3,169 @@ Integration notes
 
 Anteater-FLA is delivered as a hard block, ``anteater``, for a chip that carries one HD channel. These notes say what the chip must provide and what it can rely on. Port timing and registers are in :doc:`interface`.
 
-Hand-off views
---------------
+Clocks
+------
 
-``make handoff`` builds the views of stepping A from its routed database into ``build/anteater/handoff``, and ``make handoff-b`` those of stepping B into ``build/anteater_b/handoff``:
+============  ========  =========  ==================================================
+port          period    frequency  domain
+============  ========  =========  ==================================================
+``clk_core``  7.142 ns  140 MHz    video, meters, history, sweep, interpolator, SRAMs
+``clk_fab``   20 ns     50 MHz     AHB-Lite slave and registers
+``clk_fs``    8 ns      125 MHz    pass-through pipeline
+============  ========  =========  ==================================================
 
-=========================  ====================================================
-view                       content
-=========================  ====================================================
-``anteater.gds``           layout with the kit's cells and SRAMs merged
-``anteater.lef``           abstract with pins and obstructions
-``anteater_<corner>.lib``  timing views at the slow and fast corners, each written in a session of its own
-``anteater.v``             final netlist with scan
-``anteater.spef``          extracted parasitics, nominal RC
-``anteater_func.sdc``      constraints of the functional mode
-``anteater_shift.sdc``     constraints of the scan shift mode
-=========================  ====================================================
+The three clocks are asynchronous to each other. The block needs no phase relation and no clock forwarding. Each clock has its own tree inside the block, and the SRAMs are clocked from an early branch of the clk_core tree. All three clocks must run during a reset of any domain.
 
-The timing views leave out the path exceptions that use ``-through`` or ``-to``, as the writer warns, so they may be slightly pessimistic. No typical-corner view is written.
+Resets
+------
 
-Stepping A and stepping B have the same abstract, because stepping B changes no pin, macro, clock tree or grid. Stepping B's sign-off holds its pins, outline, clock tree and the TopMetal1 and TopVia1 grid, and ``make frozen-b`` compares every SRAM's place and the VDD and VSS wiring on every layer with stepping A's routed DEF. ``make equivalence-ba`` proves stepping B's netlist equal to stepping A's.
+Each domain has an active-low reset with asynchronous assertion, released through a reset synchronizer in its domain. The chip must hold each reset low for at least its minimum length with all three clocks running. The resets can be asserted and released in any order, and no domain waits for another.
 
-Clocks and resets
------------------
+==============  ==========  ============================================================
+reset           minimum     ports while the domain is in reset
+==============  ==========  ============================================================
+``rst_core_n``  8 clk_core  ``la_tready`` and ``dv_tready`` low from the assertion, ``cv_tvalid`` low from the first clk_core edge. An outstanding AHB table access ends with ERROR, and STATUS.READY is low.
+``rst_fab_n``   8 clk_fab   ``ahb_hreadyout`` high, ``ahb_hresp`` low and no address phase registered, so no transfer has an effect. ``irq`` low with the IRQ state cleared.
+``rst_fs_n``    4 clk_fs    ``fso_data`` and ``fso_ctrl`` zero from the assertion.
+==============  ==========  ============================================================
 
-- clk_core (140 MHz), clk_fab (50 MHz) and clk_fs (125 MHz) are asynchronous to each other. The block needs no phase relation and no clock forwarding.
-- All three clocks must run during a reset of any domain. The minimum reset lengths are 8 clk_core cycles for ``rst_core_n``, 8 clk_fab cycles for ``rst_fab_n`` and 4 clk_fs cycles for ``rst_fs_n``. The resets can be asserted and released in any order.
-- The AHB master must not address the block while ``rst_fab_n`` is low, nor in the two clk_fab cycles after it rises, while the reset synchronizer still holds the register bus in reset.
+After each release:
 
-Frame store
------------
+- ``rst_core_n``: the core runs its initialization pass, 256 clk_core cycles (1.8 us), with both ``tready`` outputs low. The block then stays in bypass, with unity gain on the delayed stream, until software sets CTRL.ENABLE. The linearization tables and the registers survive a core reset.
+- ``rst_fab_n``: the reset synchronizer holds the register bus in reset for two clk_fab cycles after ``rst_fab_n`` rises. The AHB master must not address the block before then, and the first transfer may have its address phase in the next cycle. The registers return to the reset values of the interface document, and the memories are kept.
+- ``rst_fs_n``: the pass-through stages are released at the second rising clk_fs edge after ``rst_fs_n`` rises, and the outputs carry data again from the fourth.
 
+Inside the block the wire from each reset pin to its synchronizer is bounded by one period of its clock (7.142, 20 and 8 ns), and assertion has no hold relation to any clock. ``test_mode`` and ``scan_en`` must be held low in functional operation.
+
+Video and frame store
+---------------------
+
+- A delayed beat accepted at clk_core edge t appears on ``cv_*`` from edge t + 6. The output never stalls and has no ``tready``.
 - The delayed stream must return each look-ahead frame, in order, one frame later. A dropped or repeated frame is tolerated and the pairing recovers at the next frame.
 - Both streams need a vertical blanking of at least 2,400 clk_core cycles (17 us) after the later of the two streams' frame ends. 1080p60 gives about 93,000.
 - The pass-through bus (``fsi_*`` to ``fso_*``) crosses the block from south to north in a corridor free of macros, with two flop stages. It adds two clk_fs cycles of latency.
+
+Registers
+---------
+
+The block is an AHB-Lite slave on clk_fab with a 16-bit address space. The register map, the memory windows and the outcome wherever two requests meet are given in :doc:`interface` (sections AHB-Lite slave, Registers and Memory windows). Only 32-bit aligned transfers are supported. ``irq`` is a level from a flop.
 
 Power
 -----
 
 - The block's supply pins are its TopMetal1 vertical straps, VDD and VSS alternating. TopMetal2 belongs to the chip.
 - The chip must run TopMetal2 straps of each net across the block at a pitch of 150 um or less, with vias down to every TopMetal1 strap of the same net that they cross. Those crossings are the block's feed points.
-- The block's static drop stays within 3% of the supply from those feed points, at the workload's activity. The chip's own drop down to the feed points is the chip's share, and the two add up.
+- The block's static drop and the chip's drop down to the feed points add up, and together they must stay within 3% of the supply at the workload's activity.
+
+The block's drop was measured by the sign-off IR check (``signoff run --only ir``) with the feed points of the 150 um pitch as its sources, 308 for VDD and 309 for VSS. The rest of the 3% is the chip's share:
+
+===========  ==========  ==========  =====================  =====================
+stepping     VDD, block  VSS, block  VDD, left to the chip  VSS, left to the chip
+===========  ==========  ==========  =====================  =====================
+A (run 18)   0.095%      0.113%      2.905%                 2.887%
+B (run 19)   0.093%      0.113%      2.907%                 2.887%
+===========  ==========  ==========  =====================  =====================
+
+The full sign-off runs fed the grid over the block's TopMetal1 pins instead, and give lower figures (0.092% and 0.100% in run 18). The table's figures are the ones to budget with.
+
+Metal fill and density
+----------------------
+
+The block carries no metal fill on any layer, and the kit's density rules were not run on it. The rows hold filler cells only, which close the wells and rails and add no metal fill. The chip must fill the block's area with the chip's own fill step and run the density rules over the chip with the block in place. The kit's extra DRC rules were also left out of the block's sign-off, so the chip's full DRC run is the first one that covers them.
 
 Test
 ----
 
-- Ten scan chains: ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are on clk_core, chain 8 on clk_fab and chain 9 on clk_fs, so no chain crosses a clock and no lockup latch is needed.
-- Shift mode holds ``scan_en`` and ``test_mode`` high with every clock at 25 MHz. ``test_mode`` takes the three resets straight from their pins.
-- The SRAMs' BIST ports are tied off inside the wrappers and are not brought out.
+Every flop is a scan flop, and the chains are stitched by placement. There are ten chains, ``scan_in[i]`` to ``scan_out[i]``:
+
+=======  ===========  ===================================
+chains   shift clock  ports
+=======  ===========  ===================================
+0 to 7   clk_core     ``scan_in[7:0]``, ``scan_out[7:0]``
+8        clk_fab      ``scan_in[8]``, ``scan_out[8]``
+9        clk_fs       ``scan_in[9]``, ``scan_out[9]``
+=======  ===========  ===================================
+
+No chain crosses a clock, so no lockup latch is needed. Shift mode holds ``scan_en`` and ``test_mode`` high with every clock at 25 MHz (40 ns), and the scan ports have 10 ns of input and output budget. ``test_mode`` takes the three resets straight from their pins, past the reset synchronizers. Clock gates are held open by ``scan_en``.
+
+The SRAMs' BIST ports are tied off inside the wrappers and are not brought out, and ``A_DLY`` is tied high. The chip has no access to the macros' built-in test. The memory contents can be read through the AHB memory windows in bypass, and the linearization tables written, as the interface document describes.
+
+Steppings
+---------
+
+Stepping B is a timing ECO on stepping A's routed database with the outline, pins, macros, clock tree and power grid frozen. It serves the long-life grade, whose aging margin adds to the constraints of stepping A:
+
+===========================  ==========  ==========
+constraint                   stepping A  stepping B
+===========================  ==========  ==========
+hold uncertainty             40 ps       60 ps
+max transition               1.2 ns      0.9 ns
+setup uncertainty            200 ps      200 ps
+===========================  ==========  ==========
+
+At the boundary the two steppings have the same outline, pin shapes and supply straps, so one floorplan of the chip takes either. Their abstracts differ only in the antenna figures of some pins and in the routing obstructions below TopMetal1. Their timing views and reports differ, and stepping B's pins carry the 0.9 ns transition limit, so the chip must drive stepping B's inputs within 0.9 ns. The chip must time with the views of the stepping that it carries. Stepping B's sign-off holds its pins, outline, clock tree and the TopMetal1 and TopVia1 grid, ``make frozen-b`` compares every SRAM's place and the VDD and VSS wiring on every layer with stepping A's routed DEF, and ``make equivalence-ba`` proves stepping B's netlist equal to stepping A's.
+
+The figures below are from the sign-off runs of run 18 (stepping A) and run 19 (stepping B), and from the flow's own reports in run 19. They will change with the release run, which will replace them:
+
+==========================================  =========================  =========================
+figure                                      stepping A, run 18         stepping B, run 19
+==========================================  =========================  =========================
+setup WNS, func, slow / typical / fast      +0.473 / +2.136 / +2.607   +0.550 / +2.135 / +2.607 ns
+hold WNS, func, slow / typical / fast       +0.087 / +0.051 / +0.0035  +0.295 / . / +0.082 ns
+worst transition, slow                      1.061 ns (limit 1.2)       0.793 ns (limit 0.9)
+hold buffers, share of the cell area        1,375, 1.47% (run 19)      2,355, 2.33% (run 19)
+SRAM clock lead at the slow corner          0.772 ns (run 19)          0.772 ns (run 19)
+cells added / moved / resized by the ECO    .                          1,087 / 146 / 194
+==========================================  =========================  =========================
+
+Stepping A's hold WNS is taken at 40 ps of uncertainty and stepping B's at 60 ps. The SRAM clock lead misses the 0.90 ns that the specification derives, in both steppings, and hold repair into the SRAM pins closes the difference.
+
+Hand-off folder
+---------------
+
+``make handoff`` builds the folder of stepping A in ``build/anteater/handoff``, and ``make handoff-b`` that of stepping B in ``build/anteater_b/handoff``. Both are run after ``make signoff``, since each takes the parasitics from its stepping's sign-off run (``build/signoff/anteater_full`` and ``build/signoff/anteater_b``) and fails when one is missing. The folder is made anew each time. Every timing view and report is made in a session of its own with only its corner's Liberty and its corner's parasitics loaded, because with several corners loaded the fast view takes the slow delays and hides hold misses at the boundary.
+
+=======================================  ==============================================================
+file                                     content
+=======================================  ==============================================================
+``anteater.odb``, ``anteater.def``       routed database and its DEF
+``anteater.gds``                         layout with the kit's cells and SRAMs merged
+``anteater.lef``                         abstract with pins and obstructions
+``anteater.v``                           final netlist with scan
+``anteater_<corner>.lib``                timing view of the functional mode at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``anteater_<corner>.spef``               parasitics that sign-off timed each corner with, the extraction's capacitance times 1.12, 1 and 0.88
+``anteater_func.sdc``                    constraints of the functional mode, expanded
+``anteater_shift.sdc``                   constraints of the scan shift mode, expanded
+``reports/timing_<mode>_<corner>.rpt``   setup and hold WNS, TNS and violating endpoints, limit violators, clock insertion delay and skew, the SRAM clock offset, and the worst paths of each clock and of the inputs and outputs
+``reports/model_exceptions_<mode>.txt``  exceptions that the timing views leave out, with the port paths they cover
+``eco/`` (stepping B only)               ECO script, its settings and ``eco_summary.txt``, the ECO's counts from its log beside the sign-off run's
+``manifest.txt``                         size and sha256 of every file, the commit, the sign-off run and its verdict
+=======================================  ==============================================================
+
+The typical views use the kit's ``sg13g2_stdcell_typ_1p20V_25C`` and the SRAMs' ``typ_1p20V_25C`` views. The SRAMs' fast views are characterized at -55 C and the cells' at -40 C.
+
+The SDC files stand alone: each is written from a session with the three corners loaded, as sign-off reads the project SDC, and the target fails if the written file contains a ``source`` or needs any proc of the project SDC. The port budgets are counted from the clock arrival at a named register clock pin (``-reference_pin``), the one nearest the mean arrival at every corner, so the SDC files time the block from its netlist and parasitics. A chip that times the block with the Liberty views reads no block SDC, and times its own paths to the block's pins against the views' arcs.
+
+The manifest target fails when the sign-off run did not pass, or when the DEF or GDS in the folder is not the file that the sign-off run read. Stepping B's target also fails when the ECO's log is missing, or when its counts of added and moved cells differ from the sign-off run's, since the log would then be of another ECO run.
+
+The reports' register and input figures agree with sign-off's within 2 ps on run 18's layout. On the output ports they read about 0.10 ns less setup slack and 0.13 ns less hold slack than sign-off (``cv_tuser[0]`` at 1.875 against 1.974 ns, ``cv_tdata[35]`` at 0.256 against 0.386 ns, slow corner). The project SDC gives the same figures as the written one in the same session, so the difference lies in how the two timers take the reference pin's arrival, and the reports are the more pessimistic.
+
+The reports count 448 max_capacitance violators, all on the SRAMs' ``A_DOUT`` pins. The SRAM views state that limit in farads under a picofarad unit, so it reads as zero, and these counts carry no meaning.
+
+Exceptions left out of the timing views
+---------------------------------------
+
+The Liberty writer leaves out every exception with ``-to`` or ``-through``. Of the project constraints these are the four of the register bridge, alike in ``func.sdc`` and ``shift.sdc`` and in stepping B's files, which source them:
+
+========================================================================  ================================================
+exception                                                                 reason
+========================================================================  ================================================
+``set_max_delay -ignore_clock_latency 7.142 -from clk_fab -to clk_core``  bridge handshake, only the wire delay is bounded
+``set_max_delay -ignore_clock_latency 7.142 -from clk_core -to clk_fab``  status and acknowledge, bounded alike
+``set_false_path -hold -from clk_fab -to clk_core``                       held data never changes near the capturing edge
+``set_false_path -hold -from clk_core -to clk_fab``                       the same handshake on the way back
+========================================================================  ================================================
+
+Each covers only paths inside the block. The hand-off finds no port path under any of them, from an input of the launching clock to a register of the capturing clock or from a register of the launching clock to an output of the capturing clock. A timing view holds only arcs between the block's pins and clocks, so leaving these exceptions out changes no arc, and the chip needs no exception of its own for them.
+
+The reset exceptions use ``-from`` alone and stay in the views. There each reset pin has a setup arc against its own clock and no hold arc. Where the chip's reset source is not timed against the block's clocks, the chip must declare these paths false or bound them at its own level, as the block's SDC bounds them by one period.
