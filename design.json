@@ -82,7 +82,7 @@
       "+test=tables",
       "+test=raster",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=short_vblank"
     ]
   },
   "spec": "doc/spec.rst",
