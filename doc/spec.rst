@@ -314,3 +314,45 @@ Size
 ----
 
 The estimate was about 31,000 cells. The first synthesis counted 40,524 logic cells at 30 tile columns and 39,241 at 20 (buffers and ties aside), so the block is built with ``TILE_COLUMNS`` = 20, the nearer count. The core size follows from 52% utilization in :doc:`floorplan`.
+
+Verification
+------------
+
+The top-level testbench drives the block through its ports only and checks every corrected beat, every AHB response and the status registers against the reference model, which is written from this document and :doc:`interface`. A run is selected by its ``+test`` name. Every run checks the 6-cycle latency of each beat, the handshake outputs and the pass-through.
+
+==============  =================================================================================
+run             what it drives
+==============  =================================================================================
+workload        the whole grid at 16 x 4 tiles with a third of it flashing, throughput figure
+duty            idle cycles and ancillary beats on both streams, lines and frames past the raster
+reset_core      core reset in mid-frame with AHB traffic, and stepped across window writes
+reset_fab       fab reset in mid-frame and an access in the first cycle after it
+reset_fs        three pass-through resets while frames run
+reset_min       each reset alone and all together, stepped across table writes and copies
+pairing         dropped and repeated delayed frames, a late sweep, a tile size change
+stamps          stamps that wrap, tiles that leave the raster for 258 frames and return
+tables          initialization values, window rules, table writes cut by a core reset
+raster          enabled first frame since power-up, range checks, partial tiles, short lines
+random          two random configurations, each with a threshold change between frames
+short_vblank    five blankings below VBLANK_MIN (200, 8, 16, 8 and 120 cycles), then VBLANK_MIN
+vblank_zero     as short_vblank, with no idle cycle in the third short blanking
+==============  =================================================================================
+
+In short_vblank the model is followed in several copies. At each delayed SOF after a short blanking one copy takes the new token and another finds its sweep still running, so the frame reuses the previous half and configuration and counts a late sweep, or takes the older token that was not taken yet. A copy that a corrected beat, EVENTS or IRQ_STATUS contradicts is dropped, and the run fails when none is left. The flagged tiles stay flagged through the short blankings, so a sweep that reads a tile the next look-ahead frame has already updated computes the same gain. The integrator deepens at every sweep, which gives every token gains of its own. From the first delayed frame after a blanking of VBLANK_MIN the single model must hold again. The other runs use blankings of 4 cycles per used tile plus 360, capped at VBLANK_MIN, and expect every delayed frame to take its own token. For their small grids this is stricter than the blanking rule requires.
+
+The sign-off runs every test above except vblank_zero, because the sign-off bench takes at most twelve runs.
+
+Known misses
+~~~~~~~~~~~~
+
+vblank_zero fails in both simulators. Its third short blanking leaves no idle cycle between the last beat of one delayed frame, beside which a sweep had run, and the SOF of the next. In that next frame 24 corrected beats, the first at its SOF beat, match none of the outcomes that the blanking rule allows, and the one copy of the model left afterwards is the one that took the new token. This points to the first-cell read, which had no cycle between the two delayed frames to read the corners again after that sweep. We have not confirmed the cause. With 5 or more idle cycles the run passes. Either the blanking rule needs a least gap between delayed frames or the block needs a change.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check leaves these survivors:
+
+- ``raster_pos`` in ``gain_interp``, bit 5 of the reset value of the x register (x resets to 32). The x position only reaches the outputs through the in-raster term, which needs an open frame. After a reset no frame is open, and only an SOF beat opens one. That beat takes x = 0 whatever the register holds and loads the register from it. No output can show the mutant.
+- ``lum_meter`` in ``u_meter_in``, ``frame_start`` stuck at 0 in ``frame_start | in_raster``. At an SOF beat the in-raster term uses the meter's copy of the active width, which still holds the previous frame's width, and x = 0 is inside unless that copy is 0. The copy has no reset and is loaded at every look-ahead SOF with a legal width (16 or more). Only the first SOF since power-up can find a 0 there. The raster run kills the mutant from a zero start (in Verilator on a copy of the RTL that carries it, the mean of tile 0 reads 0x0A90, where 0x0AEB is expected), and does not from an all-ones or a four-state start. The mutant check starts its runs with every flop at 1, so no input can show it there.
+
+The pass-through's reset synchronizer without the reset of its second stage is caught by reset_fs. Each assertion of ``rst_fs_n`` must clear ``fso`` before the next clk_fs edge.
