@@ -345,7 +345,7 @@ The sign-off runs every test above except vblank_zero, because the sign-off benc
 Known misses
 ~~~~~~~~~~~~
 
-vblank_zero fails in both simulators. Its third short blanking leaves no idle cycle between the last beat of one delayed frame, beside which a sweep had run, and the SOF of the next. In that next frame 24 corrected beats, the first at its SOF beat, match none of the outcomes that the blanking rule allows, and the one copy of the model left afterwards is the one that took the new token. This points to the first-cell read, which had no cycle between the two delayed frames to read the corners again after that sweep. We have not confirmed the cause. With 5 or more idle cycles the run passes. Either the blanking rule needs a least gap between delayed frames or the block needs a change.
+vblank_zero fails in both simulators. Its third short blanking leaves no idle cycle between the last beat of one delayed frame, beside which a sweep had run, and the SOF of the next. In that next frame 24 corrected beats, the first at its SOF beat, match none of the outcomes that the blanking rule allows, and the one copy of the model left afterwards is the one that took the new token. With 5 or more idle cycles the run passes, and with 4 or fewer it fails. The interpolator's RTL reads the first cell's corners between frames in a read of four cycles, which runs only while no delayed frame is open and the sweep is idle. That fits the boundary: the sweep ended inside the earlier frame, no idle cycle followed it, and the first cell of the next frame kept the corners of the earlier sweep while the rest of the frame took the new gains. No run has traced this signal by signal. Either the blanking rule needs a least gap of 5 cycles between delayed frames or the block needs a change. The RTL is frozen, so the miss stands.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
