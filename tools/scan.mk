@@ -22,7 +22,7 @@ scan-shift: $(SCAN_SOURCES) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(call scan_run,$(SCAN_NETLIST),$$log) || status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	grep -E '^(chain|SCAN)' $$log; \
-	printf 'scan shift on %s: %.1f s, exit %s\n' $(SCAN_NETLIST) $$seconds $$status; \
+	printf 'scan shift on %s at zero delay (connectivity only, no timing): %.1f s, exit %s\n' $(SCAN_NETLIST) $$seconds $$status; \
 	clean=$$(awk '/^chain / && $$6 == $$8 && $$10 == 0' $$log | wc -l); \
 	test $$status = 0 && grep -q '^SCAN PASS$$' $$log && ! grep -q 'SCAN FAIL' $$log && test $$clean = 10 || \
 	  { tail -5 $$log; echo "scan shift failed"; exit 1; }
