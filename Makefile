@@ -23,7 +23,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin test-hold-margin picture function ci clean FORCE
+.PHONY: handoff-records frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin test-hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -406,3 +406,19 @@ ci: $(CI_STEPS)
 
 clean:
 	rm -rf $(BUILD)
+
+# HAND-OFF RECORDS
+# The manifests, the ECO summary and each timing report's summary, down to its first
+# path, copied into runs/handoff for the records.
+handoff-records:
+	@mkdir -p runs/handoff
+	@for stepping in $(BUILD) $(BUILD_B); do \
+	  name=$$(basename $$stepping); folder=$$stepping/handoff; \
+	  test -f $$folder/manifest.txt || { echo "$$folder/manifest.txt not found, run make handoff handoff-b"; exit 1; }; \
+	  cp $$folder/manifest.txt runs/handoff/$${name}_manifest.txt; \
+	  { echo "Written by make handoff-records from $$folder/reports"; \
+	    for report in $$folder/reports/timing_*.rpt; do echo; sed '/^WORST PATH/q' $$report | sed '$$d'; done; } \
+	    > runs/handoff/$${name}_timing.txt; \
+	done
+	@cp $(BUILD_B)/handoff/eco/eco_summary.txt runs/handoff/anteater_b_eco_summary.txt
+	@ls runs/handoff

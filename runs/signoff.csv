@@ -1,31 +1,31 @@
 name,figure,value
 anteater,bench_cycles,120895
 anteater,bench_pixels_per_cycle,2
-anteater,cell_area_um2,1.05212e+06
+anteater,cell_area_um2,1.04311e+06
 anteater,core_area_um2,3.5138e+06
 anteater,die_area_um2,3.5716e+06
 anteater,excepted_endpoints,3358
 anteater,exceptions,24
-anteater,hold_slack_ns,0.003519
+anteater,hold_slack_ns,0.048246
 anteater,max_delays_ns,35.142
 anteater,period_ns,7.142
-anteater,power_mw,84.0088
-anteater,setup_slack_ns,0.473342
+anteater,power_mw,83.665
+anteater,setup_slack_ns,0.581601
 anteater,synth_cells,43203
 anteater,timed_endpoints,44130
-anteater,wire_length_um,4.17978e+06
+anteater,wire_length_um,4.17236e+06
 anteater_b,bench_cycles,120895
 anteater_b,bench_pixels_per_cycle,2
-anteater_b,cell_area_um2,1.06232e+06
+anteater_b,cell_area_um2,1.05257e+06
 anteater_b,core_area_um2,3.5138e+06
 anteater_b,die_area_um2,3.5716e+06
 anteater_b,excepted_endpoints,3358
 anteater_b,exceptions,24
-anteater_b,hold_slack_ns,0.082257
+anteater_b,hold_slack_ns,0.0732
 anteater_b,max_delays_ns,35.142
 anteater_b,period_ns,7.142
-anteater_b,power_mw,84.0796
-anteater_b,setup_slack_ns,0.549596
+anteater_b,power_mw,83.7231
+anteater_b,setup_slack_ns,0.551466
 anteater_b,synth_cells,43203
 anteater_b,timed_endpoints,44130
-anteater_b,wire_length_um,4.1947e+06
+anteater_b,wire_length_um,4.18014e+06

@@ -271,5 +271,27 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0 router violations
      - 1,052,410
      - :doc:`20_sram_lead`
+   * - 23
+     - ``make signoff`` from a clean clone of commit c15b345, both steppings, feed points in A's full run
+     - sign-off
+     -
+     - A +0.582, B +0.551
+     - 0
+     - A +0.048, B +0.073 at 60 ps
+     - 63 (A)
+     - 0, 0
+     - A 1,043,106, B 1,052,573
+     - :doc:`23_release`
+   * - 24
+     - ``signoff run --release`` of both configurations on run 23's build
+     - sign-off
+     -
+     - A +0.582, B +0.551
+     - 0
+     - A +0.048, B +0.073 at 60 ps
+     - 63 (A)
+     - 0, 0
+     - A 1,043,106, B 1,052,573
+     - :doc:`23_release`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
