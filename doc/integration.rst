@@ -62,16 +62,16 @@ The block's drop was measured by the sign-off IR check (``signoff run --only ir`
 ===========  ==========  ==========  =====================  =====================
 stepping     VDD, block  VSS, block  VDD, left to the chip  VSS, left to the chip
 ===========  ==========  ==========  =====================  =====================
-A (run 18)   0.095%      0.113%      2.905%                 2.887%
-B (run 19)   0.093%      0.113%      2.907%                 2.887%
+A (run 23)   0.088%      0.111%      2.912%                 2.889%
+B (run 23)   0.095%      0.111%      2.905%                 2.889%
 ===========  ==========  ==========  =====================  =====================
 
-The full sign-off runs fed the grid over the block's TopMetal1 pins instead, and give lower figures (0.092% and 0.100% in run 18). The table's figures are the ones to budget with.
+Run 23 is the first full sign-off run with these sources. Runs 18 and 19 measured 0.095% and 0.113% (A) and 0.093% and 0.113% (B) with ``--only ir``.
 
 Metal fill and density
 ----------------------
 
-The block carries no metal fill on any layer, and the kit's density rules were not run on it. The rows hold filler cells only, which close the wells and rails and add no metal fill. The chip must fill the block's area with the chip's own fill step and run the density rules over the chip with the block in place. The kit's extra DRC rules were also left out of the block's sign-off, so the chip's full DRC run is the first one that covers them.
+The block carries no metal fill on any layer, and the kit's density rules were not run on it. The rows hold filler cells only, which close the wells and rails and add no metal fill. The chip must fill the block's area with the chip's own fill step and run the density rules over the chip with the block in place. The kit's extra DRC rules are left out of the block's full sign-off runs at this size. They were run once on stepping A's GDS (``signoff/anteater_extra_drc.toml``) and gave 0 markers over 862 rules, and stepping B's GDS has not been run against them.
 
 Test
 ----
@@ -105,25 +105,28 @@ setup uncertainty            200 ps      200 ps
 
 At the boundary the two steppings have the same outline, pin shapes and supply straps, so one floorplan of the chip takes either. Their abstracts differ only in the antenna figures of some pins and in the routing obstructions below TopMetal1. Their timing views and reports differ, and stepping B's pins carry the 0.9 ns transition limit, so the chip must drive stepping B's inputs within 0.9 ns. The chip must time with the views of the stepping that it carries. Stepping B's sign-off holds its pins, outline, clock tree and the TopMetal1 and TopVia1 grid, ``make frozen-b`` compares every SRAM's place and the VDD and VSS wiring on every layer with stepping A's routed DEF, and ``make equivalence-ba`` proves stepping B's netlist equal to stepping A's.
 
-The figures below are from the sign-off runs of run 18 (stepping A) and run 19 (stepping B), and from the flow's own reports in run 19. They will change with the release run, which will replace them:
+The figures below are those of release 1.0 (commit c15b345), from the sign-off runs of run 23 and the project's layout targets on the same build:
 
 ==========================================  =========================  =========================
-figure                                      stepping A, run 18         stepping B, run 19
+figure                                      stepping A, run 23         stepping B, run 23
 ==========================================  =========================  =========================
-setup WNS, func, slow / typical / fast      +0.473 / +2.136 / +2.607   +0.550 / +2.135 / +2.607 ns
-hold WNS, func, slow / typical / fast       +0.087 / +0.051 / +0.0035  +0.295 / . / +0.082 ns
-worst transition, slow                      1.061 ns (limit 1.2)       0.793 ns (limit 0.9)
-hold buffers, share of the cell area        1,375, 1.47% (run 19)      2,355, 2.33% (run 19)
-SRAM clock lead at the slow corner          0.772 ns (run 19)          0.772 ns (run 19)
-cells added / moved / resized by the ECO    .                          1,087 / 146 / 194
+setup WNS, func, slow / typical / fast      +0.582 / +2.014 / +2.542   +0.551 / +2.013 / +2.541 ns
+hold WNS, func, slow / typical / fast       +0.215 / +0.113 / +0.048   +0.285 / +0.156 / +0.073 ns
+worst transition, slow                      1.176 ns (limit 1.2)       0.801 ns (limit 0.9)
+hold buffers, share of the cell area        552, 0.47%                 1,717, 1.28%
+SRAM clock lead, slow / fast                1.068 / 0.455 ns           1.065 / 0.454 ns
+clk_core insertion, slow mean, and skew     2.034 ns, 0.329 ns         the same tree
+cells added / moved / resized by the ECO    .                          1,270 / 36 / 141
 ==========================================  =========================  =========================
 
-Stepping A's hold WNS is taken at 40 ps of uncertainty and stepping B's at 60 ps. The SRAM clock lead misses the 0.90 ns that the specification derives, in both steppings, and hold repair into the SRAM pins closes the difference.
+Stepping A's hold WNS is taken at 40 ps of uncertainty and stepping B's at 60 ps. The SRAM clock lead meets the 0.90 ns (slow) and 0.42 ns (fast) that the specification derives in both steppings.
 
 Hand-off folder
 ---------------
 
 ``make handoff`` builds the folder of stepping A in ``build/anteater/handoff``, and ``make handoff-b`` that of stepping B in ``build/anteater_b/handoff``. Both are run after ``make signoff``, since each takes the parasitics from its stepping's sign-off run (``build/signoff/anteater_full`` and ``build/signoff/anteater_b``) and fails when one is missing. The folder is made anew each time. Every timing view and report is made in a session of its own with only its corner's Liberty and its corner's parasitics loaded, because with several corners loaded the fast view takes the slow delays and hides hold misses at the boundary.
+
+Release 1.0's folders were built at commit c15b345 from a clean checkout, after its ``make signoff``. Their manifests, stepping B's ECO summary and the summaries of the timing reports are kept in ``runs/handoff``.
 
 =======================================  ==============================================================
 file                                     content
