@@ -2,11 +2,13 @@
 VERILATOR ?= verilator
 POPPY ?= poppy
 BENCH_PIN ?= taskset -c 0-3
-BENCH_DIR = build/bench
-BENCH_TESTS = workload duty reset_core reset_fab reset_fs reset_min pairing stamps tables raster random short_vblank vblank_zero
+BENCH_DIR ?= build/bench
+BENCH_TESTS ?= workload duty reset_core reset_fab reset_fs reset_min pairing stamps tables raster random short_vblank vblank_zero
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 7.142
-BENCH_SOURCES = tb/bench.f $(wildcard tb/*.sv) model/anteater_model.sv rtl/files.f $(shell cat rtl/files.f)
+# A release's copy of the sources gives its own file list and sources.
+BENCH_LIST ?= tb/bench.f
+BENCH_SOURCES ?= tb/bench.f $(wildcard tb/*.sv) model/anteater_model.sv rtl/files.f $(shell cat rtl/files.f)
 
 # A run passes when its log holds BENCH PASS and no BENCH FAIL. Each
 # target runs every test, prints one line per test and fails at the end if
@@ -21,7 +23,7 @@ bench: bench-verilator bench-poppy
 
 $(BENCH_DIR)/verilator/obj/anteater_tb: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)/verilator
-	$(BENCH_PIN) $(VERILATOR) --binary --timing -Wno-fatal --top-module anteater_tb -f tb/bench.f \
+	$(BENCH_PIN) $(VERILATOR) --binary --timing -Wno-fatal --top-module anteater_tb -f $(BENCH_LIST) \
 	  -Mdir $(BENCH_DIR)/verilator/obj -o anteater_tb --build-jobs 4 > $(BENCH_DIR)/verilator/build.log 2>&1
 
 bench-verilator: $(BENCH_DIR)/verilator/obj/anteater_tb
@@ -40,7 +42,7 @@ bench-poppy: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)/poppy; failed=0; rm -f $(BENCH_DIR)/poppy/summary.txt; \
 	for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_DIR)/poppy/$$test.log; start=$$(date +%s.%N); \
-	  $(BENCH_PIN) $(POPPY) sim -f tb/bench.f --top anteater_tb --seed $(BENCH_SEED) --threads 1 --build-threads 4 \
+	  $(BENCH_PIN) $(POPPY) sim -f $(BENCH_LIST) --top anteater_tb --seed $(BENCH_SEED) --threads 1 --build-threads 4 \
 	    +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  $(call bench_verdict,$$log); \
@@ -50,10 +52,11 @@ bench-poppy: $(BENCH_SOURCES)
 
 # FOUR-STATE RESET
 XRESET_PIN ?= taskset -c 8-11
-XRESET_DIR = build/xreset
+XRESET_DIR ?= build/xreset
 XRESET_SEED ?= 1
 XRESET_CASE = tests/cases/xreset_unreset_flop.patch
-XRESET_RUN = $(XRESET_PIN) $(POPPY) sim -f tb/xreset/xreset.f --top xreset_tb --seed $(XRESET_SEED) --threads 1 --build-threads 4
+XRESET_LIST ?= tb/xreset/xreset.f
+XRESET_RUN = $(XRESET_PIN) $(POPPY) sim -f $(XRESET_LIST) --top xreset_tb --seed $(XRESET_SEED) --threads 1 --build-threads 4
 
 .PHONY: xreset test-xreset xreset-netlist test-xreset-response
 
