@@ -23,7 +23,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: handoff-records frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin test-hold-margin picture function ci clean FORCE
+.PHONY: trace-vblank signoff-1.0 handoff-records frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin test-hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -127,10 +127,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py flow/layouts.tcl
 OWN_CHECKS = xreset test-xreset xreset-netlist test-xreset-response scan-shift test-scan-shift layout-targets test-layout-targets \
   test-hold-margin check-floorplan test-check-floorplan test-feed-points
 
-# Both steppings: the command first, then the project's own scripts, each of which
-# runs even when another one fails. Each run adds its figures to runs/signoff.csv.
+# Release 1.0's two steppings: the command first, then the project's own scripts, each
+# of which runs even when another one fails. Each run adds its figures to
+# runs/signoff.csv. Release 1.1's sign-off, make signoff, is further below.
 SIGNOFF_RECORD ?= --record
-signoff: $(BUILD)/final.gds $(BUILD_B)/final.gds
+signoff-1.0: $(BUILD)/final.gds $(BUILD_B)/final.gds
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_full || failed=1; \
 	signoff run signoff/anteater_b.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_b || failed=1; \
@@ -422,3 +423,210 @@ handoff-records:
 	done
 	@cp $(BUILD_B)/handoff/eco/eco_summary.txt runs/handoff/anteater_b_eco_summary.txt
 	@ls runs/handoff
+
+# RELEASE 1.1
+# A functional ECO on release 1.0's routed databases. Release 1.0's sources and scripts
+# stay as they are, so make still rebuilds its databases. Release 1.1's RTL and testbench
+# are a copy of release 1.0's with eco/release_1.1.patch applied.
+RELEASE_11 = build/release_1.1
+RELEASE_11_PATCH = eco/release_1.1.patch
+RTL_LIST_11 = $(RELEASE_11)/rtl/files.f
+BUILD_A11 = build/anteater_a11
+BUILD_B11 = build/anteater_b11
+STAMPS_A11 = $(BUILD_A11)/stamps
+LOGS_A11 = $(BUILD_A11)/logs
+STAMPS_B11 = $(BUILD_B11)/stamps
+LOGS_B11 = $(BUILD_B11)/logs
+rtl_files_11 = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST_11))
+
+.PHONY: release-11 synth-a11 eco-a11 gds-a11 eco-b11 gds-b11 bench-11 function-a11 xreset-11 \
+  equivalence-a11 frozen-a11 own-checks-a11 own-checks-b11 handoff-a11 handoff-b11 handoff-records-11
+
+release-11: $(RTL_LIST_11)
+
+# The copy is made beside the last one and replaces it only when its contents differ,
+# so that its dates, and what depends on them, stay.
+$(RTL_LIST_11): $(RELEASE_11_PATCH) FORCE
+	@rm -rf $(RELEASE_11).new
+	@mkdir -p $(RELEASE_11).new
+	@cp -r rtl tb $(RELEASE_11).new
+	@patch -s -p1 -d $(RELEASE_11).new < $(RELEASE_11_PATCH)
+	@sed -i 's|^rtl/|$(RELEASE_11)/rtl/|' $(RELEASE_11).new/rtl/files.f
+	@sed -i -e 's|^-f rtl/|-f $(RELEASE_11)/rtl/|' -e 's|^tb/|$(RELEASE_11)/tb/|' \
+	  $(RELEASE_11).new/tb/bench.f $(RELEASE_11).new/tb/xreset/xreset.f
+	@if diff -r -q $(RELEASE_11).new $(RELEASE_11) > /dev/null 2>&1; then rm -rf $(RELEASE_11).new; \
+	else rm -rf $(RELEASE_11); mv $(RELEASE_11).new $(RELEASE_11); echo "release 1.1: copy made in $(RELEASE_11)"; fi
+
+# SYNTHESIS OF RTL 1.1
+# The reference for the proofs of both steppings' netlists. Stepping A's layout keeps
+# release 1.0's synthesis, changed by the ECO.
+$(STAMPS_A11)/synth.sum: $(RTL_LIST_11) FORCE
+	@mkdir -p $(STAMPS_A11) $(LOGS_A11)
+	$(call stamp,$(RTL_LIST_11) $(rtl_files_11) constraints/func.sdc tools/synth.tcl flow/settings.tcl)
+
+$(BUILD_A11)/synth/synth.v: SYNTH_OUT = $(BUILD_A11)/synth
+$(BUILD_A11)/synth/synth.v: $(STAMPS_A11)/synth.sum
+	@mkdir -p $(SYNTH_OUT)
+	@echo "synth_a11: $(LOGS_A11)/synth.log"
+	@env RTL_FILES=$(RTL_LIST_11) SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_OUT) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTHESIZE) > $(LOGS_A11)/synth.log 2>&1 || { tail -30 $(LOGS_A11)/synth.log; exit 1; }
+
+synth-a11: $(BUILD_A11)/synth/synth.v
+
+# STEPPING A AT 1.1
+# The change is a script on release 1.0's routed database (flow/eco_a11.tcl).
+$(STAMPS_A11)/eco_a11.sum: $(BUILD)/final.odb FORCE
+	@mkdir -p $(STAMPS_A11) $(LOGS_A11)
+	$(call stamp,$< $(BUILD)/final.spef flow/eco_a11.tcl flow/settings_a11.tcl $(timing_common))
+
+$(BUILD_A11)/final.odb: $(STAMPS_A11)/eco_a11.sum
+	@echo "eco_a11: $(LOGS_A11)/eco_a11.log"
+	@env RESULTS=$(BUILD_A11) ECO_START=$(BUILD) $(LAYOUT) flow/eco_a11.tcl > $(LOGS_A11)/eco_a11.log 2>&1 || \
+	  { tail -30 $(LOGS_A11)/eco_a11.log; exit 1; }
+	@grep -E '^(start|change|repair|unit|eco|repaired|final)[ :]' $(LOGS_A11)/eco_a11.log
+
+$(BUILD_A11)/final.gds: $(BUILD_A11)/final.odb scripts/merge_gds.py flow/layouts.tcl
+	@echo "gds_a11: $(LOGS_A11)/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_A11)/final.def $@ \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD_A11) tclsh flow/views.tcl),--lef $(lef)) \
+	  $(shell env RESULTS=$(BUILD_A11) tclsh flow/layouts.tcl) > $(LOGS_A11)/gds.log 2>&1 || { tail -30 $(LOGS_A11)/gds.log; exit 1; }
+
+eco-a11: $(BUILD_A11)/final.odb
+gds-a11: $(BUILD_A11)/final.gds
+
+# STEPPING B AT 1.1
+# Stepping B's timing ECO, unchanged, on stepping A at 1.1.
+$(STAMPS_B11)/eco_b.sum: $(BUILD_A11)/final.odb FORCE
+	@mkdir -p $(STAMPS_B11) $(LOGS_B11)
+	$(call stamp,$< $(BUILD_A11)/final.spef flow/eco_b.tcl flow/settings_b.tcl constraints/func_b.sdc $(timing_common))
+
+$(BUILD_B11)/final.odb: $(STAMPS_B11)/eco_b.sum
+	@echo "eco_b11: $(LOGS_B11)/eco_b.log"
+	@env RESULTS=$(BUILD_B11) ECO_START=$(BUILD_A11) $(LAYOUT) flow/eco_b.tcl > $(LOGS_B11)/eco_b.log 2>&1 || \
+	  { tail -30 $(LOGS_B11)/eco_b.log; exit 1; }
+	@grep -E '^(start|eco|repaired|final)[ :]' $(LOGS_B11)/eco_b.log
+
+$(BUILD_B11)/final.gds: $(BUILD_B11)/final.odb scripts/merge_gds.py flow/layouts.tcl
+	@echo "gds_b11: $(LOGS_B11)/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_B11)/final.def $@ \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD_B11) tclsh flow/views.tcl),--lef $(lef)) \
+	  $(shell env RESULTS=$(BUILD_B11) tclsh flow/layouts.tcl) > $(LOGS_B11)/gds.log 2>&1 || { tail -30 $(LOGS_B11)/gds.log; exit 1; }
+
+eco-b11: $(BUILD_B11)/final.odb
+gds-b11: $(BUILD_B11)/final.gds
+
+# BENCH AND FOUR-STATE RUNS ON RTL 1.1
+BENCH_TESTS_11 = workload duty reset_core reset_fab reset_fs reset_min pairing stamps tables raster random \
+  short_vblank vblank_zero early_close
+
+bench-11: $(RTL_LIST_11)
+	@$(MAKE) --no-print-directory bench BENCH_LIST=$(RELEASE_11)/tb/bench.f BENCH_DIR=build/bench_1.1 \
+	  BENCH_TESTS="$(BENCH_TESTS_11)" BENCH_SOURCES="$(RELEASE_11)/tb/bench.f $(wildcard $(RELEASE_11)/tb/*.sv) model/anteater_model.sv $(RTL_LIST_11) $(rtl_files_11)"
+
+xreset-11: $(RTL_LIST_11)
+	@$(MAKE) --no-print-directory xreset XRESET_LIST=$(RELEASE_11)/tb/xreset/xreset.f XRESET_DIR=build/xreset_1.1
+
+# The sign-off command's function checks on RTL 1.1, as CI runs them.
+function-a11: $(RTL_LIST_11)
+	signoff run signoff/anteater_a11.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function_a11
+
+# OWN CHECKS AT 1.1
+# Stepping A's netlist after the ECO proved equal to RTL 1.1.
+equivalence-a11: $(BUILD_A11)/final.odb $(BUILD_A11)/synth/synth.v
+	@echo "equivalence_a11: $(LOGS_A11)/equivalence.log"
+	@$(EQUIVALENCE) $(BUILD_A11)/equivalence $(BUILD_A11)/final.v $(RTL_LIST_11) $(BUILD_A11)/synth/stages \
+	  > $(LOGS_A11)/equivalence.log 2>&1 || { tail -30 $(LOGS_A11)/equivalence.log; exit 1; }
+	@tail -3 $(LOGS_A11)/equivalence.log
+
+# The SRAMs and the supply wiring of stepping A at 1.1 against release 1.0's, since the
+# feed points and the integration notes assume one grid.
+frozen-a11: $(BUILD_A11)/final.odb scripts/compare_frozen.py
+	python3 scripts/compare_frozen.py $(BUILD)/final.def $(BUILD_A11)/final.def
+
+own-checks-a11: $(BUILD_A11)/final.odb $(RTL_LIST_11)
+	@failed=0; \
+	$(MAKE) equivalence-a11 || failed=1; \
+	$(MAKE) frozen-a11 || failed=1; \
+	$(MAKE) bench-11 || failed=1; \
+	$(MAKE) xreset-11 || failed=1; \
+	$(MAKE) test-xreset || failed=1; \
+	$(MAKE) xreset-netlist XRESET_NETLIST=$(BUILD_A11)/synth/synth.v XRESET_DIR=build/xreset_1.1 || failed=1; \
+	$(MAKE) test-xreset-response || failed=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_A11)/final.v SCAN_DIR=build/scan_a11 || failed=1; \
+	$(MAKE) test-scan-shift SCAN_NETLIST=$(BUILD_A11)/final.v SCAN_DIR=build/scan_a11 || failed=1; \
+	env RESULTS=$(BUILD_A11) LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl || failed=1; \
+	$(MAKE) test-layout-targets || failed=1; \
+	env RESULTS=$(BUILD_A11) $(LAYOUT) scripts/hold_margin.tcl || failed=1; \
+	$(MAKE) test-hold-margin || failed=1; \
+	$(MAKE) check-floorplan || failed=1; \
+	$(MAKE) test-check-floorplan || failed=1; \
+	$(MAKE) test-feed-points || failed=1; \
+	test $$failed = 0
+
+# Stepping B at 1.1: both proofs, the frozen SRAMs and grid against stepping A at 1.1,
+# the chains, the layout targets and hold at 60 ps.
+own-checks-b11: $(BUILD_B11)/final.odb $(BUILD_A11)/synth/synth.v
+	@failed=0; \
+	echo "equivalence_b11: $(LOGS_B11)/equivalence.log"; \
+	$(EQUIVALENCE) $(BUILD_B11)/equivalence $(BUILD_B11)/final.v $(RTL_LIST_11) $(BUILD_A11)/synth/stages \
+	  > $(LOGS_B11)/equivalence.log 2>&1 && tail -3 $(LOGS_B11)/equivalence.log || { tail -30 $(LOGS_B11)/equivalence.log; failed=1; }; \
+	echo "equivalence_b11_a11: $(LOGS_B11)/equivalence_ba.log"; \
+	$(EQUIVALENCE_NETLISTS) $(BUILD_B11)/equivalence_ba $(BUILD_A11)/final.v $(BUILD_B11)/final.v \
+	  > $(LOGS_B11)/equivalence_ba.log 2>&1 && tail -1 $(LOGS_B11)/equivalence_ba.log || { tail -5 $(LOGS_B11)/equivalence_ba.log; failed=1; }; \
+	$(MAKE) test-equivalence-ba BUILD=$(BUILD_A11) BUILD_B=$(BUILD_B11) || failed=1; \
+	python3 scripts/compare_frozen.py $(BUILD_A11)/final.def $(BUILD_B11)/final.def || failed=1; \
+	$(MAKE) test-frozen-b BUILD=$(BUILD_A11) BUILD_B=$(BUILD_B11) || failed=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_B11)/final.v SCAN_DIR=build/scan_b11 || failed=1; \
+	env RESULTS=$(BUILD_B11) LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl || failed=1; \
+	env RESULTS=$(BUILD_B11) $(LAYOUT) scripts/hold_margin.tcl || failed=1; \
+	test $$failed = 0
+
+# SIGN-OFF OF RELEASE 1.1
+# Builds release 1.0's stepping A, the ECO of stepping A and stepping B on it, then runs
+# the command on both steppings and every own script, each even when another fails.
+signoff: $(BUILD_A11)/final.gds $(BUILD_B11)/final.gds $(BUILD_A11)/synth/synth.v
+	@failed=0; \
+	signoff run signoff/anteater_a11.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_a11 || failed=1; \
+	signoff run signoff/anteater_b11.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_b11 || failed=1; \
+	$(MAKE) -k own-checks-a11 own-checks-b11 || failed=1; \
+	test $$failed = 0
+
+# HAND-OFF AT 1.1
+handoff-a11: $(BUILD_A11)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
+	$(call handoff,$(BUILD_A11),build/signoff/anteater_a11,constraints/func.sdc,constraints/shift.sdc)
+	@mkdir -p $(BUILD_A11)/handoff/eco
+	cp flow/eco_a11.tcl flow/settings_a11.tcl $(RELEASE_11_PATCH) $(BUILD_A11)/handoff/eco
+	$(call manifest,$(BUILD_A11),build/signoff/anteater_a11,A)
+
+handoff-b11: $(BUILD_B11)/final.gds flow/handoff.tcl scripts/handoff_manifest.py scripts/eco_summary.py
+	$(call handoff,$(BUILD_B11),build/signoff/anteater_b11,constraints/func_b.sdc,constraints/shift_b.sdc)
+	@mkdir -p $(BUILD_B11)/handoff/eco
+	cp flow/eco_b.tcl flow/settings_b.tcl $(BUILD_B11)/handoff/eco
+	python3 scripts/eco_summary.py $(LOGS_B11)/eco_b.log build/signoff/anteater_b11/report.json flow/settings_b.tcl $(BUILD_B11)/handoff/eco/eco_summary.txt
+	$(call manifest,$(BUILD_B11),build/signoff/anteater_b11,B)
+
+# TRACE OF VBLANK_ZERO
+# vblank_zero with the interpolator's first cell, the token and gain bank 0's pins dumped,
+# printed at every clock edge where one of them changes, around the frame that fails on
+# release 1.0. The same testbench also runs on RTL 1.1, where that frame passes.
+TRACE_DIR = build/trace
+TRACE_WINDOW = 364000 378900
+TRACE_SIGNALS = $(addprefix anteater_tb.dut.u_gain_interp.,start open_after sweep_busy preread_stage half first_word0 top_gain0) \
+  $(addprefix anteater_tb.dut.u_frame_ctrl.,take token_visible token_half_q late) anteater_tb.dut.u_gain_ctrl.done
+
+define trace_run
+	@mkdir -p $(TRACE_DIR)/$(1)
+	$(BENCH_PIN) $(VERILATOR) --binary --timing --trace -Wno-fatal --top-module anteater_tb -f $(2) tb/trace/vblank_trace.sv \
+	  -Mdir $(TRACE_DIR)/$(1)/obj -o anteater_tb --build-jobs 4 > $(TRACE_DIR)/$(1)/build.log 2>&1
+	$(BENCH_PIN) $(TRACE_DIR)/$(1)/obj/anteater_tb +test=vblank_zero +seed=1 +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(TRACE_DIR)/$(1)/vblank_zero.log 2>&1; tail -1 $(TRACE_DIR)/$(1)/vblank_zero.log
+	grep -q '^$(3)$$' $(TRACE_DIR)/$(1)/vblank_zero.log
+	python3 scripts/vcd_window.py $(TRACE_DIR)/vblank_zero.vcd $(TRACE_WINDOW) $(TRACE_SIGNALS) > $(TRACE_DIR)/$(1)/window.txt
+	@rm $(TRACE_DIR)/vblank_zero.vcd
+	@cat $(TRACE_DIR)/$(1)/window.txt
+endef
+
+trace-vblank: $(RTL_LIST_11)
+	$(call trace_run,release_1.0,tb/bench.f,BENCH FAIL)
+	@sed 's|^-f rtl/files.f|-f $(RTL_LIST_11)|' tb/bench.f > $(TRACE_DIR)/bench_rtl_1.1.f
+	$(call trace_run,rtl_1.1,$(TRACE_DIR)/bench_rtl_1.1.f,BENCH PASS)
