@@ -182,7 +182,7 @@ The delayed stream's gain field is bilinear between tile centres. Centres lie at
 
 Here g(c, r) is half H of the gain word of tile (c, r), where H is the delayed frame's half, and >>> is an arithmetic shift (division rounded toward minus infinity). Every other pixel gets unity gain: outside the active raster, outside the used grid, in a disabled frame, and before the first token.
 
-The interpolator (``gain_interp``) keeps no memory read in the pixel latency. It walks the segments between tile centres along each line and reads the four corners of the next segment ahead of the beat, and it steps the gain along the segment by adding the step. Segment boundaries lie on even pixels, so one beat never straddles two segments. Between delayed frames, and never while a sweep runs, it reads the corners of the first cell (address 0 of all four banks, both halves) in every cycle, so the first beats of a frame need no read. The 8-cycle delay before a token is visible lets this read see the sweep's last write. The first segment of a line is at least TW/4 beats long. A delayed line that ends before the active width leaves prepared segments behind, and the engine needs at least 16 cycles without a delayed beat before the next line to restart; a line that follows sooner is corrected with unity gain, and exact gains resume on a later line.
+The interpolator (``gain_interp``) keeps no memory read in the pixel latency. It walks the segments between tile centres along each line and reads the four corners of the next segment ahead of the beat, and it steps the gain along the segment by adding the step. Segment boundaries lie on even pixels, so one beat never straddles two segments. Between delayed frames, and never while a sweep runs, it reads the corners of the first cell (address 0 of all four banks, both halves) in every cycle, so the first beats of a frame need no read. From release 1.1 the registers that hold these corners also take every write to word 0 of banks 0 and 1, under its bit mask, at the edge where the write lands in the macro. They then hold the memory's word whatever the gap between frames, also when a frame that closed early stays open until the next SOF and no read runs. In release 1.0 the read alone kept them, and a delayed frame that followed the previous one after 4 or fewer idle cycles, when a sweep had run beside that frame, started from the corners of the sweep before (see release 1.0's misses below). The first segment of a line is at least TW/4 beats long. A delayed line that ends before the active width leaves prepared segments behind, and the engine needs at least 16 cycles without a delayed beat before the next line to restart; a line that follows sooner is corrected with unity gain, and exact gains resume on a later line.
 
 Pixel limiter
 -------------
@@ -227,16 +227,16 @@ Vertical blanking
 
 A delayed frame gets the gains of its own look-ahead frame only if the sweep has finished before the delayed SOF. From the later of the look-ahead frame's last beat and the previous delayed frame's last beat, the block needs:
 
-==================================  ========
-step                                cycles
-==================================  ========
-corrected pipeline and output meter       32
-updater's last write                      32
-sweep, 510 tiles, worst case           2,104
-token publication                           8
-margin                                    224
-total (VBLANK_MIN)                     2,400
-==================================  ========
+====================================  ========
+step                                    cycles
+====================================  ========
+corrected pipeline and output meter         32
+updater's last write                        32
+sweep, 510 tiles, worst case             2,104
+token publication                            8
+margin                                     224
+total (VBLANK_MIN)                       2,400
+====================================  ========
 
 VBLANK_MIN is 2,400 clk_core cycles (17 us), and it binds both streams: neither the next look-ahead SOF nor the next delayed SOF may come earlier than VBLANK_MIN after the later of the look-ahead frame's last beat and the previous delayed frame's last beat. The sweep then ends before the next look-ahead frame can update any tile, so it reads the history of its own frame. 1080p60 has 45 blank lines, about 93,000 clk_core cycles. A shorter blanking is legal, but a delayed frame may then reuse the previous gains and count a late sweep, and the sweep may read tiles that the next look-ahead frame has already updated.
 
@@ -335,17 +335,42 @@ tables          initialization values, window rules, table writes cut by a core 
 raster          enabled first frame since power-up, range checks, partial tiles, short lines
 random          two random configurations, each with a threshold change between frames
 short_vblank    five blankings below VBLANK_MIN (200, 8, 16, 8 and 120 cycles), then VBLANK_MIN
-vblank_zero     as short_vblank, with no idle cycle in the third short blanking
+vblank_zero     a sweep beside one delayed frame, whose last beat waits 0 to 16 cycles, and the
+                next delayed frame after a gap of 0 to 8 cycles or a blanking of short_vblank
+early_close     delayed frames that close early, once after a sweep beside them and three times
+                in a row, enabled and with ENABLE cleared, each followed by bypass
 ==============  =================================================================================
 
 In short_vblank the model is followed in several copies. At each delayed SOF after a short blanking one copy takes the new token and another finds its sweep still running, so the frame reuses the previous half and configuration and counts a late sweep, or takes the older token that was not taken yet. A copy that a corrected beat, EVENTS or IRQ_STATUS contradicts is dropped, and the run fails when none is left. The flagged tiles stay flagged through the short blankings, so a sweep that reads a tile the next look-ahead frame has already updated computes the same gain. The integrator deepens at every sweep, which gives every token gains of its own. From the first delayed frame after a blanking of VBLANK_MIN the single model must hold again. The other runs use blankings of 4 cycles per used tile plus 360, capped at VBLANK_MIN, and expect every delayed frame to take its own token. For their small grids this is stricter than the blanking rule requires.
 
-The sign-off runs every test above except vblank_zero, because the sign-off bench takes at most twelve runs.
+vblank_zero runs on a 20 x 3 raster of two 16 x 4 tiles, where a frame lasts 30 cycles and the sweep beside it ends near its last beat. Each step sends three frames. The first one's period ends with no idle cycle, so delayed frame A reuses the previous half and its sweep runs beside A. A's last beat waits a number of idle cycles (the stretch), and delayed frame B follows after the gap. Every gap of 0 to 8 cycles and every blanking of short_vblank runs with every stretch of 0 to 16 cycles, which gives 204 steps. B either takes the new token or reuses A's half and counts a second late sweep, which EVENTS tells apart. Besides the copies of short_vblank, the bench follows a copy in which the sweep that would start at A's close waits for the sweep beside A, and is replaced at the next look-ahead close. The run fails unless every gap of 4 cycles or fewer shows both outcomes. On release 1.1 the outcome changes where the gap and the stretch add up to 10 cycles.
 
-Known misses
-~~~~~~~~~~~~
+early_close uses a single model that takes every new token, and EVENTS must count exactly one late sweep in each case:
 
-vblank_zero fails in both simulators. Its third short blanking leaves no idle cycle between the last beat of one delayed frame, beside which a sweep had run, and the SOF of the next. In that next frame 24 corrected beats, the first at its SOF beat, match none of the outcomes that the blanking rule allows, and the one copy of the model left afterwards is the one that took the new token. With 5 or more idle cycles the run passes, and with 4 or fewer it fails. The interpolator's RTL reads the first cell's corners between frames in a read of four cycles, which runs only while no delayed frame is open and the sweep is idle. That fits the boundary: the sweep ended inside the earlier frame, no idle cycle followed it, and the first cell of the next frame kept the corners of the earlier sweep while the rest of the frame took the new gains. No run has traced this signal by signal. Either the blanking rule needs a least gap of 5 cycles between delayed frames or the block needs a change. The RTL is frozen, so the miss stands.
+==========================  ==========================================================================
+case                        stimulus
+==========================  ==========================================================================
+after a sweep beside it     a blanking of 8 cycles starts the sweep beside the next delayed frame,
+                            which then closes early
+three in a row              three delayed frames, each three lines short of the counted height
+three with ENABLE cleared   the same, with ENABLE written 0 while the first short frame is open
+==========================  ==========================================================================
+
+After each case the core must report bypass, once ENABLE is cleared where it is still set. ``+test=pairing +then=early_close`` runs both tests in one simulation.
+
+The table gives release 1.1's testbench. In release 1.0, vblank_zero was short_vblank with no idle cycle in its third short blanking, and early_close did not exist. The sign-off bench takes at most twelve runs. Release 1.0's sign-off runs every test of its own bench except vblank_zero. Release 1.1's runs vblank_zero in place of short_vblank, whose blankings it contains, and early_close after pairing in one run (``+test=pairing +then=early_close``).
+
+Release 1.0's misses
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 failed vblank_zero and early_close in both simulators. Its interpolator read the first cell's corners only between delayed frames, in a read of four cycles that ran while no delayed frame was open and the sweep was idle. After a sweep beside a delayed frame, the next frame that took the new token kept the older corners, when the earlier frame was followed by too few idle cycles for that read or closed early. In release 1.1 the corner registers also take every write to word 0 of gain banks 0 and 1, and both runs pass.
+
+A trace of release 1.0's vblank_zero (``make trace-vblank``) showed the sequence. A delayed frame reused the previous half after a blanking of 16 cycles, and the sweep started beside it. The sweep wrote word 0 of bank 0 in half 0 while that frame was open, so no read between frames followed the write, and it ended and published the token of half 0 long before the frame's last beat. The next SOF followed that beat with no idle cycle and took the new token, but the corner registers still held the word of the sweep before. The first two segments of every top line start from these corners, so the first cell of that frame carried the older gains (24 beats) while the rest carried the new ones. The same bench on RTL 1.1 shows the corner register change at the edge where the write lands, and the frame starts from the new word.
+
+Open cases
+~~~~~~~~~~
+
+No run drives both streams short of the counted height in step. The delayed SOF then arrives on the beat at which the look-ahead frame closes early, and the specification does not say whether that delayed frame opened after the close. The model takes the close first, counts a late sweep and runs the closed frame's sweep beside the new delayed frame. The RTL registers the close, so the sweep does not start beside that frame and is replaced at the next early close, and the next delayed frame keeps the previous gains where the model expects the new ones.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -356,3 +381,17 @@ The sign-off's mutant check leaves these survivors:
 - ``lum_meter`` in ``u_meter_in``, ``frame_start`` stuck at 0 in ``frame_start | in_raster``. At an SOF beat the in-raster term uses the meter's copy of the active width, which still holds the previous frame's width, and x = 0 is inside unless that copy is 0. The copy has no reset and is loaded at every look-ahead SOF with a legal width (16 or more). Only the first SOF since power-up can find a 0 there. The raster run kills the mutant from a zero start (in Verilator on a copy of the RTL that carries it, the mean of tile 0 reads 0x0A90, where 0x0AEB is expected), and does not from an all-ones or a four-state start. The mutant check starts its runs with every flop at 1, so no input can show it there.
 
 The pass-through's reset synchronizer without the reset of its second stage is caught by reset_fs. Each assertion of ``rst_fs_n`` must clear ``fso`` before the next clk_fs edge.
+
+Releases
+--------
+
+================  ==========  ==================================================================
+release           commit      change
+================  ==========  ==================================================================
+1.0               v1.0        first release, both steppings signed off in run 23
+1.1               v1.1        the first cell's corners follow the writes to word 0 of gain banks 0 and 1
+================  ==========  ==================================================================
+
+Release 1.1 changes the interpolator and the gain memory wrapper only. Every port, register, latency and pipeline stage is as in release 1.0. The reason was vblank_zero, which failed on release 1.0 in both simulators in ``make bench`` (run 23's checkout), and the trace of run 25, which showed the cause (verification, release 1.0's misses). The change is ``eco/release_1.1.patch`` on release 1.0's RTL and testbench, and both steppings were changed by a functional ECO on release 1.0's routed databases (run 26).
+
+In release 1.1 the registers of the first cell's corners take each write to word 0 of banks 0 and 1 under its bit mask, at the edge where the write lands in the macro, besides the read between frames. A delayed frame then takes its first cell's gains from the half that it reads, whatever the gap since the previous frame and whether or not that frame closed at its counted end. The read between frames still runs, and its order with the sweep is unchanged.

@@ -77,7 +77,7 @@
       "+test=reset_fab",
       "+test=reset_fs",
       "+test=reset_min",
-      "+test=pairing",
+      "+test=pairing +then=early_close",
       "+test=stamps",
       "+test=tables",
       "+test=raster",
