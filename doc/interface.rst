@@ -163,3 +163,13 @@ Two 4-phase handshakes cross between clk_fab and clk_core, each synchronized by 
 - Configuration copy, requested by clk_core. The core holds its status snapshot stable while its request is high. On the synchronized request clk_fab captures the status and loads the reset-free shadow with the registers, then acknowledges. The core captures the shadow in the cycle its synchronized acknowledge rises.
 
 A new request waits until the previous acknowledge has fallen. READY and BYPASS are single-bit levels with their own synchronizers.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps every port, register, field, reset value, latency and window of release 1.0. Only the corrected video differs, and only where release 1.0 broke the blanking rule:
+
+- A delayed frame that follows the previous one after 4 or fewer idle cycles, when a sweep ran beside that frame, now takes its first cell's gains from the half that it reads. Release 1.0 gave the first cell the gains of the sweep before.
+- After a delayed frame that closed early, the next frame's first cell likewise takes the gains of the new token. In release 1.0 it kept those read before the early close.
+
+Software needs no change. EVENTS and IRQ_STATUS count late sweeps as in release 1.0.
