@@ -23,7 +23,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: trace-vblank signoff-1.0 handoff-records frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin test-hold-margin picture function ci clean FORCE
+.PHONY: corner-mutants trace-vblank signoff-1.0 handoff-records frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin test-hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -398,8 +398,9 @@ function:
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
+# The function checks run on release 1.0's RTL and on RTL 1.1.
 # The reset run on the netlist follows place, which synthesizes the design.
-CI_STEPS = function xreset test-xreset test-feed-points place xreset-netlist test-xreset-response equivalence \
+CI_STEPS = function function-a11 xreset test-xreset test-feed-points place xreset-netlist test-xreset-response equivalence \
   check-floorplan test-check-floorplan early
 
 ci: $(CI_STEPS)
@@ -411,9 +412,11 @@ clean:
 # HAND-OFF RECORDS
 # The manifests, the ECO summary and each timing report's summary, down to its first
 # path, copied into runs/handoff for the records.
+HANDOFF_RECORDS = $(BUILD) $(BUILD_B)
+
 handoff-records:
 	@mkdir -p runs/handoff
-	@for stepping in $(BUILD) $(BUILD_B); do \
+	@for stepping in $(HANDOFF_RECORDS); do \
 	  name=$$(basename $$stepping); folder=$$stepping/handoff; \
 	  test -f $$folder/manifest.txt || { echo "$$folder/manifest.txt not found, run make handoff handoff-b"; exit 1; }; \
 	  cp $$folder/manifest.txt runs/handoff/$${name}_manifest.txt; \
@@ -421,8 +424,14 @@ handoff-records:
 	    for report in $$folder/reports/timing_*.rpt; do echo; sed '/^WORST PATH/q' $$report | sed '$$d'; done; } \
 	    > runs/handoff/$${name}_timing.txt; \
 	done
-	@cp $(BUILD_B)/handoff/eco/eco_summary.txt runs/handoff/anteater_b_eco_summary.txt
+	@for stepping in $(filter-out $(BUILD),$(HANDOFF_RECORDS)); do \
+	  cp $$stepping/handoff/eco/eco_summary.txt runs/handoff/$$(basename $$stepping)_eco_summary.txt; \
+	done
 	@ls runs/handoff
+
+# Release 1.1's folders, after make signoff and make handoff-a11 handoff-b11.
+handoff-records-11:
+	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_A11) $(BUILD_B11)"
 
 # RELEASE 1.1
 # A functional ECO on release 1.0's routed databases. Release 1.0's sources and scripts
@@ -596,13 +605,16 @@ handoff-a11: $(BUILD_A11)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 	$(call handoff,$(BUILD_A11),build/signoff/anteater_a11,constraints/func.sdc,constraints/shift.sdc)
 	@mkdir -p $(BUILD_A11)/handoff/eco
 	cp flow/eco_a11.tcl flow/settings_a11.tcl $(RELEASE_11_PATCH) $(BUILD_A11)/handoff/eco
+	python3 scripts/eco_summary.py $(LOGS_A11)/eco_a11.log build/signoff/anteater_a11/report.json flow/settings_a11.tcl \
+	  $(BUILD_A11)/handoff/eco/eco_summary.txt "stepping A at release 1.1"
 	$(call manifest,$(BUILD_A11),build/signoff/anteater_a11,A)
 
 handoff-b11: $(BUILD_B11)/final.gds flow/handoff.tcl scripts/handoff_manifest.py scripts/eco_summary.py
 	$(call handoff,$(BUILD_B11),build/signoff/anteater_b11,constraints/func_b.sdc,constraints/shift_b.sdc)
 	@mkdir -p $(BUILD_B11)/handoff/eco
 	cp flow/eco_b.tcl flow/settings_b.tcl $(BUILD_B11)/handoff/eco
-	python3 scripts/eco_summary.py $(LOGS_B11)/eco_b.log build/signoff/anteater_b11/report.json flow/settings_b.tcl $(BUILD_B11)/handoff/eco/eco_summary.txt
+	python3 scripts/eco_summary.py $(LOGS_B11)/eco_b.log build/signoff/anteater_b11/report.json flow/settings_b.tcl \
+	  $(BUILD_B11)/handoff/eco/eco_summary.txt "stepping B at release 1.1"
 	$(call manifest,$(BUILD_B11),build/signoff/anteater_b11,B)
 
 # TRACE OF VBLANK_ZERO
@@ -630,3 +642,18 @@ trace-vblank: $(RTL_LIST_11)
 	$(call trace_run,release_1.0,tb/bench.f,BENCH FAIL)
 	@sed 's|^-f rtl/files.f|-f $(RTL_LIST_11)|' tb/bench.f > $(TRACE_DIR)/bench_rtl_1.1.f
 	$(call trace_run,rtl_1.1,$(TRACE_DIR)/bench_rtl_1.1.f,BENCH PASS)
+
+# MUTANTS OF THE CHANGE
+# Four hand-made mutants of release 1.1's corner logic, each run through the blanking and
+# early-close tests. Every one must fail at least one of them.
+corner-mutants: $(RTL_LIST_11) tests/cases/corner_mutants.sh
+	@rm -f build/corner_mutants.txt
+	@tests/cases/corner_mutants.sh no_mask 's/if (corner_write\[0\] && bank_wmask\[0\]\[i\]) begin/if (corner_write[0]) begin/' 0-2 >> build/corner_mutants.txt
+	@tests/cases/corner_mutants.sh any_address "s/(bank_address\[0\] == 8'd0)/1'b1/" 0-2 >> build/corner_mutants.txt
+	@tests/cases/corner_mutants.sh no_bank1 "s/assign corner_write\[1\] = .*/assign corner_write[1] = 1'b0;/" 0-2 >> build/corner_mutants.txt
+	@tests/cases/corner_mutants.sh read_data "s/first_word0\[i\] <= bank_wdata\[0\]\[i\];/first_word0[i] <= gain_rdata[0][i];/" 0-2 >> build/corner_mutants.txt
+	@cat build/corner_mutants.txt
+	@for mutant in no_mask any_address no_bank1 read_data; do \
+	  grep -q "^$$mutant .* FAIL$$" build/corner_mutants.txt || { echo "corner mutant $$mutant survives"; exit 1; }; \
+	done
+	@echo "every corner mutant is caught"

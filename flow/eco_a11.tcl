@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
 # the read between frames:
 #   first_wordB[i].D = (wen_q & addr_q == 0 & wmask_q[i]) ? wdata_q[i] : old D
 # The pin registers and the corner registers are found by the names that synthesis
-# gave them, tie cells aside, and every one must be there.
+# gave them, tie cells aside, and every one must be there. A new cell's name differs
+# from its output net's, which a netlist cannot share.
 set pin_nets [dict create]
 set corner_flops [dict create]
 foreach inst [$block getInsts] {
@@ -74,9 +75,9 @@ foreach bank {0 1} {
   set place [$near getLocation]
 
   # Word 0 written
-  set low [add_cell sg13g2_nor4_1 u_gain_interp.corner_address_low$bank $place]
-  set high [add_cell sg13g2_nor4_1 u_gain_interp.corner_address_high$bank $place]
-  set write [add_cell sg13g2_and3_1 u_gain_interp.corner_write$bank $place]
+  set low [add_cell sg13g2_nor4_1 u_gain_interp.corner_address_low_nor$bank $place]
+  set high [add_cell sg13g2_nor4_1 u_gain_interp.corner_address_high_nor$bank $place]
+  set write [add_cell sg13g2_and3_1 u_gain_interp.corner_write_and$bank $place]
   set low_net [add_net u_gain_interp.corner_address_low$bank]
   set high_net [add_net u_gain_interp.corner_address_high$bank]
   set write_net [add_net u_gain_interp.corner_write$bank]
@@ -95,7 +96,7 @@ foreach bank {0 1} {
   for {set bit 0} {$bit < 32} {incr bit} {
     set flop [dict get $corner_flops $bank,$bit]
     set place [$flop getLocation]
-    set select [add_cell sg13g2_and2_1 u_gain_interp.corner_select${bank}_$bit $place]
+    set select [add_cell sg13g2_and2_1 u_gain_interp.corner_select_and${bank}_$bit $place]
     set mux [add_cell sg13g2_mux2_1 u_gain_interp.corner_mux${bank}_$bit $place]
     set select_net [add_net u_gain_interp.corner_select${bank}_$bit]
     set next_net [add_net u_gain_interp.corner_next${bank}_$bit]
