@@ -14,6 +14,21 @@ anteater,setup_slack_ns,0.581601
 anteater,synth_cells,43203
 anteater,timed_endpoints,44130
 anteater,wire_length_um,4.17236e+06
+anteater_a11,bench_cycles,120895
+anteater_a11,bench_pixels_per_cycle,2
+anteater_a11,cell_area_um2,1.04616e+06
+anteater_a11,core_area_um2,3.5138e+06
+anteater_a11,die_area_um2,3.5716e+06
+anteater_a11,excepted_endpoints,3358
+anteater_a11,exceptions,24
+anteater_a11,hold_slack_ns,0.055736
+anteater_a11,max_delays_ns,35.142
+anteater_a11,period_ns,7.142
+anteater_a11,power_mw,83.6981
+anteater_a11,setup_slack_ns,0.583258
+anteater_a11,synth_cells,43517
+anteater_a11,timed_endpoints,44130
+anteater_a11,wire_length_um,4.21454e+06
 anteater_b,bench_cycles,120895
 anteater_b,bench_pixels_per_cycle,2
 anteater_b,cell_area_um2,1.05257e+06
@@ -29,3 +44,18 @@ anteater_b,setup_slack_ns,0.551466
 anteater_b,synth_cells,43203
 anteater_b,timed_endpoints,44130
 anteater_b,wire_length_um,4.18014e+06
+anteater_b11,bench_cycles,120895
+anteater_b11,bench_pixels_per_cycle,2
+anteater_b11,cell_area_um2,1.05478e+06
+anteater_b11,core_area_um2,3.5138e+06
+anteater_b11,die_area_um2,3.5716e+06
+anteater_b11,excepted_endpoints,3358
+anteater_b11,exceptions,24
+anteater_b11,hold_slack_ns,0.073572
+anteater_b11,max_delays_ns,35.142
+anteater_b11,period_ns,7.142
+anteater_b11,power_mw,83.7444
+anteater_b11,setup_slack_ns,0.614064
+anteater_b11,synth_cells,43517
+anteater_b11,timed_endpoints,44130
+anteater_b11,wire_length_um,4.22113e+06
