@@ -71,7 +71,7 @@ Run 23 is the first full sign-off run with these sources. Runs 18 and 19 measure
 Metal fill and density
 ----------------------
 
-The block carries no metal fill on any layer, and the kit's density rules were not run on it. The rows hold filler cells only, which close the wells and rails and add no metal fill. The chip must fill the block's area with the chip's own fill step and run the density rules over the chip with the block in place. The kit's extra DRC rules are left out of the block's full sign-off runs at this size. They were run once on stepping A's GDS (``signoff/anteater_extra_drc.toml``) and gave 0 markers over 862 rules, and stepping B's GDS has not been run against them.
+The block carries no metal fill on any layer, and the kit's density rules were not run on it. The rows hold filler cells only, which close the wells and rails and add no metal fill. The chip must fill the block's area with the chip's own fill step and run the density rules over the chip with the block in place. The kit's extra DRC rules are left out of the block's full sign-off runs at this size. They were run once on release 1.0's stepping A GDS (``signoff/anteater_extra_drc.toml``), and once on each stepping's GDS at release 1.1 (run 29). Each run gave 0 markers over 862 rules. Release 1.0's stepping B GDS was not run against them.
 
 Test
 ----
@@ -121,12 +121,34 @@ cells added / moved / resized by the ECO    .                          1,270 / 3
 
 Stepping A's hold WNS is taken at 40 ps of uncertainty and stepping B's at 60 ps. The SRAM clock lead meets the 0.90 ns (slow) and 0.42 ns (fast) that the specification derives in both steppings.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of both steppings on release 1.0's routed databases. It keeps the first cell's corner registers of the interpolator equal to word 0 of gain banks 0 and 1, so a delayed frame that follows the previous one with 4 or fewer idle cycles, or follows an early close, takes the right gains in its first cell (:doc:`interface`, Release 1.1). Ports, registers, latency and the blanking rule are unchanged, and software needs no change.
+
+The change adds 134 cells in ``gain_interp`` and 134 repair cells (25 of them hold buffers), and moves 53 of release 1.0's 55,062 instances. It adds no register, so the scan chains keep release 1.0's order and length. The outline, pin shapes and order, SRAM places, clock tree and power grid are release 1.0's: sign-off's frozen check holds ports, pins, pin order, outline, clock tree, TopMetal1 and TopVia1, and ``make frozen-a11`` compares the SRAMs and the VDD and VSS wiring on every layer. Stepping B at 1.1 is stepping B's timing ECO, unchanged, on stepping A at 1.1.
+
+==========================================  =========================  =========================
+figure, release 1.1                         stepping A                 stepping B
+==========================================  =========================  =========================
+setup WNS, func, slow / typical / fast      +0.583 / +2.015 / +2.542   +0.614 / +2.015 / +2.542 ns
+hold WNS, func, slow / typical / fast       +0.215 / +0.117 / +0.056   +0.286 / +0.156 / +0.074 ns
+output ports, setup / hold WNS, slow        +1.926 / +0.411 ns         +1.922 / +0.391 ns
+worst transition, slow                      1.176 ns (limit 1.2)       0.802 ns (limit 0.9)
+hold buffers, share of the cell area        577, 0.50%                 1,618, 1.22%
+SRAM clock lead, slow / fast                1.066 / 0.454 ns           1.066 / 0.454 ns
+static IR drop, VDD / VSS                   0.088% / 0.111%            0.092% / 0.111%
+cells added / moved / resized by the ECO    268 / 53 / 69              1,154 / 38 / 126
+==========================================  =========================  =========================
+
+The boundary timing moved by at most 0.04 ns against release 1.0, because the rerouted nets change the coupling on their neighbours: the worst output hold of stepping A at the fast corner reads +0.141 ns against +0.126 ns, and the worst input hold +0.056 ns against +0.048 ns. The abstract keeps its pins and outline, and its obstructions below TopMetal1 follow the rerouted wires. The chip must take release 1.1's netlist, GDS, abstract, timing views and parasitics, time the block's pins again with the new views, and run its DRC and LVS again with the new GDS. Its floorplan, supply straps, feed points and IR budget stay as for release 1.0.
+
 Hand-off folder
 ---------------
 
 ``make handoff`` builds the folder of stepping A in ``build/anteater/handoff``, and ``make handoff-b`` that of stepping B in ``build/anteater_b/handoff``. Both are run after ``make signoff``, since each takes the parasitics from its stepping's sign-off run (``build/signoff/anteater_full`` and ``build/signoff/anteater_b``) and fails when one is missing. The folder is made anew each time. Every timing view and report is made in a session of its own with only its corner's Liberty and its corner's parasitics loaded, because with several corners loaded the fast view takes the slow delays and hides hold misses at the boundary.
 
-Release 1.0's folders were built at commit c15b345 from a clean checkout, after its ``make signoff``. Their manifests, stepping B's ECO summary and the summaries of the timing reports are kept in ``runs/handoff``.
+Release 1.0's folders were built at commit c15b345 from a clean checkout, after its ``make signoff``. Release 1.1's are built by ``make handoff-a11`` and ``make handoff-b11`` into ``build/anteater_a11/handoff`` and ``build/anteater_b11/handoff`` from the sign-off runs ``build/signoff/anteater_a11`` and ``anteater_b11``, and were built at commit 0d54926 from run 27's clean checkout. Each of them carries its ECO in ``eco/`` (stepping A also ``eco/release_1.1.patch``). The manifests, the ECO summaries and the summaries of the timing reports of both releases are kept in ``runs/handoff``.
 
 =======================================  ==============================================================
 file                                     content
@@ -141,7 +163,7 @@ file                                     content
 ``anteater_shift.sdc``                   constraints of the scan shift mode, expanded
 ``reports/timing_<mode>_<corner>.rpt``   setup and hold WNS, TNS and violating endpoints, limit violators, clock insertion delay and skew, the SRAM clock offset, and the worst paths of each clock and of the inputs and outputs
 ``reports/model_exceptions_<mode>.txt``  exceptions that the timing views leave out, with the port paths they cover
-``eco/`` (stepping B only)               ECO script, its settings and ``eco_summary.txt``, the ECO's counts from its log beside the sign-off run's
+``eco/`` (B, and both at 1.1)            ECO script, its settings and ``eco_summary.txt``, the ECO's counts from its log beside the sign-off run's
 ``manifest.txt``                         size and sha256 of every file, the commit, the sign-off run and its verdict
 =======================================  ==============================================================
 

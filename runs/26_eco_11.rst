@@ -24,14 +24,14 @@ The ECO's paths are short. The worst hold through the new muxes is +0.28 ns at t
 
 A first sign-off run failed to read the netlist, because a new cell and its output net had the same name. The cells now carry a suffix of their kind. The next runs gave, before any ``--record``:
 
-==========================  =============  =============  =============  =============
-figure                      A 1.0 (run 23) A 1.1          B 1.0 (run 23) B 1.1
-==========================  =============  =============  =============  =============
-setup, func, slow           +0.582         +0.583         +0.551         +0.614
-hold, func, fast            +0.048         +0.056         +0.073         +0.074
-cell area (um2)             1,043,106      1,046,161      1,052,573      1,054,776
-static IR drop, worst       0.111%         0.111%         0.111%         0.111%
-power (mW)                  83.7           83.7           83.7           83.7
-==========================  =============  =============  =============  =============
+==========================  ===============  ===============  ===============  ===============
+figure                      A 1.0 (run 23)   A 1.1            B 1.0 (run 23)   B 1.1
+==========================  ===============  ===============  ===============  ===============
+setup, func, slow           +0.582           +0.583           +0.551           +0.614
+hold, func, fast            +0.048           +0.056           +0.073           +0.074
+cell area (um2)             1,043,106        1,046,161        1,052,573        1,054,776
+static IR drop, worst       0.111%           0.111%           0.111%           0.111%
+power (mW)                  83.7             83.7             83.7             83.7
+==========================  ===============  ===============  ===============  ===============
 
 Every check passed on both steppings except record, which needs ``--record`` (``build/signoff/a11_try2`` and ``b11_try1``). Stepping B at 1.1 is stepping B's timing ECO, unchanged, on stepping A 1.1: 1,154 cells added, 38 moved (0.07% of 55,330), 126 resized by sign-off's count, and both proofs (RTL 1.1, and stepping A 1.1's netlist with 9,910 registers paired) passed.

@@ -293,5 +293,60 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0, 0
      - A 1,043,106, B 1,052,573
      - :doc:`23_release`
+   * - 25
+     - trace of ``vblank_zero`` on release 1.0 and on RTL 1.1 (``make trace-vblank``)
+     - simulation
+     -
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     - :doc:`25_vblank_trace`
+   * - 26
+     - release 1.1's functional ECO on stepping A 1.0, stepping B on it, sign-off without ``--record``
+     - sign-off
+     -
+     - A +0.583, B +0.614
+     - 0
+     - A +0.056, B +0.074 at 60 ps
+     - not recorded
+     - 0, 0
+     - A 1,046,161, B 1,054,776
+     - :doc:`26_eco_11`
+   * - 27
+     - ``make signoff`` of release 1.1 from a clean clone of commit 0d54926
+     - sign-off
+     -
+     - A +0.583, B +0.614
+     - 0
+     - A +0.056, B +0.074 at 60 ps
+     - not recorded
+     - 0, 0
+     - A 1,046,161, B 1,054,776
+     - :doc:`27_release_11`
+   * - 28
+     - ``signoff run --release`` of both release 1.1 configurations on run 27's build
+     - sign-off
+     -
+     - A +0.583, B +0.614
+     - 0
+     - A +0.056, B +0.074 at 60 ps
+     - not recorded
+     - 0, 0
+     - A 1,046,161, B 1,054,776
+     - :doc:`27_release_11`
+   * - 29
+     - the kit's extra DRC rules on both release 1.1 GDS files, ``--only drc``
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     - 0, 0 over 862 rules
+     -
+     - :doc:`27_release_11`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
