@@ -398,9 +398,9 @@ function:
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
-# The function checks run on release 1.0's RTL and on RTL 1.1.
+# The function checks run on release 1.0's RTL and on RTL 1.2.
 # The reset run on the netlist follows place, which synthesizes the design.
-CI_STEPS = function function-a11 xreset test-xreset test-feed-points place xreset-netlist test-xreset-response equivalence \
+CI_STEPS = function function-a12 xreset test-xreset test-feed-points place xreset-netlist test-xreset-response equivalence \
   check-floorplan test-check-floorplan early
 
 ci: $(CI_STEPS)
@@ -448,7 +448,7 @@ STAMPS_B11 = $(BUILD_B11)/stamps
 LOGS_B11 = $(BUILD_B11)/logs
 rtl_files_11 = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST_11))
 
-.PHONY: release-11 synth-a11 eco-a11 gds-a11 eco-b11 gds-b11 bench-11 function-a11 xreset-11 \
+.PHONY: signoff-1.1 release-11 synth-a11 eco-a11 gds-a11 eco-b11 gds-b11 bench-11 function-a11 xreset-11 \
   equivalence-a11 frozen-a11 own-checks-a11 own-checks-b11 handoff-a11 handoff-b11 handoff-records-11
 
 release-11: $(RTL_LIST_11)
@@ -593,7 +593,7 @@ own-checks-b11: $(BUILD_B11)/final.odb $(BUILD_A11)/synth/synth.v
 # SIGN-OFF OF RELEASE 1.1
 # Builds release 1.0's stepping A, the ECO of stepping A and stepping B on it, then runs
 # the command on both steppings and every own script, each even when another fails.
-signoff: $(BUILD_A11)/final.gds $(BUILD_B11)/final.gds $(BUILD_A11)/synth/synth.v
+signoff-1.1: $(BUILD_A11)/final.gds $(BUILD_B11)/final.gds $(BUILD_A11)/synth/synth.v
 	@failed=0; \
 	signoff run signoff/anteater_a11.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_a11 || failed=1; \
 	signoff run signoff/anteater_b11.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_b11 || failed=1; \
@@ -616,6 +616,233 @@ handoff-b11: $(BUILD_B11)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 	python3 scripts/eco_summary.py $(LOGS_B11)/eco_b.log build/signoff/anteater_b11/report.json flow/settings_b.tcl \
 	  $(BUILD_B11)/handoff/eco/eco_summary.txt "stepping B at release 1.1"
 	$(call manifest,$(BUILD_B11),build/signoff/anteater_b11,B)
+
+# RELEASE 1.2
+# A functional ECO on release 1.1's routed databases. The sources and scripts of releases
+# 1.0 and 1.1 stay as they are, so make still rebuilds both. Release 1.2's RTL, testbench
+# and model are a copy of release 1.0's with eco/release_1.1.patch and then
+# eco/release_1.2.patch applied.
+RELEASE_12 = build/release_1.2
+RELEASE_12_PATCH = eco/release_1.2.patch
+RTL_LIST_12 = $(RELEASE_12)/rtl/files.f
+BUILD_A12 = build/anteater_a12
+BUILD_B12 = build/anteater_b12
+STAMPS_A12 = $(BUILD_A12)/stamps
+LOGS_A12 = $(BUILD_A12)/logs
+STAMPS_B12 = $(BUILD_B12)/stamps
+LOGS_B12 = $(BUILD_B12)/logs
+rtl_files_12 = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST_12))
+
+.PHONY: release-12 synth-a12 eco-a12 gds-a12 eco-b12 gds-b12 bench-12 function-a12 xreset-12 \
+  equivalence-a12 test-equivalence-a12 frozen-a12 own-checks-a12 own-checks-b12 handoff-a12 handoff-b12 \
+  handoff-records-12 netlist-changes-12 pairing-mutants
+
+release-12: $(RTL_LIST_12)
+
+$(RTL_LIST_12): $(RELEASE_11_PATCH) $(RELEASE_12_PATCH) FORCE
+	@rm -rf $(RELEASE_12).new
+	@mkdir -p $(RELEASE_12).new
+	@cp -r rtl tb model $(RELEASE_12).new
+	@patch -s -p1 -d $(RELEASE_12).new < $(RELEASE_11_PATCH)
+	@patch -s -p1 -d $(RELEASE_12).new < $(RELEASE_12_PATCH)
+	@sed -i 's|^rtl/|$(RELEASE_12)/rtl/|' $(RELEASE_12).new/rtl/files.f
+	@sed -i -e 's|^-f rtl/|-f $(RELEASE_12)/rtl/|' -e 's|^tb/|$(RELEASE_12)/tb/|' -e 's|^model/|$(RELEASE_12)/model/|' \
+	  $(RELEASE_12).new/tb/bench.f $(RELEASE_12).new/tb/xreset/xreset.f
+	@if diff -r -q $(RELEASE_12).new $(RELEASE_12) > /dev/null 2>&1; then rm -rf $(RELEASE_12).new; \
+	else rm -rf $(RELEASE_12); mv $(RELEASE_12).new $(RELEASE_12); echo "release 1.2: copy made in $(RELEASE_12)"; fi
+
+# SYNTHESIS OF RTL 1.2
+# The reference for the proofs. Stepping A's layout keeps release 1.0's synthesis, changed
+# by the ECOs of releases 1.1 and 1.2.
+$(STAMPS_A12)/synth.sum: $(RTL_LIST_12) FORCE
+	@mkdir -p $(STAMPS_A12) $(LOGS_A12)
+	$(call stamp,$(RTL_LIST_12) $(rtl_files_12) constraints/func.sdc tools/synth.tcl flow/settings.tcl)
+
+$(BUILD_A12)/synth/synth.v: SYNTH_OUT = $(BUILD_A12)/synth
+$(BUILD_A12)/synth/synth.v: $(STAMPS_A12)/synth.sum
+	@mkdir -p $(SYNTH_OUT)
+	@echo "synth_a12: $(LOGS_A12)/synth.log"
+	@env RTL_FILES=$(RTL_LIST_12) SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_OUT) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTHESIZE) > $(LOGS_A12)/synth.log 2>&1 || { tail -30 $(LOGS_A12)/synth.log; exit 1; }
+
+synth-a12: $(BUILD_A12)/synth/synth.v
+
+# STEPPING A AT 1.2
+# The change is a script on stepping A's routed database at 1.1 (flow/eco_a12.tcl). It
+# adds one register to a chain and writes the new chain list.
+$(STAMPS_A12)/eco_a12.sum: $(BUILD_A11)/final.odb FORCE
+	@mkdir -p $(STAMPS_A12) $(LOGS_A12)
+	$(call stamp,$< $(BUILD_A11)/final.spef $(BUILD)/scan_chains.txt flow/eco_a12.tcl flow/settings_a12.tcl $(timing_common))
+
+$(BUILD_A12)/final.odb: $(STAMPS_A12)/eco_a12.sum
+	@echo "eco_a12: $(LOGS_A12)/eco_a12.log"
+	@env RESULTS=$(BUILD_A12) ECO_START=$(BUILD_A11) ECO_CHAINS=$(BUILD)/scan_chains.txt $(LAYOUT) flow/eco_a12.tcl \
+	  > $(LOGS_A12)/eco_a12.log 2>&1 || { tail -30 $(LOGS_A12)/eco_a12.log; exit 1; }
+	@grep -E '^(start|change|chain|repair|unit|eco|repaired|final)[ :]' $(LOGS_A12)/eco_a12.log
+
+$(BUILD_A12)/final.gds: $(BUILD_A12)/final.odb scripts/merge_gds.py flow/layouts.tcl
+	@echo "gds_a12: $(LOGS_A12)/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_A12)/final.def $@ \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD_A12) tclsh flow/views.tcl),--lef $(lef)) \
+	  $(shell env RESULTS=$(BUILD_A12) tclsh flow/layouts.tcl) > $(LOGS_A12)/gds.log 2>&1 || { tail -30 $(LOGS_A12)/gds.log; exit 1; }
+
+eco-a12: $(BUILD_A12)/final.odb
+gds-a12: $(BUILD_A12)/final.gds
+
+# STEPPING B AT 1.2
+# Stepping B's timing ECO, unchanged, on stepping A at 1.2. It adds no register, so the
+# chains are stepping A's.
+$(STAMPS_B12)/eco_b.sum: $(BUILD_A12)/final.odb FORCE
+	@mkdir -p $(STAMPS_B12) $(LOGS_B12)
+	$(call stamp,$< $(BUILD_A12)/final.spef flow/eco_b.tcl flow/settings_b.tcl constraints/func_b.sdc $(timing_common))
+
+$(BUILD_B12)/final.odb: $(STAMPS_B12)/eco_b.sum
+	@echo "eco_b12: $(LOGS_B12)/eco_b.log"
+	@env RESULTS=$(BUILD_B12) ECO_START=$(BUILD_A12) $(LAYOUT) flow/eco_b.tcl > $(LOGS_B12)/eco_b.log 2>&1 || \
+	  { tail -30 $(LOGS_B12)/eco_b.log; exit 1; }
+	@grep -E '^(start|eco|repaired|final)[ :]' $(LOGS_B12)/eco_b.log
+
+$(BUILD_B12)/final.gds: $(BUILD_B12)/final.odb scripts/merge_gds.py flow/layouts.tcl
+	@echo "gds_b12: $(LOGS_B12)/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_B12)/final.def $@ \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD_B12) tclsh flow/views.tcl),--lef $(lef)) \
+	  $(shell env RESULTS=$(BUILD_B12) tclsh flow/layouts.tcl) > $(LOGS_B12)/gds.log 2>&1 || { tail -30 $(LOGS_B12)/gds.log; exit 1; }
+
+eco-b12: $(BUILD_B12)/final.odb
+gds-b12: $(BUILD_B12)/final.gds
+
+# BENCH AND FOUR-STATE RUNS ON RTL 1.2
+BENCH_TESTS_12 = $(BENCH_TESTS_11) short_source
+
+bench-12: $(RTL_LIST_12)
+	@$(MAKE) --no-print-directory bench BENCH_LIST=$(RELEASE_12)/tb/bench.f BENCH_DIR=build/bench_1.2 \
+	  BENCH_TESTS="$(BENCH_TESTS_12)" BENCH_SOURCES="$(RELEASE_12)/tb/bench.f $(wildcard $(RELEASE_12)/tb/*.sv) $(RELEASE_12)/model/anteater_model.sv $(RTL_LIST_12) $(rtl_files_12)"
+
+xreset-12: $(RTL_LIST_12)
+	@$(MAKE) --no-print-directory xreset XRESET_LIST=$(RELEASE_12)/tb/xreset/xreset.f XRESET_DIR=build/xreset_1.2
+
+# The sign-off command's function checks on RTL 1.2, as CI runs them.
+function-a12: $(RTL_LIST_12)
+	signoff run signoff/anteater_a12.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function_a12
+
+# OWN CHECKS AT 1.2
+# Stepping A's netlist after the ECO proved equal to RTL 1.2.
+equivalence-a12: $(BUILD_A12)/final.odb $(BUILD_A12)/synth/synth.v
+	@echo "equivalence_a12: $(LOGS_A12)/equivalence.log"
+	@$(EQUIVALENCE) $(BUILD_A12)/equivalence $(BUILD_A12)/final.v $(RTL_LIST_12) $(BUILD_A12)/synth/stages \
+	  > $(LOGS_A12)/equivalence.log 2>&1 || { tail -30 $(LOGS_A12)/equivalence.log; exit 1; }
+	@tail -3 $(LOGS_A12)/equivalence.log
+
+# Stepping A's netlist at 1.1 lacks the change, so the same proof against RTL 1.2 must fail.
+test-equivalence-a12: $(BUILD_A11)/final.odb $(BUILD_A12)/synth/synth.v
+	@echo "test_equivalence_a12: $(LOGS_A12)/equivalence_a11.log"
+	@if $(EQUIVALENCE) $(BUILD_A12)/equivalence_a11 $(BUILD_A11)/final.v $(RTL_LIST_12) $(BUILD_A12)/synth/stages \
+	  > $(LOGS_A12)/equivalence_a11.log 2>&1; then tail -5 $(LOGS_A12)/equivalence_a11.log; \
+	  echo "release 1.1's netlist was proved equal to RTL 1.2"; exit 1; fi
+	@tail -3 $(LOGS_A12)/equivalence_a11.log
+	@echo "the proof failed release 1.1's netlist against RTL 1.2, as it must"
+
+# The SRAMs and the supply wiring of stepping A at 1.2 against 1.1's.
+frozen-a12: $(BUILD_A12)/final.odb scripts/compare_frozen.py
+	python3 scripts/compare_frozen.py $(BUILD_A11)/final.def $(BUILD_A12)/final.def
+
+# Cells and nets that differ between the netlists of stepping A at 1.1 and at 1.2, by unit.
+netlist-changes-12: $(BUILD_A12)/final.odb scripts/netlist_changes.py
+	python3 scripts/netlist_changes.py $(BUILD_A11)/final.v $(BUILD_A12)/final.v > $(BUILD_A12)/netlist_changes.txt
+	@cat $(BUILD_A12)/netlist_changes.txt
+
+own-checks-a12: $(BUILD_A12)/final.odb $(RTL_LIST_12)
+	@failed=0; \
+	$(MAKE) equivalence-a12 || failed=1; \
+	$(MAKE) test-equivalence-a12 || failed=1; \
+	$(MAKE) frozen-a12 || failed=1; \
+	$(MAKE) netlist-changes-12 || failed=1; \
+	$(MAKE) bench-12 || failed=1; \
+	$(MAKE) pairing-mutants || failed=1; \
+	$(MAKE) xreset-12 || failed=1; \
+	$(MAKE) test-xreset || failed=1; \
+	$(MAKE) xreset-netlist XRESET_NETLIST=$(BUILD_A12)/synth/synth.v XRESET_DIR=build/xreset_1.2 || failed=1; \
+	$(MAKE) test-xreset-response || failed=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_A12)/final.v SCAN_CHAINS=$(BUILD_A12)/scan_chains.txt SCAN_DIR=build/scan_a12 || failed=1; \
+	$(MAKE) test-scan-shift SCAN_NETLIST=$(BUILD_A12)/final.v SCAN_CHAINS=$(BUILD_A12)/scan_chains.txt SCAN_DIR=build/scan_a12 || failed=1; \
+	env RESULTS=$(BUILD_A12) LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl || failed=1; \
+	$(MAKE) test-layout-targets || failed=1; \
+	env RESULTS=$(BUILD_A12) $(LAYOUT) scripts/hold_margin.tcl || failed=1; \
+	$(MAKE) test-hold-margin || failed=1; \
+	$(MAKE) check-floorplan || failed=1; \
+	$(MAKE) test-check-floorplan || failed=1; \
+	$(MAKE) test-feed-points || failed=1; \
+	test $$failed = 0
+
+# Stepping B at 1.2: both proofs, the frozen SRAMs and grid against stepping A at 1.2,
+# the chains, the layout targets and hold at 60 ps.
+own-checks-b12: $(BUILD_B12)/final.odb $(BUILD_A12)/synth/synth.v
+	@failed=0; \
+	echo "equivalence_b12: $(LOGS_B12)/equivalence.log"; \
+	$(EQUIVALENCE) $(BUILD_B12)/equivalence $(BUILD_B12)/final.v $(RTL_LIST_12) $(BUILD_A12)/synth/stages \
+	  > $(LOGS_B12)/equivalence.log 2>&1 && tail -3 $(LOGS_B12)/equivalence.log || { tail -30 $(LOGS_B12)/equivalence.log; failed=1; }; \
+	echo "equivalence_b12_a12: $(LOGS_B12)/equivalence_ba.log"; \
+	$(EQUIVALENCE_NETLISTS) $(BUILD_B12)/equivalence_ba $(BUILD_A12)/final.v $(BUILD_B12)/final.v \
+	  > $(LOGS_B12)/equivalence_ba.log 2>&1 && tail -1 $(LOGS_B12)/equivalence_ba.log || { tail -5 $(LOGS_B12)/equivalence_ba.log; failed=1; }; \
+	$(MAKE) test-equivalence-ba BUILD=$(BUILD_A12) BUILD_B=$(BUILD_B12) || failed=1; \
+	python3 scripts/compare_frozen.py $(BUILD_A12)/final.def $(BUILD_B12)/final.def || failed=1; \
+	$(MAKE) test-frozen-b BUILD=$(BUILD_A12) BUILD_B=$(BUILD_B12) || failed=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_B12)/final.v SCAN_CHAINS=$(BUILD_A12)/scan_chains.txt SCAN_DIR=build/scan_b12 || failed=1; \
+	env RESULTS=$(BUILD_B12) LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl || failed=1; \
+	env RESULTS=$(BUILD_B12) $(LAYOUT) scripts/hold_margin.tcl || failed=1; \
+	test $$failed = 0
+
+# MUTANTS OF THE PAIRING CHANGE
+# Hand-made mutants of release 1.2's frame controller logic, each run through the
+# short-source, early-close, blanking, pairing and raster tests. Every one must fail at
+# least one of them.
+PAIRING_MUTANTS = no_early_mark no_late_early no_past close_first running_double quiet_register
+
+pairing-mutants: $(RTL_LIST_12) tests/cases/pairing_mutants.sh
+	@rm -f build/pairing_mutants.txt
+	@tests/cases/pairing_mutants.sh no_early_mark 's/closed_early_q <= la_early;/closed_early_q <= 1'"'"'b0;/' 0-2 >> build/pairing_mutants.txt
+	@tests/cases/pairing_mutants.sh no_late_early 's/assign late_early = la_early & look_q.enable;/assign late_early = 1'"'"'b0;/' 0-2 >> build/pairing_mutants.txt
+	@tests/cases/pairing_mutants.sh no_past 's/assign dv_past = .*/assign dv_past = 1'"'"'b0;/' 0-2 >> build/pairing_mutants.txt
+	@tests/cases/pairing_mutants.sh close_first 's/assign counted_after = .*/assign counted_after = counted_pending;/' 0-2 >> build/pairing_mutants.txt
+	@tests/cases/pairing_mutants.sh running_double 's/(running_q & ~pending_after)/running_q/' 0-2 >> build/pairing_mutants.txt
+	@tests/cases/pairing_mutants.sh quiet_register 's/(la_sof_only_q & ~(la_valid & ~la_ancillary))/la_sof_only_q/' 0-2 >> build/pairing_mutants.txt
+	@cat build/pairing_mutants.txt
+	@for mutant in $(PAIRING_MUTANTS); do \
+	  grep -q "^$$mutant .* FAIL$$" build/pairing_mutants.txt || { echo "pairing mutant $$mutant survives"; exit 1; }; \
+	done
+	@echo "every pairing mutant is caught"
+
+# SIGN-OFF OF RELEASE 1.2
+# Builds release 1.0's stepping A, the ECOs of releases 1.1 and 1.2 and stepping B on
+# stepping A at 1.2, then runs the command on both steppings and every own script, each
+# even when another fails.
+signoff: $(BUILD_A12)/final.gds $(BUILD_B12)/final.gds $(BUILD_A12)/synth/synth.v
+	@failed=0; \
+	signoff run signoff/anteater_a12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_a12 || failed=1; \
+	signoff run signoff/anteater_b12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_b12 || failed=1; \
+	$(MAKE) -k own-checks-a12 own-checks-b12 || failed=1; \
+	test $$failed = 0
+
+# HAND-OFF AT 1.2
+handoff-a12: $(BUILD_A12)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
+	$(call handoff,$(BUILD_A12),build/signoff/anteater_a12,constraints/func.sdc,constraints/shift.sdc)
+	@mkdir -p $(BUILD_A12)/handoff/eco
+	cp flow/eco_a12.tcl flow/settings_a12.tcl $(RELEASE_11_PATCH) $(RELEASE_12_PATCH) $(BUILD_A12)/scan_chains.txt $(BUILD_A12)/handoff/eco
+	python3 scripts/eco_summary.py $(LOGS_A12)/eco_a12.log build/signoff/anteater_a12/report.json flow/settings_a12.tcl \
+	  $(BUILD_A12)/handoff/eco/eco_summary.txt "stepping A at release 1.2"
+	$(call manifest,$(BUILD_A12),build/signoff/anteater_a12,A)
+
+handoff-b12: $(BUILD_B12)/final.gds flow/handoff.tcl scripts/handoff_manifest.py scripts/eco_summary.py
+	$(call handoff,$(BUILD_B12),build/signoff/anteater_b12,constraints/func_b.sdc,constraints/shift_b.sdc)
+	@mkdir -p $(BUILD_B12)/handoff/eco
+	cp flow/eco_b.tcl flow/settings_b.tcl $(BUILD_A12)/scan_chains.txt $(BUILD_B12)/handoff/eco
+	python3 scripts/eco_summary.py $(LOGS_B12)/eco_b.log build/signoff/anteater_b12/report.json flow/settings_b.tcl \
+	  $(BUILD_B12)/handoff/eco/eco_summary.txt "stepping B at release 1.2"
+	$(call manifest,$(BUILD_B12),build/signoff/anteater_b12,B)
+
+# Release 1.2's folders, after make signoff and make handoff-a12 handoff-b12.
+handoff-records-12:
+	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_A12) $(BUILD_B12)"
 
 # TRACE OF VBLANK_ZERO
 # vblank_zero with the interpolator's first cell, the token and gain bank 0's pins dumped,
