@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in the README and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1 and 1.2 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5 and G1 to G5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,53 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - A frame whose size, tile size or enable differs from the previous one is fresh: its history, integrators and previous gains start from initial values.
      - ``stamps`` (shrink and regrow after more than 256 frames)
+   * - E1
+     - A delayed frame that closes early stays open until the next SOF, so the first-cell read between frames never runs. A token rule that waits for that read leaves the token untaken, keeps the delayed stream busy and the core out of bypass.
+     - serious
+     - Release 1.1's fix depends on no idle gap and no read between frames: the corner registers follow the sweep's masked writes to word 0.
+     - ``early_close`` (three cases, each followed by bypass), on RTL 1.0 and 1.1
+   * - E2
+     - The sign-off bench holds twelve runs, the command's limit, and a separate walk over the blanking boundary would be a thirteenth.
+     - minor
+     - ``vblank_zero`` is the walk and contains every blanking of ``short_vblank``, whose place it takes in release 1.1's sign-off bench.
+     - ``vblank_zero`` (both outcomes at every gap of 4 or fewer)
+   * - E3
+     - A new configuration that includes stepping A's limits passes the lock check, but nothing binds it to them.
+     - minor
+     - Each release's configurations include locked limits files of their own name.
+     - sign-off ``lock`` on ``anteater_a11``, ``anteater_b11``, ``anteater_a12`` and ``anteater_b12``
+   * - E4
+     - The [frozen] table of an ECO on stepping A can hold only TopMetal1 and TopVia1, so the Metal5 straps and the SRAM places are compared by nothing.
+     - minor
+     - The SRAM and supply-wiring comparison also runs between the start and the result of each functional ECO.
+     - ``make frozen-a11``, ``make frozen-a12``
+   * - E5
+     - The nearest chain to an added register could be the clk_fab chain, and the zero-delay shift run would still pass.
+     - minor
+     - An added register joins a clk_core chain, and the new chain list goes through the scan shift run.
+     - ``flow/eco_a12.tcl`` (chain walk), scan shift on stepping A 1.2
+   * - G1
+     - Both streams 8 lines of a 12-line programme at 16 x 4 tiles, look-ahead beats back to back. With the delayed SOF on the early-close beat the model sweeps and the RTL does not, and one cycle later the RTL sweeps and the model does not.
+     - serious
+     - One rule in positions of both streams, a look-ahead beat first within a cycle, in the model and the RTL alike. The model changes in release 1.2's copy.
+     - ``short_source`` (offsets of -1 line, -1, 0, +1 cycle and +1 line, and the order cases at a counted end)
+   * - G2
+     - A 1,000-line source at 1080p with the delayed SOF one line after the look-ahead SOF: every delayed frame takes the token of the frame before, and no late sweep is counted.
+     - serious
+     - A short source is a configuration error. No frame that closes early is swept, and every such frame counts a late sweep at its close.
+     - ``short_source`` (EVENTS after every frame)
+   * - G3
+     - With rows 15 and 16 never completed, each sweep would attenuate them from stale history and lower their integrators until they are black.
+     - serious
+     - No frame that closes early is swept, so every sweep is of a frame that completed all its rows.
+     - ``short_source`` (stale row, 64 frames at TRIM_STEP 0xFF, read back in bypass)
+   * - G4
+     - A window of phases in clk_core cycles needs wide counters and many cells against the ECO's move limit, and the model sees beats, not cycles.
+     - minor
+     - The rule is stated in lines and beats from the position registers that exist. No window in cycles.
+     - ``short_source``, ``make pairing-mutants``
+   * - G5
+     - A separate short-source run would be the sign-off bench's thirteenth.
+     - minor
+     - ``short_source`` is one sustained episode, chained after ``reset_fs``.
+     - sign-off ``bench`` (``+test=reset_fs +then=short_source``)

@@ -138,14 +138,17 @@ case                                                        outcome
 =========================================================  ==========================================================
 pixel access and sweep on one memory bank                  pixel side first (updater, meters, interpolator), the sweep waits
 updater and sweep on a history bank in one cycle           updater first, the sweep waits one slot
-sweep and output meter on an output record                  cannot meet: a sweep starts only when no delayed frame is in progress and the output meter is idle
-sweep and interpolator on a gain bank                       cannot meet, for the same reason; they also use different halves
+sweep and output meter on an output record                  output meter first, the sweep waits; they meet only when the sweep runs beside a delayed frame
+sweep and interpolator on a gain bank                       interpolator first, the sweep waits; they meet only beside a delayed frame, and use different halves
 AHB window access and any video access                      cannot meet: windows are open only in bypass, where no unit reads the memories
 AHB access while the core is reset or initializing          ERROR at once, or ERROR when the reset arrives during the access
 ENABLE written while a look-ahead frame is open             applies from the next look-ahead frame, corrected one frame later
 ACTIVE or TILE written while frames run                     the same; the first frame with the new size is fresh
 two look-ahead frames end before a sweep can start          the older pending sweep is discarded
 delayed SOF before the token of its frame                   previous half and configuration reused, late-sweep count + 1
+look-ahead frame closes early, ENABLE set                   its sweep never runs; late-sweep count + 1 at the close, and its delayed frame reuses the previous half
+source shorter than ACTIVE_HEIGHT on both streams           gains of the last sweep before it on every frame, late-sweep count + 1 per frame; pairing returns two frames after ACTIVE is written
+late-sweep count from a delayed SOF and an early close      + 2 in that cycle
 a delayed frame dropped or repeated by the frame store      next delayed frame takes the newest token; pairing recovers at once
 look-ahead SOF before the counted end                       the open frame closes, the new one opens, a copy is requested
 rst_fab_n during a table access already taken by the core    the access completes with the data held before the reset
@@ -173,3 +176,14 @@ Release 1.1 keeps every port, register, field, reset value, latency and window o
 - After a delayed frame that closed early, the next frame's first cell likewise takes the gains of the new token. In release 1.0 it kept those read before the early close.
 
 Software needs no change. EVENTS and IRQ_STATUS count late sweeps as in release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps every port, register, field, reset value, latency and window of release 1.1. It changes the corrected video and EVENTS only under a source that is shorter than ACTIVE_HEIGHT, and after ACTIVE is lowered:
+
+- A look-ahead frame that closes early is never swept beside a delayed frame. Under a source shorter than ACTIVE_HEIGHT every delayed frame carries the gains of the last sweep before the episode. Release 1.1 corrected each delayed frame with the previous frame's gains at one phase of the two streams, with no late sweep counted, and froze the gains at the others.
+- EVENTS[15:8] grows by one at every early close of an enabled look-ahead frame, so a short source counts one late sweep per frame from its first frame, at every phase. Release 1.1 counted one at a delayed SOF only, and none at the phase where it swept.
+- When ACTIVE is lowered below the height that a delayed frame carries, the sweep also runs beside that delayed frame once it has taken the new height in lines. After ACTIVE is written to a short source's height, correct pairing returns at the second look-ahead frame after the write. In release 1.1 it did not return while the delayed stream lagged the look-ahead stream by more than a cycle.
+
+A late sweep on every frame means that the source is shorter than ACTIVE_HEIGHT, or that the frame store does not return every frame (:doc:`integration`).

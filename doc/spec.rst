@@ -142,16 +142,35 @@ token          when the sweep ends                          the next delayed SOF
 delayed        at a delayed SOF that finds a new token      interpolator, limiter, output meter
 =============  ===========================================  =========================
 
-A closed frame's AREA and VIOLATION are taken 24 cycles after its close, when its last tile has left the meter and the updater and before the next frame can complete a tile (three lines of eight beats at the least). The predictor is cleared for the next frame then. A frame that closes early, when the next one opens on the same beat, is swept beside the next delayed frame, or, if a later look-ahead frame closes first, discarded for the newer one.
+A closed frame's AREA and VIOLATION are taken 24 cycles after its close, when its last tile has left the meter and the updater and before the next frame can complete a tile (three lines of eight beats at the least). The predictor is cleared for the next frame then. From release 1.2 an enabled frame that closes early is never swept: its pending sweep is discarded at the next close (see Source shorter than the programmed height).
 
 A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, its frame's AREA has been taken, no other sweep runs, the initialization pass is over, and either:
 
 - no look-ahead frame is open, no delayed frame is in progress, and the meters and the updater have nothing to write, or
-- the delayed frame in progress opened after the pending look-ahead frame closed, at a moment when no look-ahead frame was open or the open one had taken only its SOF beat, its SOF has reached the corrected stream, and it reads the half of the newest published token (or reads no gains, in a disabled frame). The output meter's record writes then win their banks.
+- the pending look-ahead frame closed at its counted end, and the delayed frame in progress runs beside it, its SOF has reached the corrected stream, and it reads the half of the newest published token (or reads no gains, in a disabled frame). The output meter's record writes then win their banks.
 
-A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. In normal operation the delayed frame N - 1 is still in progress when look-ahead frame N closes, so the sweep waits for the corrected frame N - 1 and its trim sees the whole re-measured frame. The second condition only matters when delayed frames close early or never reach their counted end, as when the source drops below the programmed height and both streams run in step: the sweep then runs during the next delayed frame, in the half that frame does not read. It starts within 30 cycles of that delayed SOF, before the new look-ahead frame can complete a tile (32 beats and 14 cycles at the least), and reads a tile row in at most 4 cycles a tile, where that frame needs at least TH lines of AW/2 beats, so it still reads the history of its own frame. So a dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good, and no stream can stop the sweeps.
+A delayed frame runs beside the pending sweep when either:
 
-A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame, and, if a sweep is pending or running, the late-sweep counter grows by one. Until the first token after a core reset, delayed frames pass with unity gain and close after their first line. Until the first copy after a core reset, look-ahead frames are disabled and counted at the registers' reset size (1920 x 1080).
+- its SOF came after the pending frame's close, and when the SOF was taken no look-ahead frame was open or the open one had taken only its SOF beat, or
+- it has taken as many lines as the pending frame's ACTIVE_HEIGHT (from release 1.2), at a beat when no look-ahead frame is open.
+
+Where a look-ahead beat and a delayed beat are taken in the same cycle, these rules take the look-ahead beat first. A delayed SOF on the beat of a counted end therefore comes after that close, and a delayed SOF on the beat of an early close comes after the close but finds a frame that closed early.
+
+A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. In normal operation the delayed frame N - 1 is still in progress when look-ahead frame N closes, so the sweep waits for the corrected frame N - 1 and its trim sees the whole re-measured frame. The sweep runs beside a delayed frame after a blanking too short for it, when that delayed frame then closes early, and after ACTIVE has been lowered below the height of the delayed frame's token. It runs in the half that frame does not read. Beside a frame that opened after the close it starts within 30 cycles of that delayed SOF, before the new look-ahead frame can complete a tile (32 beats and 14 cycles at the least), and reads a tile row in at most 4 cycles a tile, where that frame needs at least TH lines of AW/2 beats, so it still reads the history of its own frame. Beside a frame that has passed the pending frame's height it starts before the next look-ahead SOF when the blanking meets VBLANK_MIN. A dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good.
+
+A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame, and, if a sweep of a frame that closed at its counted end is pending, or a sweep is running, the late-sweep counter grows by one. From release 1.2 every enabled look-ahead frame that closes early also adds one, at its close, for its delayed frame. Both in one cycle add two. Until the first token after a core reset, delayed frames pass with unity gain and close after their first line. Until the first copy after a core reset, look-ahead frames are disabled and counted at the registers' reset size (1920 x 1080).
+
+Source shorter than the programmed height
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A source whose frames have fewer lines than ACTIVE_HEIGHT is a configuration error. Both streams then close every frame early, at the next SOF, and no delayed frame ends before the next one opens, so the block cannot sweep look-ahead frame N between its close and delayed SOF N. Release 1.2 gives the outcome at every phase of the delayed stream against the look-ahead stream:
+
+- No enabled frame that closes early is swept. Every delayed frame of the episode reuses the half and configuration of the delayed frame before it, so the whole episode carries the gains of the last sweep before it, at every offset between the two SOFs.
+- Every enabled look-ahead frame that closes early adds one late sweep at its close, so EVENTS counts one per frame from the first short frame and IRQ_STATUS[1] is set with the next copy. The copy after an early close runs when the closed frame's area has been taken, so the status reaches the registers once per frame.
+- Since no sweep runs for a frame that closed early, no sweep reads the history or output records of the tile rows that the short frames never complete. Those rows keep their gains and integrators. Every sweep is of a frame that reached its counted end and so completed every used row.
+- When software writes the source's height into ACTIVE, the copy after the next early close applies at the following look-ahead SOF. That frame M reaches its counted end. The delayed frame in progress still carries the old height, and once it has taken M's height in lines with the look-ahead side closed, M's sweep runs beside it. With a blanking of VBLANK_MIN, delayed frame M then takes M's token, so correct pairing returns at the second look-ahead frame after the write, and EVENTS stops counting.
+
+We also looked at restoring the pairing without software, by closing a frame after an idle time longer than any line blanking, which needs an idle counter per stream and a threshold. We did not take it. The threshold in clk_core cycles depends on the source's line rate, which no register holds, so it would need a register-map change. An AXI4-Stream source may also pause inside a frame for longer than a line blanking, which such a rule would split into two frames. The counters would also add about 30 scan flops and their logic to the ECO.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
@@ -339,6 +358,8 @@ vblank_zero     a sweep beside one delayed frame, whose last beat waits 0 to 16 
                 next delayed frame after a gap of 0 to 8 cycles or a blanking of short_vblank
 early_close     delayed frames that close early, once after a sweep beside them and three times
                 in a row, enabled and with ENABLE cleared, each followed by bypass
+short_source    both streams short of ACTIVE_HEIGHT for a sustained episode, at every offset of
+                the delayed SOF, then ACTIVE written to the source's height and recovery
 ==============  =================================================================================
 
 In short_vblank the model is followed in several copies. At each delayed SOF after a short blanking one copy takes the new token and another finds its sweep still running, so the frame reuses the previous half and configuration and counts a late sweep, or takes the older token that was not taken yet. A copy that a corrected beat, EVENTS or IRQ_STATUS contradicts is dropped, and the run fails when none is left. The flagged tiles stay flagged through the short blankings, so a sweep that reads a tile the next look-ahead frame has already updated computes the same gain. The integrator deepens at every sweep, which gives every token gains of its own. From the first delayed frame after a blanking of VBLANK_MIN the single model must hold again. The other runs use blankings of 4 cycles per used tile plus 360, capped at VBLANK_MIN, and expect every delayed frame to take its own token. For their small grids this is stricter than the blanking rule requires.
@@ -358,7 +379,9 @@ three with ENABLE cleared   the same, with ENABLE written 0 while the first shor
 
 After each case the core must report bypass, once ENABLE is cleared where it is still set. ``+test=pairing +then=early_close`` runs both tests in one simulation.
 
-The table gives release 1.1's testbench. In release 1.0, vblank_zero was short_vblank with no idle cycle in its third short blanking, and early_close did not exist. The sign-off bench takes at most twelve runs. Release 1.0's sign-off runs every test of its own bench except vblank_zero. Release 1.1's runs vblank_zero in place of short_vblank, whose blankings it contains, and early_close after pairing in one run (``+test=pairing +then=early_close``).
+short_source runs one sustained episode three times: at 16 x 4 tiles with 8 source lines of a 12-line programme, at 16 x 64 tiles (the tile height of 1080p) with 100 lines of a 128-line programme 32 pixels wide, and at 16 x 4 tiles for 64 frames with a stale row. In each episode the delayed SOF steps every frame through one line early, one cycle early, the look-ahead SOF's beat, one cycle late and one line late, twice. Software then writes the source's height into ACTIVE, and the bench checks every corrected beat against the model and EVENTS after every frame. The late count must grow by one per episode frame and stop from delayed frame M on. In the recovery, the delayed frame beside M runs one line behind the look-ahead stream at 16 x 4 tiles and one line ahead at 16 x 64, so both ways in which the sweep finds that frame past M's height are taken. In the stale-row episode only row 2 of the 12-line grid is flagged before the episode, with an area under AREA_LIMIT, and rows 0 and 1 then flash with a violation at TRIM_STEP 0xFF for 64 frames at one cycle late, the phase where release 1.1 swept every frame. In bypass the bench then reads row 2's gain words and output records, which must be 0x8000_8000 with a zero integrator.
+
+The table gives release 1.2's testbench. In release 1.0, vblank_zero was short_vblank with no idle cycle in its third short blanking, and early_close did not exist. short_source is new in release 1.2. The sign-off bench takes at most twelve runs. Release 1.0's sign-off runs every test of its own bench except vblank_zero. Release 1.1's runs vblank_zero in place of short_vblank, whose blankings it contains, and early_close after pairing in one run (``+test=pairing +then=early_close``). Release 1.2's runs the same twelve, with short_source after reset_fs in one run (``+test=reset_fs +then=short_source``).
 
 Release 1.0's misses
 ~~~~~~~~~~~~~~~~~~~~
@@ -367,10 +390,20 @@ Release 1.0 failed vblank_zero and early_close in both simulators. Its interpola
 
 A trace of release 1.0's vblank_zero (``make trace-vblank``) showed the sequence. A delayed frame reused the previous half after a blanking of 16 cycles, and the sweep started beside it. The sweep wrote word 0 of bank 0 in half 0 while that frame was open, so no read between frames followed the write, and it ended and published the token of half 0 long before the frame's last beat. The next SOF followed that beat with no idle cycle and took the new token, but the corner registers still held the word of the sweep before. The first two segments of every top line start from these corners, so the first cell of that frame carried the older gains (24 beats) while the rest carried the new ones. The same bench on RTL 1.1 shows the corner register change at the edge where the write lands, and the frame starts from the new word.
 
+Release 1.1's misses
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 fails short_source (the simulator run of release 1.2's testbench and model on release 1.1's RTL). At the first frame of the episode, one line early, it counts no late sweep where one is due (EVENTS 0x0003 where the model reads 0x0103), since it counted at the next delayed SOF and not at the early close, and its count lags by one from there. Run part by part with the error limit lifted, it also shows these misses:
+
+- In all three parts it sweeps beside the delayed frames that open one cycle after the look-ahead SOF, so each such frame is corrected with the gains of the frame before it and the beats differ from the next delayed frame on.
+- In the recovery at 16 x 4 tiles the delayed frames M - 1, M and M + 1 differ in 166, 192 and 176 beats, and pairing returns only at M + 2. At 16 x 64 tiles the late count keeps growing after M.
+- In the stale-row episode the row's gain words read 0x0040_0000 and its integrators 0xC000 (the floor of -16384), where 0x8000_8000 and 0 are due.
+
 Open cases
 ~~~~~~~~~~
 
-No run drives both streams short of the counted height in step. The delayed SOF then arrives on the beat at which the look-ahead frame closes early, and the specification does not say whether that delayed frame opened after the close. The model takes the close first, counts a late sweep and runs the closed frame's sweep beside the new delayed frame. The RTL registers the close, so the sweep does not start beside that frame and is replaced at the next early close, and the next delayed frame keeps the previous gains where the model expects the new ones.
+- The sweep beside a delayed frame that has passed the pending frame's height is judged by the model at that frame's line end or at the look-ahead close, and by the RTL in every cycle, one cycle later. They differ only when a look-ahead SOF falls in that cycle, which a blanking of VBLANK_MIN rules out. No run drives it.
+- When only the delayed stream falls short (delayed frames that close early while their look-ahead frames reach their counted end), each sweep runs beside the next delayed frame, which then carries the previous frame's gains. EVENTS counts one late sweep for the first such frame only, as in release 1.1, and early_close expects exactly that. The rule that every frame without its own gains counts is kept for a source shorter than ACTIVE_HEIGHT on both streams.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -388,10 +421,15 @@ Releases
 ================  ==========  ==================================================================
 release           commit      change
 ================  ==========  ==================================================================
-1.0               v1.0        first release, both steppings signed off in run 23
-1.1               v1.1        the first cell's corners follow the writes to word 0 of gain banks 0 and 1
+1.0               c15b345     first release, both steppings signed off in run 23
+1.1               0d54926     the first cell's corners follow the writes to word 0 of gain banks 0 and 1
+1.2               README      a source shorter than ACTIVE_HEIGHT freezes the gains and counts a late sweep per frame
 ================  ==========  ==================================================================
 
 Release 1.1 changes the interpolator and the gain memory wrapper only. Every port, register, latency and pipeline stage is as in release 1.0. The reason was vblank_zero, which failed on release 1.0 in both simulators in ``make bench`` (run 23's checkout), and the trace of run 25, which showed the cause (verification, release 1.0's misses). The change is ``eco/release_1.1.patch`` on release 1.0's RTL and testbench, and both steppings were changed by a functional ECO on release 1.0's routed databases (run 26).
 
 In release 1.1 the registers of the first cell's corners take each write to word 0 of banks 0 and 1 under its bit mask, at the edge where the write lands in the macro, besides the read between frames. A delayed frame then takes its first cell's gains from the half that it reads, whatever the gap since the previous frame and whether or not that frame closed at its counted end. The read between frames still runs, and its order with the sweep is unchanged.
+
+Release 1.2 changes the frame controller only. Every port, register, latency and pipeline stage is as in release 1.1. The reason was short_source, which failed on release 1.1's RTL (release 1.1's misses above): under a sustained short source release 1.1 swept at one phase of the two streams, correcting each delayed frame with the previous frame's gains and counting no late sweep, froze the gains at the others, and did not return to correct pairing after ACTIVE was written while the delayed stream lagged by more than a cycle. The change is ``eco/release_1.2.patch`` on release 1.1's RTL, testbench and model, and both steppings were changed by a functional ECO on release 1.1's routed databases.
+
+In release 1.2 the controller keeps a register of whether the pending sweep's frame closed early, and never starts that sweep beside a delayed frame. It counts one late sweep at each early close of an enabled frame and none for that frame at a delayed SOF. It takes a look-ahead beat ahead of a delayed beat of the same cycle, as the model does. It also starts the pending sweep beside a delayed frame that has taken the pending frame's height in lines while the look-ahead side is closed, which brings correct pairing back after ACTIVE is lowered.
