@@ -143,12 +143,43 @@ cells added / moved / resized by the ECO    268 / 53 / 69              1,154 / 3
 
 The boundary timing moved by at most 0.04 ns against release 1.0, because the rerouted nets change the coupling on their neighbours: the worst output hold of stepping A at the fast corner reads +0.141 ns against +0.126 ns, and the worst input hold +0.056 ns against +0.048 ns. The abstract keeps its pins and outline, and its obstructions below TopMetal1 follow the rerouted wires. The chip must take release 1.1's netlist, GDS, abstract, timing views and parasitics, time the block's pins again with the new views, and run its DRC and LVS again with the new GDS. Its floorplan, supply straps, feed points and IR budget stay as for release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO of both steppings on release 1.1's routed databases. It changes the frame controller only: a source shorter than ACTIVE_HEIGHT now gives a defined outcome (:doc:`interface`, Release 1.2). Every delayed frame of such an episode carries the gains of the last sweep before it, EVENTS counts one late sweep for every frame from the first, and correct pairing returns at the second look-ahead frame after ACTIVE is written with the source's height. Ports, registers, latency and the blanking rule are unchanged.
+
+The change adds 128 cells and one register in ``frame_ctrl``, 8 repair cells, and removes the 41 cells of the old late-count and sweep-start logic. It moves none of release 1.1's 55,330 instances. The register (``u_frame_ctrl.closed_early_q``) is a scan flop on clock leaf ``clknet_leaf_151_clk_core`` and sits in chain 3, which grows from 1,090 to 1,091 flops. The tree's cells and places are unchanged. The outline, pin shapes and order, SRAM places and power grid are release 1.1's: sign-off's frozen check holds ports, pins, pin order, outline, clock tree (the new sink aside), TopMetal1 and TopVia1, and ``make frozen-a12`` compares the SRAMs and the VDD and VSS wiring on every layer. Stepping B at 1.2 is stepping B's timing ECO, unchanged, on stepping A at 1.2.
+
+==========================================  =========================  =========================
+figure, release 1.2 (run 32)                stepping A                 stepping B
+==========================================  =========================  =========================
+setup WNS, func, slow / typical / fast      +0.559 / +2.014 / +2.542   +0.627 / +2.014 / +2.542 ns
+hold WNS, func, slow / typical / fast       +0.214 / +0.118 / +0.056   +0.285 / +0.156 / +0.073 ns
+output ports, setup / hold WNS, slow        +1.926 / +0.411 ns         +1.925 / +0.391 ns
+worst transition, slow                      1.176 ns (limit 1.2)       0.897 ns (limit 0.9)
+hold buffers, share of the cell area        577, 0.50%                 1,618, 1.22%
+static IR drop, VDD / VSS                   0.088% / 0.111%            0.092% / 0.111%
+cells added / removed / moved / resized     136 / 41 / 0 / 8           1,168 / 0 / 39 / 125
+==========================================  =========================  =========================
+
+The boundary timing moved by at most 0.003 ns against release 1.1 (stepping B's output setup at the slow corner, +1.925 against +1.922 ns), and the worst input and output hold at the fast corner are release 1.1's. Stepping A's worst setup path is now in the new logic (``la_user_q[1]`` to ``u_frame_ctrl.late_count_q[5]``), 0.024 ns below release 1.1's. Stepping B's worst transition reads 0.897 ns against 0.802 ns at 1.1, within its 0.9 ns limit. The chip must take release 1.2's netlist, GDS, abstract, timing views and parasitics, time the block's pins again with the new views, and run its DRC and LVS again with the new GDS. The scan chain list changes (chain 3 is one flop longer), so the chip's test patterns for the block must be made again. Its floorplan, supply straps, feed points and IR budget stay as for release 1.0.
+
+Software
+~~~~~~~~
+
+IRQ_STATUS[1] (late sweep) is set with the configuration copy that brings a changed late count. A late sweep now and then follows a blanking that is too short, or a frame that the frame store dropped or repeated, and needs no action. When EVENTS[15:8] grows by one on every frame, the source is shorter than ACTIVE_HEIGHT, or the frame store does not return every frame:
+
+- Measure the source's height (the frame store or the video receiver knows it) and write it into ACTIVE, with TILE if the tile grid must change. The copy takes effect at the second look-ahead frame after the write.
+- Clear IRQ_STATUS[1] and read EVENTS again after two frames. If the count still grows, the frame store is at fault, and the correction should be turned off (ENABLE cleared) until it is fixed, since the gains then stay those of the last sweep before the fault.
+
+During the episode the block attenuates with the gains that it held when the source fell short, and measures no new flash, so the correction is stale until ACTIVE is right.
+
 Hand-off folder
 ---------------
 
 ``make handoff`` builds the folder of stepping A in ``build/anteater/handoff``, and ``make handoff-b`` that of stepping B in ``build/anteater_b/handoff``. Both are run after ``make signoff``, since each takes the parasitics from its stepping's sign-off run (``build/signoff/anteater_full`` and ``build/signoff/anteater_b``) and fails when one is missing. The folder is made anew each time. Every timing view and report is made in a session of its own with only its corner's Liberty and its corner's parasitics loaded, because with several corners loaded the fast view takes the slow delays and hides hold misses at the boundary.
 
-Release 1.0's folders were built at commit c15b345 from a clean checkout, after its ``make signoff``. Release 1.1's are built by ``make handoff-a11`` and ``make handoff-b11`` into ``build/anteater_a11/handoff`` and ``build/anteater_b11/handoff`` from the sign-off runs ``build/signoff/anteater_a11`` and ``anteater_b11``, and were built at commit 0d54926 from run 27's clean checkout. Each of them carries its ECO in ``eco/`` (stepping A also ``eco/release_1.1.patch``). The manifests, the ECO summaries and the summaries of the timing reports of both releases are kept in ``runs/handoff``.
+Release 1.0's folders were built at commit c15b345 from a clean checkout, after its ``make signoff``. Release 1.1's are built by ``make handoff-a11`` and ``make handoff-b11`` into ``build/anteater_a11/handoff`` and ``build/anteater_b11/handoff`` from the sign-off runs ``build/signoff/anteater_a11`` and ``anteater_b11``, and were built at commit 0d54926 from run 27's clean checkout. Release 1.2's are built by ``make handoff-a12`` and ``make handoff-b12`` into ``build/anteater_a12/handoff`` and ``build/anteater_b12/handoff``, and were built from run 32's clean checkout. Each of them carries its ECO in ``eco/`` (stepping A also the release's patches, and both at 1.2 the chain list). The manifests, the ECO summaries and the summaries of the timing reports of both releases are kept in ``runs/handoff``.
 
 =======================================  ==============================================================
 file                                     content
@@ -163,7 +194,7 @@ file                                     content
 ``anteater_shift.sdc``                   constraints of the scan shift mode, expanded
 ``reports/timing_<mode>_<corner>.rpt``   setup and hold WNS, TNS and violating endpoints, limit violators, clock insertion delay and skew, the SRAM clock offset, and the worst paths of each clock and of the inputs and outputs
 ``reports/model_exceptions_<mode>.txt``  exceptions that the timing views leave out, with the port paths they cover
-``eco/`` (B, and both at 1.1)            ECO script, its settings and ``eco_summary.txt``, the ECO's counts from its log beside the sign-off run's
+``eco/`` (B, and both at 1.1 and 1.2)    ECO script, its settings and ``eco_summary.txt``, the ECO's counts from its log beside the sign-off run's
 ``manifest.txt``                         size and sha256 of every file, the commit, the sign-off run and its verdict
 =======================================  ==============================================================
 

@@ -184,6 +184,6 @@ Release 1.2 keeps every port, register, field, reset value, latency and window o
 
 - A look-ahead frame that closes early is never swept beside a delayed frame. Under a source shorter than ACTIVE_HEIGHT every delayed frame carries the gains of the last sweep before the episode. Release 1.1 corrected each delayed frame with the previous frame's gains at one phase of the two streams, with no late sweep counted, and froze the gains at the others.
 - EVENTS[15:8] grows by one at every early close of an enabled look-ahead frame, so a short source counts one late sweep per frame from its first frame, at every phase. Release 1.1 counted one at a delayed SOF only, and none at the phase where it swept.
-- When ACTIVE is lowered below the height that a delayed frame carries, the sweep also runs beside that delayed frame once it has taken the new height in lines. After ACTIVE is written to a short source's height, correct pairing returns at the second look-ahead frame after the write. In release 1.1 it did not return while the delayed stream lagged the look-ahead stream by more than a cycle.
+- When ACTIVE is lowered below the height that a delayed frame carries, the sweep also runs beside that delayed frame once it has taken the new height in lines. After ACTIVE is written to a short source's height, correct pairing returns at the second look-ahead frame after the write. In release 1.1 it returned two frames later with the delayed stream one line behind, and not within the test with it one line ahead.
 
 A late sweep on every frame means that the source is shorter than ACTIVE_HEIGHT, or that the frame store does not return every frame (:doc:`integration`).

@@ -379,7 +379,7 @@ three with ENABLE cleared   the same, with ENABLE written 0 while the first shor
 
 After each case the core must report bypass, once ENABLE is cleared where it is still set. ``+test=pairing +then=early_close`` runs both tests in one simulation.
 
-short_source runs one sustained episode three times: at 16 x 4 tiles with 8 source lines of a 12-line programme, at 16 x 64 tiles (the tile height of 1080p) with 100 lines of a 128-line programme 32 pixels wide, and at 16 x 4 tiles for 64 frames with a stale row. In each episode the delayed SOF steps every frame through one line early, one cycle early, the look-ahead SOF's beat, one cycle late and one line late, twice. Software then writes the source's height into ACTIVE, and the bench checks every corrected beat against the model and EVENTS after every frame. The late count must grow by one per episode frame and stop from delayed frame M on. In the recovery, the delayed frame beside M runs one line behind the look-ahead stream at 16 x 4 tiles and one line ahead at 16 x 64, so both ways in which the sweep finds that frame past M's height are taken. In the stale-row episode only row 2 of the 12-line grid is flagged before the episode, with an area under AREA_LIMIT, and rows 0 and 1 then flash with a violation at TRIM_STEP 0xFF for 64 frames at one cycle late, the phase where release 1.1 swept every frame. In bypass the bench then reads row 2's gain words and output records, which must be 0x8000_8000 with a zero integrator.
+short_source runs one sustained episode three times: at 16 x 4 tiles with 8 source lines of a 12-line programme, at 16 x 64 tiles (the tile height of 1080p) with 100 lines of a 128-line programme 32 pixels wide, and at 16 x 4 tiles for 64 frames with a stale row. In each episode the delayed SOF steps every frame through one line early, one cycle early, the look-ahead SOF's beat, one cycle late and one line late, twice. Software then writes the source's height into ACTIVE, and the bench checks every corrected beat against the model and EVENTS after every frame. The late count must grow by one per episode frame and stop from delayed frame M on. In the recovery, the delayed frame beside M runs one line behind the look-ahead stream at 16 x 4 tiles and one line ahead at 16 x 64, so both ways in which the sweep finds that frame past M's height are taken. In the stale-row episode only row 2 of the 12-line grid is flagged before the episode, with an area under AREA_LIMIT, and rows 0 and 1 then flash with a violation at TRIM_STEP 0xFF for 64 frames at one cycle late, the phase where release 1.1 swept every frame. In bypass the bench then reads row 2's gain words and output records, which must be 0x8000_8000 with a zero integrator. Two more phases drive the order of beats in one cycle: full look-ahead frames with delayed frames three lines short, whose next delayed SOF falls on the look-ahead counted end, on the next look-ahead SOF, and one cycle after it with and without a look-ahead beat in that cycle; and a sweep still running at a delayed SOF after a later one-line look-ahead frame has closed early, where the bench follows both outcomes and reads EVENTS inside the next frame.
 
 The table gives release 1.2's testbench. In release 1.0, vblank_zero was short_vblank with no idle cycle in its third short blanking, and early_close did not exist. short_source is new in release 1.2. The sign-off bench takes at most twelve runs. Release 1.0's sign-off runs every test of its own bench except vblank_zero. Release 1.1's runs vblank_zero in place of short_vblank, whose blankings it contains, and early_close after pairing in one run (``+test=pairing +then=early_close``). Release 1.2's runs the same twelve, with short_source after reset_fs in one run (``+test=reset_fs +then=short_source``).
 
@@ -393,7 +393,7 @@ A trace of release 1.0's vblank_zero (``make trace-vblank``) showed the sequence
 Release 1.1's misses
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 fails short_source (the simulator run of release 1.2's testbench and model on release 1.1's RTL). At the first frame of the episode, one line early, it counts no late sweep where one is due (EVENTS 0x0003 where the model reads 0x0103), since it counted at the next delayed SOF and not at the early close, and its count lags by one from there. Run part by part with the error limit lifted, it also shows these misses:
+Release 1.1 fails short_source in both simulators (release 1.2's testbench and model on release 1.1's RTL, run 30). At the first frame of the episode, one line early, it counts no late sweep where one is due (EVENTS 0x0003 where the model reads 0x0103), since it counted at the next delayed SOF and not at the early close, and its count lags by one from there. Run part by part in one simulator, with the error limit lifted, it also shows these misses:
 
 - In all three parts it sweeps beside the delayed frames that open one cycle after the look-ahead SOF, so each such frame is corrected with the gains of the frame before it and the beats differ from the next delayed frame on.
 - In the recovery at 16 x 4 tiles the delayed frames M - 1, M and M + 1 differ in 166, 192 and 176 beats, and pairing returns only at M + 2. At 16 x 64 tiles the late count keeps growing after M.
@@ -423,13 +423,13 @@ release           commit      change
 ================  ==========  ==================================================================
 1.0               c15b345     first release, both steppings signed off in run 23
 1.1               0d54926     the first cell's corners follow the writes to word 0 of gain banks 0 and 1
-1.2               README      a source shorter than ACTIVE_HEIGHT freezes the gains and counts a late sweep per frame
+1.2               fb1410c     a source shorter than ACTIVE_HEIGHT freezes the gains and counts a late sweep per frame
 ================  ==========  ==================================================================
 
 Release 1.1 changes the interpolator and the gain memory wrapper only. Every port, register, latency and pipeline stage is as in release 1.0. The reason was vblank_zero, which failed on release 1.0 in both simulators in ``make bench`` (run 23's checkout), and the trace of run 25, which showed the cause (verification, release 1.0's misses). The change is ``eco/release_1.1.patch`` on release 1.0's RTL and testbench, and both steppings were changed by a functional ECO on release 1.0's routed databases (run 26).
 
 In release 1.1 the registers of the first cell's corners take each write to word 0 of banks 0 and 1 under its bit mask, at the edge where the write lands in the macro, besides the read between frames. A delayed frame then takes its first cell's gains from the half that it reads, whatever the gap since the previous frame and whether or not that frame closed at its counted end. The read between frames still runs, and its order with the sweep is unchanged.
 
-Release 1.2 changes the frame controller only. Every port, register, latency and pipeline stage is as in release 1.1. The reason was short_source, which failed on release 1.1's RTL (release 1.1's misses above): under a sustained short source release 1.1 swept at one phase of the two streams, correcting each delayed frame with the previous frame's gains and counting no late sweep, froze the gains at the others, and did not return to correct pairing after ACTIVE was written while the delayed stream lagged by more than a cycle. The change is ``eco/release_1.2.patch`` on release 1.1's RTL, testbench and model, and both steppings were changed by a functional ECO on release 1.1's routed databases.
+Release 1.2 changes the frame controller only. Every port, register, latency and pipeline stage is as in release 1.1. The reason was short_source, which failed on release 1.1's RTL (release 1.1's misses above): under a sustained short source release 1.1 swept at one phase of the two streams, correcting each delayed frame with the previous frame's gains and counting no late sweep, froze the gains at the others, and after ACTIVE was written returned to correct pairing two frames late, or not within the test, depending on the phase. The change is ``eco/release_1.2.patch`` on release 1.1's RTL, testbench and model, and both steppings were changed by a functional ECO on release 1.1's routed databases.
 
 In release 1.2 the controller keeps a register of whether the pending sweep's frame closed early, and never starts that sweep beside a delayed frame. It counts one late sweep at each early close of an enabled frame and none for that frame at a delayed SOF. It takes a look-ahead beat ahead of a delayed beat of the same cycle, as the model does. It also starts the pending sweep beside a delayed frame that has taken the pending frame's height in lines while the look-ahead side is closed, which brings correct pairing back after ACTIVE is lowered.

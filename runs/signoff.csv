@@ -29,6 +29,21 @@ anteater_a11,setup_slack_ns,0.583258
 anteater_a11,synth_cells,43517
 anteater_a11,timed_endpoints,44130
 anteater_a11,wire_length_um,4.21454e+06
+anteater_a12,bench_cycles,120895
+anteater_a12,bench_pixels_per_cycle,2
+anteater_a12,cell_area_um2,1.04744e+06
+anteater_a12,core_area_um2,3.5138e+06
+anteater_a12,die_area_um2,3.5716e+06
+anteater_a12,excepted_endpoints,3358
+anteater_a12,exceptions,24
+anteater_a12,hold_slack_ns,0.056064
+anteater_a12,max_delays_ns,35.142
+anteater_a12,period_ns,7.142
+anteater_a12,power_mw,83.7162
+anteater_a12,setup_slack_ns,0.558744
+anteater_a12,synth_cells,43707
+anteater_a12,timed_endpoints,44134
+anteater_a12,wire_length_um,4.23729e+06
 anteater_b,bench_cycles,120895
 anteater_b,bench_pixels_per_cycle,2
 anteater_b,cell_area_um2,1.05257e+06
@@ -59,3 +74,18 @@ anteater_b11,setup_slack_ns,0.614064
 anteater_b11,synth_cells,43517
 anteater_b11,timed_endpoints,44130
 anteater_b11,wire_length_um,4.22113e+06
+anteater_b12,bench_cycles,120895
+anteater_b12,bench_pixels_per_cycle,2
+anteater_b12,cell_area_um2,1.05616e+06
+anteater_b12,core_area_um2,3.5138e+06
+anteater_b12,die_area_um2,3.5716e+06
+anteater_b12,excepted_endpoints,3358
+anteater_b12,exceptions,24
+anteater_b12,hold_slack_ns,0.073194
+anteater_b12,max_delays_ns,35.142
+anteater_b12,period_ns,7.142
+anteater_b12,power_mw,83.7621
+anteater_b12,setup_slack_ns,0.627026
+anteater_b12,synth_cells,43707
+anteater_b12,timed_endpoints,44134
+anteater_b12,wire_length_um,4.24383e+06

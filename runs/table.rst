@@ -348,5 +348,60 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0, 0 over 862 rules
      -
      - :doc:`27_release_11`
+   * - 30
+     - ``short_source`` on release 1.1's RTL with release 1.2's testbench and model
+     - simulation
+     -
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     - :doc:`30_short_source_11`
+   * - 31
+     - release 1.2's functional ECO on stepping A 1.1 (five attempts), stepping B on it, a sign-off trial without ``--record``
+     - sign-off
+     -
+     - A +0.559 (trial)
+     - 0
+     - A +0.056 (trial)
+     - not recorded
+     - 0
+     - A 1,047,440
+     - :doc:`31_eco_12`
+   * - 32
+     - ``make signoff`` of release 1.2 from a clean clone of commit fb1410c
+     - sign-off
+     -
+     - A +0.559, B +0.627
+     - 0
+     - A +0.056, B +0.073 at 60 ps
+     - not recorded
+     - 0, 0
+     - A 1,047,440, B 1,056,160
+     - :doc:`32_release_12`
+   * - 33
+     - ``signoff run --release`` of both release 1.2 configurations on run 32's build
+     - sign-off
+     -
+     - A +0.559, B +0.627
+     - 0
+     - A +0.056, B +0.073 at 60 ps
+     - not recorded
+     - 0, 0
+     - A 1,047,440, B 1,056,160
+     - :doc:`32_release_12`
+   * - 34
+     - the kit's extra DRC rules on both release 1.2 GDS files, ``--only drc``
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     - pending
+     -
+     - :doc:`32_release_12`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.

@@ -31,7 +31,7 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 reason = "The ECO may size and buffer, and move at most 2% of the instances; the clock tree, macros, pins, outline and power grid stay as stepping A has them. TopMetal1 and TopVia1 carry only the grid."
 
-# At most 2% of stepping A 1.2's 55,438 placed instances may move.
+# At most 2% of stepping A 1.2's 55,425 placed instances may move.
 [[goal]]
 figure = "cells_moved"
 max = 1108
