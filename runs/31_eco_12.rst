@@ -5,9 +5,9 @@ Release 1.2's change (``eco/release_1.2.patch``) touches ``frame_ctrl`` only: a 
 
 The script finds the registers by their synthesized names, builds the new logic from their outputs gate by gate, and takes the counted end from the next state of the look-ahead position's open register, since synthesis left no net for it. It removes the old input cones of the nine reconnected registers (41 cells), places each new gate at the mean of the cells it connects to, repairs only the changed nets, legalizes with the old cells locked, and walks every chain to write the new chain list.
 
-=======  =====================================================  ===============  ============  =================================
-attempt  what changed                                           slow setup (ns)  moved         outcome
-=======  =====================================================  ===============  ============  =================================
+=======  ====================================================  ===============  ============  =================================
+attempt  what changed                                          slow setup (ns)  moved         outcome
+=======  ====================================================  ===============  ============  =================================
 1        new gates at one point, register on beside_q's leaf   -1.053 changed   not reached   the chain walk stopped at an
                                                                                                inverter pair on a scan net
 2        gates placed between their registers, the walk        -1.164 changed,  4 (0.01%)     sign-off fanout failed: the new
@@ -18,7 +18,7 @@ attempt  what changed                                           slow setup (ns) 
          counts only while no frame closed since it started    +0.180 final                   through la_end left 0.18 ns
 5        each late-count bit made for both values of la_end,   +0.450 changed,  0             no setup repair needed
          la_end picks one at the register                      +0.653 final
-=======  =====================================================  ===============  ============  =================================
+=======  ====================================================  ===============  ============  =================================
 
 The path of attempt 4 ran from ``la_valid_q`` through the next state of ``u_la_position.open_q`` (3.3 ns, the height compare behind the open register), the counted end, the pending-sweep select, the late decision and a ripple of the count to ``late_count_q[4]``. In attempt 5 the counted end passes one inverter, one AND3 and a MUX2 before the count registers, and the change leaves the start's own worst path (+0.653 ns) as the worst.
 

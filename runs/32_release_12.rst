@@ -22,8 +22,10 @@ Verdict lines::
 
     run 32  SIGNOFF PASS anteater_a12: 30 passed; not applicable: rebuilt, levels, faults, record
     run 32  SIGNOFF PASS anteater_b12: 30 passed; not applicable: rebuilt, levels, faults, record
+    run 33  SIGNOFF PASS anteater_a12: 31 passed; not applicable: rebuilt, levels, faults
+    run 33  SIGNOFF PASS anteater_b12: 31 passed; not applicable: rebuilt, levels, faults
 
-The record check is N/A in run 32, because ``--record`` wrote the figures to ``runs/signoff.csv`` in place of comparing them. The check lists and their notes are in ``runs/excerpts/``, written by ``scripts/signoff_excerpt.py`` from each run's ``report.json``. The frozen check of stepping A passed 8 of 8 items, with one change that ``frozen.except`` allows: the new register as a sink of ``clknet_leaf_151_clk_core``.
+The record check is N/A in run 32, because ``--record`` wrote the figures to ``runs/signoff.csv`` in place of comparing them, and it passed in run 33 (17 figures each). The release runs took about 1,560 s each. ``make handoff-a12 handoff-b12`` then built both hand-off folders in 69 s from the same checkout, and ``make handoff-records-12`` copied their manifests, ECO summaries and timing summaries into ``runs/handoff``. The check lists and their notes are in ``runs/excerpts/``, written by ``scripts/signoff_excerpt.py`` from each run's ``report.json``. The frozen check of stepping A passed 8 of 8 items, with one change that ``frozen.except`` allows: the new register as a sink of ``clknet_leaf_151_clk_core``.
 
 ===========================================  =====================  =====================  =====================  =====================
 figure                                       A 1.1, run 27          A 1.2, run 32          B 1.1, run 27          B 1.2, run 32
@@ -73,6 +75,8 @@ The own checks of run 32 all passed, and each test case failed as it must::
     compare_frozen: 14 macros and the VDD and VSS wiring are unchanged   (B 1.2 against A 1.2)
     compare_frozen failed every bad copy, as it must
     hold_margin: 0 endpoints below zero   (B 1.2 at 60 ps)
+
+Run 34 ran ``signoff/anteater_extra_drc.toml`` with ``-D results=`` each release 1.2 folder of run 32's checkout and ``--only drc``, in the background beside the sign-off runs: 862 rules and 0 markers on each, 5,604 s for stepping A and 5,623 s for stepping B (``runs/excerpts/34_extra_drc_a12.txt`` and ``_b12.txt``).
 
 CI from a fresh clone of fb1410c with an empty HOME (``.ci/run``, which runs ``make ci``) printed ``ci: 12 passed, 0 failed`` in 562 s. It ran the function checks on release 1.0's RTL and on RTL 1.2.
 

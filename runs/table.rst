@@ -400,7 +400,7 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      -
      -
      -
-     - pending
+     - 0, 0 over 862 rules
      -
      - :doc:`32_release_12`
 
