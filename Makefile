@@ -816,7 +816,7 @@ pairing-mutants: $(RTL_LIST_12) tests/cases/pairing_mutants.sh
 # Builds release 1.0's stepping A, the ECOs of releases 1.1 and 1.2 and stepping B on
 # stepping A at 1.2, then runs the command on both steppings and every own script, each
 # even when another fails.
-signoff: $(BUILD_A12)/final.gds $(BUILD_B12)/final.gds $(BUILD_A12)/synth/synth.v
+signoff-1.2: $(BUILD_A12)/final.gds $(BUILD_B12)/final.gds $(BUILD_A12)/synth/synth.v
 	@failed=0; \
 	signoff run signoff/anteater_a12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_a12 || failed=1; \
 	signoff run signoff/anteater_b12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_b12 || failed=1; \
@@ -843,6 +843,262 @@ handoff-b12: $(BUILD_B12)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 # Release 1.2's folders, after make signoff and make handoff-a12 handoff-b12.
 handoff-records-12:
 	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_A12) $(BUILD_B12)"
+
+# RELEASE 1.3
+# A functional ECO on release 1.2's routed database of stepping A. Release 1.3's RTL,
+# testbench and model are release 1.2's copy with eco/release_1.3.patch applied.
+RELEASE_13 = build/release_1.3
+RELEASE_13_PATCH = eco/release_1.3.patch
+RTL_LIST_13 = $(RELEASE_13)/rtl/files.f
+BUILD_A13 = build/anteater_a13
+BUILD_B13 = build/anteater_b13
+STAMPS_A13 = $(BUILD_A13)/stamps
+LOGS_A13 = $(BUILD_A13)/logs
+STAMPS_B13 = $(BUILD_B13)/stamps
+LOGS_B13 = $(BUILD_B13)/logs
+rtl_files_13 = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST_13))
+ECO_REGISTERS_13 = u_frame_ctrl.late_count_q u_frame_ctrl.unpaired_q u_frame_ctrl.waiting_q \
+  u_frame_ctrl.older_enable_q u_frame_ctrl.sweep_tag_q u_frame_ctrl.token_tag_q
+
+.PHONY: release-13 synth-a13 eco-a13 gds-a13 eco-b13 gds-b13 bench-13 function-a13 xreset-13 \
+  equivalence-a13 test-equivalence-a13 frozen-a13 own-checks-a13 own-checks-b13 handoff-a13 handoff-b13 \
+  handoff-records-13 netlist-changes-13 pairing-mutants-13 transition-b13 test-transition-b13
+
+release-13: $(RTL_LIST_13)
+
+$(RTL_LIST_13): $(RELEASE_11_PATCH) $(RELEASE_12_PATCH) $(RELEASE_13_PATCH) FORCE
+	@rm -rf $(RELEASE_13).new
+	@mkdir -p $(RELEASE_13).new
+	@cp -r rtl tb model $(RELEASE_13).new
+	@patch -s -p1 -d $(RELEASE_13).new < $(RELEASE_11_PATCH)
+	@patch -s -p1 -d $(RELEASE_13).new < $(RELEASE_12_PATCH)
+	@patch -s -p1 -d $(RELEASE_13).new < $(RELEASE_13_PATCH)
+	@sed -i 's|^rtl/|$(RELEASE_13)/rtl/|' $(RELEASE_13).new/rtl/files.f
+	@sed -i -e 's|^-f rtl/|-f $(RELEASE_13)/rtl/|' -e 's|^tb/|$(RELEASE_13)/tb/|' -e 's|^model/|$(RELEASE_13)/model/|' \
+	  $(RELEASE_13).new/tb/bench.f $(RELEASE_13).new/tb/xreset/xreset.f
+	@if diff -r -q $(RELEASE_13).new $(RELEASE_13) > /dev/null 2>&1; then rm -rf $(RELEASE_13).new; \
+	else rm -rf $(RELEASE_13); mv $(RELEASE_13).new $(RELEASE_13); echo "release 1.3: copy made in $(RELEASE_13)"; fi
+
+# SYNTHESIS OF RTL 1.3
+# The reference for the proofs, and the source of the changed registers' input cones.
+$(STAMPS_A13)/synth.sum: $(RTL_LIST_13) FORCE
+	@mkdir -p $(STAMPS_A13) $(LOGS_A13)
+	$(call stamp,$(RTL_LIST_13) $(rtl_files_13) constraints/func.sdc tools/synth.tcl flow/settings.tcl)
+
+$(BUILD_A13)/synth/synth.v: SYNTH_OUT = $(BUILD_A13)/synth
+$(BUILD_A13)/synth/synth.v: $(STAMPS_A13)/synth.sum
+	@mkdir -p $(SYNTH_OUT)
+	@echo "synth_a13: $(LOGS_A13)/synth.log"
+	@env RTL_FILES=$(RTL_LIST_13) SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_OUT) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTHESIZE) > $(LOGS_A13)/synth.log 2>&1 || { tail -30 $(LOGS_A13)/synth.log; exit 1; }
+
+synth-a13: $(BUILD_A13)/synth/synth.v
+
+# The input cones of the changed and new registers, cut at registers, ports and ties.
+$(BUILD_A13)/eco_cones.tcl: $(BUILD_A13)/synth/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $< $(ECO_REGISTERS_13) > $@.new && mv $@.new $@
+
+# STEPPING A AT 1.3
+# flow/eco_a13.tcl on stepping A's routed database at 1.2. It copies the cones into the
+# database, adds the new registers to the chains and writes the new chain list.
+$(STAMPS_A13)/eco_a13.sum: $(BUILD_A12)/final.odb $(BUILD_A13)/eco_cones.tcl FORCE
+	@mkdir -p $(STAMPS_A13) $(LOGS_A13)
+	$(call stamp,$< $(BUILD_A12)/final.spef $(BUILD_A12)/scan_chains.txt $(BUILD_A13)/eco_cones.tcl flow/eco_a13.tcl flow/settings_a13.tcl $(timing_common))
+
+$(BUILD_A13)/final.odb: $(STAMPS_A13)/eco_a13.sum
+	@echo "eco_a13: $(LOGS_A13)/eco_a13.log"
+	@env RESULTS=$(BUILD_A13) ECO_START=$(BUILD_A12) ECO_CHAINS=$(BUILD_A12)/scan_chains.txt ECO_CONES=$(BUILD_A13)/eco_cones.tcl \
+	  $(LAYOUT) flow/eco_a13.tcl > $(LOGS_A13)/eco_a13.log 2>&1 || { tail -30 $(LOGS_A13)/eco_a13.log; exit 1; }
+	@grep -E '^(start|change|chain|repair|unit|eco|repaired|final)[ :]' $(LOGS_A13)/eco_a13.log | grep -v '^repair: .* on ' | grep -v '^change: removed'
+
+$(BUILD_A13)/final.gds: $(BUILD_A13)/final.odb scripts/merge_gds.py flow/layouts.tcl
+	@echo "gds_a13: $(LOGS_A13)/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_A13)/final.def $@ \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD_A13) tclsh flow/views.tcl),--lef $(lef)) \
+	  $(shell env RESULTS=$(BUILD_A13) tclsh flow/layouts.tcl) > $(LOGS_A13)/gds.log 2>&1 || { tail -30 $(LOGS_A13)/gds.log; exit 1; }
+
+eco-a13: $(BUILD_A13)/final.odb
+gds-a13: $(BUILD_A13)/final.gds
+
+# STEPPING B AT 1.3
+# Stepping B's timing ECO on stepping A at 1.3, with its own script and settings, which
+# end with a transition repair on the sign-off parasitics.
+$(STAMPS_B13)/eco_b13.sum: $(BUILD_A13)/final.odb FORCE
+	@mkdir -p $(STAMPS_B13) $(LOGS_B13)
+	$(call stamp,$< $(BUILD_A13)/final.spef flow/eco_b13.tcl flow/settings_b13.tcl constraints/func_b.sdc $(timing_common))
+
+$(BUILD_B13)/final.odb: $(STAMPS_B13)/eco_b13.sum
+	@echo "eco_b13: $(LOGS_B13)/eco_b13.log"
+	@env RESULTS=$(BUILD_B13) ECO_START=$(BUILD_A13) $(LAYOUT) flow/eco_b13.tcl > $(LOGS_B13)/eco_b13.log 2>&1 || \
+	  { tail -30 $(LOGS_B13)/eco_b13.log; exit 1; }
+	@grep -E '^(start|eco|repaired|transition|final)[ :]' $(LOGS_B13)/eco_b13.log
+
+$(BUILD_B13)/final.gds: $(BUILD_B13)/final.odb scripts/merge_gds.py flow/layouts.tcl
+	@echo "gds_b13: $(LOGS_B13)/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_B13)/final.def $@ \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD_B13) tclsh flow/views.tcl),--lef $(lef)) \
+	  $(shell env RESULTS=$(BUILD_B13) tclsh flow/layouts.tcl) > $(LOGS_B13)/gds.log 2>&1 || { tail -30 $(LOGS_B13)/gds.log; exit 1; }
+
+eco-b13: $(BUILD_B13)/final.odb
+gds-b13: $(BUILD_B13)/final.gds
+
+# BENCH AND FOUR-STATE RUNS ON RTL 1.3
+BENCH_TESTS_13 = $(BENCH_TESTS_12)
+
+bench-13: $(RTL_LIST_13)
+	@$(MAKE) --no-print-directory bench BENCH_LIST=$(RELEASE_13)/tb/bench.f BENCH_DIR=build/bench_1.3 \
+	  BENCH_TESTS="$(BENCH_TESTS_13)" BENCH_SOURCES="$(RELEASE_13)/tb/bench.f $(wildcard $(RELEASE_13)/tb/*.sv) $(RELEASE_13)/model/anteater_model.sv $(RTL_LIST_13) $(rtl_files_13)"
+
+xreset-13: $(RTL_LIST_13)
+	@$(MAKE) --no-print-directory xreset XRESET_LIST=$(RELEASE_13)/tb/xreset/xreset.f XRESET_DIR=build/xreset_1.3
+
+# The sign-off command's function checks on RTL 1.3, as CI runs them.
+function-a13: $(RTL_LIST_13)
+	signoff run signoff/anteater_a13.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function_a13
+
+# OWN CHECKS AT 1.3
+# Stepping A's netlist after the ECO proved equal to RTL 1.3.
+equivalence-a13: $(BUILD_A13)/final.odb $(BUILD_A13)/synth/synth.v
+	@echo "equivalence_a13: $(LOGS_A13)/equivalence.log"
+	@$(EQUIVALENCE) $(BUILD_A13)/equivalence $(BUILD_A13)/final.v $(RTL_LIST_13) $(BUILD_A13)/synth/stages \
+	  > $(LOGS_A13)/equivalence.log 2>&1 || { tail -30 $(LOGS_A13)/equivalence.log; exit 1; }
+	@tail -3 $(LOGS_A13)/equivalence.log
+
+# Stepping A's netlist at 1.2 lacks the change, so the same proof against RTL 1.3 must fail.
+test-equivalence-a13: $(BUILD_A12)/final.odb $(BUILD_A13)/synth/synth.v
+	@echo "test_equivalence_a13: $(LOGS_A13)/equivalence_a12.log"
+	@if $(EQUIVALENCE) $(BUILD_A13)/equivalence_a12 $(BUILD_A12)/final.v $(RTL_LIST_13) $(BUILD_A13)/synth/stages \
+	  > $(LOGS_A13)/equivalence_a12.log 2>&1; then tail -5 $(LOGS_A13)/equivalence_a12.log; \
+	  echo "release 1.2's netlist was proved equal to RTL 1.3"; exit 1; fi
+	@tail -3 $(LOGS_A13)/equivalence_a12.log
+	@echo "the proof failed release 1.2's netlist against RTL 1.3, as it must"
+
+# The SRAMs and the supply wiring of stepping A at 1.3 against 1.2's.
+frozen-a13: $(BUILD_A13)/final.odb scripts/compare_frozen.py
+	python3 scripts/compare_frozen.py $(BUILD_A12)/final.def $(BUILD_A13)/final.def
+
+# Cells and nets that differ between the netlists of stepping A at 1.2 and at 1.3, by unit.
+netlist-changes-13: $(BUILD_A13)/final.odb scripts/netlist_changes.py
+	python3 scripts/netlist_changes.py $(BUILD_A12)/final.v $(BUILD_A13)/final.v > $(BUILD_A13)/netlist_changes.txt
+	@cat $(BUILD_A13)/netlist_changes.txt
+
+own-checks-a13: $(BUILD_A13)/final.odb $(RTL_LIST_13)
+	@failed=0; \
+	$(MAKE) equivalence-a13 || failed=1; \
+	$(MAKE) test-equivalence-a13 || failed=1; \
+	$(MAKE) frozen-a13 || failed=1; \
+	$(MAKE) netlist-changes-13 || failed=1; \
+	$(MAKE) bench-13 || failed=1; \
+	$(MAKE) pairing-mutants-13 || failed=1; \
+	$(MAKE) xreset-13 || failed=1; \
+	$(MAKE) test-xreset || failed=1; \
+	$(MAKE) xreset-netlist XRESET_NETLIST=$(BUILD_A13)/synth/synth.v XRESET_DIR=build/xreset_1.3 || failed=1; \
+	$(MAKE) test-xreset-response || failed=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_A13)/final.v SCAN_CHAINS=$(BUILD_A13)/scan_chains.txt SCAN_DIR=build/scan_a13 || failed=1; \
+	$(MAKE) test-scan-shift SCAN_NETLIST=$(BUILD_A13)/final.v SCAN_CHAINS=$(BUILD_A13)/scan_chains.txt SCAN_DIR=build/scan_a13 || failed=1; \
+	env RESULTS=$(BUILD_A13) LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl || failed=1; \
+	$(MAKE) test-layout-targets || failed=1; \
+	env RESULTS=$(BUILD_A13) $(LAYOUT) scripts/hold_margin.tcl || failed=1; \
+	$(MAKE) test-hold-margin || failed=1; \
+	$(MAKE) check-floorplan || failed=1; \
+	$(MAKE) test-check-floorplan || failed=1; \
+	$(MAKE) test-feed-points || failed=1; \
+	test $$failed = 0
+
+# Stepping B at 1.3: both proofs, the frozen SRAMs and grid against stepping A at 1.3,
+# the chains, the layout targets, hold at 60 ps and the transition target.
+own-checks-b13: $(BUILD_B13)/final.odb $(BUILD_A13)/synth/synth.v
+	@failed=0; \
+	echo "equivalence_b13: $(LOGS_B13)/equivalence.log"; \
+	$(EQUIVALENCE) $(BUILD_B13)/equivalence $(BUILD_B13)/final.v $(RTL_LIST_13) $(BUILD_A13)/synth/stages \
+	  > $(LOGS_B13)/equivalence.log 2>&1 && tail -3 $(LOGS_B13)/equivalence.log || { tail -30 $(LOGS_B13)/equivalence.log; failed=1; }; \
+	echo "equivalence_b13_a13: $(LOGS_B13)/equivalence_ba.log"; \
+	$(EQUIVALENCE_NETLISTS) $(BUILD_B13)/equivalence_ba $(BUILD_A13)/final.v $(BUILD_B13)/final.v \
+	  > $(LOGS_B13)/equivalence_ba.log 2>&1 && tail -1 $(LOGS_B13)/equivalence_ba.log || { tail -5 $(LOGS_B13)/equivalence_ba.log; failed=1; }; \
+	$(MAKE) test-equivalence-ba BUILD=$(BUILD_A13) BUILD_B=$(BUILD_B13) || failed=1; \
+	python3 scripts/compare_frozen.py $(BUILD_A13)/final.def $(BUILD_B13)/final.def || failed=1; \
+	$(MAKE) test-frozen-b BUILD=$(BUILD_A13) BUILD_B=$(BUILD_B13) || failed=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_B13)/final.v SCAN_CHAINS=$(BUILD_A13)/scan_chains.txt SCAN_DIR=build/scan_b13 || failed=1; \
+	env RESULTS=$(BUILD_B13) LAYOUT_STAGE=final $(LAYOUT) scripts/layout_targets.tcl || failed=1; \
+	env RESULTS=$(BUILD_B13) $(LAYOUT) scripts/hold_margin.tcl || failed=1; \
+	$(MAKE) transition-b13 || failed=1; \
+	$(MAKE) test-transition-b13 || failed=1; \
+	test $$failed = 0
+
+# MUTANTS OF THE LATE-SWEEP CHANGE
+# Hand-made mutants of release 1.3's frame controller, each run through the short-source,
+# early-close, blanking, pairing and raster tests. Every one must fail at least one of them.
+PAIRING_MUTANTS_13 = no_early_mark no_past close_first quiet_register no_unpair no_skip never_wait open_tag newest_enable unity_ignored close_unity window_open
+PAIRING_MUTANTS_DIR_13 = build/pairing_mutants_13
+
+pairing-mutants-13: $(RTL_LIST_13) tests/cases/pairing_mutants.sh
+	@rm -f build/pairing_mutants_13.txt build/pairing_mutants_13.*.out
+	@export MUTANT_RELEASE=$(RELEASE_13) MUTANT_DIR=$(PAIRING_MUTANTS_DIR_13); \
+	tests/cases/pairing_mutants.sh no_early_mark 's/closed_early_q <= la_early;/closed_early_q <= 1'"'"'b0;/' 0-2 > build/pairing_mutants_13.no_early_mark.out & \
+	tests/cases/pairing_mutants.sh no_past 's/assign dv_past = .*/assign dv_past = 1'"'"'b0;/' 3-5 > build/pairing_mutants_13.no_past.out & \
+	tests/cases/pairing_mutants.sh close_first 's/assign counted_after = .*/assign counted_after = counted_pending;/' 6-8 > build/pairing_mutants_13.close_first.out & \
+	tests/cases/pairing_mutants.sh quiet_register 's/(la_sof_only_q \& ~(la_valid \& ~la_ancillary))/la_sof_only_q/' 9-11 > build/pairing_mutants_13.quiet_register.out & \
+	tests/cases/pairing_mutants.sh no_unpair 's/waiting_next = dv_start | ~dv_end;/waiting_next = 1'"'"'b1;/' 0-2 > build/pairing_mutants_13.no_unpair.out & \
+	tests/cases/pairing_mutants.sh no_skip 's/assign late_pair = ~(take \& (own | skip))/assign late_pair = ~(take \& own)/' 3-5 > build/pairing_mutants_13.no_skip.out & \
+	tests/cases/pairing_mutants.sh never_wait 's/if ((queued == 2'"'"'d1) \& la_open \& ~la_end) begin/if (1'"'"'b0) begin/' 6-8 > build/pairing_mutants_13.never_wait.out & \
+	tests/cases/pairing_mutants.sh open_tag 's/sweep_tag_q <= stamp_q\[2:0\] - 3'"'"'(la_open_before);/sweep_tag_q <= stamp_q[2:0];/' 9-11 > build/pairing_mutants_13.open_tag.out & \
+	tests/cases/pairing_mutants.sh newest_enable 's/pair_enable = la_start ? look_q.enable : older_enable_q\[0\];/pair_enable = la_now.enable;/' 0-2 > build/pairing_mutants_13.newest_enable.out & \
+	tests/cases/pairing_mutants.sh unity_ignored 's/(pair_enable | dv_enable)/1'"'"'b1/' 3-5 > build/pairing_mutants_13.unity_ignored.out & \
+	tests/cases/pairing_mutants.sh close_unity 's/(look_q.enable | delayed_enable_q)/1'"'"'b1/' 6-8 > build/pairing_mutants_13.close_unity.out & \
+	tests/cases/pairing_mutants.sh window_open 's/(la_start \& (unpaired_q != 2'"'"'d3))/la_start/' 9-11 > build/pairing_mutants_13.window_open.out & \
+	wait; for mutant in $(PAIRING_MUTANTS_13); do cat build/pairing_mutants_13.$$mutant.out; done > build/pairing_mutants_13.txt
+	@cat build/pairing_mutants_13.txt
+	@for mutant in $(PAIRING_MUTANTS_13); do \
+	  grep -q "^$$mutant .* FAIL$$" build/pairing_mutants_13.txt || { echo "pairing mutant $$mutant survives"; exit 1; }; \
+	done
+	@echo "every pairing mutant is caught"
+
+# TRANSITION OF STEPPING B AT 1.3
+# The worst transition on sign-off's slow parasitics against the target that the
+# specification derives for stepping B, and the same check on stepping B at 1.2, which
+# misses that target, so the check must fail there.
+transition-b13: $(BUILD_B13)/final.odb scripts/transition_target.tcl
+	env RESULTS=$(BUILD_B13) SPEF=build/signoff/anteater_b13/parasitics/slow_1p08V_125C.spef $(LAYOUT) scripts/transition_target.tcl
+
+test-transition-b13: $(BUILD_B12)/final.odb scripts/transition_target.tcl
+	@if env RESULTS=$(BUILD_B12) SPEF=build/signoff/anteater_b12/parasitics/slow_1p08V_125C.spef $(LAYOUT) scripts/transition_target.tcl \
+	  > $(LOGS_B13)/transition_b12.log 2>&1; then tail -3 $(LOGS_B13)/transition_b12.log; \
+	  echo "stepping B at 1.2 met the transition target"; exit 1; fi
+	@tail -2 $(LOGS_B13)/transition_b12.log
+	@echo "stepping B at 1.2 misses the transition target, as it must"
+
+# SIGN-OFF OF RELEASE 1.3
+# Builds release 1.0's stepping A, the ECOs of releases 1.1, 1.2 and 1.3 and stepping B
+# on stepping A at 1.3, then runs the command on both steppings and every own script, each
+# even when another fails.
+signoff: $(BUILD_A13)/final.gds $(BUILD_B13)/final.gds $(BUILD_A13)/synth/synth.v
+	@failed=0; \
+	signoff run signoff/anteater_a13.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_a13 || failed=1; \
+	signoff run signoff/anteater_b13.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_b13 || failed=1; \
+	$(MAKE) -k own-checks-a13 own-checks-b13 || failed=1; \
+	test $$failed = 0
+
+# HAND-OFF AT 1.3
+handoff-a13: $(BUILD_A13)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
+	$(call handoff,$(BUILD_A13),build/signoff/anteater_a13,constraints/func.sdc,constraints/shift.sdc)
+	@mkdir -p $(BUILD_A13)/handoff/eco
+	cp flow/eco_a13.tcl flow/settings_a13.tcl $(RELEASE_11_PATCH) $(RELEASE_12_PATCH) $(RELEASE_13_PATCH) \
+	  $(BUILD_A13)/eco_cones.tcl $(BUILD_A13)/scan_chains.txt $(BUILD_A13)/handoff/eco
+	python3 scripts/eco_summary.py $(LOGS_A13)/eco_a13.log build/signoff/anteater_a13/report.json flow/settings_a13.tcl \
+	  $(BUILD_A13)/handoff/eco/eco_summary.txt "stepping A at release 1.3"
+	$(call manifest,$(BUILD_A13),build/signoff/anteater_a13,A)
+
+handoff-b13: $(BUILD_B13)/final.gds flow/handoff.tcl scripts/handoff_manifest.py scripts/eco_summary.py
+	$(call handoff,$(BUILD_B13),build/signoff/anteater_b13,constraints/func_b.sdc,constraints/shift_b.sdc)
+	@mkdir -p $(BUILD_B13)/handoff/eco
+	cp flow/eco_b13.tcl flow/settings_b13.tcl $(BUILD_A13)/scan_chains.txt $(BUILD_B13)/handoff/eco
+	python3 scripts/eco_summary.py $(LOGS_B13)/eco_b13.log build/signoff/anteater_b13/report.json flow/settings_b13.tcl \
+	  $(BUILD_B13)/handoff/eco/eco_summary.txt "stepping B at release 1.3"
+	$(call manifest,$(BUILD_B13),build/signoff/anteater_b13,B)
+
+# Release 1.3's folders, after make signoff and make handoff-a13 handoff-b13.
+handoff-records-13:
+	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_A13) $(BUILD_B13)"
 
 # TRACE OF VBLANK_ZERO
 # vblank_zero with the interpolator's first cell, the token and gain bank 0's pins dumped,

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Arguments: mutant name, sed expression on frame_ctrl.sv, cores. Prints one line per run.
 set -u
-release=build/release_1.2
-copy=build/pairing_mutants/$1
+release=${MUTANT_RELEASE:-build/release_1.2}
+copy=${MUTANT_DIR:-build/pairing_mutants}/$1
 rm -rf $copy
 mkdir -p $copy
 cp -r $release/rtl $release/tb $release/model $copy/
