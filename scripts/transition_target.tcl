@@ -1,0 +1,26 @@
+source flow/settings.tcl
+source flow/settings_b13.tcl
+source flow/corners.tcl
+source flow/timing.tcl
+set results $::env(RESULTS)
+set spef $::env(SPEF)
+if {![file exists $spef]} { error "transition: $spef not found, run the sign-off command first" }
+read_db $results/final.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+read_spef $spef
+
+# WORST TRANSITION
+# The SPEF is sign-off's slow one, whose capacitance unit carries its scale.
+sta::with_output_to_variable report {report_check_types -max_slew -digits 4}
+if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $report -> pin limit slew slack]} {
+  error "transition: no transition in the report"
+}
+set margin [expr {$transition_target - $slew}]
+puts [format "transition: worst %.4f ns at %s on %s, target %.3f ns, margin %.4f ns" $slew $pin [file tail $spef] \
+  $transition_target $margin]
+if {$margin < 0} {
+  puts "TRANSITION FAIL"
+  exit 1
+}
+puts "TRANSITION PASS"
