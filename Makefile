@@ -398,9 +398,9 @@ function:
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
-# The function checks run on release 1.0's RTL and on RTL 1.2.
+# The function checks run on release 1.0's RTL and on RTL 1.3.
 # The reset run on the netlist follows place, which synthesizes the design.
-CI_STEPS = function function-a12 xreset test-xreset test-feed-points place xreset-netlist test-xreset-response equivalence \
+CI_STEPS = function function-a13 xreset test-xreset test-feed-points place xreset-netlist test-xreset-response equivalence \
   check-floorplan test-check-floorplan early
 
 ci: $(CI_STEPS)

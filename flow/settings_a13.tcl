@@ -22,6 +22,8 @@ set hold_mend_margin 0.08
 # A new register's clock leaf is one of the early ones that drive clock gates, so the scan
 # input after it gets a delay cell for hold at the fast corner, with room for stepping B.
 set scan_hold_cell sg13g2_dlygate4sd3_1
-# Setup is repaired to 0.15 ns on global-route estimates, which read worse than the
-# extracted layout here.
+# Setup is repaired to 0.15 ns on global-route estimates, and again to 0.15 ns on the
+# routed layout extracted as sign-off extracts it.
 set setup_margin 0.15
+set routed_setup_margin 0.15
+set signoff_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
