@@ -903,7 +903,7 @@ $(BUILD_A13)/eco_cones.tcl: $(BUILD_A13)/synth/synth.v scripts/eco_cones.py
 # database, adds the new registers to the chains and writes the new chain list.
 $(STAMPS_A13)/eco_a13.sum: $(BUILD_A12)/final.odb $(BUILD_A13)/eco_cones.tcl FORCE
 	@mkdir -p $(STAMPS_A13) $(LOGS_A13)
-	$(call stamp,$< $(BUILD_A12)/final.spef $(BUILD_A12)/scan_chains.txt $(BUILD_A13)/eco_cones.tcl flow/eco_a13.tcl flow/settings_a13.tcl $(timing_common))
+	$(call stamp,$< $(BUILD_A12)/final.spef $(BUILD_A12)/scan_chains.txt $(BUILD_A13)/eco_cones.tcl flow/eco_a13.tcl flow/eco_steps.tcl flow/settings_a13.tcl $(timing_common))
 
 $(BUILD_A13)/final.odb: $(STAMPS_A13)/eco_a13.sum
 	@echo "eco_a13: $(LOGS_A13)/eco_a13.log"
@@ -925,7 +925,7 @@ gds-a13: $(BUILD_A13)/final.gds
 # end with a transition repair on the sign-off parasitics.
 $(STAMPS_B13)/eco_b13.sum: $(BUILD_A13)/final.odb FORCE
 	@mkdir -p $(STAMPS_B13) $(LOGS_B13)
-	$(call stamp,$< $(BUILD_A13)/final.spef flow/eco_b13.tcl flow/settings_b13.tcl constraints/func_b.sdc $(timing_common))
+	$(call stamp,$< $(BUILD_A13)/final.spef flow/eco_b13.tcl flow/eco_steps.tcl flow/settings_b13.tcl constraints/func_b.sdc $(timing_common))
 
 $(BUILD_B13)/final.odb: $(STAMPS_B13)/eco_b13.sum
 	@echo "eco_b13: $(LOGS_B13)/eco_b13.log"
@@ -1082,7 +1082,7 @@ signoff: $(BUILD_A13)/final.gds $(BUILD_B13)/final.gds $(BUILD_A13)/synth/synth.
 handoff-a13: $(BUILD_A13)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 	$(call handoff,$(BUILD_A13),build/signoff/anteater_a13,constraints/func.sdc,constraints/shift.sdc)
 	@mkdir -p $(BUILD_A13)/handoff/eco
-	cp flow/eco_a13.tcl flow/settings_a13.tcl $(RELEASE_11_PATCH) $(RELEASE_12_PATCH) $(RELEASE_13_PATCH) \
+	cp flow/eco_a13.tcl flow/eco_steps.tcl flow/settings_a13.tcl $(RELEASE_11_PATCH) $(RELEASE_12_PATCH) $(RELEASE_13_PATCH) \
 	  $(BUILD_A13)/eco_cones.tcl $(BUILD_A13)/scan_chains.txt $(BUILD_A13)/handoff/eco
 	python3 scripts/eco_summary.py $(LOGS_A13)/eco_a13.log build/signoff/anteater_a13/report.json flow/settings_a13.tcl \
 	  $(BUILD_A13)/handoff/eco/eco_summary.txt "stepping A at release 1.3"
@@ -1091,7 +1091,7 @@ handoff-a13: $(BUILD_A13)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 handoff-b13: $(BUILD_B13)/final.gds flow/handoff.tcl scripts/handoff_manifest.py scripts/eco_summary.py
 	$(call handoff,$(BUILD_B13),build/signoff/anteater_b13,constraints/func_b.sdc,constraints/shift_b.sdc)
 	@mkdir -p $(BUILD_B13)/handoff/eco
-	cp flow/eco_b13.tcl flow/settings_b13.tcl $(BUILD_A13)/scan_chains.txt $(BUILD_B13)/handoff/eco
+	cp flow/eco_b13.tcl flow/eco_steps.tcl flow/settings_b13.tcl $(BUILD_A13)/scan_chains.txt $(BUILD_B13)/handoff/eco
 	python3 scripts/eco_summary.py $(LOGS_B13)/eco_b13.log build/signoff/anteater_b13/report.json flow/settings_b13.tcl \
 	  $(BUILD_B13)/handoff/eco/eco_summary.txt "stepping B at release 1.3"
 	$(call manifest,$(BUILD_B13),build/signoff/anteater_b13,B)

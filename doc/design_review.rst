@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1 and 1.2 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5 and G1 to G5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in the README and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,33 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - ``short_source`` is one sustained episode, chained after ``reset_fs``.
      - sign-off ``bench`` (``+test=reset_fs +then=short_source``)
+   * - H1
+     - A delayed frame whose own sweep still runs at its SOF, after a later one-line look-ahead frame closed early since that sweep started, reuses the previous half, and release 1.2 counts nothing for it (``running_q & ~pending_after``). Two frames without their own gains count one. That rule came in to leave a hand-made mutant no case, which is not a reason to change a design.
+     - serious
+     - Every delayed frame is decided once, at the later of its SOF and its look-ahead frame's close, and counts when it is not corrected with its own frame's sweep. The running sweep's exception is gone, and so is the mutant that named it (specification, Mutants of the late-sweep change).
+     - ``short_source`` (sweep running over an early close, one line late, one cycle late and on the early close's beat)
+   * - H2
+     - A delayed SOF that takes an older token that was never taken, after a short blanking or when only the delayed stream falls short, goes out with the previous frame's gains, and release 1.2 counts it only when no token is found. A delayed-only short source counts its first frame only.
+     - serious
+     - The count compares the token's frame stamp with the frame that the delayed frame pairs with, whichever token it takes.
+     - ``vblank_zero`` (own token, older token or reused half, told from the data), ``short_source`` (delayed stream short for eight frames at two offsets), ``early_close``
+   * - H3
+     - A count at the delayed SOF and another at the early close cannot both be exact. Full frame N, one-line N + 1, full N + 2 and a blanking of 8 cycles: delayed N + 1 takes N's untaken token while N + 2's sweep is pending, and would count twice.
+     - serious
+     - The later of the two events decides, so each frame is decided exactly once, and at most one frame in a cycle.
+     - ``early_close`` (untaken token after a one-line frame)
+   * - H4
+     - At 16 x 4 tiles, 8 lines of a 12-line programme, ENABLE cleared in the episode: the first disabled frame's token is visible about 34 cycles after its early close. A delayed SOF at -1, 0 or +1 cycle reuses the last enabled half, so the disabled frame is attenuated and nothing is counted, while the model passes it at unity.
+     - serious
+     - The specification states the window, and a disabled frame that is not passed at unity counts. The bench follows both outcomes of the window and checks the count of the one the data shows.
+     - ``short_source`` (ENABLE cleared and set again in the both-short episode, at every walked offset)
+   * - H5
+     - The specification and the interface table said that a delayed SOF's count and an early close's count in one cycle add two, which neither the RTL nor the model did, and the integration notes said that a dropped or repeated frame gives a late count, which the block cannot see.
+     - minor
+     - The +2 row is gone. The specification lists the pairings that the block cannot see with what each counts, and the notes' advice to software follows it.
+     - ``pairing`` (dropped, repeated and core reset phases with their counts)
+   * - H6
+     - Stepping B's worst transition is 0.897 ns against 0.9 ns at ``rebuffer12198/A``. The repair works on global-route estimates with 25% in hand, and that net routes 1,379 um around an SRAM column.
+     - serious
+     - Stepping B at 1.3 is also repaired on the routed layout extracted as sign-off extracts it, to 0.80 ns, and held at the 0.85 ns target that the specification derives.
+     - ``make transition-b13`` and its failing case on stepping B 1.2

@@ -146,10 +146,11 @@ ENABLE written while a look-ahead frame is open             applies from the nex
 ACTIVE or TILE written while frames run                     the same; the first frame with the new size is fresh
 two look-ahead frames end before a sweep can start          the older pending sweep is discarded
 delayed SOF before the token of its frame                   previous half and configuration reused, late-sweep count + 1
-look-ahead frame closes early, ENABLE set                   its sweep never runs; late-sweep count + 1 at the close, and its delayed frame reuses the previous half
-source shorter than ACTIVE_HEIGHT on both streams           gains of the last sweep before it on every frame, late-sweep count + 1 per frame; pairing returns two frames after ACTIVE is written
-late-sweep count from a delayed SOF and an early close      + 2 in that cycle
-a delayed frame dropped or repeated by the frame store      next delayed frame takes the newest token; pairing recovers at once
+delayed SOF before its look-ahead frame closes              counted + 1 at that close, unless the frame is disabled and the delayed frame passes at unity
+look-ahead frame closes early, ENABLE set                   its sweep never runs, and its delayed frame reuses the previous half and counts + 1
+source shorter than ACTIVE_HEIGHT on one or both streams    late-sweep count + 1 for every delayed frame that is not corrected with its own frame's sweep; pairing returns two frames after ACTIVE is written
+a delayed frame dropped by the frame store                  not counted; the next delayed frame takes the newest token and pairs with its frame
+a delayed frame repeated in place of the next one           paired with the next look-ahead frame and corrected with its gains, not counted
 look-ahead SOF before the counted end                       the open frame closes, the new one opens, a copy is requested
 rst_fab_n during a table access already taken by the core    the access completes with the data held before the reset
 rst_fab_n during a configuration copy                        the core takes either the held copy or the reset values, never a mixture
@@ -187,3 +188,13 @@ Release 1.2 keeps every port, register, field, reset value, latency and window o
 - When ACTIVE is lowered below the height that a delayed frame carries, the sweep also runs beside that delayed frame once it has taken the new height in lines. After ACTIVE is written to a short source's height, correct pairing returns at the second look-ahead frame after the write. In release 1.1 it returned two frames later with the delayed stream one line behind, and not within the test with it one line ahead.
 
 A late sweep on every frame means that the source is shorter than ACTIVE_HEIGHT, or that the frame store does not return every frame (:doc:`integration`).
+
+Release 1.3
+-----------
+
+Release 1.3 keeps every port, register, field, reset value, latency and window of release 1.2, and the corrected video. Only EVENTS[15:8] and IRQ_STATUS[1] change. Delayed frame k pairs with look-ahead frame k, and its late sweep is decided once, at the later of its delayed SOF and its look-ahead frame's close. It counts one when the delayed frame is not corrected with its own frame's sweep (for a disabled frame, when it does not pass at unity), whatever the cause. At most one frame is decided in a cycle, so the count grows by one at a time. Compared with release 1.2:
+
+- A delayed frame that takes an older token, one that was never taken, now counts. Under a short blanking, or when only the delayed stream falls short, every such frame counts, where release 1.2 counted the first only.
+- A delayed frame whose own sweep still runs at its SOF counts, also when a later look-ahead frame has closed early since that sweep started.
+- A disabled frame whose delayed copy opens within about 34 cycles of its close reuses the previous delayed frame's half and enable. When that frame was enabled, the disabled frame is attenuated and now counts.
+- A delayed frame that the frame store drops is not counted, and one that it repeats in place of the next is paired with the next look-ahead frame (:doc:`spec`, Late sweeps).

@@ -158,7 +158,32 @@ Where a look-ahead beat and a delayed beat are taken in the same cycle, these ru
 
 A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. In normal operation the delayed frame N - 1 is still in progress when look-ahead frame N closes, so the sweep waits for the corrected frame N - 1 and its trim sees the whole re-measured frame. The sweep runs beside a delayed frame after a blanking too short for it, when that delayed frame then closes early, and after ACTIVE has been lowered below the height of the delayed frame's token. It runs in the half that frame does not read. Beside a frame that opened after the close it starts within 30 cycles of that delayed SOF, before the new look-ahead frame can complete a tile (32 beats and 14 cycles at the least), and reads a tile row in at most 4 cycles a tile, where that frame needs at least TH lines of AW/2 beats, so it still reads the history of its own frame. Beside a frame that has passed the pending frame's height it starts before the next look-ahead SOF when the blanking meets VBLANK_MIN. A dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good.
 
-A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame, and, if a sweep of a frame that closed at its counted end is pending, or a sweep is running, the late-sweep counter grows by one. From release 1.2 every enabled look-ahead frame that closes early also adds one, at its close, for its delayed frame. Both in one cycle add two. Until the first token after a core reset, delayed frames pass with unity gain and close after their first line. Until the first copy after a core reset, look-ahead frames are disabled and counted at the registers' reset size (1920 x 1080).
+A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame. Until the first token after a core reset, delayed frames pass with unity gain and close after their first line. Until the first copy after a core reset, look-ahead frames are disabled and counted at the registers' reset size (1920 x 1080).
+
+Late sweeps
+~~~~~~~~~~~
+
+Delayed frame k pairs with look-ahead frame k, since the frame store returns every frame once and in order. The controller counts both streams, and each delayed SOF pairs with the oldest look-ahead frame that has opened since the core reset and is not yet paired. Each token carries the stamp of its look-ahead frame (3 bits).
+
+The late sweep of a delayed frame is decided once, at the later of two events, its delayed SOF and its look-ahead frame's close. It counts one when the delayed frame is not corrected with its look-ahead frame's sweep:
+
+- for an enabled look-ahead frame, when the delayed SOF did not take that frame's token,
+- for a disabled look-ahead frame, when the delayed frame does not pass at unity.
+
+The cause does not matter. It may be a token not yet published because the sweep is pending or still running, a look-ahead frame that closed early and so is never swept, a delayed stream that falls short, an older token that was never taken, or a change of ENABLE. A delayed frame that opens before its look-ahead frame closes cannot take that frame's token, so it counts at that close unless the frame is disabled and the delayed frame passes at unity. Since the later event decides, at most one frame is decided in a cycle, and EVENTS[15:8] grows by one at a time and wraps from 0xFF to 0x00. IRQ_STATUS[1] is set by the first configuration copy that brings a changed count. The copy after an early close carries the status of 24 cycles after the close, so a count decided in those cycles arrives with it.
+
+The sweep of a disabled frame publishes its token once its close has drained (24 cycles), no other sweep runs and the token has waited 8 cycles, so about 34 cycles after the close at the earliest. A delayed SOF between the close and that token reuses the previous delayed frame's half and enable. If that frame was enabled, the disabled frame is attenuated with its gains and counts one. A delayed SOF after the token passes at unity and counts nothing.
+
+The block sees only SOFs, closes and tokens. Where the frame store breaks the order, these rules apply:
+
+- At most three look-ahead frames wait for their delayed SOF. A fourth look-ahead SOF drops the oldest, which is never decided and counts nothing.
+- A delayed SOF that takes the token of a look-ahead frame one or two frames later than its own pairs with that frame and counts nothing. The frames between are taken as dropped and count nothing.
+- A delayed frame that the frame store drops is never decided and counts nothing. The next delayed SOF takes the next frame's token once that sweep has ended, and pairs with it, so the pairing returns at once. If it takes no token, it pairs with the dropped frame's look-ahead frame and counts one.
+- A delayed frame that the frame store repeats in place of the next one pairs with the next look-ahead frame. It takes that frame's token, so it is corrected with the next frame's gains and counts nothing.
+- When the delayed copy of an early-closed frame is dropped, the next delayed frame finds no later token, pairs with the early-closed frame and counts one. The pairing returns at the next token of a later frame.
+- A delayed SOF that finds no unpaired look-ahead frame, as before the first look-ahead SOF after a core reset, pairs with no frame and counts nothing.
+- A delayed frame that opens before its look-ahead frame closes, and then reaches its counted end or meets the next delayed SOF before that close, cannot be that frame's copy. The look-ahead frame is unpaired again and the delayed frame counts nothing. So a delayed frame from before a core reset that opens after the first look-ahead SOF, and closes after its first line, counts nothing.
+- A frame store whose delay grows by a frame, by repeating a frame and then keeping the order, makes every later delayed frame pair one look-ahead frame late. Each then counts one until a delayed SOF finds no unpaired look-ahead frame, for example when the look-ahead stream stops for a frame.
 
 Source shorter than the programmed height
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,7 +191,7 @@ Source shorter than the programmed height
 A source whose frames have fewer lines than ACTIVE_HEIGHT is a configuration error. Both streams then close every frame early, at the next SOF, and no delayed frame ends before the next one opens, so the block cannot sweep look-ahead frame N between its close and delayed SOF N. Release 1.2 gives the outcome at every phase of the delayed stream against the look-ahead stream:
 
 - No enabled frame that closes early is swept. Every delayed frame of the episode reuses the half and configuration of the delayed frame before it, so the whole episode carries the gains of the last sweep before it, at every offset between the two SOFs.
-- Every enabled look-ahead frame that closes early adds one late sweep at its close, so EVENTS counts one per frame from the first short frame and IRQ_STATUS[1] is set with the next copy. The copy after an early close runs when the closed frame's area has been taken, so the status reaches the registers once per frame.
+- Every delayed frame of an enabled early-closed frame counts one late sweep (Late sweeps), so EVENTS counts one per frame from the first short frame and IRQ_STATUS[1] is set with the next copy. The copy after an early close runs when the closed frame's area has been taken, so the status reaches the registers once per frame. From release 1.3 the count is decided at the later of the delayed SOF and the close, at every phase.
 - Since no sweep runs for a frame that closed early, no sweep reads the history or output records of the tile rows that the short frames never complete. Those rows keep their gains and integrators. Every sweep is of a frame that reached its counted end and so completed every used row.
 - When software writes the source's height into ACTIVE, the copy after the next early close applies at the following look-ahead SOF. That frame M reaches its counted end. The delayed frame in progress still carries the old height, and once it has taken M's height in lines with the look-ahead side closed, M's sweep runs beside it. With a blanking of VBLANK_MIN, delayed frame M then takes M's token, so correct pairing returns at the second look-ahead frame after the write, and EVENTS stops counting.
 
@@ -329,6 +354,15 @@ The offset is measured as the mean register clock arrival less the mean SRAM clo
 
 The clock tree builds the register trees without the macros and hangs the SRAMs on a branch of their own from a tap beside the clock port. Buffers then go ahead of the register trees' root, one at a time, until both offsets are met with 0.04 ns to spare. The trim estimates the tree's wires with Metal4's resistance and capacitance, because the platform's figure for clock wires put the offset 0.10 ns above the extracted one at both corners (runs/ record 20). The fast figure binds, and on the routed layout of run 21 the offset is 1.068 ns at the slow corner and 0.455 ns at the fast one (``make layout-targets``, ``make clocks``).
 
+Stepping B
+----------
+
+Stepping B is a timing ECO on stepping A's routed database for the long-life grade. It raises the hold uncertainty from 40 to 60 ps and keeps every pin's transition within the SDC's 0.9 ns limit at the slow corner.
+
+The 0.9 ns limit bounds the range over which the library's tables were characterized. Sign-off extracts the layout with the flow's own rules, which lie about 11% from nominal, and a chip's final extraction with the foundry's rules can read a few percent more load on a long net. From release 1.3 we keep 5% of the limit in hand for that difference, so stepping B's worst transition must stay at or below 0.85 ns on sign-off's slow parasitics. ``make transition-b13`` holds that target, and fails on stepping B at 1.2 (0.8957 ns at ``rebuffer12198/A``).
+
+The repair that meets it runs on the routed layout, extracted as sign-off extracts it (the PDK's cut resistances, and the slow corner's capacitance scaled by 1.12), and mends every pin over 0.80 ns, 11% under the limit. The 0.05 ns between the repair's aim and the target covers the nets that the repair changes, which are routed again after it. Up to release 1.2 the repair ran only on global-route estimates with 25% in hand. That did not hold at ``rebuffer12198/A``, whose input net runs 1,379 um around the SRAM column at x = 1,171 um where its Steiner estimate is about 400 um. An ``sg13g2_inv_2`` drives it, and sign-off reads 0.27 pF on it against 0.18 pF at the placement estimate.
+
 Size
 ----
 
@@ -366,7 +400,7 @@ In short_vblank the model is followed in several copies. At each delayed SOF aft
 
 vblank_zero runs on a 20 x 3 raster of two 16 x 4 tiles, where a frame lasts 30 cycles and the sweep beside it ends near its last beat. Each step sends three frames. The first one's period ends with no idle cycle, so delayed frame A reuses the previous half and its sweep runs beside A. A's last beat waits a number of idle cycles (the stretch), and delayed frame B follows after the gap. Every gap of 0 to 8 cycles and every blanking of short_vblank runs with every stretch of 0 to 16 cycles, which gives 204 steps. B either takes the new token or reuses A's half and counts a second late sweep, which EVENTS tells apart. Besides the copies of short_vblank, the bench follows a copy in which the sweep that would start at A's close waits for the sweep beside A, and is replaced at the next look-ahead close. The run fails unless every gap of 4 cycles or fewer shows both outcomes. On release 1.1 the outcome changes where the gap and the stretch add up to 10 cycles.
 
-early_close uses a single model that takes every new token, and EVENTS must count exactly one late sweep in each case:
+early_close uses a single model that takes every new token, and EVENTS is read after every frame, where the late-sweep rule gives one expected count for each:
 
 ==========================  ==========================================================================
 case                        stimulus
@@ -377,11 +411,17 @@ three in a row              three delayed frames, each three lines short of the 
 three with ENABLE cleared   the same, with ENABLE written 0 while the first short frame is open
 ==========================  ==========================================================================
 
-After each case the core must report bypass, once ENABLE is cleared where it is still set. ``+test=pairing +then=early_close`` runs both tests in one simulation.
+After each case the core must report bypass, once ENABLE is cleared where it is still set. From release 1.3 early_close also sends a full look-ahead frame N, a one-line frame N + 1 that N + 2's SOF closes early, and N + 2 followed by a blanking of 8 cycles, so that delayed frame N + 1 takes N's untaken token while N + 2's sweep is pending. ``+test=pairing +then=early_close`` runs both tests in one simulation.
+
+Release 1.3's bench checks EVENTS through the register bus after every frame in pairing, early_close, vblank_zero and short_source, against the count that the late-sweep rule gives for that frame. It adds these cases to those runs:
+
+- pairing expects the counts of the rule for its dropped and repeated frames, its core reset and its tile size change, and adds a dropped copy, a copy repeated in place of the next, two delayed copies inside the first look-ahead frame after a core reset (the first cut by the second, which ends at its one-line counted end before that frame closes), and a delayed stream that pauses while three look-ahead frames open, so that the window drops the oldest and a later token pairs.
+- vblank_zero tells the outcome of each step from the corrected beats (own token, an older token or a reused half), expects one count for an own token and two otherwise, and checks every count modulo 256, and the walk passes 0xFF.
+- short_source adds a delayed SOF while its own sweep still runs after a later one-line frame closed early, one line late, one cycle late and on the early close's own beat; a delayed-only short source for eight frames at offset 0 and eight at 32 cycles; ENABLE cleared and set again inside the both-short episode at its walked offsets, where the bench follows the outcomes of the disabled frames' window; and, after each episode, a delayed SOF in the idle cycle that follows a look-ahead SOF that closed a frame early, the one phase in which a frame that closed early could be swept beside a delayed frame.
 
 short_source runs one sustained episode three times: at 16 x 4 tiles with 8 source lines of a 12-line programme, at 16 x 64 tiles (the tile height of 1080p) with 100 lines of a 128-line programme 32 pixels wide, and at 16 x 4 tiles for 64 frames with a stale row. In each episode the delayed SOF steps every frame through one line early, one cycle early, the look-ahead SOF's beat, one cycle late and one line late, twice. Software then writes the source's height into ACTIVE, and the bench checks every corrected beat against the model and EVENTS after every frame. The late count must grow by one per episode frame and stop from delayed frame M on. In the recovery, the delayed frame beside M runs one line behind the look-ahead stream at 16 x 4 tiles and one line ahead at 16 x 64, so both ways in which the sweep finds that frame past M's height are taken. In the stale-row episode only row 2 of the 12-line grid is flagged before the episode, with an area under AREA_LIMIT, and rows 0 and 1 then flash with a violation at TRIM_STEP 0xFF for 64 frames at one cycle late, the phase where release 1.1 swept every frame. In bypass the bench then reads row 2's gain words and output records, which must be 0x8000_8000 with a zero integrator. Two more phases drive the order of beats in one cycle: full look-ahead frames with delayed frames three lines short, whose next delayed SOF falls on the look-ahead counted end, on the next look-ahead SOF, and one cycle after it with and without a look-ahead beat in that cycle; and a sweep still running at a delayed SOF after a later one-line look-ahead frame has closed early, where the bench follows both outcomes and reads EVENTS inside the next frame.
 
-The table gives release 1.2's testbench. In release 1.0, vblank_zero was short_vblank with no idle cycle in its third short blanking, and early_close did not exist. short_source is new in release 1.2. The sign-off bench takes at most twelve runs. Release 1.0's sign-off runs every test of its own bench except vblank_zero. Release 1.1's runs vblank_zero in place of short_vblank, whose blankings it contains, and early_close after pairing in one run (``+test=pairing +then=early_close``). Release 1.2's runs the same twelve, with short_source after reset_fs in one run (``+test=reset_fs +then=short_source``).
+The table gives release 1.3's testbench. In release 1.0, vblank_zero was short_vblank with no idle cycle in its third short blanking, and early_close did not exist. short_source is new in release 1.2. The sign-off bench takes at most twelve runs. Release 1.0's sign-off runs every test of its own bench except vblank_zero. Release 1.1's runs vblank_zero in place of short_vblank, whose blankings it contains, and early_close after pairing in one run (``+test=pairing +then=early_close``). Release 1.2's runs the same twelve, with short_source after reset_fs in one run (``+test=reset_fs +then=short_source``), and release 1.3's the same twelve again.
 
 Release 1.0's misses
 ~~~~~~~~~~~~~~~~~~~~
@@ -399,11 +439,32 @@ Release 1.1 fails short_source in both simulators (release 1.2's testbench and m
 - In the recovery at 16 x 4 tiles the delayed frames M - 1, M and M + 1 differ in 166, 192 and 176 beats, and pairing returns only at M + 2. At 16 x 64 tiles the late count keeps growing after M.
 - In the stale-row episode the row's gain words read 0x0040_0000 and its integrators 0xC000 (the floor of -16384), where 0x8000_8000 and 0 are due.
 
+Release 1.2's misses
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 fails pairing, early_close, vblank_zero and short_source in release 1.3's bench (release 1.3's testbench and model on release 1.2's RTL, run 35). Each first fails on a count, since the two releases correct the video alike. The first miss of each run:
+
+==============  ==================================================================================
+run             first miss on release 1.2
+==============  ==================================================================================
+pairing         EVENTS 0x0003 where the model reads 0x0103, after the first dropped copy
+early_close     EVENTS 0x0103 where the model reads 0x0203, in the case after a sweep beside the
+                closing frame, where a delayed frame takes an older token
+vblank_zero     B took an older token, so two late sweeps are due over the step, and one is counted
+short_source    EVENTS 0x0503 where the model reads 0x0403, after delayed frame 10 at 32 cycles
+                past the early close
+==============  ==================================================================================
+
 Open cases
 ~~~~~~~~~~
 
 - The sweep beside a delayed frame that has passed the pending frame's height is judged by the model at that frame's line end or at the look-ahead close, and by the RTL in every cycle, one cycle later. They differ only when a look-ahead SOF falls in that cycle, which a blanking of VBLANK_MIN rules out. No run drives it.
-- When only the delayed stream falls short (delayed frames that close early while their look-ahead frames reach their counted end), each sweep runs beside the next delayed frame, which then carries the previous frame's gains. EVENTS counts one late sweep for the first such frame only, as in release 1.1, and early_close expects exactly that. The rule that every frame without its own gains counts is kept for a source shorter than ACTIVE_HEIGHT on both streams.
+- A look-ahead frame that both opens and ends on one beat (a single beat of two pixels) while it closes a frame early, with a waiting delayed frame and a delayed SOF in that cycle, would decide two frames in one cycle. The RTL counts one and the model two. ACTIVE_WIDTH of 2 pixels and ACTIVE_HEIGHT of 1 are needed, and no run drives it.
+
+Mutants of the late-sweep change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pairing-mutants-13`` runs hand-made mutants of release 1.3's frame controller through short_source, early_close, vblank_zero, pairing and raster, and each must fail at least one of them. Four are release 1.2's mutants drawn again: the early-close mark stuck at 0, no sweep beside a frame past the pending height, the early close taken after the delayed SOF, and the quiet look-ahead side judged by its register alone. Two of release 1.2's six are gone, because the late-sweep rule removes their logic: the count at an early close (the count is now decided at the later event) and the running sweep's exception (a delayed frame whose own sweep still runs now always counts). The new logic has eight: no unpairing of a waiting frame, no later-token pairing, no waiting for the close, the sweep's stamp taken without the open frame, the newest frame's enable for every pair, unity ignored for a disabled frame at the SOF and at the close, and no three-frame window.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -424,6 +485,7 @@ release           commit      change
 1.0               c15b345     first release, both steppings signed off in run 23
 1.1               0d54926     the first cell's corners follow the writes to word 0 of gain banks 0 and 1
 1.2               fb1410c     a source shorter than ACTIVE_HEIGHT freezes the gains and counts a late sweep per frame
+1.3               (below)     one late-sweep count per delayed frame, decided in frame order; stepping B's transition target
 ================  ==========  ==================================================================
 
 Release 1.1 changes the interpolator and the gain memory wrapper only. Every port, register, latency and pipeline stage is as in release 1.0. The reason was vblank_zero, which failed on release 1.0 in both simulators in ``make bench`` (run 23's checkout), and the trace of run 25, which showed the cause (verification, release 1.0's misses). The change is ``eco/release_1.1.patch`` on release 1.0's RTL and testbench, and both steppings were changed by a functional ECO on release 1.0's routed databases (run 26).
@@ -433,3 +495,8 @@ In release 1.1 the registers of the first cell's corners take each write to word
 Release 1.2 changes the frame controller only. Every port, register, latency and pipeline stage is as in release 1.1. The reason was short_source, which failed on release 1.1's RTL (release 1.1's misses above): under a sustained short source release 1.1 swept at one phase of the two streams, correcting each delayed frame with the previous frame's gains and counting no late sweep, froze the gains at the others, and after ACTIVE was written returned to correct pairing two frames late, or not within the test, depending on the phase. The change is ``eco/release_1.2.patch`` on release 1.1's RTL, testbench and model, and both steppings were changed by a functional ECO on release 1.1's routed databases.
 
 In release 1.2 the controller keeps a register of whether the pending sweep's frame closed early, and never starts that sweep beside a delayed frame. It counts one late sweep at each early close of an enabled frame and none for that frame at a delayed SOF. It takes a look-ahead beat ahead of a delayed beat of the same cycle, as the model does. It also starts the pending sweep beside a delayed frame that has taken the pending frame's height in lines while the look-ahead side is closed, which brings correct pairing back after ACTIVE is lowered.
+
+Release 1.3 changes the frame controller's late-sweep count only. Every port, register, latency and pipeline stage is as in release 1.2, and so is the corrected video. The reason was release 1.3's bench, which release 1.2 fails (release 1.2's misses above): release 1.2 counted a late sweep at a delayed SOF that found no token, or at an early close, so a frame that took an older token counted nothing, a delayed-only short source counted its first frame only, and a disabled frame corrected with stale gains was not counted. The change is ``eco/release_1.3.patch`` on release 1.2's RTL, testbench and model, and stepping A was changed by a functional ECO on release 1.2's routed database. Stepping B at 1.3 is stepping B's timing ECO with the transition repair of the Stepping B section, on stepping A at 1.3.
+
+In release 1.3 the controller keeps the number of look-ahead frames that wait for their delayed SOF (two bits), a flag for a delayed frame that opened before its look-ahead frame closed, the enables of the two look-ahead frames before the newest, and the stamp of the pending sweep's frame and of the token (three bits each), eleven registers in all. It decides each delayed frame's late sweep once, as Late sweeps gives.
+

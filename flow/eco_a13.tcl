@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/settings_a13.tcl
 source flow/corners.tcl
 source flow/timing.tcl
+source flow/eco_steps.tcl
 
 read_db $start/final.odb
 set ::clock_tree_built 1
@@ -15,10 +16,7 @@ report_corners start
 set block [ord::get_db_block]
 set db [ord::get_db]
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [placement_snapshot]
 
 # REGISTERS
 # Registers pair with the RTL's by the names that synthesis gave them.
@@ -347,20 +345,7 @@ foreach inst $kept_cells {
 }
 
 # LEGALIZATION
-# Cells that kept their master are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[[$inst getMaster] getName] eq [lindex [dict get $before $name] 2]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $before
 
 # CHAINS AFTER
 # Each chain is walked from its head through the scan inputs, across the buffers and
@@ -483,54 +468,21 @@ report_corners repaired
 report_hold_buffers repaired
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer \
-  -output_drc $results/route_drc.rpt -or_seed 0 -verbose 1
-if {[check_antennas -report_file $results/route_antenna.rpt] > 0} {
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_placement
-  detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer \
-    -output_drc $results/route_drc.rpt -or_seed 0 -verbose 1
-  check_antennas -report_file $results/route_antenna.rpt
-}
+route_changed
 
 # FILL
 filler_placement $fill_cells
 global_connect
 
 # SETUP ON SIGN-OFF'S PARASITICS
-# Sign-off extracts with the PDK's cut resistances and scales the capacitance by 1.12 at
-# the slow corner and 0.88 at the fast one. The flow's own extraction read the late
-# count's path 0.15 ns better than sign-off, so the routed layout is timed as sign-off
-# times it, and setup is repaired again on the changed nets when it is short.
+# The flow's own extraction read the late count's path 0.15 ns better than sign-off, so
+# the routed layout is timed as sign-off times it, and setup is repaired again on the
+# changed nets when it is short.
 define_process_corner -ext_model_index 0 X
-proc signoff_parasitics {label} {
-  global signoff_cut_ohms platform results
-  foreach {layer ohms} $signoff_cut_ohms {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $results/signoff_like.spef
-  set in [open $results/signoff_like.spef]
-  set text [read $in]
-  close $in
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-      error "eco: no capacitance unit in $results/signoff_like.spef"
-    }
-    set out [open $results/signoff_$corner.spef w]
-    puts -nonewline $out $scaled
-    close $out
-    read_spef -corner $corner $results/signoff_$corner.spef
-  }
-  report_corners $label
-  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
-}
-
-set routed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set routed_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-if {[signoff_parasitics routed] < $routed_setup_margin} {
+signoff_parasitics routed
+set rerouted_again 0
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $routed_setup_margin} {
+  set routed_before [placement_snapshot]
   remove_fillers
   global_route -start_incremental
   set_dont_touch [get_nets *]
@@ -543,73 +495,16 @@ if {[signoff_parasitics routed] < $routed_setup_margin} {
   foreach inst $kept_cells {
     $inst setDoNotTouch 0
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[[$inst getMaster] getName] eq [lindex [dict get $routed_before $name] 2]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set retouched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} continue
-    if {[dict exists $routed_before $name] && [dict get $routed_before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set retouched [$net getName] $net
-    }
-  }
-  foreach net [dict values $retouched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "repair: [dict size $retouched] nets rerouted after the routed repair"
+  legalize_changed $routed_before
+  set rerouted_again [unwire_changed $routed_before]
+  puts "repair: $rerouted_again nets rerouted after the routed repair"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer \
-    -output_drc $results/route_drc.rpt -or_seed 0 -verbose 1
-  if {[check_antennas -report_file $results/route_antenna.rpt] > 0} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_placement
-    detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer \
-      -output_drc $results/route_drc.rpt -or_seed 0 -verbose 1
-    check_antennas -report_file $results/route_antenna.rpt
-  }
+  route_changed
   filler_placement $fill_cells
   global_connect
   signoff_parasitics rerouted
 }
-
-# SUMMARY AGAINST RELEASE 1.2
-set added 0
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} continue
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[list {*}[$inst getLocation]] ne [lrange [dict get $before $name] 0 1]} {
-    incr moved
-  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 2]} {
-    incr resized
-  }
-}
-set moved_percent [expr {100.0 * $moved / $start_count}]
-puts [format "eco: overall %d cells added, %d removed, %d moved (%.2f%% of %d), %d resized" \
-  $added $removed $moved $moved_percent $start_count $resized]
-if {$moved_percent > $move_limit_percent} {
-  error [format "eco: %.2f%% of the instances moved, limit %.1f%%" $moved_percent $move_limit_percent]
-}
+eco_summary $before $removed [expr {[dict size $touched] + $rerouted_again}] $move_limit_percent
 
 check_placement
 check_antennas -report_file $results/final_antenna.rpt
