@@ -50,6 +50,11 @@ proc mark {args} {
 }
 
 # New registers are scan flops on the old names, each with a tie cell for its unused reset.
+# The database keeps a bus bit's brackets escaped, as the netlist reader wrote them, and
+# the extracted parasitics only match names in that form.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
 set scan_of [dict create sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
 set place [[flop $register_anchor] getLocation]
 set new_flops {}
@@ -58,19 +63,19 @@ set reconnected 0
 foreach entry $eco_registers {
   lassign $entry register instance master data
   if {[dict exists $flops $register]} continue
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_of $master]] $instance]
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_of $master]] [db_name $instance]]
   $inst setLocation {*}$place
   $inst setPlacementStatus PLACED
   lappend added_cells $inst
   lappend new_flops $inst
-  set q [odb::dbNet_create $block $register]
+  set q [odb::dbNet_create $block [db_name $register]]
   [$inst findITerm Q] connect $q
   mark $q
-  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${instance}_tie]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] [db_name ${instance}_tie]]
   $tie setLocation {*}$place
   $tie setPlacementStatus PLACED
   lappend added_cells $tie
-  set tie_net [odb::dbNet_create $block ${register}_tie]
+  set tie_net [odb::dbNet_create $block [db_name ${register}_tie]]
   [$tie findITerm L_HI] connect $tie_net
   [$inst findITerm RESET_B] connect $tie_net
   mark $tie_net
