@@ -89,17 +89,19 @@ proc signoff_parasitics {label} {
 }
 
 # SUMMARY
-# The counts against the start, over every step of the ECO.
+# The counts against the start, over every step of the ECO. Antenna diodes are left out,
+# as sign-off counts them apart from the added cells.
 proc eco_summary {snapshot removed rerouted limit_percent} {
-  global fill_cells
+  global fill_cells antenna_diode
   set added 0
   set moved 0
   set resized 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} continue
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $fill_cells $master] >= 0} continue
     if {![dict exists $snapshot $name]} {
-      incr added
+      if {$master ne $antenna_diode} { incr added }
     } elseif {[list {*}[$inst getLocation]] ne [lrange [dict get $snapshot $name] 0 1]} {
       incr moved
     } elseif {[[$inst getMaster] getName] ne [lindex [dict get $snapshot $name] 2]} {
