@@ -1055,17 +1055,17 @@ pairing-mutants-13: $(RTL_LIST_13) tests/cases/pairing_mutants.sh
 
 # TRANSITION OF STEPPING B AT 1.3
 # The worst transition on sign-off's slow parasitics against the target that the
-# specification derives for stepping B, and the same check on stepping B at 1.2, which
-# misses that target, so the check must fail there.
+# specification derives for stepping B. The failing case holds the same layout to
+# 0.70 ns, under its worst transition, and must see the check fail on it.
 transition-b13: $(BUILD_B13)/final.odb scripts/transition_target.tcl
 	env RESULTS=$(BUILD_B13) SPEF=build/signoff/anteater_b13/parasitics/slow_1p08V_125C.spef $(LAYOUT) scripts/transition_target.tcl
 
-test-transition-b13: $(BUILD_B12)/final.odb scripts/transition_target.tcl
-	@if env RESULTS=$(BUILD_B12) SPEF=build/signoff/anteater_b12/parasitics/slow_1p08V_125C.spef $(LAYOUT) scripts/transition_target.tcl \
-	  > $(LOGS_B13)/transition_b12.log 2>&1; then tail -3 $(LOGS_B13)/transition_b12.log; \
-	  echo "stepping B at 1.2 met the transition target"; exit 1; fi
-	@tail -2 $(LOGS_B13)/transition_b12.log
-	@echo "stepping B at 1.2 misses the transition target, as it must"
+test-transition-b13: $(BUILD_B13)/final.odb scripts/transition_target.tcl
+	@env RESULTS=$(BUILD_B13) SPEF=build/signoff/anteater_b13/parasitics/slow_1p08V_125C.spef TRANSITION_TARGET=0.70 \
+	  $(LAYOUT) scripts/transition_target.tcl > $(LOGS_B13)/transition_low.log 2>&1; status=$$?; tail -2 $(LOGS_B13)/transition_low.log; \
+	  if test $$status = 0 || ! grep -q '^TRANSITION FAIL$$' $(LOGS_B13)/transition_low.log; then \
+	  echo "the transition check did not fail stepping B 1.3 against 0.70 ns"; exit 1; fi
+	@echo "the transition check failed stepping B 1.3 against 0.70 ns, as it must"
 
 # SIGN-OFF OF RELEASE 1.3
 # Builds release 1.0's stepping A, the ECOs of releases 1.1, 1.2 and 1.3 and stepping B

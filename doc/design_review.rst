@@ -196,4 +196,4 @@ The plan was reviewed against the requirements before any design work, by workin
      - Stepping B's worst transition is 0.897 ns against 0.9 ns at ``rebuffer12198/A``. The repair works on global-route estimates with 25% in hand, and that net routes 1,379 um around an SRAM column.
      - serious
      - Stepping B at 1.3 is also repaired on the routed layout extracted as sign-off extracts it, to 0.80 ns, and held at the 0.85 ns target that the specification derives.
-     - ``make transition-b13`` and its failing case on stepping B 1.2
+     - ``make transition-b13`` and ``test-transition-b13`` (the same layout against 0.70 ns)

@@ -359,7 +359,7 @@ Stepping B
 
 Stepping B is a timing ECO on stepping A's routed database for the long-life grade. It raises the hold uncertainty from 40 to 60 ps and keeps every pin's transition within the SDC's 0.9 ns limit at the slow corner.
 
-The 0.9 ns limit bounds the range over which the library's tables were characterized. Sign-off extracts the layout with the flow's own rules, which lie about 11% from nominal, and a chip's final extraction with the foundry's rules can read a few percent more load on a long net. From release 1.3 we keep 5% of the limit in hand for that difference, so stepping B's worst transition must stay at or below 0.85 ns on sign-off's slow parasitics. ``make transition-b13`` holds that target, and fails on stepping B at 1.2 (0.8957 ns at ``rebuffer12198/A``).
+The 0.9 ns limit bounds the range over which the library's tables were characterized. Sign-off extracts the layout with the flow's own rules, which lie about 11% from nominal, and a chip's final extraction with the foundry's rules can read a few percent more load on a long net. From release 1.3 we keep 5% of the limit in hand for that difference, so stepping B's worst transition must stay at or below 0.85 ns on sign-off's slow parasitics. ``make transition-b13`` holds that target. On stepping B 1.2's sign-off parasitics the same check reads 0.8957 ns at ``rebuffer12198/A`` (run 36), and ``make test-transition-b13`` sees it fail on stepping B 1.3 against a target of 0.70 ns.
 
 The repair that meets it runs on the routed layout, extracted as sign-off extracts it (the PDK's cut resistances, and the slow corner's capacitance scaled by 1.12), and mends every pin over 0.80 ns, 11% under the limit. The 0.05 ns between the repair's aim and the target covers the nets that the repair changes, which are routed again after it. Up to release 1.2 the repair ran only on global-route estimates with 25% in hand. That did not hold at ``rebuffer12198/A``, whose input net runs 1,379 um around the SRAM column at x = 1,171 um where its Steiner estimate is about 400 um. An ``sg13g2_inv_2`` drives it, and sign-off reads 0.27 pF on it against 0.18 pF at the placement estimate.
 

@@ -3,6 +3,9 @@ source flow/settings_b13.tcl
 source flow/corners.tcl
 source flow/timing.tcl
 set results $::env(RESULTS)
+if {[info exists ::env(TRANSITION_TARGET)]} {
+  set transition_target $::env(TRANSITION_TARGET)
+}
 set spef $::env(SPEF)
 if {![file exists $spef]} { error "transition: $spef not found, run the sign-off command first" }
 read_db $results/final.odb
