@@ -1079,22 +1079,27 @@ signoff: $(BUILD_A13)/final.gds $(BUILD_B13)/final.gds $(BUILD_A13)/synth/synth.
 	test $$failed = 0
 
 # HAND-OFF AT 1.3
+# Each folder takes the parasitics and verdict of a sign-off run of its stepping, by
+# default make signoff's; a --release run of the same build serves too.
+SIGNOFF_RUN_A13 ?= build/signoff/anteater_a13
+SIGNOFF_RUN_B13 ?= build/signoff/anteater_b13
+
 handoff-a13: $(BUILD_A13)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
-	$(call handoff,$(BUILD_A13),build/signoff/anteater_a13,constraints/func.sdc,constraints/shift.sdc)
+	$(call handoff,$(BUILD_A13),$(SIGNOFF_RUN_A13),constraints/func.sdc,constraints/shift.sdc)
 	@mkdir -p $(BUILD_A13)/handoff/eco
 	cp flow/eco_a13.tcl flow/eco_steps.tcl flow/settings_a13.tcl $(RELEASE_11_PATCH) $(RELEASE_12_PATCH) $(RELEASE_13_PATCH) \
 	  $(BUILD_A13)/eco_cones.tcl $(BUILD_A13)/scan_chains.txt $(BUILD_A13)/handoff/eco
-	python3 scripts/eco_summary.py $(LOGS_A13)/eco_a13.log build/signoff/anteater_a13/report.json flow/settings_a13.tcl \
+	python3 scripts/eco_summary.py $(LOGS_A13)/eco_a13.log $(SIGNOFF_RUN_A13)/report.json flow/settings_a13.tcl \
 	  $(BUILD_A13)/handoff/eco/eco_summary.txt "stepping A at release 1.3"
-	$(call manifest,$(BUILD_A13),build/signoff/anteater_a13,A)
+	$(call manifest,$(BUILD_A13),$(SIGNOFF_RUN_A13),A)
 
 handoff-b13: $(BUILD_B13)/final.gds flow/handoff.tcl scripts/handoff_manifest.py scripts/eco_summary.py
-	$(call handoff,$(BUILD_B13),build/signoff/anteater_b13,constraints/func_b.sdc,constraints/shift_b.sdc)
+	$(call handoff,$(BUILD_B13),$(SIGNOFF_RUN_B13),constraints/func_b.sdc,constraints/shift_b.sdc)
 	@mkdir -p $(BUILD_B13)/handoff/eco
 	cp flow/eco_b13.tcl flow/eco_steps.tcl flow/settings_b13.tcl $(BUILD_A13)/scan_chains.txt $(BUILD_B13)/handoff/eco
-	python3 scripts/eco_summary.py $(LOGS_B13)/eco_b13.log build/signoff/anteater_b13/report.json flow/settings_b13.tcl \
+	python3 scripts/eco_summary.py $(LOGS_B13)/eco_b13.log $(SIGNOFF_RUN_B13)/report.json flow/settings_b13.tcl \
 	  $(BUILD_B13)/handoff/eco/eco_summary.txt "stepping B at release 1.3"
-	$(call manifest,$(BUILD_B13),build/signoff/anteater_b13,B)
+	$(call manifest,$(BUILD_B13),$(SIGNOFF_RUN_B13),B)
 
 # Release 1.3's folders, after make signoff and make handoff-a13 handoff-b13.
 handoff-records-13:
