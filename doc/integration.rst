@@ -164,22 +164,43 @@ cells added / removed / moved / resized     136 / 41 / 0 / 8           1,168 / 0
 
 The boundary timing moved by at most 0.003 ns against release 1.1 (stepping B's output setup at the slow corner, +1.925 against +1.922 ns), and the worst input and output hold at the fast corner are release 1.1's. Stepping A's worst setup path is now in the new logic (``la_user_q[1]`` to ``u_frame_ctrl.late_count_q[5]``), 0.024 ns below release 1.1's. Stepping B's worst transition reads 0.897 ns against 0.802 ns at 1.1, within its 0.9 ns limit. The chip must take release 1.2's netlist, GDS, abstract, timing views and parasitics, time the block's pins again with the new views, and run its DRC and LVS again with the new GDS. The scan chain list changes (chain 3 is one flop longer), so the chip's test patterns for the block must be made again. Its floorplan, supply straps, feed points and IR budget stay as for release 1.0.
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO of stepping A on release 1.2's routed database, with stepping B's timing ECO run again on it. It changes the frame controller's late-sweep count only (:doc:`interface`, Release 1.3). Each delayed frame now counts one late sweep when it is not corrected with its own look-ahead frame's sweep, whatever the cause, and the count is decided once per frame. The corrected video, ports, registers, latency and the blanking rule are unchanged.
+
+The change adds 377 cells and eleven registers in ``frame_ctrl`` and 208 repair cells, and removes the 77 cells of the old late-count logic. It moves none of release 1.2's 55,425 instances. The new registers are scan flops on clock leaves ``clknet_leaf_0_clk_core``, ``clknet_leaf_1_clk_core`` and ``clknet_leaf_2_clk_core``, three of the few clk_core leaves with fewer than 8 sinks, and sit in chain 4, which grows from 1,088 to 1,099 flops. The tree's cells and places are unchanged. The outline, pin shapes and order, SRAM places and power grid are release 1.2's: sign-off's frozen check holds ports, pins, pin order, outline, clock tree (the eleven new sinks aside), TopMetal1 and TopVia1, and ``make frozen-a13`` compares the SRAMs and the VDD and VSS wiring on every layer. Stepping B at 1.3 is stepping B's timing ECO on stepping A at 1.3 (``flow/eco_b13.tcl``), with a transition repair on the routed layout that holds its worst transition at 0.85 ns or less.
+
+==========================================  =========================  =========================
+figure, release 1.3 (run 37)                stepping A                 stepping B
+==========================================  =========================  =========================
+setup WNS, func, slow / typical / fast      +0.262 / +2.012 / +2.540   +0.279 / +2.011 / +2.540 ns
+hold WNS, func, slow / typical / fast       +0.216 / +0.120 / +0.058   +0.300 / +0.180 / +0.098 ns
+output ports, setup / hold WNS, slow        +1.926 / +0.411 ns         +1.926 / +0.391 ns
+worst transition, slow                      1.176 ns (limit 1.2)       0.771 ns (limit 0.9, target 0.85)
+hold buffers, share of the cell area        577, 0.50%                 1,445, 1.09%
+static IR drop, VDD / VSS                   0.088% / 0.112%            0.092% / 0.111%
+cells added / removed / moved / resized     585 / 77 / 0 / 0           995 / 0 / 40 / 115
+==========================================  =========================  =========================
+
+The boundary timing moved by at most 0.002 ns against release 1.2: the output ports' setup and hold at the slow corner read as in release 1.2 (stepping B's output setup +1.926 against +1.925 ns), and the worst input hold at the fast corner of stepping A reads +0.058 against +0.056 ns. Stepping A's worst setup path is still in the late-count logic (``la_user_q[1]`` to ``u_frame_ctrl.late_count_q[7]``), 0.297 ns below release 1.2's worst. Stepping B's worst transition reads 0.771 ns against 0.897 ns at 1.2. The chip must take release 1.3's netlist, GDS, abstract, timing views and parasitics, time the block's pins again with the new views, and run its DRC and LVS again with the new GDS. The scan chain list changes (chain 4 is eleven flops longer), so the chip's test patterns for the block must be made again. Its floorplan, supply straps, feed points and IR budget stay as for release 1.0. Software must read EVENTS[15:8] with release 1.3's meaning, below.
+
 Software
 ~~~~~~~~
 
-IRQ_STATUS[1] (late sweep) is set with the configuration copy that brings a changed late count. A late sweep now and then follows a blanking that is too short, or a frame that the frame store dropped or repeated, and needs no action. When EVENTS[15:8] grows by one on every frame, the source is shorter than ACTIVE_HEIGHT, or the frame store does not return every frame:
+IRQ_STATUS[1] (late sweep) is set with the configuration copy that brings a changed late count. From release 1.3 EVENTS[15:8] counts every delayed frame that was not corrected with its own look-ahead frame's sweep, one per frame. A late sweep now and then follows a blanking shorter than VBLANK_MIN, or a frame in which ENABLE changed, and needs no action. A frame that the frame store drops is not counted, and one that it repeats in place of the next is corrected with the next frame's gains and not counted, since the block cannot see either. A frame store whose delay grows by a frame makes every later frame count until the streams realign. When EVENTS[15:8] grows by one on every frame, the source is shorter than ACTIVE_HEIGHT (on one stream or both), or the frame store does not return every frame one frame later:
 
 - Measure the source's height (the frame store or the video receiver knows it) and write it into ACTIVE, with TILE if the tile grid must change. The copy takes effect at the second look-ahead frame after the write.
 - Clear IRQ_STATUS[1] and read EVENTS again after two frames. If the count still grows, the frame store is at fault, and the correction should be turned off (ENABLE cleared) until it is fixed, since the gains then stay those of the last sweep before the fault.
 
-During the episode the block attenuates with the gains that it held when the source fell short, and measures no new flash, so the correction is stale until ACTIVE is right.
+During a short-source episode the block attenuates with the gains that it held when the source fell short, and measures no new flash, so the correction is stale until ACTIVE is right.
 
 Hand-off folder
 ---------------
 
 ``make handoff`` builds the folder of stepping A in ``build/anteater/handoff``, and ``make handoff-b`` that of stepping B in ``build/anteater_b/handoff``. Both are run after ``make signoff``, since each takes the parasitics from its stepping's sign-off run (``build/signoff/anteater_full`` and ``build/signoff/anteater_b``) and fails when one is missing. The folder is made anew each time. Every timing view and report is made in a session of its own with only its corner's Liberty and its corner's parasitics loaded, because with several corners loaded the fast view takes the slow delays and hides hold misses at the boundary.
 
-Release 1.0's folders were built at commit c15b345 from a clean checkout, after its ``make signoff``. Release 1.1's are built by ``make handoff-a11`` and ``make handoff-b11`` into ``build/anteater_a11/handoff`` and ``build/anteater_b11/handoff`` from the sign-off runs ``build/signoff/anteater_a11`` and ``anteater_b11``, and were built at commit 0d54926 from run 27's clean checkout. Release 1.2's are built by ``make handoff-a12`` and ``make handoff-b12`` into ``build/anteater_a12/handoff`` and ``build/anteater_b12/handoff``, and were built from run 32's clean checkout. Each of them carries its ECO in ``eco/`` (stepping A also the release's patches, and both at 1.2 the chain list). The manifests, the ECO summaries and the summaries of the timing reports of both releases are kept in ``runs/handoff``.
+Release 1.0's folders were built at commit c15b345 from a clean checkout, after its ``make signoff``. Release 1.1's are built by ``make handoff-a11`` and ``make handoff-b11`` into ``build/anteater_a11/handoff`` and ``build/anteater_b11/handoff`` from the sign-off runs ``build/signoff/anteater_a11`` and ``anteater_b11``, and were built at commit 0d54926 from run 27's clean checkout. Release 1.2's are built by ``make handoff-a12`` and ``make handoff-b12`` into ``build/anteater_a12/handoff`` and ``build/anteater_b12/handoff``, and were built from run 32's clean checkout. Release 1.3's are built by ``make handoff-a13`` and ``make handoff-b13`` into ``build/anteater_a13/handoff`` and ``build/anteater_b13/handoff``, and were built from run 38's ``--release`` runs of run 37's checkout (``SIGNOFF_RUN_A13=build/signoff/release_a13``, ``SIGNOFF_RUN_B13=build/signoff/release_b13``). Each of them carries its ECO in ``eco/`` (stepping A also the release's patches and, at 1.3, the copied cones; both from 1.2 on the chain list; both at 1.3 the shared steps). The manifests, the ECO summaries and the summaries of the timing reports are kept in ``runs/handoff``.
 
 =======================================  ==============================================================
 file                                     content
@@ -194,7 +215,7 @@ file                                     content
 ``anteater_shift.sdc``                   constraints of the scan shift mode, expanded
 ``reports/timing_<mode>_<corner>.rpt``   setup and hold WNS, TNS and violating endpoints, limit violators, clock insertion delay and skew, the SRAM clock offset, and the worst paths of each clock and of the inputs and outputs
 ``reports/model_exceptions_<mode>.txt``  exceptions that the timing views leave out, with the port paths they cover
-``eco/`` (B, and both at 1.1 and 1.2)    ECO script, its settings and ``eco_summary.txt``, the ECO's counts from its log beside the sign-off run's
+``eco/`` (B, and both from 1.1 on)       ECO script, its settings and ``eco_summary.txt``, the ECO's counts from its log beside the sign-off run's
 ``manifest.txt``                         size and sha256 of every file, the commit, the sign-off run and its verdict
 =======================================  ==============================================================
 

@@ -485,7 +485,7 @@ release           commit      change
 1.0               c15b345     first release, both steppings signed off in run 23
 1.1               0d54926     the first cell's corners follow the writes to word 0 of gain banks 0 and 1
 1.2               fb1410c     a source shorter than ACTIVE_HEIGHT freezes the gains and counts a late sweep per frame
-1.3               (below)     one late-sweep count per delayed frame, decided in frame order; stepping B's transition target
+1.3               3cda4a4     one late-sweep count per delayed frame, decided in frame order; stepping B's transition target
 ================  ==========  ==================================================================
 
 Release 1.1 changes the interpolator and the gain memory wrapper only. Every port, register, latency and pipeline stage is as in release 1.0. The reason was vblank_zero, which failed on release 1.0 in both simulators in ``make bench`` (run 23's checkout), and the trace of run 25, which showed the cause (verification, release 1.0's misses). The change is ``eco/release_1.1.patch`` on release 1.0's RTL and testbench, and both steppings were changed by a functional ECO on release 1.0's routed databases (run 26).

@@ -44,6 +44,21 @@ anteater_a12,setup_slack_ns,0.558744
 anteater_a12,synth_cells,43707
 anteater_a12,timed_endpoints,44134
 anteater_a12,wire_length_um,4.23729e+06
+anteater_a13,bench_cycles,120895
+anteater_a13,bench_pixels_per_cycle,2
+anteater_a13,cell_area_um2,1.05249e+06
+anteater_a13,core_area_um2,3.5138e+06
+anteater_a13,die_area_um2,3.5716e+06
+anteater_a13,excepted_endpoints,3358
+anteater_a13,exceptions,24
+anteater_a13,hold_slack_ns,0.057654
+anteater_a13,max_delays_ns,35.142
+anteater_a13,period_ns,7.142
+anteater_a13,power_mw,83.7995
+anteater_a13,setup_slack_ns,0.262299
+anteater_a13,synth_cells,43821
+anteater_a13,timed_endpoints,44178
+anteater_a13,wire_length_um,4.27065e+06
 anteater_b,bench_cycles,120895
 anteater_b,bench_pixels_per_cycle,2
 anteater_b,cell_area_um2,1.05257e+06
@@ -89,3 +104,18 @@ anteater_b12,setup_slack_ns,0.627026
 anteater_b12,synth_cells,43707
 anteater_b12,timed_endpoints,44134
 anteater_b12,wire_length_um,4.24383e+06
+anteater_b13,bench_cycles,120895
+anteater_b13,bench_pixels_per_cycle,2
+anteater_b13,cell_area_um2,1.05998e+06
+anteater_b13,core_area_um2,3.5138e+06
+anteater_b13,die_area_um2,3.5716e+06
+anteater_b13,excepted_endpoints,3358
+anteater_b13,exceptions,24
+anteater_b13,hold_slack_ns,0.098353
+anteater_b13,max_delays_ns,35.142
+anteater_b13,period_ns,7.142
+anteater_b13,power_mw,83.851
+anteater_b13,setup_slack_ns,0.279242
+anteater_b13,synth_cells,43821
+anteater_b13,timed_endpoints,44178
+anteater_b13,wire_length_um,4.27373e+06

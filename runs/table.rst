@@ -403,5 +403,60 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0, 0 over 862 rules
      -
      - :doc:`32_release_12`
+   * - 35
+     - release 1.3's bench and model on release 1.2's RTL (pairing, early_close, vblank_zero, short_source)
+     - simulation
+     -
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     - :doc:`35_late_sweeps_12`
+   * - 36
+     - release 1.3's functional ECO on stepping A 1.2 (nine attempts), stepping B on it, slack trials with ``--only``
+     - sign-off
+     -
+     - A +0.262, B +0.279 (``--only``)
+     - 0
+     - A +0.058, B +0.098 at 60 ps (``--only``)
+     - not recorded
+     - not run
+     - not recorded
+     - :doc:`36_eco_13`
+   * - 37
+     - ``make signoff`` of release 1.3 from a clean clone of commit 3cda4a4
+     - sign-off
+     -
+     - A +0.262, B +0.279
+     - 0
+     - A +0.058, B +0.098 at 60 ps
+     - not recorded
+     - 0, 0
+     - A 1,052,494, B 1,059,976
+     - :doc:`37_release_13`
+   * - 38
+     - ``signoff run --release`` of both release 1.3 configurations on run 37's build at 1ed96dd
+     - sign-off
+     -
+     - A +0.262, B +0.279
+     - 0
+     - A +0.058, B +0.098 at 60 ps
+     - not recorded
+     - 0, 0
+     - A 1,052,494, B 1,059,976
+     - :doc:`37_release_13`
+   * - 39
+     - the kit's extra DRC rules on both release 1.3 GDS files, ``--only drc``
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     - 0, 0 over 862 rules
+     -
+     - :doc:`37_release_13`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
