@@ -85,6 +85,6 @@ The own checks of run 37 all passed, and each test case failed as it must::
 
 Run 39 ran ``signoff/anteater_extra_drc.toml`` with ``-D results=`` each release 1.3 folder of run 37's checkout and ``--only drc``, in the background beside run 37 and run 38: 862 rules and 0 markers on each, 5,738 s for stepping A and 5,834 s for stepping B (``runs/excerpts/39_extra_drc_a13.txt`` and ``_b13.txt``). It read the GDS files that run 37 merged. The merge after the ECOs were run again wrote the same layout from the same DEFs with new bytes, and run 38's own DRC (590 rules) and LVS read those.
 
-CI from a fresh clone of 3cda4a4 with an empty HOME (``.ci/run``, which runs ``make ci``) printed ``ci: 12 passed, 0 failed`` in 529 s. It ran the function checks on release 1.0's RTL and on RTL 1.3.
+CI from a fresh clone of 3cda4a4 with an empty HOME (``.ci/run``, which runs ``make ci``) printed ``ci: 12 passed, 0 failed`` in 529 s. It ran the function checks on release 1.0's RTL and on RTL 1.3. The same from a fresh clone of 58b299c, the records' commit, printed ``ci: 12 passed, 0 failed`` in 560 s.
 
 Left unchecked, as the command's notes say: density, the inside of the SRAM macros, the shift mode in the crossing search, glitch power, and the scan outputs in the equivalence runs (compared with ``scan_en`` at 0). 622 of 32,761 compare points of the RTL check rest on 20,000 random cycles (620 of 32,728 in release 1.2). The sign-off's mutant draw leaves survivors 16 and 94, as in releases 1.0 to 1.2.
