@@ -9,12 +9,69 @@ LOGS := $(BUILD)/logs
 BUILD_B := $(BUILD)_b
 STAMPS_B := $(BUILD_B)/stamps
 LOGS_B := $(BUILD_B)/logs
-RTL_LIST ?= rtl/files.f
+RTL_LIST ?= $(RTL_LIST_10)
 LAYOUT_THREADS ?= 8
 SYNTH_THREADS ?= 4
 SIGNOFF_THREADS ?= 4
 OPENROAD ?= openroad
 SIGNOFF_CONFIG ?= signoff/anteater.toml
+
+# RELEASE COPIES
+# The main line holds stepping C's RTL with release 1.3's testbench and model. Each
+# earlier release's sources are a copy of the main line with the later releases' patches
+# in eco/ taken back, newest first. A copy is made beside the last one and replaces it
+# only when its contents differ, so that its dates, and what depends on them, stay.
+RELEASE_10 = build/release_1.0
+RELEASE_11 = build/release_1.1
+RELEASE_12 = build/release_1.2
+RELEASE_13 = build/release_1.3
+RELEASE_11_PATCH = eco/release_1.1.patch
+RELEASE_12_PATCH = eco/release_1.2.patch
+RELEASE_13_PATCH = eco/release_1.3.patch
+RELEASE_20_PATCH = eco/release_2.0.patch
+RTL_LIST_10 = $(RELEASE_10)/rtl/files.f
+RTL_LIST_11 = $(RELEASE_11)/rtl/files.f
+RTL_LIST_12 = $(RELEASE_12)/rtl/files.f
+RTL_LIST_13 = $(RELEASE_13)/rtl/files.f
+BACK_TO_13 = $(wildcard $(RELEASE_20_PATCH))
+BACK_TO_12 = $(BACK_TO_13) $(RELEASE_13_PATCH)
+BACK_TO_11 = $(BACK_TO_12) $(RELEASE_12_PATCH)
+BACK_TO_10 = $(BACK_TO_11) $(RELEASE_11_PATCH)
+
+# Arguments: folder, patches to take back, release.
+define release_copy
+	@rm -rf $(1).new
+	@mkdir -p $(1).new
+	@cp -r rtl tb model $(1).new
+	@for patch in $(2); do patch -s -R -F 0 --no-backup-if-mismatch -p1 -d $(1).new < $$patch || exit 1; done
+	@sed -i 's|^rtl/|$(1)/rtl/|' $(1).new/rtl/files.f
+	@sed -i -e 's|^-f rtl/|-f $(1)/rtl/|' -e 's|^tb/|$(1)/tb/|' -e 's|^model/|$(1)/model/|' \
+	  $(1).new/tb/bench.f $(1).new/tb/xreset/xreset.f
+	@if diff -r -q $(1).new $(1) > /dev/null 2>&1; then rm -rf $(1).new; \
+	else rm -rf $(1); mv $(1).new $(1); echo "release $(3): copy made in $(1)"; fi
+endef
+
+.PHONY: release-10 release-11 release-12 release-13
+
+release-10: $(RTL_LIST_10)
+release-11: $(RTL_LIST_11)
+release-12: $(RTL_LIST_12)
+release-13: $(RTL_LIST_13)
+
+$(RTL_LIST_10): $(BACK_TO_10) FORCE
+	$(call release_copy,$(RELEASE_10),$(BACK_TO_10),1.0)
+
+$(RTL_LIST_11): $(BACK_TO_11) FORCE
+	$(call release_copy,$(RELEASE_11),$(BACK_TO_11),1.1)
+
+$(RTL_LIST_12): $(BACK_TO_12) FORCE
+	$(call release_copy,$(RELEASE_12),$(BACK_TO_12),1.2)
+
+$(RTL_LIST_13): $(BACK_TO_13) FORCE
+	$(call release_copy,$(RELEASE_13),$(BACK_TO_13),1.3)
+
+# The main line's bench runs every test of the locked testbench.
+BENCH_TESTS = $(BENCH_TESTS_13)
 
 export PDK_ROOT FLOW_HOME
 export RESULTS := $(BUILD)
@@ -54,7 +111,7 @@ define run
 endef
 
 # SYNTHESIS
-$(STAMPS)/synth.sum: FORCE
+$(STAMPS)/synth.sum: $(RTL_LIST) FORCE
 	$(call stamp,$(RTL_LIST) $(rtl_files) constraints/func.sdc tools/synth.tcl flow/settings.tcl)
 
 # The synthesis command line names its run record from SYNTH_OUT too.
@@ -124,7 +181,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py flow/layouts.tcl
 # SIGN-OFF
 # A full run takes most of an hour: start it in the background, and use 'make slack'
 # between layouts.
-OWN_CHECKS = xreset test-xreset xreset-netlist test-xreset-response scan-shift test-scan-shift layout-targets test-layout-targets \
+OWN_CHECKS = xreset-10 test-xreset xreset-netlist test-xreset-response scan-shift test-scan-shift layout-targets test-layout-targets \
   test-hold-margin check-floorplan test-check-floorplan test-feed-points
 
 # Release 1.0's two steppings: the command first, then the project's own scripts, each
@@ -394,11 +451,11 @@ picture: $(BUILD)/place.odb
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	signoff run signoff/anteater_c.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
-# The function checks run on release 1.0's RTL and on RTL 1.3.
+# The function checks run on the main line's RTL and on release 1.3's copy.
 # The reset run on the netlist follows place, which synthesizes the design.
 CI_STEPS = function function-a13 xreset test-xreset test-feed-points place xreset-netlist test-xreset-response equivalence \
   check-floorplan test-check-floorplan early
@@ -434,12 +491,9 @@ handoff-records-11:
 	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_A11) $(BUILD_B11)"
 
 # RELEASE 1.1
-# A functional ECO on release 1.0's routed databases. Release 1.0's sources and scripts
-# stay as they are, so make still rebuilds its databases. Release 1.1's RTL and testbench
-# are a copy of release 1.0's with eco/release_1.1.patch applied.
-RELEASE_11 = build/release_1.1
-RELEASE_11_PATCH = eco/release_1.1.patch
-RTL_LIST_11 = $(RELEASE_11)/rtl/files.f
+# A functional ECO on release 1.0's routed databases. Release 1.0's scripts stay as they
+# are, so make still rebuilds its databases. Release 1.1's sources are its copy in
+# $(RELEASE_11), with eco/release_1.1.patch as its change from 1.0.
 BUILD_A11 = build/anteater_a11
 BUILD_B11 = build/anteater_b11
 STAMPS_A11 = $(BUILD_A11)/stamps
@@ -451,20 +505,7 @@ rtl_files_11 = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_L
 .PHONY: signoff-1.1 release-11 synth-a11 eco-a11 gds-a11 eco-b11 gds-b11 bench-11 function-a11 xreset-11 \
   equivalence-a11 frozen-a11 own-checks-a11 own-checks-b11 handoff-a11 handoff-b11 handoff-records-11
 
-release-11: $(RTL_LIST_11)
 
-# The copy is made beside the last one and replaces it only when its contents differ,
-# so that its dates, and what depends on them, stay.
-$(RTL_LIST_11): $(RELEASE_11_PATCH) FORCE
-	@rm -rf $(RELEASE_11).new
-	@mkdir -p $(RELEASE_11).new
-	@cp -r rtl tb $(RELEASE_11).new
-	@patch -s -p1 -d $(RELEASE_11).new < $(RELEASE_11_PATCH)
-	@sed -i 's|^rtl/|$(RELEASE_11)/rtl/|' $(RELEASE_11).new/rtl/files.f
-	@sed -i -e 's|^-f rtl/|-f $(RELEASE_11)/rtl/|' -e 's|^tb/|$(RELEASE_11)/tb/|' \
-	  $(RELEASE_11).new/tb/bench.f $(RELEASE_11).new/tb/xreset/xreset.f
-	@if diff -r -q $(RELEASE_11).new $(RELEASE_11) > /dev/null 2>&1; then rm -rf $(RELEASE_11).new; \
-	else rm -rf $(RELEASE_11); mv $(RELEASE_11).new $(RELEASE_11); echo "release 1.1: copy made in $(RELEASE_11)"; fi
 
 # SYNTHESIS OF RTL 1.1
 # The reference for the proofs of both steppings' netlists. Stepping A's layout keeps
@@ -530,7 +571,10 @@ BENCH_TESTS_11 = workload duty reset_core reset_fab reset_fs reset_min pairing s
 
 bench-11: $(RTL_LIST_11)
 	@$(MAKE) --no-print-directory bench BENCH_LIST=$(RELEASE_11)/tb/bench.f BENCH_DIR=build/bench_1.1 \
-	  BENCH_TESTS="$(BENCH_TESTS_11)" BENCH_SOURCES="$(RELEASE_11)/tb/bench.f $(wildcard $(RELEASE_11)/tb/*.sv) model/anteater_model.sv $(RTL_LIST_11) $(rtl_files_11)"
+	  BENCH_TESTS="$(BENCH_TESTS_11)" BENCH_SOURCES="$(RELEASE_11)/tb/bench.f $(wildcard $(RELEASE_11)/tb/*.sv) $(RELEASE_11)/model/anteater_model.sv $(RTL_LIST_11) $(rtl_files_11)"
+
+xreset-10: $(RTL_LIST_10)
+	@$(MAKE) --no-print-directory xreset XRESET_LIST=$(RELEASE_10)/tb/xreset/xreset.f XRESET_DIR=build/xreset_1.0
 
 xreset-11: $(RTL_LIST_11)
 	@$(MAKE) --no-print-directory xreset XRESET_LIST=$(RELEASE_11)/tb/xreset/xreset.f XRESET_DIR=build/xreset_1.1
@@ -618,13 +662,9 @@ handoff-b11: $(BUILD_B11)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 	$(call manifest,$(BUILD_B11),build/signoff/anteater_b11,B)
 
 # RELEASE 1.2
-# A functional ECO on release 1.1's routed databases. The sources and scripts of releases
-# 1.0 and 1.1 stay as they are, so make still rebuilds both. Release 1.2's RTL, testbench
-# and model are a copy of release 1.0's with eco/release_1.1.patch and then
-# eco/release_1.2.patch applied.
-RELEASE_12 = build/release_1.2
-RELEASE_12_PATCH = eco/release_1.2.patch
-RTL_LIST_12 = $(RELEASE_12)/rtl/files.f
+# A functional ECO on release 1.1's routed databases. The scripts of releases 1.0 and 1.1
+# stay as they are, so make still rebuilds both. Release 1.2's sources are its copy in
+# $(RELEASE_12), with eco/release_1.2.patch as its change from 1.1.
 BUILD_A12 = build/anteater_a12
 BUILD_B12 = build/anteater_b12
 STAMPS_A12 = $(BUILD_A12)/stamps
@@ -637,19 +677,7 @@ rtl_files_12 = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_L
   equivalence-a12 test-equivalence-a12 frozen-a12 own-checks-a12 own-checks-b12 handoff-a12 handoff-b12 \
   handoff-records-12 netlist-changes-12 pairing-mutants
 
-release-12: $(RTL_LIST_12)
 
-$(RTL_LIST_12): $(RELEASE_11_PATCH) $(RELEASE_12_PATCH) FORCE
-	@rm -rf $(RELEASE_12).new
-	@mkdir -p $(RELEASE_12).new
-	@cp -r rtl tb model $(RELEASE_12).new
-	@patch -s -p1 -d $(RELEASE_12).new < $(RELEASE_11_PATCH)
-	@patch -s -p1 -d $(RELEASE_12).new < $(RELEASE_12_PATCH)
-	@sed -i 's|^rtl/|$(RELEASE_12)/rtl/|' $(RELEASE_12).new/rtl/files.f
-	@sed -i -e 's|^-f rtl/|-f $(RELEASE_12)/rtl/|' -e 's|^tb/|$(RELEASE_12)/tb/|' -e 's|^model/|$(RELEASE_12)/model/|' \
-	  $(RELEASE_12).new/tb/bench.f $(RELEASE_12).new/tb/xreset/xreset.f
-	@if diff -r -q $(RELEASE_12).new $(RELEASE_12) > /dev/null 2>&1; then rm -rf $(RELEASE_12).new; \
-	else rm -rf $(RELEASE_12); mv $(RELEASE_12).new $(RELEASE_12); echo "release 1.2: copy made in $(RELEASE_12)"; fi
 
 # SYNTHESIS OF RTL 1.2
 # The reference for the proofs. Stepping A's layout keeps release 1.0's synthesis, changed
@@ -845,11 +873,8 @@ handoff-records-12:
 	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_A12) $(BUILD_B12)"
 
 # RELEASE 1.3
-# A functional ECO on release 1.2's routed database of stepping A. Release 1.3's RTL,
-# testbench and model are release 1.2's copy with eco/release_1.3.patch applied.
-RELEASE_13 = build/release_1.3
-RELEASE_13_PATCH = eco/release_1.3.patch
-RTL_LIST_13 = $(RELEASE_13)/rtl/files.f
+# A functional ECO on release 1.2's routed database of stepping A. Release 1.3's sources
+# are its copy in $(RELEASE_13), with eco/release_1.3.patch as its change from 1.2.
 BUILD_A13 = build/anteater_a13
 BUILD_B13 = build/anteater_b13
 STAMPS_A13 = $(BUILD_A13)/stamps
@@ -864,20 +889,7 @@ ECO_REGISTERS_13 = u_frame_ctrl.late_count_q u_frame_ctrl.unpaired_q u_frame_ctr
   equivalence-a13 test-equivalence-a13 frozen-a13 own-checks-a13 own-checks-b13 handoff-a13 handoff-b13 \
   handoff-records-13 netlist-changes-13 pairing-mutants-13 transition-b13 test-transition-b13
 
-release-13: $(RTL_LIST_13)
 
-$(RTL_LIST_13): $(RELEASE_11_PATCH) $(RELEASE_12_PATCH) $(RELEASE_13_PATCH) FORCE
-	@rm -rf $(RELEASE_13).new
-	@mkdir -p $(RELEASE_13).new
-	@cp -r rtl tb model $(RELEASE_13).new
-	@patch -s -p1 -d $(RELEASE_13).new < $(RELEASE_11_PATCH)
-	@patch -s -p1 -d $(RELEASE_13).new < $(RELEASE_12_PATCH)
-	@patch -s -p1 -d $(RELEASE_13).new < $(RELEASE_13_PATCH)
-	@sed -i 's|^rtl/|$(RELEASE_13)/rtl/|' $(RELEASE_13).new/rtl/files.f
-	@sed -i -e 's|^-f rtl/|-f $(RELEASE_13)/rtl/|' -e 's|^tb/|$(RELEASE_13)/tb/|' -e 's|^model/|$(RELEASE_13)/model/|' \
-	  $(RELEASE_13).new/tb/bench.f $(RELEASE_13).new/tb/xreset/xreset.f
-	@if diff -r -q $(RELEASE_13).new $(RELEASE_13) > /dev/null 2>&1; then rm -rf $(RELEASE_13).new; \
-	else rm -rf $(RELEASE_13); mv $(RELEASE_13).new $(RELEASE_13); echo "release 1.3: copy made in $(RELEASE_13)"; fi
 
 # SYNTHESIS OF RTL 1.3
 # The reference for the proofs, and the source of the changed registers' input cones.
@@ -1126,9 +1138,9 @@ define trace_run
 	@cat $(TRACE_DIR)/$(1)/window.txt
 endef
 
-trace-vblank: $(RTL_LIST_11)
-	$(call trace_run,release_1.0,tb/bench.f,BENCH FAIL)
-	@sed 's|^-f rtl/files.f|-f $(RTL_LIST_11)|' tb/bench.f > $(TRACE_DIR)/bench_rtl_1.1.f
+trace-vblank: $(RTL_LIST_10) $(RTL_LIST_11)
+	$(call trace_run,release_1.0,$(RELEASE_10)/tb/bench.f,BENCH FAIL)
+	@sed 's|^-f $(RTL_LIST_10)|-f $(RTL_LIST_11)|' $(RELEASE_10)/tb/bench.f > $(TRACE_DIR)/bench_rtl_1.1.f
 	$(call trace_run,rtl_1.1,$(TRACE_DIR)/bench_rtl_1.1.f,BENCH PASS)
 
 # MUTANTS OF THE CHANGE

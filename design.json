@@ -75,14 +75,14 @@
       "+test=duty",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=reset_fs",
+      "+test=reset_fs +then=short_source",
       "+test=reset_min",
-      "+test=pairing",
+      "+test=pairing +then=early_close",
       "+test=stamps",
       "+test=tables",
       "+test=raster",
       "+test=random +seed=1",
-      "+test=short_vblank"
+      "+test=vblank_zero"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,7 +62,7 @@
   "bench": {
     "top": "anteater_tb",
     "files": [
-      "model/anteater_model.sv",
+      "build/release_1.1/model/anteater_model.sv",
       "build/release_1.1/tb/anteater_tb_pkg.sv",
       "build/release_1.1/tb/anteater_tb.sv"
     ],
@@ -86,7 +86,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/anteater_model.sv",
+  "model": "build/release_1.1/model/anteater_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

@@ -360,6 +360,10 @@ module anteater
   logic [3:0][15:0]  gain_sweep_gain;
   logic [3:0]        gain_sweep_busy;
   logic [3:0][31:0]  gain_rdata;
+  logic [3:0]        gain_pin_write;
+  logic [3:0][7:0]   gain_pin_address;
+  logic [3:0][31:0]  gain_pin_wdata;
+  logic [3:0][31:0]  gain_pin_wmask;
 
   // INPUT METER
   logic        tile_valid;
@@ -498,6 +502,10 @@ module anteater
     .gain_req       (gain_interp_req),
     .gain_address   (gain_interp_address),
     .gain_rdata     (gain_rdata),
+    .bank_write     (gain_pin_write[1:0]),
+    .bank_address   (gain_pin_address[1:0]),
+    .bank_wdata     (gain_pin_wdata[1:0]),
+    .bank_wmask     (gain_pin_wmask[1:0]),
     .out_valid      (interp_valid),
     .out_data       (interp_data),
     .out_user       (interp_user),
@@ -740,7 +748,11 @@ module anteater
     .addr  (orec_address),
     .wdata (orec_wdata),
     .wmask (orec_wmask),
-    .rdata (orec_rdata)
+    .rdata (orec_rdata),
+    .pin_write (),
+    .pin_addr  (),
+    .pin_wdata (),
+    .pin_wmask ()
   );
 
   // GAIN MEMORIES
@@ -791,7 +803,11 @@ module anteater
     .addr  (gain_address),
     .wdata (gain_wdata),
     .wmask (gain_wmask),
-    .rdata (gain_rdata)
+    .rdata (gain_rdata),
+    .pin_write (gain_pin_write),
+    .pin_addr  (gain_pin_address),
+    .pin_wdata (gain_pin_wdata),
+    .pin_wmask (gain_pin_wmask)
   );
 
 endmodule

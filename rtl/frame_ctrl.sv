@@ -316,8 +316,9 @@ module frame_ctrl
                          | (capture & clear_wait_q);
 
   // DELAYED AND CORRECTED STREAMS
-  logic dv_start;
-  logic dv_open;
+  logic        dv_start;
+  logic        dv_open;
+  logic [10:0] dv_y;
   logic out_start;
   logic out_open;
   logic out_end;
@@ -339,11 +340,11 @@ module frame_ctrl
     .active_width   (dv_geom.active_width),
     .active_height  (dv_geom.active_height),
     .x              (),
-    .y              (),
+    .y              (dv_y),
     .active         (),
     .frame_open     (dv_open),
     .in_raster      (),
-    .frame_end      (),
+    .frame_end      (dv_end),
     .early_close    ()
   );
 
@@ -400,10 +401,10 @@ module frame_ctrl
   logic  units_idle;
 
   // A sweep may also run beside a delayed frame that opened after the pending close and
-  // reads the newest token's half, so delayed frames that never reach their counted end
-  // cannot stop the sweeps. The top arbitrates the output meter's record writes then. It
-  // waits for the new SOF to reach the corrected stream, where the close of the previous
-  // frame sets the trim flag.
+  // reads the newest token's half, when that delayed frame closes early after a short
+  // blanking. The top arbitrates the output meter's record writes then. It waits for the
+  // new SOF to reach the corrected stream, where the close of the previous frame sets the
+  // trim flag.
   // The look-ahead side must then be closed, or have taken only its SOF beat, when the
   // delayed SOF arrives: the sweep then starts within the drain, before the next frame
   // can complete a tile, and reads in raster order faster than its tiles complete.
@@ -411,6 +412,10 @@ module frame_ctrl
   logic  reads_newest;
   logic  la_sof_only_q;
   logic  la_quiet;
+  logic  closed_early_q;   // the pending sweep's frame closed early
+  logic  counted_pending;
+  logic  counted_after;    // the same after this cycle's look-ahead beat
+  logic  dv_past;
 
   assign reads_newest = ~delayed_enable_q | (delayed_half_q == token_half_q);
 
@@ -424,15 +429,38 @@ module frame_ctrl
     end
   end
 
-  assign la_quiet = ~la_open | la_start | la_sof_only_q;
+  // A look-ahead beat is taken ahead of a delayed beat of the same cycle, in both of these.
+  assign la_quiet = ~la_open | la_start | la_end | (la_sof_only_q & ~(la_valid & ~la_ancillary));
+
+  // A frame that closed early is never swept beside a delayed frame. Under a source shorter
+  // than the programmed height the sweep would otherwise correct each delayed frame with
+  // the gains of the frame before it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed_early_q <= 1'b0;
+    end else if (la_close) begin
+      closed_early_q <= la_early;
+    end
+  end
+
+  assign counted_pending = (next_valid_q | close_wait_q) & ~closed_early_q;
+  assign counted_after = la_close ? ~la_early : counted_pending;
+
+  // A delayed frame that carries a taller geometry than the pending frame, as after ACTIVE
+  // is lowered to a short source's height, never reaches its own counted end. Once it has
+  // passed the pending frame's last line with the look-ahead side closed, the sweep runs
+  // beside it, so that correct pairing returns.
+  assign dv_past = dv_open & ~dv_start & (dv_y >= next_geom_q.active_height);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beside_q <= 1'b0;
+    end else if (dv_start) begin
+      beside_q <= counted_after & la_quiet;
     end else if (la_close) begin
       beside_q <= 1'b0;
-    end else if (dv_start) begin
-      beside_q <= (next_valid_q | close_wait_q) & la_quiet;
+    end else if (dv_past & counted_pending & ~la_open) begin
+      beside_q <= 1'b1;
     end
   end
 
@@ -557,7 +585,130 @@ module frame_ctrl
   logic [7:0]  late_count_q;
   logic        late;
 
-  assign late = dv_start & ~token_visible & (next_valid_q | close_wait_q | running_q);
+  // FRAME ORDER
+  // Delayed frame k pairs with look-ahead frame k. Its late sweep is decided once, at the
+  // later of its delayed SOF and its look-ahead frame's close, and counts one unless the
+  // frame takes that frame's token, or that frame is disabled and the delayed frame
+  // passes at unity. unpaired_q counts the look-ahead frames opened and not yet paired
+  // (up to three, the oldest is dropped beyond), waiting_q marks a delayed frame that
+  // opened before its look-ahead frame closed. Tokens carry their frame's stamp, so a
+  // delayed frame that takes a later frame's token pairs with that frame instead.
+  // The pairing is worked out for every queue length at once from early registers, and
+  // the close and the delayed end select among the results last.
+  logic [1:0] unpaired_q;
+  logic       waiting_q;
+  logic [1:0] older_enable_q;     // enable of the two look-ahead frames before look_q's
+  logic [2:0] sweep_tag_q;
+  logic [2:0] token_tag_q;
+  logic       dv_end;
+  logic       la_open_before;
+  logic [2:0] delta;              // token's stamp less the newest look-ahead frame's
+  logic [1:0] queued;             // unpaired frames after this cycle's look-ahead SOF
+  logic       own;
+  logic       skip;
+  logic [1:0] left_skip;
+  logic       pair_enable;
+  logic       late_pair;
+  logic [1:0] unpaired_pair;
+  logic       late_close;
+  logic       waiting_left;
+  logic [1:0] unpaired_next;
+  logic       waiting_next;
+
+  assign la_open_before = (la_open & ~la_start) | la_early;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      older_enable_q <= '0;
+    end else if (la_start) begin
+      older_enable_q <= {older_enable_q[0], look_q.enable};
+    end
+  end
+
+  // The pending frame's stamp follows while no sweep runs, so it holds the running sweep's.
+  // The token takes it in the cycle after the sweep ends, seven cycles before it is visible.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_tag_q <= '0;
+      token_tag_q <= '0;
+    end else begin
+      if (~running_q) begin
+        sweep_tag_q <= stamp_q[2:0] - 3'(la_open_before);
+      end
+      if (token_wait_q == 3'd7) begin
+        token_tag_q <= sweep_tag_q;
+      end
+    end
+  end
+
+  // OLDEST UNPAIRED FRAME
+  // It is queued - 1 frames behind the newest, so the token is ahead of it by
+  // delta + queued - 1: own at zero, a later frame's at one or two.
+  assign delta = token_tag_q - stamp_q[2:0] - 3'(la_start);
+  assign queued = (la_start & (unpaired_q != 2'd3)) ? unpaired_q + 2'd1 : unpaired_q;
+
+  always_comb begin
+    own = 1'b0;
+    skip = 1'b0;
+    left_skip = 2'd0;
+    pair_enable = la_now.enable;
+    case (queued)
+      2'd1: begin
+        own = delta == 3'd0;
+        skip = (delta == 3'd1) | (delta == 3'd2);
+      end
+      2'd2: begin
+        own = delta == 3'd7;
+        skip = (delta == 3'd0) | (delta == 3'd1);
+        pair_enable = la_start ? look_q.enable : older_enable_q[0];
+      end
+      2'd3: begin
+        own = delta == 3'd6;
+        skip = (delta == 3'd7) | (delta == 3'd0);
+        left_skip = {1'b0, delta == 3'd7};
+        pair_enable = la_start ? older_enable_q[0] : older_enable_q[1];
+      end
+      default: ;
+    endcase
+  end
+
+  assign late_pair = ~(take & (own | skip)) & (pair_enable | dv_enable);
+  assign unpaired_pair = (take & skip) ? left_skip : queued - 2'd1;
+
+  // DECISION
+  // A waiting delayed frame is decided at its look-ahead close. One that ends, or meets
+  // another delayed SOF, before that close cannot be that frame's copy, so the frame is
+  // unpaired again. A new delayed SOF then waits for the same close.
+  assign late_close = waiting_q & la_close & (look_q.enable | delayed_enable_q);
+  assign waiting_left = waiting_q & ~la_close;
+
+  always_comb begin
+    late = late_close;
+    unpaired_next = queued;
+    waiting_next = 1'b0;
+    if (waiting_left) begin
+      waiting_next = dv_start | ~dv_end;
+      unpaired_next = {1'b0, dv_end & ~dv_start};
+    end else if (dv_start & (queued != 2'd0)) begin
+      if ((queued == 2'd1) & la_open & ~la_end) begin
+        waiting_next = 1'b1;
+        unpaired_next = 2'd0;
+      end else begin
+        late = late_close | late_pair;
+        unpaired_next = unpaired_pair;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unpaired_q <= '0;
+      waiting_q <= 1'b0;
+    end else begin
+      unpaired_q <= unpaired_next;
+      waiting_q <= waiting_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

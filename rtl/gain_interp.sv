@@ -20,6 +20,12 @@ module gain_interp
   output logic [3:0][7:0]  gain_address,
   input  logic [3:0][31:0] gain_rdata,
 
+  // The pins of gain banks 0 and 1; a write on them lands at the next edge.
+  input  logic [1:0]       bank_write,
+  input  logic [1:0][7:0]  bank_address,
+  input  logic [1:0][31:0] bank_wdata,
+  input  logic [1:0][31:0] bank_wmask,
+
   output logic             out_valid,
   output logic [39:0]      out_data,
   output logic [1:0]       out_user,
@@ -156,7 +162,13 @@ module gain_interp
 
   // FIRST CELL
   // The corners of the first cell are read between frames, so the first two
-  // segments of every top line need no read after the SOF.
+  // segments of every top line need no read after the SOF. A frame may follow
+  // the previous one with no idle cycle, or close early and stay open to the
+  // next SOF, so that no read runs between them; the registers therefore also
+  // take every write to word 0 of banks 0 and 1, under its bit mask, at the
+  // edge where it lands in the macro. The sweep writes only while it is busy,
+  // when no read between frames is issued, so no such read returns a word that
+  // a later write has changed.
   logic [3:0]  preread_stage;
   logic [31:0] first_word0;
   logic [31:0] first_word1;
@@ -168,10 +180,23 @@ module gain_interp
   logic        top_ready;
   logic        start_q;
 
+  logic [1:0]  corner_write;
+
+  assign corner_write[0] = bank_write[0] & (bank_address[0] == 8'd0);
+  assign corner_write[1] = bank_write[1] & (bank_address[1] == 8'd0);
+
   always_ff @(posedge clk) begin
-    if (preread_stage[3]) begin
-      first_word0 <= gain_rdata[0];
-      first_word1 <= gain_rdata[1];
+    for (int i = 0; i < 32; i++) begin
+      if (corner_write[0] && bank_wmask[0][i]) begin
+        first_word0[i] <= bank_wdata[0][i];
+      end else if (preread_stage[3]) begin
+        first_word0[i] <= gain_rdata[0][i];
+      end
+      if (corner_write[1] && bank_wmask[1][i]) begin
+        first_word1[i] <= bank_wdata[1][i];
+      end else if (preread_stage[3]) begin
+        first_word1[i] <= gain_rdata[1][i];
+      end
     end
   end
 

@@ -7,7 +7,12 @@ module sram_256x32 (
   input  logic [7:0]  addr,
   input  logic [31:0] wdata,
   input  logic [31:0] wmask,
-  output logic [31:0] rdata
+  output logic [31:0] rdata,
+  // The pin registers, for a reader that keeps a copy of one word.
+  output logic        pin_write,
+  output logic [7:0]  pin_addr,
+  output logic [31:0] pin_wdata,
+  output logic [31:0] pin_wmask
 );
 
   // A read in cycle t gives rdata after edge t+3, held to the next read, and a write in cycle t lands at edge t+2.
@@ -65,5 +70,11 @@ module sram_256x32 (
   end
 
   assign rdata = rdata_q;
+
+  // A write on these pins lands in the macro at the next edge.
+  assign pin_write = wen_q;
+  assign pin_addr  = addr_q;
+  assign pin_wdata = wdata_q;
+  assign pin_wmask = wmask_q;
 
 endmodule

@@ -61,19 +61,7 @@ anteater_a13,timed_endpoints,44178
 anteater_a13,wire_length_um,4.27065e+06
 anteater_b,bench_cycles,120895
 anteater_b,bench_pixels_per_cycle,2
-anteater_b,cell_area_um2,1.05257e+06
-anteater_b,core_area_um2,3.5138e+06
-anteater_b,die_area_um2,3.5716e+06
-anteater_b,excepted_endpoints,3358
-anteater_b,exceptions,24
-anteater_b,hold_slack_ns,0.0732
-anteater_b,max_delays_ns,35.142
-anteater_b,period_ns,7.142
-anteater_b,power_mw,83.7231
-anteater_b,setup_slack_ns,0.551466
 anteater_b,synth_cells,43203
-anteater_b,timed_endpoints,44130
-anteater_b,wire_length_um,4.18014e+06
 anteater_b11,bench_cycles,120895
 anteater_b11,bench_pixels_per_cycle,2
 anteater_b11,cell_area_um2,1.05478e+06

@@ -1,5 +1,5 @@
 include = ["signoff/anteater.limits.toml", "signoff/anteater_block.toml", "signoff/anteater_feed.toml"]
-design = "design.json"
+design = "eco/design_1.0.json"
 
 # A layout built into another folder is judged with -D results=FOLDER.
 [vars]

@@ -1,5 +1,5 @@
 include = ["signoff/anteater_b.limits.toml", "signoff/anteater_block.toml", "signoff/anteater_feed.toml"]
-design = "design.json"
+design = "eco/design_1.0.json"
 
 # Stepping B is the timing ECO on stepping A's routed database, built into its own folder.
 [vars]

@@ -1,7 +1,7 @@
 # Stepping A's GDS against the kit's extra rules, which the full run leaves out at
 # this size. Run with --only drc.
 include = ["signoff/anteater.limits.toml", "signoff/anteater_block.toml"]
-design = "design.json"
+design = "eco/design_1.0.json"
 
 [vars]
 results = "build/anteater"

@@ -4,7 +4,7 @@ set -u
 copy=build/corner_mutants/$1
 rm -rf $copy
 mkdir -p $copy
-cp -r build/release_1.1/rtl build/release_1.1/tb $copy/
+cp -r build/release_1.1/rtl build/release_1.1/tb build/release_1.1/model $copy/
 sed -i "$2" $copy/rtl/gain_interp.sv
 if cmp -s $copy/rtl/gain_interp.sv build/release_1.1/rtl/gain_interp.sv; then
   echo "$1: the expression changed nothing"
