@@ -458,5 +458,16 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0, 0 over 862 rules
      -
      - :doc:`37_release_13`
+   * - 40
+     - releases 1.0 to 1.3 rebuilt from a fresh clone of 9d07551, after the main line's move; the five routed DEFs equal run 37's byte for byte
+     - route (ECOs)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`40_rebuild_after_move`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
