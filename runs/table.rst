@@ -469,5 +469,16 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      -
      -
      - :doc:`40_rebuild_after_move`
+   * - 41
+     - sign-off's power check alone on stepping A 1.3 of run 40: 83.80 mW on the workload run, 76.30 mW on the duty run, broken down by unit and bank
+     - sign-off (power)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`41_power_13`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
