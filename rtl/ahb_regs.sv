@@ -5,6 +5,7 @@ module ahb_regs
   parameter int TILE_COLUMNS = 30
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
 
   input  logic        hsel,
@@ -101,6 +102,7 @@ module ahb_regs
     .TILE_COLUMNS (TILE_COLUMNS)
   ) u_cfg_derive (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset_n       (reset_n),
     .start         (derive_start),
     .active_width  (active_width),
@@ -306,66 +308,122 @@ module ahb_regs
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       enable <= 1'b0;
+    end else if (write_strobe[REG_CTRL]) begin
+      enable <= hwdata[0];
+    end
+  end
+
+  // One gate per register from ACTIVE to CEILING. The gates also open during the reset,
+  // because a reset held from power-up has no edge of its own.
+  logic [REG_CEILING:REG_ACTIVE] register_clock;
+
+  for (genvar register_index = int'(REG_ACTIVE); register_index <= int'(REG_CEILING); register_index++) begin : g_register
+    clock_gate u_register_gate (
+      .clk     (clk),
+      .enable  (write_strobe[register_index] | ~reset_n),
+      .scan_en (scan_en),
+      .gclk    (register_clock[register_index])
+    );
+  end
+
+  always_ff @(posedge register_clock[REG_ACTIVE] or negedge reset_n) begin
+    if (!reset_n) begin
       active_width <= 11'd1920;
       active_height <= 11'd1080;
+    end else begin
+      active_width <= hwdata[10:0];
+      active_height <= hwdata[26:16];
+    end
+  end
+
+  always_ff @(posedge register_clock[REG_TILE] or negedge reset_n) begin
+    if (!reset_n) begin
       tile_width <= RESET_TILE_WIDTH;
       tile_height <= 8'd64;
+    end else begin
+      tile_width <= hwdata[7:0];
+      tile_height <= hwdata[23:16];
+    end
+  end
+
+  always_ff @(posedge register_clock[REG_STEP] or negedge reset_n) begin
+    if (!reset_n) begin
       step_threshold <= 16'h199A;
+    end else begin
+      step_threshold <= hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[REG_DARK] or negedge reset_n) begin
+    if (!reset_n) begin
       dark_threshold <= 16'hCCCC;
+    end else begin
+      dark_threshold <= hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[REG_WINDOW] or negedge reset_n) begin
+    if (!reset_n) begin
       window_frames <= 7'd60;
       flash_limit <= 3'd6;
+    end else begin
+      window_frames <= hwdata[6:0];
+      flash_limit <= hwdata[10:8];
+    end
+  end
+
+  always_ff @(posedge register_clock[REG_AREA_LIMIT] or negedge reset_n) begin
+    if (!reset_n) begin
       area_limit <= 22'h07_E900;
+    end else begin
+      area_limit <= hwdata[21:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[REG_ATTEN] or negedge reset_n) begin
+    if (!reset_n) begin
       atten_gain <= 16'h4000;
+    end else begin
+      atten_gain <= hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[REG_LOOP] or negedge reset_n) begin
+    if (!reset_n) begin
       gain_shift <= 3'd2;
       trim_step <= 8'h40;
+    end else begin
+      gain_shift <= hwdata[2:0];
+      trim_step <= hwdata[15:8];
+    end
+  end
+
+  always_ff @(posedge register_clock[REG_CEILING] or negedge reset_n) begin
+    if (!reset_n) begin
       out_ceiling <= 16'h6666;
     end else begin
-      if (write_strobe[REG_CTRL]) begin
-        enable <= hwdata[0];
-      end
-      if (write_strobe[REG_ACTIVE]) begin
-        active_width <= hwdata[10:0];
-        active_height <= hwdata[26:16];
-      end
-      if (write_strobe[REG_TILE]) begin
-        tile_width <= hwdata[7:0];
-        tile_height <= hwdata[23:16];
-      end
-      if (write_strobe[REG_STEP]) begin
-        step_threshold <= hwdata[15:0];
-      end
-      if (write_strobe[REG_DARK]) begin
-        dark_threshold <= hwdata[15:0];
-      end
-      if (write_strobe[REG_WINDOW]) begin
-        window_frames <= hwdata[6:0];
-        flash_limit <= hwdata[10:8];
-      end
-      if (write_strobe[REG_AREA_LIMIT]) begin
-        area_limit <= hwdata[21:0];
-      end
-      if (write_strobe[REG_ATTEN]) begin
-        atten_gain <= hwdata[15:0];
-      end
-      if (write_strobe[REG_LOOP]) begin
-        gain_shift <= hwdata[2:0];
-        trim_step <= hwdata[15:8];
-      end
-      if (write_strobe[REG_CEILING]) begin
-        out_ceiling <= hwdata[15:0];
-      end
+      out_ceiling <= hwdata[15:0];
     end
   end
 
   // STATUS FROM THE CORE
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic status_clock;
+
+  clock_gate u_status_gate (
+    .clk     (clk),
+    .enable  (status_valid | ~reset_n),
+    .scan_en (scan_en),
+    .gclk    (status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge reset_n) begin
     if (!reset_n) begin
       violation <= 1'b0;
       frame <= '0;
       flash_area <= '0;
       violation_count <= '0;
       late_count <= '0;
-    end else if (status_valid) begin
+    end else begin
       violation <= status.violation;
       frame <= status.frame;
       flash_area <= status.flash_area;

@@ -94,6 +94,7 @@ module anteater
   // PASS-THROUGH
   fs_pipe u_fs_pipe (
     .clk      (clk_fs),
+    .scan_en  (scan_en),
     .rst_n    (fs_reset_n),
     .fsi_data (fsi_data),
     .fsi_ctrl (fsi_ctrl),
@@ -111,6 +112,13 @@ module anteater
   logic [39:0] dv_data_q;
   logic [1:0]  dv_user_q;
   logic        dv_last_q;
+  logic        la_take;
+  logic        dv_take;
+  logic        la_data_clock;
+  logic        dv_data_clock;
+
+  assign la_take = la_tvalid & la_tready;
+  assign dv_take = dv_tvalid & dv_tready;
 
   // The ready flops take the asynchronous reset so the inputs stop at once.
   always_ff @(posedge clk_core or negedge core_reset_n) begin
@@ -128,18 +136,41 @@ module anteater
       la_valid_q <= 1'b0;
       dv_valid_q <= 1'b0;
     end else begin
-      la_valid_q <= la_tvalid & la_tready;
-      dv_valid_q <= dv_tvalid & dv_tready;
+      la_valid_q <= la_take;
+      dv_valid_q <= dv_take;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    la_data_q <= la_tdata;
     la_user_q <= la_tuser;
     la_last_q <= la_tlast;
-    dv_data_q <= dv_tdata;
     dv_user_q <= dv_tuser;
     dv_last_q <= dv_tlast;
+  end
+
+  // Beat data are read only with their valid, so they load with an accepted beat.
+  // Each enable is one gate from an input port, and the input budget of 3.6 ns on
+  // dv_* still leaves over 2 ns with the gate's early clock.
+  clock_gate u_la_data_gate (
+    .clk     (clk_core),
+    .enable  (la_take),
+    .scan_en (scan_en),
+    .gclk    (la_data_clock)
+  );
+
+  always_ff @(posedge la_data_clock) begin
+    la_data_q <= la_tdata;
+  end
+
+  clock_gate u_dv_data_gate (
+    .clk     (clk_core),
+    .enable  (dv_take),
+    .scan_en (scan_en),
+    .gclk    (dv_data_clock)
+  );
+
+  always_ff @(posedge dv_data_clock) begin
+    dv_data_q <= dv_tdata;
   end
 
   // REGISTER FILE AND BRIDGE
@@ -179,6 +210,7 @@ module anteater
     .TILE_COLUMNS (TILE_COLUMNS)
   ) u_ahb_regs (
     .clk            (clk_fab),
+    .scan_en        (scan_en),
     .reset_n        (fab_reset_n),
     .hsel           (ahb_hsel),
     .haddr          (ahb_haddr),
@@ -209,6 +241,7 @@ module anteater
 
   reg_bridge u_reg_bridge (
     .clk_fab          (clk_fab),
+    .scan_en          (scan_en),
     .fab_reset_n      (fab_reset_n),
     .table_start      (table_start),
     .table_write      (table_write),
@@ -278,6 +311,7 @@ module anteater
     .TILE_COLUMNS (TILE_COLUMNS)
   ) u_frame_ctrl (
     .clk                 (clk_core),
+    .scan_en             (scan_en),
     .reset               (core_reset),
     .la_valid            (la_valid_q),
     .la_sof              (la_user_q[0]),
@@ -406,6 +440,7 @@ module anteater
     .TILE_COLUMNS (TILE_COLUMNS)
   ) u_tile_history (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .reset          (core_reset),
     .tile_valid     (tile_valid),
     .tile_column    (tile_column),
@@ -428,6 +463,7 @@ module anteater
 
   flash_predictor u_flash_predictor (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .reset          (core_reset),
     .clear          (predictor_clear),
     .result_valid   (result_valid),
@@ -444,6 +480,7 @@ module anteater
     .TILE_COLUMNS (TILE_COLUMNS)
   ) u_gain_ctrl (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .reset            (core_reset),
     .start            (sweep_start),
     .cols_used        (sweep_cols),
@@ -490,6 +527,7 @@ module anteater
     .TILE_COLUMNS (TILE_COLUMNS)
   ) u_gain_interp (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .reset          (core_reset),
     .beat_valid     (dv_valid_q),
     .beat_data      (dv_data_q),
@@ -516,6 +554,7 @@ module anteater
 
   pixel_limiter u_pixel_limiter (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .reset      (core_reset),
     .beat_valid (interp_valid),
     .beat_data  (interp_data),
@@ -531,6 +570,7 @@ module anteater
 
   out_format u_out_format (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .reset      (core_reset),
     .reset_n    (core_reset_n),
     .beat_valid (limit_valid),
@@ -632,16 +672,33 @@ module anteater
   assign tbl_done = tbl_done_q;
   assign tbl_rdata = tbl_rdata_q;
 
+  // SWEEP REQUEST WINDOW
+  // The sweep issues requests only while it runs, and it runs only from the cycle
+  // after its busy rose, so this copy covers every sweep request. The pin gates of
+  // the memories take it in place of the sweep's own requests, which are too deep.
+  logic sweep_busy_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      sweep_busy_q <= 1'b0;
+    end else begin
+      sweep_busy_q <= sweep_busy;
+    end
+  end
+
   // LINEARIZATION MEMORIES
   logic [3:0]        lin_request;
   logic [3:0]        lin_write;
   logic [3:0][5:0]   lin_address;
   logic [3:0][63:0]  lin_wdata;
   logic [3:0][63:0]  lin_wmask;
+  logic [3:0]        lin_store;
 
+  // Only the table port writes these banks.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       lin_request[bank] = lin_meter_req[bank] | (tbl_req & (tbl_kind == 2'd0) & (tbl_bank == 2'(bank)));
+      lin_store[bank] = tbl_req & tbl_write & (tbl_bank == 2'(bank));
       lin_write[bank] = ~lin_meter_req[bank] & tbl_write;
       lin_address[bank] = lin_meter_req[bank] ? lin_meter_address[bank] : tbl_address[5:0];
       lin_wdata[bank] = {tbl_wdata, tbl_wdata};
@@ -651,12 +708,14 @@ module anteater
 
   sram_64x64 u_lin_ram [3:0] (
     .clk   (clk_core),
+    .scan_en (scan_en),
     .clear (core_reset),
     .req   (lin_request),
     .write (lin_write),
     .addr  (lin_address),
     .wdata (lin_wdata),
     .wmask (lin_wmask),
+    .store (lin_store),
     .rdata (lin_rdata)
   );
 
@@ -667,15 +726,20 @@ module anteater
   logic [3:0][7:0]   hist_address;
   logic [3:0][47:0]  hist_wdata;
   logic [3:0]        hist_sweep_hit;
+  logic [3:0]        hist_access;
+  logic [3:0]        hist_store;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       if (bank < 2) begin
         hist_sweep_busy[bank % 2] = init_active | hist_update_req[bank];
         hist_sweep_hit[bank] = hist_sweep_req[bank % 2] & ~hist_sweep_busy[bank % 2];
+        hist_access[bank] = init_active | hist_update_req[bank] | sweep_busy_q | tbl_req;
       end else begin
         hist_sweep_hit[bank] = 1'b0;
+        hist_access[bank] = init_active | hist_update_req[bank] | tbl_req;
       end
+      hist_store[bank] = init_active | (hist_update_req[bank] & hist_update_write[bank]);
       hist_request[bank] = init_active | hist_update_req[bank] | hist_sweep_hit[bank] | (tbl_req & (tbl_kind == 2'd1) & (tbl_bank == 2'(bank)));
       hist_wdata[bank] = init_active ? HIST_INIT : hist_update_wdata[bank];
       if (init_active) begin
@@ -696,12 +760,15 @@ module anteater
 
   sram_256x48 u_hist_ram [3:0] (
     .clk   (clk_core),
+    .scan_en (scan_en),
     .clear (core_reset),
     .req   (hist_request),
     .write (hist_write),
     .addr  (hist_address),
     .wdata (hist_wdata),
     .wmask ({4{48'hFFFF_FFFF_FFFF}}),
+    .access (hist_access),
+    .store (hist_store),
     .rdata (hist_rdata)
   );
 
@@ -713,9 +780,13 @@ module anteater
   logic [1:0][31:0]  orec_wdata;
   logic [1:0][31:0]  orec_wmask;
   logic [1:0]        orec_sweep_hit;
+  logic [1:0]        orec_access;
+  logic [1:0]        orec_store;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
+      orec_access[bank] = init_active | orec_meter_req[bank] | sweep_busy_q | tbl_req;
+      orec_store[bank] = init_active | orec_meter_req[bank] | sweep_busy_q;
       orec_sweep_busy[bank] = init_active | orec_meter_req[bank];
       orec_sweep_hit[bank] = orec_sweep_req[bank] & ~orec_sweep_busy[bank];
       orec_request[bank] = init_active | orec_meter_req[bank] | orec_sweep_hit[bank] | (tbl_req & (tbl_kind == 2'd2) & (tbl_bank == 2'(bank)));
@@ -742,12 +813,15 @@ module anteater
 
   sram_256x32 u_orec_ram [1:0] (
     .clk   (clk_core),
+    .scan_en (scan_en),
     .clear (core_reset),
     .req   (orec_request),
     .write (orec_write),
     .addr  (orec_address),
     .wdata (orec_wdata),
     .wmask (orec_wmask),
+    .access (orec_access),
+    .store (orec_store),
     .rdata (orec_rdata),
     .pin_write (),
     .pin_addr  (),
@@ -767,9 +841,13 @@ module anteater
   logic [3:0][31:0]  gain_wmask;
   logic [3:0]        gain_sweep_hit;
   logic [3:0]        gain_table_hit;
+  logic [3:0]        gain_access;
+  logic [3:0]        gain_store;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
+      gain_access[bank] = init_active | gain_interp_req[bank] | sweep_busy_q | tbl_req;
+      gain_store[bank] = init_active | sweep_busy_q;
       gain_table_hit[bank] = tbl_req & (tbl_kind == 2'd3) & (tbl_bank == 2'(bank));
       gain_sweep_busy[bank] = init_active | gain_interp_req[bank];
       gain_sweep_hit[bank] = gain_sweep_req[bank] & ~gain_sweep_busy[bank];
@@ -797,12 +875,15 @@ module anteater
 
   sram_256x32 u_gain_ram [3:0] (
     .clk   (clk_core),
+    .scan_en (scan_en),
     .clear (core_reset),
     .req   (gain_request),
     .write (gain_write),
     .addr  (gain_address),
     .wdata (gain_wdata),
     .wmask (gain_wmask),
+    .access (gain_access),
+    .store (gain_store),
     .rdata (gain_rdata),
     .pin_write (gain_pin_write),
     .pin_addr  (gain_pin_address),

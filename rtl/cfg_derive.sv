@@ -5,6 +5,7 @@ module cfg_derive
   parameter int TILE_COLUMNS = 30
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
   input  logic        start,            // ACTIVE or TILE was written
   input  logic [10:0] active_width,
@@ -87,31 +88,57 @@ module cfg_derive
 
   assign ready = phase == PHASE_IDLE;
 
+  // SEQUENCE
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       phase <= PHASE_LOAD;
       op <= OP_COLUMNS;
+    end else if (start) begin
+      phase <= PHASE_LOAD;
+      op <= OP_COLUMNS;
+    end else begin
+      case (phase)
+        PHASE_LOAD: phase <= PHASE_DIVIDE;
+        PHASE_DIVIDE: begin
+          if (steps == 5'd1) begin
+            phase <= PHASE_STORE;
+          end
+        end
+        PHASE_STORE: begin
+          op <= op + 3'd1;
+          phase <= (op == 3'd7) ? PHASE_IDLE : PHASE_LOAD;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // DIVIDER
+  // Both banks are gated on the phase alone, and a write of ACTIVE or TILE in the same
+  // cycle still holds them through start. The gates also open during the reset, because a
+  // reset held from power-up has no edge of its own.
+  logic divide_clock;
+  logic result_clock;
+
+  clock_gate u_divide_gate (
+    .clk     (clk),
+    .enable  ((phase == PHASE_LOAD) | (phase == PHASE_DIVIDE) | ~reset_n),
+    .scan_en (scan_en),
+    .gclk    (divide_clock)
+  );
+
+  always_ff @(posedge divide_clock or negedge reset_n) begin
+    if (!reset_n) begin
       steps <= '0;
       numerator <= '0;
       remainder <= '0;
       divisor <= '0;
       quotient <= '0;
       class_shift <= '0;
-      cols_used <= '0;
-      rows_used <= '0;
-      last_width <= '0;
-      last_height <= '0;
-      recip_width <= '0;
-      recip_height <= '0;
-      norm <= '0;
-    end else if (start) begin
-      phase <= PHASE_LOAD;
-      op <= OP_COLUMNS;
-    end else begin
+    end else if (!start) begin
       case (phase)
         PHASE_LOAD: begin
           quotient <= '0;
-          phase <= PHASE_DIVIDE;
           case (op)
             OP_COLUMNS: begin
               numerator <= {active_width, 6'd0};
@@ -154,43 +181,56 @@ module cfg_derive
           quotient <= {quotient[15:0], fits};
           numerator <= {numerator[15:0], 1'b0};
           steps <= steps - 5'd1;
-          if (steps == 5'd1) begin
-            phase <= PHASE_STORE;
-          end
-        end
-
-        PHASE_STORE: begin
-          case (op)
-            OP_COLUMNS: begin
-              if (grid_count > COLUMN_LIMIT) begin
-                cols_used <= COLUMN_LIMIT[4:0];
-                last_width <= tile_width;
-              end else begin
-                cols_used <= grid_count[4:0];
-                last_width <= grid_partial ? remainder[7:0] : tile_width;
-              end
-            end
-            OP_ROWS: begin
-              if (grid_count > ROW_LIMIT) begin
-                rows_used <= ROW_LIMIT[4:0];
-                last_height <= tile_height;
-              end else begin
-                rows_used <= grid_count[4:0];
-                last_height <= grid_partial ? remainder[7:0] : tile_height;
-              end
-            end
-            OP_RECIP_WIDTH: recip_width <= quotient[12:0];
-            OP_RECIP_HEIGHT: recip_height <= quotient[14:0];
-            default: begin
-              norm[op[1:0]].recip <= quotient;
-              norm[op[1:0]].shift <= class_shift;
-            end
-          endcase
-          op <= op + 3'd1;
-          phase <= (op == 3'd7) ? PHASE_IDLE : PHASE_LOAD;
         end
 
         default: ;
+      endcase
+    end
+  end
+
+  // RESULTS
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  ((phase == PHASE_STORE) | ~reset_n),
+    .scan_en (scan_en),
+    .gclk    (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      cols_used <= '0;
+      rows_used <= '0;
+      last_width <= '0;
+      last_height <= '0;
+      recip_width <= '0;
+      recip_height <= '0;
+      norm <= '0;
+    end else if (!start) begin
+      case (op)
+        OP_COLUMNS: begin
+          if (grid_count > COLUMN_LIMIT) begin
+            cols_used <= COLUMN_LIMIT[4:0];
+            last_width <= tile_width;
+          end else begin
+            cols_used <= grid_count[4:0];
+            last_width <= grid_partial ? remainder[7:0] : tile_width;
+          end
+        end
+        OP_ROWS: begin
+          if (grid_count > ROW_LIMIT) begin
+            rows_used <= ROW_LIMIT[4:0];
+            last_height <= tile_height;
+          end else begin
+            rows_used <= grid_count[4:0];
+            last_height <= grid_partial ? remainder[7:0] : tile_height;
+          end
+        end
+        OP_RECIP_WIDTH: recip_width <= quotient[12:0];
+        OP_RECIP_HEIGHT: recip_height <= quotient[14:0];
+        default: begin
+          norm[op[1:0]].recip <= quotient;
+          norm[op[1:0]].shift <= class_shift;
+        end
       endcase
     end
   end

@@ -1,6 +1,7 @@
 // Flagged area of the look-ahead frame and the violation decision.
 module flash_predictor (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        clear,
   input  logic        result_valid,
@@ -28,12 +29,29 @@ module flash_predictor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The area moves only with a clear or a result. The flag follows every cycle, because
+  // AREA_LIMIT may change while the area holds.
+  logic area_clock;
+
+  clock_gate u_area_gate (
+    .clk     (clk),
+    .enable  (reset | clear | result_valid),
+    .scan_en (scan_en),
+    .gclk    (area_clock)
+  );
+
+  always_ff @(posedge area_clock) begin
     if (reset) begin
       area <= '0;
-      violation <= 1'b0;
     end else begin
       area <= area_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      violation <= 1'b0;
+    end else begin
       violation <= (area_next > area_limit);
     end
   end

@@ -5,6 +5,7 @@ module frame_ctrl
   parameter int TILE_COLUMNS = 30
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
 
   input  logic        la_valid,
@@ -66,18 +67,31 @@ module frame_ctrl
   logic       init_active_q;
   logic [7:0] init_address_q;
 
-  // core_ready crosses to clk_fab, so it comes straight from a flop.
-  always_ff @(posedge clk) begin
+  logic init_clock;
+
+  clock_gate u_init_gate (
+    .clk     (clk),
+    .enable  (reset | init_active_q),
+    .scan_en (scan_en),
+    .gclk    (init_clock)
+  );
+
+  always_ff @(posedge init_clock) begin
     if (reset) begin
       init_active_q <= 1'b1;
       init_address_q <= '0;
+    end else begin
+      init_active_q <= init_address_q != 8'hFF;
+      init_address_q <= init_address_q + 8'd1;
+    end
+  end
+
+  // core_ready crosses to clk_fab, so it comes straight from a flop.
+  always_ff @(posedge clk) begin
+    if (reset) begin
       core_ready <= 1'b0;
     end else begin
       core_ready <= ~init_active_q;
-      if (init_active_q) begin
-        init_active_q <= init_address_q != 8'hFF;
-        init_address_q <= init_address_q + 8'd1;
-      end
     end
   end
 
@@ -90,8 +104,10 @@ module frame_ctrl
   logic la_end;
   logic la_early;
   logic la_close;
+  logic la_boundary;   // the only beats that can close a frame
 
   assign la_start = la_valid & ~la_ancillary & la_sof;
+  assign la_boundary = la_valid & ~la_ancillary & (la_sof | la_last);
   assign la_close = la_end | la_early;
 
   raster_pos u_la_position (
@@ -116,15 +132,23 @@ module frame_ctrl
   // Until the first copy, frames run disabled at the reset size of the registers. Only the
   // fields that decide a frame's end and its fresh bit are reset.
   cfg_t pending_q;
+  logic pending_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (reset | copy_valid),
+    .scan_en (scan_en),
+    .gclk    (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
     if (reset) begin
       pending_q.enable <= 1'b0;
       pending_q.geom.active_width <= 11'd1920;
       pending_q.geom.active_height <= 11'd1080;
       pending_q.geom.tile_width <= 8'(4 * ((1920 + 4 * TILE_COLUMNS - 1) / (4 * TILE_COLUMNS)));
       pending_q.geom.tile_height <= 8'd64;
-    end else if (copy_valid) begin
+    end else begin
       pending_q <= copy_cfg;
     end
   end
@@ -160,21 +184,30 @@ module frame_ctrl
                    | (pending_q.geom.tile_width != look_q.geom.tile_width)
                    | (pending_q.geom.tile_height != look_q.geom.tile_height);
 
+  logic look_clock;
+
+  clock_gate u_look_gate (
+    .clk     (clk),
+    .enable  (reset | la_start),
+    .scan_en (scan_en),
+    .gclk    (look_clock)
+  );
+
   // Only the enable bit is reset. The other fields hold until the first SOF loads them.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge look_clock) begin
     if (reset) begin
       look_q.enable <= 1'b0;
-    end else if (la_start) begin
+    end else begin
       look_q <= pending_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge look_clock) begin
     if (reset) begin
       fresh_q <= 1'b0;
       first_q <= 1'b1;
       stamp_q <= '0;
-    end else if (la_start) begin
+    end else begin
       fresh_q <= fresh_now;
       first_q <= 1'b0;
       stamp_q <= stamp_q + 8'd1;
@@ -239,7 +272,17 @@ module frame_ctrl
 
   assign hist_at_start = la_start & ~la_early & (~close_wait_q | capture);
 
-  always_ff @(posedge clk) begin
+  // The gate opens at every look-ahead SOF, which keeps the early close out of its enable.
+  logic history_clock;
+
+  clock_gate u_history_gate (
+    .clk     (clk),
+    .enable  (reset | la_start | capture),
+    .scan_en (scan_en),
+    .gclk    (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
     if (reset) begin
       hist_fresh_q <= 1'b1;
       hist_stamp_q <= '0;
@@ -252,7 +295,7 @@ module frame_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge history_clock) begin
     if (hist_at_start) begin
       hist_detect_q <= pending_q.detect;
     end else if (capture) begin
@@ -268,15 +311,23 @@ module frame_ctrl
   assign la_fresh = hist_fresh_q;
   assign la_stamp = hist_stamp_q;
 
-  always_ff @(posedge clk) begin
+  // A frame ends only on a beat with its SOF or a line end. The gate opens on those beats,
+  // which keeps the counted end out of its enable.
+  logic next_clock;
+
+  clock_gate u_next_gate (
+    .clk     (clk),
+    .enable  (la_boundary | end_at_start_q),
+    .scan_en (scan_en),
+    .gclk    (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
     if (take_closing) begin
       next_geom_q <= look_q.geom;
       next_loop_q <= look_q.loop;
       next_flash_limit_q <= look_q.detect.flash_limit;
       next_fresh_q <= fresh_q;
-    end
-    if (capture) begin
-      next_violation_q <= predictor_violation;
     end
   end
 
@@ -474,7 +525,20 @@ module frame_ctrl
   assign sweep_start = sweep_begin & next_enable_q;
   assign sweep_finish = running_q & (sweep_done | ~sweep_enable_q);
 
-  always_ff @(posedge clk) begin
+  // A sweep can start only while one is pending and none runs.
+  logic sweep_ready;
+  logic sweep_clock;
+
+  assign sweep_ready = next_valid_q & ~close_wait_q & ~running_q & core_ready;
+
+  clock_gate u_sweep_gate (
+    .clk     (clk),
+    .enable  (sweep_ready),
+    .scan_en (scan_en),
+    .gclk    (sweep_clock)
+  );
+
+  always_ff @(posedge sweep_clock) begin
     if (sweep_begin) begin
       sweep_geom_q <= next_geom_q;
     end
@@ -522,7 +586,17 @@ module frame_ctrl
   assign token_visible = token_new_q & (token_wait_q == 3'd0);
   assign take = dv_start & token_visible;
 
-  always_ff @(posedge clk) begin
+  // The gate stays open for the whole sweep, because its end depends on the memory arbitration.
+  logic token_clock;
+
+  clock_gate u_token_gate (
+    .clk     (clk),
+    .enable  (running_q),
+    .scan_en (scan_en),
+    .gclk    (token_clock)
+  );
+
+  always_ff @(posedge token_clock) begin
     if (sweep_finish) begin
       token_geom_q <= sweep_geom_q;
     end
@@ -553,20 +627,28 @@ module frame_ctrl
   // Until the first token the delayed height is one line, so the delayed frames close quickly
   // and cannot hold off the first sweep.
   geom_t delayed_geom_q;
+  logic  delayed_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_delayed_gate (
+    .clk     (clk),
+    .enable  (reset | take),
+    .scan_en (scan_en),
+    .gclk    (delayed_clock)
+  );
+
+  always_ff @(posedge delayed_clock) begin
     if (reset) begin
       delayed_geom_q.active_height <= 11'd1;
-    end else if (take) begin
+    end else begin
       delayed_geom_q <= token_geom_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge delayed_clock) begin
     if (reset) begin
       delayed_enable_q <= 1'b0;
       delayed_half_q <= 1'b0;
-    end else if (take) begin
+    end else begin
       delayed_enable_q <= token_enable_q;
       delayed_half_q <= token_half_q;
     end
@@ -617,10 +699,10 @@ module frame_ctrl
 
   assign la_open_before = (la_open & ~la_start) | la_early;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge look_clock) begin
     if (reset) begin
       older_enable_q <= '0;
-    end else if (la_start) begin
+    end else begin
       older_enable_q <= {older_enable_q[0], look_q.enable};
     end
   end
@@ -710,17 +792,48 @@ module frame_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic capture_clock;
+
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (reset | capture),
+    .scan_en (scan_en),
+    .gclk    (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    if (capture) begin
+      next_violation_q <= predictor_violation;
+    end
+  end
+
+  always_ff @(posedge capture_clock) begin
     if (reset) begin
       violation_q <= 1'b0;
       flash_area_q <= '0;
+    end else if (next_enable_q) begin
+      violation_q <= predictor_violation;
+      flash_area_q <= predictor_area;
+    end
+  end
+
+  // The late decision is deep and lies on the block's worst path. The counters are gated on
+  // the events that can decide a frame or start a sweep instead, and their own conditions
+  // stay in the data path.
+  logic count_clock;
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (reset | la_boundary | dv_start | sweep_ready),
+    .scan_en (scan_en),
+    .gclk    (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (reset) begin
       violation_count_q <= '0;
       late_count_q <= '0;
     end else begin
-      if (capture & next_enable_q) begin
-        violation_q <= predictor_violation;
-        flash_area_q <= predictor_area;
-      end
       if (sweep_start & next_violation_q) begin
         violation_count_q <= violation_count_q + 8'd1;
       end

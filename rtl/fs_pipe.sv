@@ -1,6 +1,7 @@
 // Two-stage pass-through pipeline on clk_fs.
 module fs_pipe (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic [127:0] fsi_data,
   input  logic [15:0]  fsi_ctrl,

@@ -5,6 +5,7 @@ module gain_ctrl
   parameter int TILE_COLUMNS = 30
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
 
   input  logic             start,
@@ -55,6 +56,8 @@ module gain_ctrl
   logic       trim_q;
   logic       half_q;
 
+  // No clock gate here. The frame controller decides start too deep for a gate's enable,
+  // and this unit sees no earlier sign of it.
   always_ff @(posedge clk) begin
     if (start) begin
       last_column_q <= cols_used - 5'd1;
@@ -198,7 +201,17 @@ module gain_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both stages load only with a tile.
+  logic stage1_clock;
+
+  clock_gate u_stage1_gate (
+    .clk     (clk),
+    .enable  (return_valid_q[2]),
+    .scan_en (scan_en),
+    .gclk    (stage1_clock)
+  );
+
+  always_ff @(posedge stage1_clock) begin
     stage1_attenuate_q <= attenuate;
     stage1_prev_q <= gain_prev;
     stage1_integrator_q <= integrator_next;
@@ -229,7 +242,16 @@ module gain_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage2_clock;
+
+  clock_gate u_stage2_gate (
+    .clk     (clk),
+    .enable  (stage1_valid_q),
+    .scan_en (scan_en),
+    .gclk    (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
     stage2_rise_q <= ~target_sum[17] & ~gap[16];
     stage2_target_q <= target_sum[17] ? 16'd0 : target_sum[15:0];
     stage2_gap_q <= gap[15:0];
@@ -264,10 +286,23 @@ module gain_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage2_valid_q) begin
-      queue_q[queue_tail_q] <= {gain_next, stage2_integrator_q};
+  for (genvar entry = 0; entry < CREDITS; entry++) begin : g_queue
+    logic queue_clock;
+
+    clock_gate u_queue_gate (
+      .clk     (clk),
+      .enable  (stage2_valid_q & (queue_tail_q == 2'(entry))),
+      .scan_en (scan_en),
+      .gclk    (queue_clock)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge queue_clock) begin
+      value <= {gain_next, stage2_integrator_q};
     end
+
+    assign queue_q[entry] = value;
   end
 
   assign {write_gain, write_integrator} = queue_q[queue_head_q];

@@ -5,6 +5,7 @@ module gain_interp
   parameter int TILE_COLUMNS = 30
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
 
   input  logic             beat_valid,
@@ -96,7 +97,16 @@ module gain_interp
   logic [10:0] height_now;
   logic [7:0]  tile_width_now;
 
+  logic        frame_clock;
+
   assign start = beat_valid & ~beat_user[1] & beat_user[0];
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (frame_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -106,18 +116,16 @@ module gain_interp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      frame_half <= half;
-      frame_width <= geom.active_width;
-      frame_height <= geom.active_height;
-      tile_width <= geom.tile_width;
-      tile_height <= geom.tile_height;
-      cols <= geom.cols_used;
-      rows <= geom.rows_used;
-      recip_width <= geom.recip_width;
-      recip_height <= geom.recip_height;
-    end
+  always_ff @(posedge frame_clock) begin
+    frame_half <= half;
+    frame_width <= geom.active_width;
+    frame_height <= geom.active_height;
+    tile_width <= geom.tile_width;
+    tile_height <= geom.tile_height;
+    cols <= geom.cols_used;
+    rows <= geom.rows_used;
+    recip_width <= geom.recip_width;
+    recip_height <= geom.recip_height;
   end
 
   assign enable_now = start ? enable : frame_enable;
@@ -181,11 +189,19 @@ module gain_interp
   logic        start_q;
 
   logic [1:0]  corner_write;
+  logic        corner_clock;
 
   assign corner_write[0] = bank_write[0] & (bank_address[0] == 8'd0);
   assign corner_write[1] = bank_write[1] & (bank_address[1] == 8'd0);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_corner_gate (
+    .clk     (clk),
+    .enable  (corner_write[0] | corner_write[1] | preread_stage[3]),
+    .scan_en (scan_en),
+    .gclk    (corner_clock)
+  );
+
+  always_ff @(posedge corner_clock) begin
     for (int i = 0; i < 32; i++) begin
       if (corner_write[0] && bank_wmask[0][i]) begin
         first_word0[i] <= bank_wdata[0][i];
@@ -203,11 +219,9 @@ module gain_interp
   assign first_gain0 = half ? first_word0[31:16] : first_word0[15:0];
   assign first_gain1 = (geom.cols_used == 5'd1) ? first_gain0 : (half ? first_word1[31:16] : first_word1[15:0]);
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      top_gain0 <= first_gain0;
-      top_gain1 <= first_gain1;
-    end
+  always_ff @(posedge frame_clock) begin
+    top_gain0 <= first_gain0;
+    top_gain1 <= first_gain1;
   end
 
   always_ff @(posedge clk) begin
@@ -323,17 +337,48 @@ module gain_interp
                     & slot_open & width_open;
   assign resync = short_line | miss;
 
-  always_ff @(posedge clk) begin
+  // The line register changes only at an SOF or a line end, and any other active
+  // beat loads its own value again.
+  logic line_step;
+  logic line_moved;
+  logic line_clock;
+  logic resync_clock;
+
+  assign line_step = reset | (beat_valid & (beat_last | beat_user[0]));
+
+  clock_gate u_line_gate (
+    .clk     (clk),
+    .enable  (line_step),
+    .scan_en (scan_en),
+    .gclk    (line_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
     if (reset) begin
       line <= FIRST_LINE;
+    end else if (active && frame_open) begin
+      line <= beat_last ? line_following : line_now;
+    end
+  end
+
+  // The segment position moves only with a beat. The same clock serves the gain
+  // step and the first pipeline stage below.
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (reset | beat_valid),
+    .scan_en (scan_en),
+    .gclk    (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    if (reset) begin
       slot <= '0;
       boundary <= '0;
       beyond <= 1'b0;
       lost <= 1'b0;
     end else begin
-      if (active && frame_open) begin
-        line <= beat_last ? line_following : line_now;
-      end
       if (in_raster) begin
         slot <= slot_after;
         boundary <= boundary_after;
@@ -354,9 +399,22 @@ module gain_interp
     end
   end
 
-  // Taken in every cycle, so that the decision does not reach this register
-  // as an enable.
+  // Holds the next line of the cycle before, so that the decision does not reach
+  // this register as an enable. The next line moves only with the line register,
+  // the frame's tile height or an SOF, so the clock opens in an SOF cycle and in
+  // the cycle after any of them.
   always_ff @(posedge clk) begin
+    line_moved <= line_step;
+  end
+
+  clock_gate u_resync_gate (
+    .clk     (clk),
+    .enable  (start | start_q | line_moved),
+    .scan_en (scan_en),
+    .gclk    (resync_clock)
+  );
+
+  always_ff @(posedge resync_clock) begin
     resync_line <= line_following;
   end
 
@@ -422,7 +480,11 @@ module gain_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  // use_gain is too deep for a gate enable, so the clock follows the beat valid and
+  // the load keeps use_gain.
+  logic transport_clock;
+
+  always_ff @(posedge beat_clock) begin
     if (use_gain) begin
       accumulator <= gain_next;
       step <= step_next;
@@ -439,21 +501,33 @@ module gain_interp
     end
   end
 
-  // An ancillary beat is never in the raster, so it always leaves with unity
-  // gain. The limiter relies on this to pass such beats unchanged.
+  // tuser and tlast stay on the free clock, so that cv_tuser and cv_tlast are
+  // known from the reset on. Data and gains load only with a beat.
   always_ff @(posedge clk) begin
-    stage_data <= beat_data;
     stage_user <= beat_user;
     stage_last <= beat_last;
+    out_user <= stage_user;
+    out_last <= stage_last;
+  end
+
+  // An ancillary beat is never in the raster, so it always leaves with unity
+  // gain. The limiter relies on this to pass such beats unchanged.
+  always_ff @(posedge beat_clock) begin
+    stage_data <= beat_data;
     stage_gain0 <= use_gain ? gain_first : UNITY_GAIN;
     stage_gain1 <= use_gain ? gain_second : UNITY_GAIN;
   end
 
   // TRANSPORT
-  always_ff @(posedge clk) begin
+  clock_gate u_transport_gate (
+    .clk     (clk),
+    .enable  (stage_valid),
+    .scan_en (scan_en),
+    .gclk    (transport_clock)
+  );
+
+  always_ff @(posedge transport_clock) begin
     out_data <= stage_data;
-    out_user <= stage_user;
-    out_last <= stage_last;
     out_gain0 <= stage_gain0;
     out_gain1 <= stage_gain1;
   end
@@ -540,7 +614,18 @@ module gain_interp
   assign frame_fifo_start = {4'd0, tile_width} + {5'd0, tile_width[7:1]};
   assign fifo_start = start ? {4'd0, geom.tile_width} + {5'd0, geom.tile_width[7:1]} : frame_fifo_start;
 
-  always_ff @(posedge clk) begin
+  // The flush is too deep for a gate enable. Its SOF and counted end come only
+  // with a beat at an SOF or a line end, as the line register's steps do.
+  logic produce_clock;
+
+  clock_gate u_produce_gate (
+    .clk     (clk),
+    .enable  (line_step | resync_pending | producing),
+    .scan_en (scan_en),
+    .gclk    (produce_clock)
+  );
+
+  always_ff @(posedge produce_clock) begin
     if (reset) begin
       producing <= 1'b0;
       produce_line <= FIRST_LINE;
@@ -586,10 +671,42 @@ module gain_interp
     end
   end
 
-  always_ff @(posedge clk) begin
-    wait_token[0] <= '{first: produce_slot == 5'd0, after_top: produce_line.top & (produce_slot == 5'd2),
-                       column: column[0], row0: row0[0], row1: row1[0], weight: weight};
-    wait_token[3:1] <= wait_token[2:0];
+  // A token is read only behind its valid bit. The first stage takes the engine's
+  // running flag in place of the issue, which is too deep, and each later stage
+  // the valid bit of the stage before.
+  logic [3:0] token_clock;
+
+  clock_gate u_token_gate (
+    .clk     (clk),
+    .enable  (producing),
+    .scan_en (scan_en),
+    .gclk    (token_clock[0])
+  );
+
+  token_t token_first;
+
+  always_ff @(posedge token_clock[0]) begin
+    token_first <= '{first: produce_slot == 5'd0, after_top: produce_line.top & (produce_slot == 5'd2),
+                     column: column[0], row0: row0[0], row1: row1[0], weight: weight};
+  end
+
+  assign wait_token[0] = token_first;
+
+  for (genvar stage = 1; stage < 4; stage++) begin : g_token
+    clock_gate u_token_gate (
+      .clk     (clk),
+      .enable  (wait_valid[stage - 1]),
+      .scan_en (scan_en),
+      .gclk    (token_clock[stage])
+    );
+
+    token_t value;
+
+    always_ff @(posedge token_clock[stage]) begin
+      value <= wait_token[stage - 1];
+    end
+
+    assign wait_token[stage] = value;
   end
 
   // VERTICAL BLEND
@@ -633,19 +750,50 @@ module gain_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage is read only behind its valid bit, so it loads behind the valid bit
+  // of the stage before.
+  logic blend_clock;
+  logic product_clock;
+  logic column_clock;
+
+  clock_gate u_blend_gate (
+    .clk     (clk),
+    .enable  (wait_valid[3]),
+    .scan_en (scan_en),
+    .gclk    (blend_clock)
+  );
+
+  always_ff @(posedge blend_clock) begin
     blend_first <= wait_token[3].first;
     blend_after_top <= wait_token[3].after_top;
     blend_upper <= upper;
     blend_difference <= {1'b0, lower} - {1'b0, upper};
     blend_weight <= wait_token[3].weight;
+  end
 
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (blend_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_first <= blend_first;
     product_after_top <= blend_after_top;
     product_upper <= blend_upper;
     product_low <= 26'($signed(blend_difference) * $signed({1'b0, blend_weight[7:0]}));
     product_high <= 26'($signed(blend_difference) * $signed({1'b0, blend_weight[15:8]}));
+  end
 
+  clock_gate u_column_gate (
+    .clk     (clk),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
     column_first <= product_first;
     column_after_top <= product_after_top;
     column_gain <= column_sum[31:16];
@@ -668,10 +816,17 @@ module gain_interp
 
   assign left_gain = column_first ? column_gain : (column_after_top ? top_gain1 : previous_gain);
 
-  always_ff @(posedge clk) begin
-    if (column_valid) begin
-      previous_gain <= column_gain;
-    end
+  logic previous_clock;
+
+  clock_gate u_previous_gate (
+    .clk     (clk),
+    .enable  (column_valid),
+    .scan_en (scan_en),
+    .gclk    (previous_clock)
+  );
+
+  always_ff @(posedge previous_clock) begin
+    previous_gain <= column_gain;
   end
 
   // The first cell's step enters here in the cycle after the SOF, when the
@@ -690,10 +845,30 @@ module gain_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The first cell's step passes these stages behind start_q and scale_top.
+  logic scale_clock;
+  logic sum_clock;
+
+  clock_gate u_scale_gate (
+    .clk     (clk),
+    .enable  (column_valid | start_q),
+    .scan_en (scan_en),
+    .gclk    (scale_clock)
+  );
+
+  always_ff @(posedge scale_clock) begin
     scale_gain <= start_q ? top_gain0 : left_gain;
     scale_difference <= start_q ? {1'b0, top_gain1} - {1'b0, top_gain0} : {1'b0, column_gain} - {1'b0, left_gain};
+  end
 
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (scale_valid | scale_top),
+    .scan_en (scan_en),
+    .gclk    (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     sum_gain <= scale_gain;
     sum_low <= 25'($signed(scale_difference) * $signed({1'b0, recip_width[6:0]}));
     sum_high <= 23'($signed(scale_difference) * $signed({1'b0, recip_width[12:7]}));
@@ -711,10 +886,17 @@ module gain_interp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_top) begin
-      top_step <= segment_sum;
-    end
+  logic top_clock;
+
+  clock_gate u_top_gate (
+    .clk     (clk),
+    .enable  (sum_top),
+    .scan_en (scan_en),
+    .gclk    (top_clock)
+  );
+
+  always_ff @(posedge top_clock) begin
+    top_step <= segment_sum;
   end
 
   // SEGMENT QUEUE
@@ -755,10 +937,23 @@ module gain_interp
 
   // An entry written in a flush cycle lies beyond the cleared count and is
   // never read.
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      queue[write_pointer] <= '{gain: sum_gain, step: segment_sum};
+  logic [QUEUE_DEPTH-1:0] entry_clock;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (sum_valid & (write_pointer == POINTER_WIDTH'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clock[entry])
+    );
+
+    segment_t value;
+
+    always_ff @(posedge entry_clock[entry]) begin
+      value <= '{gain: sum_gain, step: segment_sum};
     end
+
+    assign queue[entry] = value;
   end
 
   // CHECKS

@@ -62,6 +62,19 @@ module lum_meter
     beat_sof_q <= beat_sof;
     beat_ancillary_q <= beat_ancillary;
     beat_last_q <= beat_last;
+  end
+
+  // The samples are read only in a measured beat.
+  logic sample_clock;
+
+  clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (beat_valid),
+    .scan_en (scan_en),
+    .gclk    (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     beat_y0_q <= beat_y0;
     beat_y1_q <= beat_y1;
   end
@@ -190,7 +203,17 @@ module lum_meter
   assign in_tile = inside_raster & measuring & used;
   assign complete = in_tile & (column_end | line_reaches_end) & row_end & (first_line | (column < band_columns_q));
 
-  always_ff @(posedge clk) begin
+  // The tile position and the first lookup stage move only with an active beat.
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (reset | active),
+    .scan_en (scan_en),
+    .gclk    (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     if (reset) begin
       tile_beat_q <= '0;
       column_q <= '0;
@@ -240,16 +263,38 @@ module lum_meter
     end
   end
 
-  always_ff @(posedge clk) begin
-    lookup[1].load <= (tile_beat == '0) & first_line;
-    lookup[1].column <= column;
-    lookup[1].y_low <= {beat_y1_q[3:0], beat_y0_q[3:0]};
-    for (int stage = 2; stage <= LOOKUP_STAGES; stage++) begin
-      lookup[stage] <= lookup[stage - 1];
-    end
+  // Every stage from here on is read only behind its own valid bit, so it loads
+  // behind the valid bit of the stage before. The first takes the active beat in
+  // place of the in-tile decision, which is too deep for a gate enable.
+  lookup_t lookup_first;
+
+  always_ff @(posedge beat_clock) begin
+    lookup_first.load <= (tile_beat == '0) & first_line;
+    lookup_first.column <= column;
+    lookup_first.y_low <= {beat_y1_q[3:0], beat_y0_q[3:0]};
     position_row <= row;
     position_last_row <= (row == rows_used_q - 5'd1);
     position_last_column <= (column == cols_used_q - 5'd1);
+  end
+
+  assign lookup[1] = lookup_first;
+
+  for (genvar stage = 2; stage <= LOOKUP_STAGES; stage++) begin : g_lookup
+    logic    lookup_stage_clock;
+    lookup_t value;
+
+    clock_gate u_lookup_gate (
+      .clk     (clk),
+      .enable  (lookup_in_tile[stage - 1]),
+      .scan_en (scan_en),
+      .gclk    (lookup_stage_clock)
+    );
+
+    always_ff @(posedge lookup_stage_clock) begin
+      value <= lookup[stage - 1];
+    end
+
+    assign lookup[stage] = value;
   end
 
   // TILE RECORDS
@@ -315,7 +360,16 @@ module lum_meter
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic linear_clock;
+
+  clock_gate u_linear_gate (
+    .clk     (clk),
+    .enable  (lookup_in_tile[LOOKUP_STAGES]),
+    .scan_en (scan_en),
+    .gclk    (linear_clock)
+  );
+
+  always_ff @(posedge linear_clock) begin
     linear_load <= lookup[LOOKUP_STAGES].load;
     linear_column <= lookup[LOOKUP_STAGES].column;
     for (int lane = 0; lane < 2; lane++) begin
@@ -357,7 +411,16 @@ module lum_meter
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gather_clock;
+
+  clock_gate u_gather_gate (
+    .clk     (clk),
+    .enable  (linear_in_tile),
+    .scan_en (scan_en),
+    .gclk    (gather_clock)
+  );
+
+  always_ff @(posedge gather_clock) begin
     gather_load <= linear_load;
     gather_column <= linear_column;
     gather_beat <= {1'b0, linear_value[0]} + {1'b0, linear_value[1]};
@@ -432,17 +495,60 @@ module lum_meter
   assign product_record = record[product_column[0]];
   assign shifted = product >> product_record.norm.shift;
 
-  always_ff @(posedge clk) begin
+  logic total_clock;
+  logic partial_clock;
+  logic product_clock;
+  logic tile_clock;
+
+  clock_gate u_total_gate (
+    .clk     (clk),
+    .enable  (gather_complete),
+    .scan_en (scan_en),
+    .gclk    (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
     total_column <= gather_column;
     total_sum <= sum;
     total_recip <= record[gather_column[0]].norm.recip;
+  end
+
+  clock_gate u_partial_gate (
+    .clk     (clk),
+    .enable  (total_done),
+    .scan_en (scan_en),
+    .gclk    (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
     partial_column <= total_column;
     partial_13 <= total_sum * total_recip[16:13];
     partial_9 <= total_sum * total_recip[12:9];
     partial_4 <= total_sum * total_recip[8:4];
     partial_0 <= low_product[33:4];
+  end
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (partial_done),
+    .scan_en (scan_en),
+    .gclk    (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_column <= partial_column;
     product <= product_sum[42:12];
+  end
+
+  // The tile outputs hold between tiles and are read only with tile_valid.
+  clock_gate u_tile_gate (
+    .clk     (clk),
+    .enable  (product_done),
+    .scan_en (scan_en),
+    .gclk    (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
     tile_column <= product_column;
     tile_row <= product_record.row;
     tile_pixels <= product_record.pixels;

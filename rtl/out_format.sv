@@ -1,6 +1,7 @@
 // Output register of the corrected video stream.
 module out_format (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        reset_n,      // synchronized core reset, sampled here as data
   input  logic        beat_valid,
@@ -24,10 +25,23 @@ module out_format (
     end
   end
 
+  // tuser and tlast stay on the free clock, so they are known from the reset on.
   always_ff @(posedge clk) begin
-    cv_tdata <= beat_data;
     cv_tuser <= beat_user;
     cv_tlast <= beat_last;
+  end
+
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (beat_valid),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    cv_tdata <= beat_data;
   end
 
 endmodule

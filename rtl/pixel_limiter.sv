@@ -1,6 +1,7 @@
 // Gain and legal-range clamp of each video beat around black and the chroma midpoint.
 module pixel_limiter (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        beat_valid,
   input  logic [39:0] beat_data,
@@ -41,31 +42,64 @@ module pixel_limiter (
     end
   end
 
-  // PRODUCTS
+  // STAGE CLOCKS
+  // Each data stage loads only behind a valid beat, and tuser and tlast stay on
+  // the free clock.
+  logic product_clock;
+  logic scaled_clock;
+  logic clamp_clock;
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (beat_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clock)
+  );
+
+  clock_gate u_scaled_gate (
+    .clk     (clk),
+    .enable  (valid[0]),
+    .scan_en (scan_en),
+    .gclk    (scaled_clock)
+  );
+
+  clock_gate u_clamp_gate (
+    .clk     (clk),
+    .enable  (valid[1]),
+    .scan_en (scan_en),
+    .gclk    (clamp_clock)
+  );
+
   always_ff @(posedge clk) begin
+    user[0] <= beat_user;
+    last[0] <= beat_last;
+    user[1] <= user[0];
+    last[1] <= last[0];
+    out_user <= user[1];
+    out_last <= last[1];
+  end
+
+  // PRODUCTS
+  always_ff @(posedge product_clock) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic signed [10:0] centred;
       centred = signed'({1'b0, beat_data[10*lane +: 10]}) - signed'({1'b0, OFFSET[lane]});
       product_low[lane] <= 19'(centred * signed'({1'b0, gain[lane][7:0]}));
       product_high[lane] <= 19'(centred * signed'({1'b0, gain[lane][15:8]}));
     end
-    user[0] <= beat_user;
-    last[0] <= beat_last;
   end
 
   // SUM AND SHIFT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scaled_clock) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [26:0] product;
       product = {product_high[lane], 8'd0} + {{8{product_low[lane][18]}}, product_low[lane]};
       scaled[lane] <= product[26:15];
     end
-    user[1] <= user[0];
-    last[1] <= last[0];
   end
 
   // OFFSET AND CLAMP
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clamp_clock) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic signed [12:0] level;
       level = signed'({scaled[lane][11], scaled[lane]}) + signed'({3'd0, OFFSET[lane]});
@@ -79,8 +113,6 @@ module pixel_limiter (
         out_data[10*lane +: 10] <= level[9:0];
       end
     end
-    out_user <= user[1];
-    out_last <= last[1];
   end
 
   assign out_valid = valid[2];

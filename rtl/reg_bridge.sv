@@ -4,6 +4,7 @@ module reg_bridge
 (
   // CLK_FAB SIDE
   input  logic        clk_fab,
+  input  logic        scan_en,
   input  logic        fab_reset_n,
   input  logic        table_start,
   input  logic        table_write,
@@ -118,16 +119,25 @@ module reg_bridge
   logic       start_waiting;
   logic       start_now;
   logic       hold_load;
+  logic       table_answer;
 
   assign start_now = table_start | start_waiting;
   assign hold_load = (fab_table == FAB_IDLE) & start_now;
+  assign table_answer = (fab_table == FAB_WAIT) & fab_table_ack;
 
-  always_ff @(posedge clk_fab) begin
-    if (hold_load) begin
-      hold_write <= table_write;
-      hold_address <= table_address[14:2];
-      hold_wdata <= table_wdata;
-    end
+  logic hold_clock;
+
+  clock_gate u_hold_gate (
+    .clk     (clk_fab),
+    .enable  (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_write <= table_write;
+    hold_address <= table_address[14:2];
+    hold_wdata <= table_wdata;
   end
 
   always_ff @(posedge clk_fab or negedge fab_reset_n) begin
@@ -137,7 +147,6 @@ module reg_bridge
       start_waiting <= 1'b0;
       table_done <= 1'b0;
       table_error <= 1'b0;
-      table_rdata <= '0;
     end else begin
       table_done <= 1'b0;
       case (fab_table)
@@ -166,7 +175,6 @@ module reg_bridge
 
         FAB_WAIT: begin
           if (fab_table_ack) begin
-            table_rdata <= hold_rdata;
             table_error <= hold_error;
             table_done <= 1'b1;
             table_req <= 1'b0;
@@ -188,6 +196,25 @@ module reg_bridge
           end
         end
       endcase
+    end
+  end
+
+  // Read data of an answered request. Like the other gates of asynchronously reset banks,
+  // it also opens during the reset, because a reset held from power-up has no edge of its own.
+  logic answer_clock;
+
+  clock_gate u_answer_gate (
+    .clk     (clk_fab),
+    .enable  (table_answer | ~fab_reset_n),
+    .scan_en (scan_en),
+    .gclk    (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge fab_reset_n) begin
+    if (!fab_reset_n) begin
+      table_rdata <= '0;
+    end else begin
+      table_rdata <= hold_rdata;
     end
   end
 
@@ -219,18 +246,12 @@ module reg_bridge
       table_req_seen <= 1'b0;
       table_ack <= 1'b0;
       tbl_req <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_wdata <= '0;
     end else begin
       table_req_seen <= core_table_req;
       tbl_req <= 1'b0;
       case (core_table)
         CORE_IDLE: begin
           if (table_take) begin
-            access_write <= hold_write;
-            access_address <= hold_address;
-            access_wdata <= hold_wdata;
             if (core_ready && core_bypass) begin
               tbl_req <= 1'b1;
               core_table <= CORE_ACCESS;
@@ -258,11 +279,41 @@ module reg_bridge
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (response_load) begin
-      hold_error <= table_refuse;
-      hold_rdata <= tbl_rdata;
+  // Request captured from the fabric side
+  logic access_clock;
+
+  clock_gate u_access_gate (
+    .clk     (clk_core),
+    .enable  (core_reset | table_take),
+    .scan_en (scan_en),
+    .gclk    (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    if (core_reset) begin
+      access_write <= 1'b0;
+      access_address <= '0;
+      access_wdata <= '0;
+    end else begin
+      access_write <= hold_write;
+      access_address <= hold_address;
+      access_wdata <= hold_wdata;
     end
+  end
+
+  // Response held for the fabric side
+  logic response_clock;
+
+  clock_gate u_response_gate (
+    .clk     (clk_core),
+    .enable  (response_load),
+    .scan_en (scan_en),
+    .gclk    (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    hold_error <= table_refuse;
+    hold_rdata <= tbl_rdata;
   end
 
   // TABLE DECODE
@@ -318,10 +369,17 @@ module reg_bridge
   assign copy_begin = ~copy_req & ~core_copy_ack & core_ready & (copy_enable | copy_once | copy_pending);
   assign copy_take = copy_req & core_copy_ack & ~copy_ack_seen;
 
-  always_ff @(posedge clk_core) begin
-    if (copy_begin) begin
-      status_hold <= core_status;
-    end
+  logic status_clock;
+
+  clock_gate u_status_gate (
+    .clk     (clk_core),
+    .enable  (copy_begin),
+    .scan_en (scan_en),
+    .gclk    (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    status_hold <= core_status;
   end
 
   always_ff @(posedge clk_core) begin
@@ -330,7 +388,6 @@ module reg_bridge
       copy_pending <= 1'b0;
       copy_ack_seen <= 1'b0;
       copy_valid <= 1'b0;
-      copy_cfg <= '0;
     end else begin
       copy_ack_seen <= core_copy_ack;
       copy_pending <= (copy_pending | copy_once) & ~copy_begin;
@@ -339,8 +396,24 @@ module reg_bridge
         copy_req <= 1'b1;
       end else if (copy_take) begin
         copy_req <= 1'b0;
-        copy_cfg <= cfg_shadow;
       end
+    end
+  end
+
+  logic copy_clock;
+
+  clock_gate u_copy_gate (
+    .clk     (clk_core),
+    .enable  (core_reset | copy_take),
+    .scan_en (scan_en),
+    .gclk    (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    if (core_reset) begin
+      copy_cfg <= '0;
+    end else begin
+      copy_cfg <= cfg_shadow;
     end
   end
 
@@ -349,9 +422,34 @@ module reg_bridge
 
   assign shadow_load = fab_copy_req & ~copy_ack & fab_cfg_ready;
 
-  always_ff @(posedge clk_fab) begin
-    if (shadow_load) begin
-      cfg_shadow <= fab_cfg;
+  // The shadow's gate stays closed through a fabric reset. A copy that the core takes
+  // meanwhile is then never a mixture.
+  logic shadow_clock;
+  logic fab_status_clock;
+
+  clock_gate u_shadow_gate (
+    .clk     (clk_fab),
+    .enable  (shadow_load),
+    .scan_en (scan_en),
+    .gclk    (shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock) begin
+    cfg_shadow <= fab_cfg;
+  end
+
+  clock_gate u_fab_status_gate (
+    .clk     (clk_fab),
+    .enable  (shadow_load | ~fab_reset_n),
+    .scan_en (scan_en),
+    .gclk    (fab_status_clock)
+  );
+
+  always_ff @(posedge fab_status_clock or negedge fab_reset_n) begin
+    if (!fab_reset_n) begin
+      fab_status <= '0;
+    end else begin
+      fab_status <= status_hold;
     end
   end
 
@@ -359,12 +457,10 @@ module reg_bridge
     if (!fab_reset_n) begin
       copy_ack <= 1'b0;
       fab_status_valid <= 1'b0;
-      fab_status <= '0;
     end else begin
       fab_status_valid <= shadow_load;
       if (shadow_load) begin
         copy_ack <= 1'b1;
-        fab_status <= status_hold;
       end else if (!fab_copy_req) begin
         copy_ack <= 1'b0;
       end

@@ -1,12 +1,15 @@
 // Registered wrapper around the 256 x 32 single-port SRAM macro.
 module sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
   input  logic [31:0] wdata,
   input  logic [31:0] wmask,
+  input  logic        access,       // covers every req, from registers
+  input  logic        store,        // covers every write, from registers
   output logic [31:0] rdata,
   // The pin registers, for a reader that keeps a copy of one word.
   output logic        pin_write,
@@ -25,6 +28,10 @@ module sram_256x32 (
   logic [31:0] wmask_q;
   logic [31:0] dout;
   logic [31:0] rdata_q;
+  logic        capture_q;
+  logic        address_clock;
+  logic        store_clock;
+  logic        capture_clock;
 
   // PIN REGISTERS
   // No flop here has an asynchronous reset, and clear acts on the enables only at the edge.
@@ -36,10 +43,33 @@ module sram_256x32 (
     ren_q <= req & ~write & ~clear;
   end
 
-  always_ff @(posedge clk) begin
-    addr_q  <= addr;
-    wdata_q <= wdata;
-    wmask_q <= wmask;
+  // The sweep's requests are too deep for a gate enable, so both gates open on
+  // supersets and the loads below keep the exact conditions.
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (access),
+    .scan_en (scan_en),
+    .gclk    (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    if (req) begin
+      addr_q <= addr;
+    end
+  end
+
+  clock_gate u_store_gate (
+    .clk     (clk),
+    .enable  (store),
+    .scan_en (scan_en),
+    .gclk    (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
+    if (req && write) begin
+      wdata_q <= wdata;
+      wmask_q <= wmask;
+    end
   end
 
   // MACRO
@@ -65,7 +95,20 @@ module sram_256x32 (
 
   // READ CAPTURE
   // Keep A_DOUT straight into these flops, because the read uses most of the period.
+  // A_DOUT moves only at an edge that finds ren_q set, so the capture opens in the
+  // cycle after it.
   always_ff @(posedge clk) begin
+    capture_q <= ren_q;
+  end
+
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture_q),
+    .scan_en (scan_en),
+    .gclk    (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     rdata_q <= dout;
   end
 

@@ -1,12 +1,15 @@
 // Registered wrapper around the 256 x 48 single-port SRAM macro.
 module sram_256x48 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
   input  logic [47:0] wdata,
   input  logic [47:0] wmask,
+  input  logic        access,       // covers every req, from registers
+  input  logic        store,        // req and write, from registers
   output logic [47:0] rdata
 );
 
@@ -20,6 +23,10 @@ module sram_256x48 (
   logic [47:0] wmask_q;
   logic [47:0] dout;
   logic [47:0] rdata_q;
+  logic        capture_q;
+  logic        address_clock;
+  logic        store_clock;
+  logic        capture_clock;
 
   // PIN REGISTERS
   // No flop here has an asynchronous reset, and clear acts on the enables only at the edge.
@@ -31,8 +38,27 @@ module sram_256x48 (
     ren_q <= req & ~write & ~clear;
   end
 
-  always_ff @(posedge clk) begin
-    addr_q  <= addr;
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (access),
+    .scan_en (scan_en),
+    .gclk    (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    if (req) begin
+      addr_q <= addr;
+    end
+  end
+
+  clock_gate u_store_gate (
+    .clk     (clk),
+    .enable  (store),
+    .scan_en (scan_en),
+    .gclk    (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
     wdata_q <= wdata;
     wmask_q <= wmask;
   end
@@ -60,7 +86,20 @@ module sram_256x48 (
 
   // READ CAPTURE
   // Keep A_DOUT straight into these flops, because the read uses most of the period.
+  // A_DOUT moves only at an edge that finds ren_q set, so the capture opens in the
+  // cycle after it.
   always_ff @(posedge clk) begin
+    capture_q <= ren_q;
+  end
+
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture_q),
+    .scan_en (scan_en),
+    .gclk    (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     rdata_q <= dout;
   end
 

@@ -1,12 +1,14 @@
 // Registered wrapper around the 64 x 64 single-port SRAM macro.
 module sram_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        req,
   input  logic        write,
   input  logic [5:0]  addr,
   input  logic [63:0] wdata,
   input  logic [63:0] wmask,
+  input  logic        store,        // loads wdata and wmask; covers every write, within req
   output logic [63:0] rdata
 );
 
@@ -20,6 +22,9 @@ module sram_64x64 (
   logic [63:0] wmask_q;
   logic [63:0] dout;
   logic [63:0] rdata_q;
+  logic        capture_q;
+  logic        store_clock;
+  logic        capture_clock;
 
   // PIN REGISTERS
   // No flop here has an asynchronous reset, and clear acts on the enables only at the edge.
@@ -31,8 +36,22 @@ module sram_64x64 (
     ren_q <= req & ~write & ~clear;
   end
 
+  // The meter's request comes from its in-raster decision, which is too deep for a
+  // gate enable, and it asks in nearly every beat, so the address keeps the free clock.
   always_ff @(posedge clk) begin
-    addr_q  <= addr;
+    if (req) begin
+      addr_q <= addr;
+    end
+  end
+
+  clock_gate u_store_gate (
+    .clk     (clk),
+    .enable  (store),
+    .scan_en (scan_en),
+    .gclk    (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
     wdata_q <= wdata;
     wmask_q <= wmask;
   end
@@ -60,7 +79,20 @@ module sram_64x64 (
 
   // READ CAPTURE
   // Keep A_DOUT straight into these flops, because the read uses most of the period.
+  // A_DOUT moves only at an edge that finds ren_q set, so the capture opens in the
+  // cycle after it.
   always_ff @(posedge clk) begin
+    capture_q <= ren_q;
+  end
+
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture_q),
+    .scan_en (scan_en),
+    .gclk    (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     rdata_q <= dout;
   end
 

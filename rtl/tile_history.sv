@@ -5,6 +5,7 @@ module tile_history
   parameter int TILE_COLUMNS = 30
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
   input  logic             tile_valid,
   input  logic [4:0]       tile_column,
@@ -63,11 +64,31 @@ module tile_history
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_tile[1] <= '{parity: tile_column[0], address: read_address, mean: tile_mean, pixels: tile_pixels};
-    for (int stage = 2; stage <= READ_STAGES; stage++) begin
-      read_tile[stage] <= read_tile[stage - 1];
+  // Each stage loads only with a tile and holds the tile that its valid bit marks.
+  tile_t                 arriving;
+  logic [READ_STAGES:1]  read_load;
+  logic [READ_STAGES:1]  read_clock;
+  tile_t [READ_STAGES:1] read_next;
+
+  assign arriving = '{parity: tile_column[0], address: read_address, mean: tile_mean, pixels: tile_pixels};
+  assign read_load = {read_valid[READ_STAGES-1:1], tile_valid};
+  assign read_next = {read_tile[READ_STAGES-1:1], arriving};
+
+  for (genvar stage = 1; stage <= READ_STAGES; stage++) begin : g_read
+    clock_gate u_read_gate (
+      .clk     (clk),
+      .enable  (read_load[stage]),
+      .scan_en (scan_en),
+      .gclk    (read_clock[stage])
+    );
+
+    tile_t value;
+
+    always_ff @(posedge read_clock[stage]) begin
+      value <= read_next[stage];
     end
+
+    assign read_tile[stage] = value;
   end
 
   // UPDATE
@@ -153,7 +174,16 @@ module tile_history
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clock;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (read_valid[READ_STAGES]),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_parity <= tile.parity;
     write_address <= tile.address;
     write_a <= new_a;
