@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
+include stepping_c.mk
 
 DESIGN := anteater
 BUILD := build/$(DESIGN)
@@ -80,7 +81,7 @@ rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST
 layout_common = flow/settings.tcl flow/open.tcl
 timing_common = flow/settings.tcl flow/corners.tcl flow/timing.tcl constraints/func.sdc
 
-.PHONY: corner-mutants trace-vblank signoff-1.0 handoff-records frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks signoff slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin test-hold-margin picture function ci clean FORCE
+.PHONY: corner-mutants trace-vblank signoff-1.0 handoff-records frozen-b test-frozen-b equivalence-ba test-equivalence-ba feed-points test-feed-points handoff handoff-b eco-b equivalence-b gds-b signoff-b own-checks-b routed-picture synth floorplan pdn place groute cts route final gds clocks slack equivalence early check-floorplan test-check-floorplan layout-targets test-layout-targets hold-margin test-hold-margin picture function ci clean FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -455,10 +456,10 @@ function:
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
-# The function checks run on the main line's RTL and on release 1.3's copy.
-# The reset run on the netlist follows place, which synthesizes the design.
-CI_STEPS = function function-a13 xreset test-xreset test-feed-points place xreset-netlist test-xreset-response equivalence \
-  check-floorplan test-check-floorplan early
+# The function checks run on the main line's RTL and on release 1.3's copy, and the
+# flow on stepping C. The reset run on the netlist follows place-c, which synthesizes it.
+CI_STEPS = function function-a13 xreset test-xreset test-feed-points-c place-c xreset-netlist-c test-xreset-response \
+  equivalence-c check-floorplan-c test-check-floorplan-c early-c
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -885,7 +886,7 @@ rtl_files_13 = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_L
 ECO_REGISTERS_13 = u_frame_ctrl.late_count_q u_frame_ctrl.unpaired_q u_frame_ctrl.waiting_q \
   u_frame_ctrl.older_enable_q u_frame_ctrl.sweep_tag_q u_frame_ctrl.token_tag_q
 
-.PHONY: release-13 synth-a13 eco-a13 gds-a13 eco-b13 gds-b13 bench-13 function-a13 xreset-13 \
+.PHONY: signoff-1.3 release-13 synth-a13 eco-a13 gds-a13 eco-b13 gds-b13 bench-13 function-a13 xreset-13 \
   equivalence-a13 test-equivalence-a13 frozen-a13 own-checks-a13 own-checks-b13 handoff-a13 handoff-b13 \
   handoff-records-13 netlist-changes-13 pairing-mutants-13 transition-b13 test-transition-b13
 
@@ -1083,7 +1084,7 @@ test-transition-b13: $(BUILD_B13)/final.odb scripts/transition_target.tcl
 # Builds release 1.0's stepping A, the ECOs of releases 1.1, 1.2 and 1.3 and stepping B
 # on stepping A at 1.3, then runs the command on both steppings and every own script, each
 # even when another fails.
-signoff: $(BUILD_A13)/final.gds $(BUILD_B13)/final.gds $(BUILD_A13)/synth/synth.v
+signoff-1.3: $(BUILD_A13)/final.gds $(BUILD_B13)/final.gds $(BUILD_A13)/synth/synth.v
 	@failed=0; \
 	signoff run signoff/anteater_a13.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_a13 || failed=1; \
 	signoff run signoff/anteater_b13.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_b13 || failed=1; \

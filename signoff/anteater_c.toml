@@ -1,4 +1,4 @@
-include = ["signoff/anteater_c.limits.toml", "signoff/anteater_block.toml"]
+include = ["signoff/anteater_c.limits.toml", "signoff/anteater_block.toml", "signoff/anteater_c_feed.toml"]
 design = "design.json"
 
 # Stepping C, release 2.0: the main line's RTL with clock gates, laid out in its own
