@@ -14,7 +14,7 @@ rtl_files_c = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LI
 settings_c = flow/settings.tcl flow/c/settings.tcl flow/open.tcl
 timing_c = $(settings_c) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SDC_C) constraints/func.sdc
 
-.PHONY: signoff handoff-c handoff-records-c xreset-netlist-c synth-c floorplan-c pdn-c place-c groute-c cts-c route-c final-c gds-c clocks-c \
+.PHONY: signoff routed-picture-c pin-order-reference pin-order-c test-pin-order-c handoff-c handoff-records-c xreset-netlist-c synth-c floorplan-c pdn-c place-c groute-c cts-c route-c final-c gds-c clocks-c \
   equivalence-c early-c slack-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
   hold-margin-c test-hold-margin-c feed-points-c test-feed-points-c transition-c test-transition-c \
   scan-shift-c test-scan-shift-c free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c congestion-c picture-c \
@@ -56,11 +56,11 @@ $(BUILD_C)/synth/synth.v: $(STAMPS_C)/synth.sum
 # The settings and stage scripts stand in flow/c, so the flow inputs of the earlier
 # releases stay as they are.
 $(STAMPS_C)/floorplan.sum: $(BUILD_C)/synth/synth.v FORCE
-	$(call stamp,$< flow/c/floorplan.tcl flow/scan_swap.tcl $(SDC_C) constraints/func.sdc $(settings_c))
+	$(call stamp,$< flow/c/floorplan.tcl flow/c/pin_order.txt flow/scan_swap.tcl $(SDC_C) constraints/func.sdc $(settings_c))
 
 $(BUILD_C)/floorplan.odb: $(STAMPS_C)/floorplan.sum
 	$(call run_c,floorplan,$(LAYOUT_C) flow/c/floorplan.tcl)
-	@grep -E '^(core|die|corridor|scan swap):' $(LOGS_C)/floorplan.log
+	@grep -E '^(core|die|corridor|pins|scan swap):' $(LOGS_C)/floorplan.log
 
 $(STAMPS_C)/pdn.sum: $(BUILD_C)/floorplan.odb FORCE
 	$(call stamp,$< flow/c/pdn.tcl $(settings_c))
@@ -99,6 +99,10 @@ $(BUILD_C)/route_congestion.png: $(BUILD_C)/route.odb scripts/congestion_map.py
 	$(call run_c,route_congestion_map,$(PYTHON_EXE) scripts/congestion_map.py $(BUILD_C)/groute_repaired.def $(BUILD_C)/route_congestion.rpt $@)
 
 congestion-c: $(BUILD_C)/congestion.png $(BUILD_C)/route_congestion.png
+
+# The README's picture of the routed design.
+routed-picture-c: $(BUILD_C)/final.png
+	convert $(BUILD_C)/final.png -resize 800x -colors 32 -strip PNG8:doc/images/routed_c.png
 
 # The placed design's cell outlines, small.
 picture-c: $(BUILD_C)/place.odb
@@ -228,6 +232,25 @@ test-check-floorplan-c: $(BUILD_C)/place.odb scripts/die_limit.py
 	  echo "die_limit passed a missing DEF"; exit 1; fi
 	@echo "the floorplan checks failed every bad case, as they must"
 
+# PIN ORDER
+# Every signal pin on stepping A's edge, in stepping A's order. The reference file is
+# written from release 1.0's routed DEF, and a copy of stepping C's DEF with two west
+# pins swapped must fail.
+pin-order-reference: $(BUILD)/final.odb scripts/pin_order.py
+	python3 scripts/pin_order.py write $(BUILD)/final.def flow/c/pin_order.txt $(shell env RESULTS=$(BUILD) tclsh flow/views.tcl)
+
+pin-order-c: $(BUILD_C)/final.odb scripts/pin_order.py
+	python3 scripts/pin_order.py check $(BUILD_C)/final.def flow/c/pin_order.txt
+
+test-pin-order-c: $(BUILD_C)/final.odb scripts/pin_order.py
+	@mkdir -p $(LOGS_C)
+	@sed -e 's/^    - la_tdata\[0\] + NET la_tdata\[0\] /    - SWAP + NET SWAP /' -e 's/^    - la_tdata\[1\] + NET la_tdata\[1\] /    - la_tdata[0] + NET la_tdata[0] /' \
+	  -e 's/^    - SWAP + NET SWAP /    - la_tdata[1] + NET la_tdata[1] /' $(BUILD_C)/final.def > $(LOGS_C)/swapped_pins.def
+	@if python3 scripts/pin_order.py check $(LOGS_C)/swapped_pins.def flow/c/pin_order.txt > $(LOGS_C)/swapped_pins.log 2>&1; then \
+	  echo "pin_order passed two swapped pins"; exit 1; fi
+	@grep "^MISS  west" $(LOGS_C)/swapped_pins.log || { tail -3 $(LOGS_C)/swapped_pins.log; exit 1; }
+	@echo "pin_order failed the swapped pins, as it must"
+
 # LAYOUT TARGETS
 layout-targets-c: $(BUILD_C)/final.odb
 	env LAYOUT_STAGE=final $(LAYOUT_C) scripts/layout_targets.tcl
@@ -323,7 +346,7 @@ xreset-netlist-c: $(BUILD_C)/synth/synth.v
 
 # OWN CHECKS
 # Each runs even when another fails. The bench and reset runs take the main line's RTL.
-OWN_CHECKS_C = bench xreset test-xreset xreset-netlist-c test-xreset-response equivalence-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
+OWN_CHECKS_C = bench xreset test-xreset xreset-netlist-c test-xreset-response equivalence-c pin-order-c test-pin-order-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
   hold-margin-c test-hold-margin-c test-feed-points-c transition-c test-transition-c scan-shift-c test-scan-shift-c \
   free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c
 

@@ -171,17 +171,41 @@ create_blockage -region [list $corridor_x_low [expr {$n2 - $macro_halo}] $corrid
 cut_rows
 
 # PINS
-# Video enters west and leaves east within the central band; the pass-through enters
-# at the corridor's foot and leaves at its head.
-set band [format "%.2f-%.2f" $band_bottom $band_top]
-set foot [format "%.2f-%.2f" [expr {$x0 + $corridor_west}] [expr {$x0 + $corridor_east}]]
-set west_pins [get_ports {la_* dv_* clk_core rst_core_n}]
-set east_pins [get_ports {cv_* ahb_* irq scan_* test_mode clk_fab rst_fab_n}]
-set_io_pin_constraint -pin_names $west_pins -region left:$band
-set_io_pin_constraint -pin_names $east_pins -region right:$band
-set_io_pin_constraint -pin_names [get_ports {fsi_* clk_fs rst_fs_n}] -region bottom:$foot
-set_io_pin_constraint -pin_names [get_ports {fso_*}] -region top:$foot
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# The chip routes to stepping A's pins, so every signal pin keeps its edge, layer and
+# order there. West and east pins keep their place in the band between the stacks as a
+# fraction of it, on the Metal3 tracks and at least two tracks apart. South and north
+# pins keep their offset in the corridor.
+set die_width [expr {$core_width + 2 * $x0}]
+set die_height [expr {$core_height + 2 * $y0}]
+set corridor_low [expr {$x0 + $corridor_west}]
+set placed_pins {}
+set last_y [dict create west -1.0 east -1.0]
+set file [open flow/c/pin_order.txt]
+foreach line [split [read $file] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign $line edge name layer fraction pin_width pin_height
+  if {$edge in {west east}} {
+    set y [snap [expr {$band_bottom + $fraction * ($band_top - $band_bottom)}] 0 0.42 round]
+    set y [expr {max($y, [dict get $last_y $edge] + 0.84)}]
+    dict set last_y $edge $y
+    set x [expr {$edge eq "west" ? 0.0 : $die_width}]
+  } else {
+    set x [snap [expr {$corridor_low + $fraction * $corridor_width}] 0 $site_width round]
+    set y [expr {$edge eq "south" ? 0.0 : $die_height}]
+  }
+  if {$y < 0.0 || $y > $die_height || $x < 0.0 || $x > $die_width} {
+    error "pin $name falls outside the die at $x $y"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height] -force_to_die_boundary
+  lappend placed_pins $name
+}
+close $file
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getSigType] eq "SIGNAL" && [$port getName] ni $placed_pins} {
+    error "port [$port getName] has no place in flow/c/pin_order.txt"
+  }
+}
+puts "pins: [llength $placed_pins] in stepping A's order"
 
 source flow/scan_swap.tcl
 
