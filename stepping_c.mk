@@ -14,7 +14,7 @@ rtl_files_c = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LI
 settings_c = flow/settings.tcl flow/c/settings.tcl flow/open.tcl
 timing_c = $(settings_c) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SDC_C) constraints/func.sdc
 
-.PHONY: signoff routed-picture-c pin-order-reference pin-order-c test-pin-order-c handoff-c handoff-records-c xreset-netlist-c synth-c floorplan-c pdn-c place-c groute-c cts-c route-c final-c gds-c clocks-c \
+.PHONY: signoff power-duty-c extra-drc-c routed-picture-c pin-order-reference pin-order-c test-pin-order-c handoff-c handoff-records-c xreset-netlist-c synth-c floorplan-c pdn-c place-c groute-c cts-c route-c final-c gds-c clocks-c \
   equivalence-c early-c slack-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
   hold-margin-c test-hold-margin-c feed-points-c test-feed-points-c transition-c test-transition-c \
   scan-shift-c test-scan-shift-c free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c congestion-c picture-c \
@@ -166,14 +166,22 @@ DIE_LIMIT_C = 3600000
 slack-c: $(BUILD_C)/final.gds
 	signoff run $(SIGNOFF_C) -j $(SIGNOFF_THREADS) --only slack,electrical --out $(SIGNOFF_RUN_C)
 
-# The release's sign-off: stepping C with --record, then every own check, each even
-# when another fails. Release 1.3's is signoff-1.3.
+# The duty run's power, and the kit's extra DRC rules, each in a folder of its own.
+power-duty-c: $(BUILD_C)/final.gds
+	signoff run $(SIGNOFF_C) -j $(SIGNOFF_THREADS) -D workload=duty --only power --out build/signoff/c_duty
+
+extra-drc-c: $(BUILD_C)/final.gds
+	signoff run signoff/anteater_c_extra_drc.toml -j $(SIGNOFF_THREADS) --only drc --out build/signoff/c_extra_drc
+
+# The release's sign-off: stepping C with --record, then every own check and the duty
+# run's power, each even when another fails. Release 1.3's is signoff-1.3.
 signoff: signoff-c
 
 signoff-c: $(BUILD_C)/final.gds $(BUILD_C)/synth/synth.v
 	@failed=0; \
 	signoff run $(SIGNOFF_C) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_c || failed=1; \
 	$(MAKE) -k own-checks-c SIGNOFF_RUN_C=build/signoff/anteater_c || failed=1; \
+	$(MAKE) power-duty-c || failed=1; \
 	test $$failed = 0
 
 # HAND-OFF

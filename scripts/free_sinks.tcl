@@ -70,16 +70,20 @@ dict for {unit needed} $free_sinks_required {
   set leaves [expr {[dict exists $free $unit] ? [dict get $free $unit] : {}}]
   set count [tcl::mathop::+ 0 {*}[lmap leaf $leaves { lindex $leaf 0 }]]
   set sinks [tcl::mathop::+ 0 {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+  set inside 1
+  set earliest -
+  set latest -
   if {[llength $leaves]} {
+    # A leaf of the clock's earliest or latest register has a mean equal to it, so
+    # the comparison takes the unrounded times.
     set means [lmap leaf $leaves { lindex $leaf 2 }]
-    set earliest [format %.3f [tcl::mathfunc::min {*}$means]]
-    set latest [format %.3f [tcl::mathfunc::max {*}$means]]
-  } else {
-    set earliest -
-    set latest -
+    set low [tcl::mathfunc::min {*}$means]
+    set high [tcl::mathfunc::max {*}$means]
+    set inside [expr {$low >= $clock_low - 1e-6 && $high <= $clock_high + 1e-6}]
+    set earliest [format %.3f $low]
+    set latest [format %.3f $high]
   }
   puts [format "%-18s %6d %7d %6d %10s %10s" $unit [llength $leaves] $sinks $count $earliest $latest]
-  set inside [expr {![llength $leaves] || ($earliest >= $clock_low && $latest <= $clock_high)}]
   verdict [expr {$count >= $needed && $inside}] "free sinks $unit" \
     "$count on [llength $leaves] ungated $reserve_clock leaves, at least $needed needed, within the clock's arrival range: [expr {$inside ? "yes" : "no"}]"
 }
