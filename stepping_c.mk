@@ -14,7 +14,7 @@ rtl_files_c = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LI
 settings_c = flow/settings.tcl flow/c/settings.tcl flow/open.tcl
 timing_c = $(settings_c) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SDC_C) constraints/func.sdc
 
-.PHONY: signoff power-duty-c extra-drc-c routed-picture-c pin-order-reference pin-order-c test-pin-order-c handoff-c handoff-records-c xreset-netlist-c synth-c floorplan-c pdn-c place-c groute-c cts-c route-c final-c gds-c clocks-c \
+.PHONY: signoff bench-netlist-c power-duty-c extra-drc-c routed-picture-c pin-order-reference pin-order-c test-pin-order-c handoff-c handoff-records-c xreset-netlist-c synth-c floorplan-c pdn-c place-c groute-c cts-c route-c final-c gds-c clocks-c \
   equivalence-c early-c slack-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
   hold-margin-c test-hold-margin-c feed-points-c test-feed-points-c transition-c test-transition-c \
   scan-shift-c test-scan-shift-c free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c congestion-c picture-c \
@@ -348,13 +348,27 @@ test-gate-enables-c: $(BUILD_C)/final.odb scripts/gate_enables.tcl
 	@grep "^gate_enables: .* [1-9][0-9]* checks below 4.000 ns" $(LOGS_C)/gate_floor.log || { tail -5 $(LOGS_C)/gate_floor.log; exit 1; }
 	@echo "gate_enables failed the 4 ns floor, as it must"
 
+# BENCH ON THE NETLISTS
+# The locked bench in the project's simulator on the synthesized and the routed netlist,
+# with the kit's cell and SRAM models. Sign-off's gatesim check runs both in Verilator.
+BENCH_NETLISTS_C = synth final
+
+bench-netlist-c: $(BUILD_C)/synth/synth.v $(BUILD_C)/final.odb
+	@failed=0; for stage in $(BENCH_NETLISTS_C); do \
+	  netlist=$(BUILD_C)/$$stage.v; test $$stage = synth && netlist=$(BUILD_C)/synth/synth.v; \
+	  mkdir -p build/bench_c_$$stage; \
+	  sed "s|^-f rtl/files.f|$$netlist|" tb/bench.f > build/bench_c_$$stage/bench.f; \
+	  echo "bench on $$netlist"; \
+	  $(MAKE) --no-print-directory bench-poppy BENCH_LIST=build/bench_c_$$stage/bench.f BENCH_DIR=build/bench_c_$$stage || failed=1; \
+	done; test $$failed = 0
+
 # FOUR-STATE RESET RUN ON THE NETLIST
 xreset-netlist-c: $(BUILD_C)/synth/synth.v
 	$(MAKE) --no-print-directory xreset-netlist XRESET_NETLIST=$(BUILD_C)/synth/synth.v XRESET_DIR=build/xreset_c
 
 # OWN CHECKS
 # Each runs even when another fails. The bench and reset runs take the main line's RTL.
-OWN_CHECKS_C = bench xreset test-xreset xreset-netlist-c test-xreset-response equivalence-c pin-order-c test-pin-order-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
+OWN_CHECKS_C = bench bench-netlist-c xreset test-xreset xreset-netlist-c test-xreset-response equivalence-c pin-order-c test-pin-order-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
   hold-margin-c test-hold-margin-c test-feed-points-c transition-c test-transition-c scan-shift-c test-scan-shift-c \
   free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c
 

@@ -195,6 +195,30 @@ IRQ_STATUS[1] (late sweep) is set with the configuration copy that brings a chan
 
 During a short-source episode the block attenuates with the gains that it held when the source fell short, and measures no new flash, so the correction is stale until ACTIVE is right.
 
+Release 2.0 (stepping C)
+------------------------
+
+Release 2.0 is a new full-mask revision, laid out by the full flow from RTL with clock gates on most register banks (:doc:`spec`, Clock gating). Its function, ports, registers, latency and blanking rule are release 1.3's, and software needs no change. The one change that a port shows is ``cv_tdata`` while ``cv_tvalid`` is low, which now holds the last corrected beat (:doc:`interface`, Video ports). One layout meets stepping B's constraints (60 ps of hold uncertainty at every corner, 0.9 ns of transition), so the same block serves the base grade and the long-life grade, and the chip needs no second floorplan.
+
+The outline is new, and smaller: the die is 2144.16 x 1655.64 um (3,549,957 um2) against 2152.32 x 1659.42 um. The macro rows, the corridor, and the edge, layer and order of every signal pin are stepping A's. West and east pins keep their place in the band between the macro stacks as a share of its length, and south and north pins keep their offset in the corridor, whose west edge lies 3.84 um further west. The exact pin places are in the hand-off's abstract and DEF, and ``flow/c/pin_order.txt`` lists the order. The supply straps follow the new outline, so the feed points are new too: 308 for VDD and 281 for VSS at the 150 um pitch (``signoff/anteater_c_feed.toml``), with a drop of 0.094% and 0.131%, which leaves 2.906% and 2.869% to the chip.
+
+The scan chains are stitched anew, ten chains over 9,892 flops (1,088 to 1,094 flops on clk_core, 867 on clk_fab and 290 on clk_fs), so the chip's test patterns for the block must be made again from the hand-off's chain list. Every clock gate takes ``scan_en`` on its test enable and is open in shift. In capture the gates follow their enables, which the pattern generator must model from the netlist.
+
+==========================================  ============================================  ==============================
+figure                                      stepping C, run 44                            stepping B 1.3, run 37
+==========================================  ============================================  ==============================
+setup WNS, func, slow / typical / fast      +0.179 / +2.138 / +2.572 ns                   +0.279 / +2.011 / +2.540 ns
+hold WNS at 60 ps, slow / typical / fast    +0.299 / +0.168 / +0.090 ns                   +0.300 / +0.180 / +0.098 ns
+output ports, setup / hold WNS, slow        +1.792 / +0.407 ns                            +1.926 / +0.391 ns
+worst transition, slow                      0.692 ns (limit 0.9, target 0.85)             0.771 ns
+hold buffers, share of the cell area        1,452, 1.09%                                  1,445, 1.09%
+SRAM clock lead, slow / fast                1.079 / 0.459 ns                              1.087 / 0.477 ns
+static IR drop, VDD / VSS                   0.094% / 0.131%                               0.092% / 0.111%
+power, workload / duty run, typical         37.63 / 25.04 mW                              83.85 mW (A 1.3: 83.80 / 76.30)
+==========================================  ============================================  ==============================
+
+The chip must take release 2.0's netlist, GDS, abstract, timing views at three corners, parasitics and chain list, place the new outline, route to the pins in their new places, connect the new feed points, time the block's pins with the new views, and run its DRC and LVS with the new GDS. ``make handoff-c`` builds the folder in ``build/anteater_c/handoff``, with ``scan_chains.txt`` and the ECO stage's summary beside the files below.
+
 Hand-off folder
 ---------------
 
