@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in the README and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,53 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - Stepping B at 1.3 is also repaired on the routed layout extracted as sign-off extracts it, to 0.80 ns, and held at the 0.85 ns target that the specification derives.
      - ``make transition-b13`` and ``test-transition-b13`` (the same layout against 0.70 ns)
+   * - J1
+     - Release 1.0's design file, the synthesis of release 1.0 and release 1.1's design file read the main line's sources and model. Once the main line moves to release 1.3 and then to stepping C, release 1.0 is synthesized from the new RTL, its routed DEF is not rebuilt, the later ECOs edit another database, and release 1.1's bench runs against release 1.3's model.
+     - serious
+     - Stepping C's change is one more patch in ``eco/`` (1.3 to 2.0). Every release's RTL, testbench and model copy is made from the checkout by taking the later patches back, newest first. Release 1.0 has its own file list and design file, each design file names its own copy's model, and stepping C builds in ``build/anteater_c``.
+     - run 40 (the routed DEFs of runs 23, 27, 32 and 37 rebuilt byte for byte after the move), ``make signoff-1.3`` from a fresh clone
+   * - J2
+     - A gate's clock pin is 0.4 to 0.6 ns early, so an enable taken from a deep load condition (the late count's decision, ``gain_interp``'s ``use_gain``) breaks setup at 140 MHz. Banks that loaded in every cycle hold their value once gated, so a register-paired proof against RTL 1.3 fails there.
+     - serious
+     - A deep condition is gated on a shallow registered superset with the recirculation multiplexer kept for the exact condition, or the bank stays ungated. Every enable is budgeted at the period less uncertainty and the gate's lead. The proof against RTL 1.3 qualifies outputs and macro inputs where the banks differ and states its limit.
+     - ``make gate-enables-c`` (every enable's setup and hold slack), sign-off's slack check; the proof against RTL 1.3 did not converge, and its limit is stated (specification, Proof against release 1.3)
+   * - J3
+     - The locked pending row ``*`` might be read as a blanket that lets a released level read OPEN, or as a project key that covers no check.
+     - not taken
+     - None. The lock check passes the project's own rows beside it, and ``--release`` allows nothing open, so a released level must read PASS.
+     - ``signoff lock`` in every function run, ``signoff run --release`` of ``anteater_c``
+   * - J4
+     - The first power goal of 67 mW needed 16.8 mW net of the gates' own power, at the top of the estimate for the gated banks on the workload run.
+     - minor
+     - The locked goal is 70 mW. The breakdown of release 1.3 by unit and bank states the figure that stepping C aims at (57 mW), and the duty run's power is reported beside the workload run's.
+     - run 41 (the breakdown and the aim), the power check of ``anteater_c``
+   * - J5
+     - Once the control units are gated their leaves carry gated clocks, and a metal ECO can only add leaf connections. A register that loads in every cycle cannot join a gated leaf, and its only other choice is a gate's early leaf, which cost release 1.3 0.3 ns of setup.
+     - serious
+     - The tree keeps free sinks on balanced, ungated leaves in each control unit, as many as the specification states (frame control 16, controller 8, predictor 4, register side 8), by building it with reserve sinks that are taken out after.
+     - ``make free-sinks-c`` and ``test-free-sinks-c``
+   * - K1
+     - Release 1.3's ECO registers hang on clock-gate leaves 0.6 to 0.8 ns early, with a delay cell on each next scan input, because 886 of 899 leaves drive the fanout limit of 8. The late-count path became the block's worst at +0.262 ns.
+     - serious
+     - As J5, for stepping C's tree.
+     - ``make free-sinks-c`` (free sinks and their leaves' arrival against the clock's register arrivals)
+   * - K2
+     - The README's "power, 1080p workload" was the ``workload`` run, a 320 x 68 raster with a beat in almost every cycle of the frame. 1080p60 fills 44% of the cycles, which the ``duty`` run models.
+     - minor
+     - The README names both runs by name and fill and gives the power of each.
+     - run 41, the README's table
+   * - K3
+     - The README's Contents said that ``eco/`` holds release 1.1's and 1.2's patches. It also holds release 1.3's, and now 2.0's.
+     - minor
+     - The Contents list every patch.
+     - the README
+   * - K4
+     - The specification's open case that decides two frames in one cycle "needs ACTIVE_WIDTH of 2", while ACTIVE_WIDTH's range is 16 to 2044 and a write outside it ends with ERROR. It did not say whether a legal configuration or a short source can reach it.
+     - minor
+     - The specification says which of them can reach it.
+     - specification, Late sweeps
+   * - K5
+     - Sign-off read 83.8 mW on the workload run, about 48 mW of it in registers and 20 mW in the clock tree. Only about 1,500 of some 9,900 flops sat behind clock gates, and the SRAM wrappers loaded their pin registers in every cycle.
+     - serious
+     - Stepping C gates every bank that holds its value in most cycles (specification, Clock gating).
+     - run 41, the power check of ``anteater_c`` on the workload and duty runs

@@ -71,6 +71,22 @@ Video ports
 
 ``la_tready`` and ``dv_tready`` are high whenever the core is out of reset and its initialization pass is over, and low otherwise. A beat is accepted at a rising edge of clk_core where ``tvalid`` and ``tready`` are both high. While they are high the block accepts a beat on both inputs in every cycle. A delayed beat accepted at edge t appears on ``cv_*`` from edge t + 6 for one cycle, with ``cv_tvalid`` high, its ``tuser`` and ``tlast`` unchanged, and its data corrected (:doc:`spec`, Pixel limiter). Ancillary beats keep their data. ``cv_tvalid`` is low in every other cycle, and from the first clk_core edge of a core reset.
 
+In a cycle with ``cv_tvalid`` low the other ``cv_*`` outputs carry no beat, and a sink must not read them. They hold:
+
+==========================  ==================================================  ==================================================
+output                      release 1.3                                         release 2.0
+==========================  ==================================================  ==================================================
+``cv_tdata``                the word on ``dv_tdata`` six edges earlier,         the corrected data of the last delayed beat,
+                            accepted or not, through the limiter at unity       until the next one; after a core reset the last
+                            gain: clamped to the legal range, or unchanged      beat from before it, and from power-up to the
+                            where ``dv_tuser[1]`` was high                      first beat the flops' power-up state
+``cv_tuser``, ``cv_tlast``  ``dv_tuser`` and ``dv_tlast`` six edges earlier,    the same as release 1.3
+                            accepted or not, also during a core reset and the
+                            initialization pass
+==========================  ==================================================  ==================================================
+
+In release 2.0 the port data registers load only with an accepted beat, and the pixel stages only with their valid bit (:doc:`spec`, Clock gating), so a word on ``dv_tdata`` that is not accepted never reaches ``cv_tdata``. ``cv_tuser`` and ``cv_tlast`` stay on the free clock, so they are known six edges after the inputs are.
+
 Pass-through
 ~~~~~~~~~~~~
 
@@ -198,3 +214,9 @@ Release 1.3 keeps every port, register, field, reset value, latency and window o
 - A delayed frame whose own sweep still runs at its SOF counts, also when a later look-ahead frame has closed early since that sweep started.
 - A disabled frame whose delayed copy opens within about 34 cycles of its close reuses the previous delayed frame's half and enable. When that frame was enabled, the disabled frame is attenuated and now counts.
 - A delayed frame that the frame store drops is not counted, and one that it repeats in place of the next is paired with the next look-ahead frame (:doc:`spec`, Late sweeps).
+
+Release 2.0
+-----------
+
+Release 2.0 keeps every port, register, field, reset value, latency and window of release 1.3, its corrected video, EVENTS and IRQ_STATUS. It adds clock gates to most register banks (:doc:`spec`, Clock gating). The only change that a port shows is ``cv_tdata`` in the cycles where ``cv_tvalid`` is low, which now holds the last corrected beat (Video ports above). A sink that reads ``cv_tdata`` only with ``cv_tvalid``, as AXI4-Stream requires, sees no difference.
+

@@ -316,6 +316,110 @@ rst_fs_n       4 clk_fs     both pass-through stages cleared.
 
 The minimum lengths hold with all three clocks running. Eight clk_fab cycles (160 ns) cover the core's view of a dropped request and the return of its acknowledge. After a core reset the initialization pass (1.8 us) outlasts any handshake still in flight, so no stale acknowledge is taken for a new request. The holding registers of a table access and the configuration shadow carry no reset, and the core captures them once, in the cycle in which its synchronized request rises, so a ``rst_fab_n`` in mid-transfer never changes what the core writes.
 
+Clock gating
+------------
+
+Release 2.0 (stepping C) puts clock gates in front of the register banks that hold for part of the time, to save the clock power of their flops. Release 1.3's function is kept: every gate either opens exactly when its bank loaded in release 1.3, or opens on a shallow superset of that condition, and the bank then keeps its own load condition in the data path. Each gate is a ``clock_gate`` (``sg13g2_slgcp_1``, a latch ahead of the AND) with ``scan_en`` on its test enable, so every gate is open in ``shift``. A gate in front of a bank with an asynchronous reset also opens during that reset, because a reset held from power-up has no edge of its own.
+
+The synthesized netlist of RTL 2.0 has 173 gates in front of 9,008 of its 9,892 flops. 46 of them, all in the two meters, were there in release 1.3.
+
+==================  =====  =====  =====  =====================================================
+unit                gates  flops  gated  flops left on the free clock
+==================  =====  =====  =====  =====================================================
+u_frame_ctrl           10  1,465  1,391  state, handshakes, stream positions
+u_meter_in             33  1,327  1,285  beat flags, valid bits
+u_meter_out            33  1,265  1,223  beat flags, valid bits
+u_gain_interp          22  1,190  1,091  valid bits, tuser and tlast stages
+u_reg_bridge            8    848    819  handshakes and synchronizers
+u_lin_ram[0..3]         8    808    768  address (the meter asks in nearly every beat)
+u_hist_ram[0..3]       12    624    608  enables
+u_ahb_regs             12    440    403  ENABLE, response, IRQ state
+u_gain_ram[0..3]       12    432    416  enables
+u_gain_ctrl             6    329    226  settings loaded at the sweep start
+u_fs_pipe               0    288      0  loads in every clk_fs cycle
+u_tile_history          4    244    240
+u_pixel_limiter         3    220    208  valid, tuser and tlast stages
+u_orec_ram[0..1]        6    216    208  enables
+top                     2    123     60  port valid, tuser and tlast, ready, core reset
+u_out_format            1     44     40  cv_tvalid, cv_tuser, cv_tlast
+u_flash_predictor       1     23     22  the violation flag, which follows AREA_LIMIT
+==================  =====  =====  =====  =====================================================
+
+The gates are of three kinds:
+
+- Exact enables. The register file has one gate per register from ACTIVE to CEILING, and the status, the bridge's holding registers, shadow and copy, the frame controller's copies and the interpolator's frame registers load through gates that open on their release 1.3 load condition.
+- Supersets. Where the load condition is too deep for a gate enable, the gate opens on a shallow or registered superset and the bank keeps its condition in the data path, so it reloads its own value in the extra cycles. The frame controller's late and violation counters open on a look-ahead SOF or line end, a delayed SOF or a sweep that may start. The 256-word wrappers' address flops open on any request of their bank, with a registered copy of the sweep's busy standing for the sweep's requests, and load only with a request.
+- Data behind a valid bit. The port data registers, the pixel stages of the interpolator and the limiter, ``cv_tdata``, the meters' samples, lookup and product stages, the updater's read stages and write record, the sweep's two stages, the SRAM wrappers' write data and masks and their read capture load only with a beat or with the valid bit of the stage before. They hold their last value otherwise, where release 1.3 loaded them in every cycle. Nothing reads them while their valid bit is low, and the one place where the held value leaves the block is ``cv_tdata`` outside ``cv_tvalid`` (:doc:`interface`, Video ports).
+
+Smallest gated bank
+~~~~~~~~~~~~~~~~~~~
+
+The energies come from the typical Liberty view (``sg13g2_stdcell_typ_1p20V_25C.lib``) at 0.097 ns of input slew, with 0.023 pF on the gated clock:
+
+==============================================  ==========  =======================================
+energy per clock cycle                          pJ          Liberty, internal power
+==============================================  ==========  =======================================
+gate's clock pin, every cycle (E_cp)            0.0146      ``sg13g2_slgcp_1`` CLK, 0.0073 + 0.0072
+gated clock while open (E_g)                    0.0147      ``sg13g2_slgcp_1`` GCLK from CLK, 0.0089 + 0.0058
+scan flop's clock pin, data held (E_ff)         0.0212      ``sg13g2_sdfrbpq_1`` CLK, 0.0105 + 0.0107
+==============================================  ==========  =======================================
+
+The gate's leakage (416 pW) is below 0.00001 pJ a cycle and is left out. A toggle of the gate's enable costs 0.019 pJ rising and 0.027 pJ falling. A bank of N flops that is closed in a share s of the cycles saves s N E_ff a cycle and costs E_cp + (1 - s) E_g:
+
+.. code-block:: text
+
+   s N 0.0212  >=  0.0146 + (1 - s) 0.0147
+   N s         >=  1.38 - 0.69 s,   so N s >= 1.38 covers every s
+
+We gate a bank when N s >= 2, which leaves about 0.013 pJ a cycle for the enable logic, and when N >= 8. The second bound is not an energy one (two flops that are always closed would break even). It keeps down the number of gates, each of which is a sink that the clock tree must balance.
+
+The smallest gated banks are the address registers of the ten 256-word wrappers (``u_hist_ram``, ``u_orec_ram`` and ``u_gain_ram``), 8 flops each, which need s >= 0.25. A history or output-record bank is addressed a few cycles per tile, by the updater or the output meter, and by the sweep in the blanking. A gain bank is addressed once per segment of a line and in every cycle between delayed frames. By these counts each of them is closed in more than 90% of the cycles of a 1080p frame. This share is estimated from the access pattern and was not measured. The next smallest are the initialization counter (9 flops, closed after the 256-cycle pass) and WINDOW and LOOP (10 and 11 flops, closed but for a register write).
+
+Mutants of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's function checks on ``signoff/anteater_c.toml`` catch 28 of 30 mutants over all modules and 18 of 20 in control logic. Mutant 21 (no reset on the second stage of the copy request's synchronizer) and mutant 92 (the ``~reset_n`` term of the divider's result gate) were proved to change no output. Mutants 3 (the test enable of a linearization bank's data gate stuck at 1) and 14 (``u_hist_ram[2]``'s memory enable stuck at 1) were set aside, since they change only a RAM's idle pins. These survive:
+
+=======  ===============================================================  ===========================================================
+mutant   change                                                           outcome
+=======  ===============================================================  ===========================================================
+27       ``init_active | gain_interp_req[bank]`` stuck at 1 in the        Enable only. The gain address gates are then always open,
+         gain banks' address enable                                       and the address flops still load only with a request, so
+                                                                          no register takes another value.
+18       bit 5 of the reset value of ``u_gain_interp``'s x register       A register value, never an output. The release 1.3
+                                                                          survivor (Mutant survivors below), and no stimulus can
+                                                                          show it.
+95       ``frame_start`` stuck at 0 in ``u_meter_in``'s in-raster term    Function. raster from a zero start catches it, as for
+                                                                          release 1.3 (Mutant survivors below).
+96       ``table_answer`` inverted in the enable of ``u_reg_bridge``'s    Function. ``table_rdata`` then takes the held read data in
+         answer gate                                                      every clk_fab cycle but the answer, so ``ahb_hrdata``
+                                                                          shows the next window read's word during that read's wait
+                                                                          states, and the same word in its data phase. A case that
+                                                                          reads two window words of different value and checks
+                                                                          ``ahb_hrdata`` while ``ahb_hreadyout`` is low catches it.
+                                                                          AHB leaves the read data open in wait states, so the bench
+                                                                          does not check it there.
+=======  ===============================================================  ===========================================================
+
+Free clock sinks
+~~~~~~~~~~~~~~~~
+
+A register that a later metal ECO adds to a control unit loads in most cycles, so it cannot join a gated leaf, and a gate's own leaf is 0.4 to 0.8 ns early. Stepping C's clk_core tree therefore keeps free sinks on balanced, ungated leaves in each control unit, whose mean arrival lies within the clock's register arrivals at the slow corner. Each unit keeps at least as many as release 1.3's ECO added to the frame controller (eleven registers), rounded up, and the others half of that or a quarter:
+
+=====================  ===================
+unit                   free sinks, at least
+=====================  ===================
+``u_frame_ctrl``       16
+``u_gain_ctrl``        8
+``u_flash_predictor``  4
+``u_reg_bridge``       8
+=====================  ===================
+
+Proof against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence checker pairs registers by name, or frees them after the reset, and compares every output and SRAM pin in every cycle. It has no way to compare ``cv_tdata`` only with ``cv_tvalid``, or an SRAM's address and data only with its enable. Its run of RTL 2.0 against RTL 1.3 with the registers freed after the reset is therefore NOT-EQUIVALENT, on the banks that now hold between beats (1,343 registers without a partner). A bounded check of a miter with those qualifications (``cv_*`` under ``cv_tvalid``, SRAM pins under their enables) was written with the open formal tools, and did not converge: each round found a further pair of flops whose held value the miter had to take as free. RTL 2.0 is not proved equal to RTL 1.3. Its function rests on the locked bench, which passes on RTL 2.0 and both of stepping C's netlists in both simulators, and on the proofs of stepping C's netlists against RTL 2.0.
+
 Modes and test
 --------------
 
@@ -459,7 +563,7 @@ Open cases
 ~~~~~~~~~~
 
 - The sweep beside a delayed frame that has passed the pending frame's height is judged by the model at that frame's line end or at the look-ahead close, and by the RTL in every cycle, one cycle later. They differ only when a look-ahead SOF falls in that cycle, which a blanking of VBLANK_MIN rules out. No run drives it.
-- A look-ahead frame that both opens and ends on one beat (a single beat of two pixels) while it closes a frame early, with a waiting delayed frame and a delayed SOF in that cycle, would decide two frames in one cycle. The RTL counts one and the model two. ACTIVE_WIDTH of 2 pixels and ACTIVE_HEIGHT of 1 are needed, and no run drives it.
+- A look-ahead frame that both opens and ends on one beat while it closes a frame early, with a waiting delayed frame and a delayed SOF in that cycle, would decide two frames in one cycle. The RTL counts one and the model two. The counted end looks at the line count alone and not at ACTIVE_WIDTH, so an SOF beat that carries ``tlast`` ends its frame whenever ACTIVE_HEIGHT is 1, which is a legal value, and a one-beat line is only a line shorter than ACTIVE_WIDTH, which the block takes. The early close is what a legal source cannot give. At ACTIVE_HEIGHT of 1 a frame closes at its first ``tlast``, so the frame that the one-beat frame closes must have sent no line end at all since its SOF, and that is a source shorter than the programmed height, a configuration error (Source shorter than the programmed height). The case therefore needs ACTIVE_HEIGHT of 1 and such a source, with any ACTIVE_WIDTH, and no run drives it.
 
 Mutants of the late-sweep change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
