@@ -107,3 +107,18 @@ anteater_b13,setup_slack_ns,0.279242
 anteater_b13,synth_cells,43821
 anteater_b13,timed_endpoints,44178
 anteater_b13,wire_length_um,4.27373e+06
+anteater_c,bench_cycles,120895
+anteater_c,bench_pixels_per_cycle,2
+anteater_c,cell_area_um2,1.05119e+06
+anteater_c,core_area_um2,3.49234e+06
+anteater_c,die_area_um2,3.54996e+06
+anteater_c,excepted_endpoints,3386
+anteater_c,exceptions,24
+anteater_c,hold_slack_ns,0.090264
+anteater_c,max_delays_ns,35.142
+anteater_c,period_ns,7.142
+anteater_c,power_mw,37.6279
+anteater_c,setup_slack_ns,0.178687
+anteater_c,synth_cells,41353
+anteater_c,timed_endpoints,44496
+anteater_c,wire_length_um,4.23219e+06

@@ -480,5 +480,60 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      -
      -
      - :doc:`41_power_13`
+   * - 42
+     - stepping C's flow on release 1.3's RTL: channels 160 and 125 um, mouth blockages, route stop on real track overflow, ECO on sign-off's parasitics
+     - route
+     - +0.26
+     - C2d +0.0226 (sign-off slack run)
+     - 0
+     - +0.0851 at 60 ps
+     - 10 into the reserve, 0 over the tracks
+     - not run
+     - not kept
+     - :doc:`42_flow_trials_c`
+   * - 43
+     - stepping C on RTL 2.0: the lower gain pair under an N row, pins in stepping A's order, a trial clean sign-off (43e)
+     - sign-off
+     - +0.32
+     - +0.179
+     - 0
+     - +0.090 at 60 ps
+     - 2 into the reserve, 0 over the tracks
+     - 0
+     - 1,051,191
+     - :doc:`43_layout_c`
+   * - 44
+     - ``make signoff`` of release 2.0 from a fresh clone of 988623a: SIGNOFF PASS ``anteater_c``, 37.63 mW workload, 25.04 mW duty
+     - sign-off
+     - 
+     - +0.179
+     - 0
+     - +0.090 at 60 ps
+     - 2 into the reserve, 0 over the tracks
+     - 0
+     - 1,051,191
+     - :doc:`44_release_20`
+   * - 46
+     - the kit's extra DRC rules on stepping C's GDS, ``--only drc``
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 over 862 rules
+     - 
+     - :doc:`44_release_20`
+   * - 47
+     - ``make signoff-1.3`` from a fresh clone of c2b2fc5: SIGNOFF PASS ``anteater_a13`` and ``anteater_b13``, five routed DEFs byte for byte
+     - sign-off
+     - 
+     - A +0.262, B +0.279
+     - 0
+     - A +0.058, B +0.098 at 60 ps
+     - 
+     - 0, 0
+     - A 1,052,494, B 1,059,976
+     - :doc:`44_release_20`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
