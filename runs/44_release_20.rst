@@ -6,11 +6,12 @@ Run 44 is ``make signoff`` from a fresh clone of commit 988623a, with ``build/``
 Verdict lines::
 
     run 44  SIGNOFF PASS anteater_c: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    run 45  SIGNOFF PASS anteater_c: 30 passed; not applicable: frozen, rebuilt, levels, faults
     run 46  drc: 0 markers over 862 rules, 1,825 s
     run 47  SIGNOFF PASS anteater_a13: 30 passed; not applicable: rebuilt, levels, faults, record
     run 47  SIGNOFF PASS anteater_b13: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Run 45's verdict is in ``excerpts/45_release_anteater_c.txt`` where it ran; see the README for whether it did. The record check is N/A in run 44, because ``--record`` wrote 15 figures to ``runs/signoff.csv``. Every own check of run 44 passed, and each failing case failed as it must. Run 47 took 4,012 s and rebuilt the five routed DEFs of run 37 byte for byte (d433083a..., 10ed7129..., 6fd6428f..., 721944f2..., e38f8519...), with every own check of release 1.3 passing.
+The record check is N/A in run 44, because ``--record`` wrote 15 figures to ``runs/signoff.csv``. It passed in run 45 (17 figures), which took 1,077 s at feaf045 on run 44's build. ``make handoff-c`` then built the hand-off folder from run 44's sign-off run at feaf045, and ``make handoff-records-c`` copied its manifest, ECO summary and timing summary into ``runs/handoff``. Every own check of run 44 passed, and each failing case failed as it must. Run 47 took 4,012 s and rebuilt the five routed DEFs of run 37 byte for byte (d433083a..., 10ed7129..., 6fd6428f..., 721944f2..., e38f8519...), with every own check of release 1.3 passing.
 
 Power
 -----

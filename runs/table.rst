@@ -513,6 +513,17 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 1,051,191
      - :doc:`44_release_20`
+   * - 45
+     - ``signoff run --release`` of ``anteater_c`` on run 44's build at feaf045: SIGNOFF PASS, 30 passed, record 17 of 17
+     - sign-off
+     -
+     - +0.179
+     - 0
+     - +0.090 at 60 ps
+     -
+     - 0
+     - 1,051,191
+     - :doc:`44_release_20`
    * - 46
      - the kit's extra DRC rules on stepping C's GDS, ``--only drc``
      - sign-off
