@@ -20,3 +20,7 @@ EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/equivalence.sh
 
 # Arguments: work folder, golden netlist, candidate netlist.
 EQUIVALENCE_NETLISTS = EQCHECK=$(EQCHECK) sh tools/equivalence_netlists.sh
+
+# Arguments: work folder, golden RTL file list, candidate RTL file list. EQUIVALENCE_MODE
+# is strict (registers paired by name) or reset (free registers after the reset).
+EQUIVALENCE_RTL = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/equivalence_rtl.sh
