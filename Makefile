@@ -454,6 +454,43 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/anteater_c.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
+# RTL 2.0 AGAINST RTL 1.3
+# The checker compares every output and SRAM pin in every cycle, and has no key that
+# qualifies cv_tdata by cv_tvalid or the SRAM address and data by their enables, so its
+# runs fail on the banks that hold between beats. The bounded check of rtl_miter takes
+# those conditions. It starts both releases from one arbitrary state with the resets
+# released, and looks for a difference within EQUIVALENCE_13_20_DEPTH cycles.
+EQUIVALENCE_13_20 = build/equivalence_13_20
+EQUIVALENCE_13_20_DEPTH ?= 4
+EQUIVALENCE_13_20_CASE = $(EQUIVALENCE_13_20)/late_sum
+RTL_MITER = scripts/rtl_miter.sh $(wildcard scripts/rtl_miter/*)
+
+.PHONY: equivalence-13-20 test-equivalence-13-20 equivalence-13-20-checker
+
+equivalence-13-20: $(RTL_LIST_13) $(RTL_MITER)
+	scripts/rtl_miter.sh $(EQUIVALENCE_13_20)/check $(RTL_LIST_13) rtl/files.f $(EQUIVALENCE_13_20_DEPTH)
+
+# A copy of RTL 2.0 whose limiter loads its sum stage on the valid bit of the stage after
+# it, so that stage takes a beat one cycle late, must fail the same check.
+test-equivalence-13-20: $(RTL_LIST_13) $(RTL_MITER)
+	@rm -rf $(EQUIVALENCE_13_20_CASE); mkdir -p $(EQUIVALENCE_13_20_CASE)
+	@cp -r rtl $(EQUIVALENCE_13_20_CASE)/rtl
+	@sed -i '/u_scaled_gate/,/);/s/(valid\[0\])/(valid[1])/' $(EQUIVALENCE_13_20_CASE)/rtl/pixel_limiter.sv
+	@! cmp -s rtl/pixel_limiter.sv $(EQUIVALENCE_13_20_CASE)/rtl/pixel_limiter.sv || { echo "the case did not change the limiter"; exit 1; }
+	@sed -i 's|^rtl/|$(EQUIVALENCE_13_20_CASE)/rtl/|' $(EQUIVALENCE_13_20_CASE)/rtl/files.f
+	@if scripts/rtl_miter.sh $(EQUIVALENCE_13_20_CASE)/check $(RTL_LIST_13) $(EQUIVALENCE_13_20_CASE)/rtl/files.f 4 \
+	  > $(EQUIVALENCE_13_20_CASE)/check.log 2>&1; then tail -3 $(EQUIVALENCE_13_20_CASE)/check.log; \
+	  echo "the bounded check passed a changed enable"; exit 1; fi
+	@grep '^rtl_miter: failed' $(EQUIVALENCE_13_20_CASE)/check.log || { tail -5 $(EQUIVALENCE_13_20_CASE)/check.log; exit 1; }
+	@tail -1 $(EQUIVALENCE_13_20_CASE)/check.log
+	@echo "the bounded check failed the changed enable, as it must"
+
+# The checker's own runs, which fail where the banks hold; kept for the record.
+equivalence-13-20-checker: $(RTL_LIST_13)
+	@failed=0; for mode in strict reset; do \
+	  EQUIVALENCE_MODE=$$mode $(EQUIVALENCE_RTL) $(EQUIVALENCE_13_20)/checker_$$mode $(RTL_LIST_13) rtl/files.f || failed=1; \
+	done; test $$failed = 0
+
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
 # The function checks run on the main line's RTL and on release 1.3's copy, and the

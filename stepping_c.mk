@@ -368,7 +368,7 @@ xreset-netlist-c: $(BUILD_C)/synth/synth.v
 
 # OWN CHECKS
 # Each runs even when another fails. The bench and reset runs take the main line's RTL.
-OWN_CHECKS_C = bench bench-netlist-c xreset test-xreset xreset-netlist-c test-xreset-response equivalence-c pin-order-c test-pin-order-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
+OWN_CHECKS_C = bench bench-netlist-c equivalence-13-20 test-equivalence-13-20 xreset test-xreset xreset-netlist-c test-xreset-response equivalence-c pin-order-c test-pin-order-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
   hold-margin-c test-hold-margin-c test-feed-points-c transition-c test-transition-c scan-shift-c test-scan-shift-c \
   free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c
 

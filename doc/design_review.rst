@@ -206,7 +206,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - A gate's clock pin is 0.4 to 0.6 ns early, so an enable taken from a deep load condition (the late count's decision, ``gain_interp``'s ``use_gain``) breaks setup at 140 MHz. Banks that loaded in every cycle hold their value once gated, so a register-paired proof against RTL 1.3 fails there.
      - serious
      - A deep condition is gated on a shallow registered superset with the recirculation multiplexer kept for the exact condition, or the bank stays ungated. Every enable is budgeted at the period less uncertainty and the gate's lead. The proof against RTL 1.3 qualifies outputs and macro inputs where the banks differ and states its limit.
-     - ``make gate-enables-c`` (every enable's setup and hold slack), sign-off's slack check; the proof against RTL 1.3 did not converge, and its limit is stated (specification, Proof against release 1.3)
+     - ``make gate-enables-c`` (every enable's setup and hold slack), sign-off's slack check; ``make equivalence-13-20`` and its failing case, a bounded check of 4 cycles whose limit is stated (specification, Proof against release 1.3)
    * - J3
      - The locked pending row ``*`` might be read as a blanket that lets a released level read OPEN, or as a project key that covers no check.
      - not taken

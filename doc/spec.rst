@@ -418,7 +418,7 @@ unit                   free sinks, at least
 Proof against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The equivalence checker pairs registers by name, or frees them after the reset, and compares every output and SRAM pin in every cycle. It has no way to compare ``cv_tdata`` only with ``cv_tvalid``, or an SRAM's address and data only with its enable. Its run of RTL 2.0 against RTL 1.3 with the registers freed after the reset is therefore NOT-EQUIVALENT, on the banks that now hold between beats (1,343 registers without a partner). A bounded check of a miter with those qualifications (``cv_*`` under ``cv_tvalid``, SRAM pins under their enables) was written with the open formal tools, and did not converge: each round found a further pair of flops whose held value the miter had to take as free. RTL 2.0 is not proved equal to RTL 1.3. Its function rests on the locked bench, which passes on RTL 2.0 and both of stepping C's netlists in both simulators, and on the proofs of stepping C's netlists against RTL 2.0.
+The equivalence checker pairs registers by name, or frees them after the reset, and compares every output and SRAM pin in every cycle. It has no way to compare ``cv_tdata`` only with ``cv_tvalid``, or an SRAM's address and data only with its enable, so both of its runs of RTL 2.0 against RTL 1.3 are NOT-EQUIVALENT on the banks that now hold between beats. ``make equivalence-13-20`` therefore builds a miter of both releases with the open formal tools and checks it for a bounded number of cycles from one common start state, with the resets released. It compares ``cv_tdata`` only when ``cv_tvalid`` is high, each SRAM's ``A_ADDR`` only when ``A_MEN`` is high, and ``A_BM``, and ``A_DIN`` under ``A_BM``, only when ``A_MEN`` and ``A_WEN`` are high. Every other output and macro pin is compared in every cycle, and 10,052 flop bits pair by name. The start assumes the sweep engine idle, because RTL 2.0's registered copy of the sweep's busy flag stands for its requests at the SRAM gates. It found no difference within 4 cycles (67 s), and ``make test-equivalence-13-20``, a copy whose limiter takes one stage's enable from the next stage's valid bit, fails on ``cv_tdata`` at step 3. This is a bounded check, not a proof: it covers neither start states in which the releases already differ, nor resets, nor more than 4 cycles (a run to 5 cycles took 266 s, and the sixth had not ended after 20 minutes). The rest of the function rests on the locked bench, which passes on RTL 2.0 and both of stepping C's netlists in both simulators, and on the proofs of stepping C's netlists against RTL 2.0.
 
 Modes and test
 --------------
