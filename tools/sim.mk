@@ -127,3 +127,6 @@ test-xreset-response: $(XRESET_RESPONSE_CASE) $(XRESET_NETLIST_SOURCES) tools/sy
 	else \
 	  echo 'test-xreset-response: FAIL, the unreset response state was not caught'; exit 1; \
 	fi
+
+# The project's own simulator's bench target, for makefiles outside this folder.
+BENCH_OWN_SIMULATOR = bench-poppy
