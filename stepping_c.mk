@@ -359,7 +359,7 @@ bench-netlist-c: $(BUILD_C)/synth/synth.v $(BUILD_C)/final.odb
 	  mkdir -p build/bench_c_$$stage; \
 	  sed "s|^-f rtl/files.f|$$netlist|" tb/bench.f > build/bench_c_$$stage/bench.f; \
 	  echo "bench on $$netlist"; \
-	  $(MAKE) --no-print-directory bench-poppy BENCH_LIST=build/bench_c_$$stage/bench.f BENCH_DIR=build/bench_c_$$stage || failed=1; \
+	  $(MAKE) --no-print-directory $(BENCH_OWN_SIMULATOR) BENCH_LIST=build/bench_c_$$stage/bench.f BENCH_DIR=build/bench_c_$$stage || failed=1; \
 	done; test $$failed = 0
 
 # FOUR-STATE RESET RUN ON THE NETLIST
