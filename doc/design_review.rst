@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in the README and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -230,13 +230,13 @@ The plan was reviewed against the requirements before any design work, by workin
    * - K2
      - The README's "power, 1080p workload" was the ``workload`` run, a 320 x 68 raster with a beat in almost every cycle of the frame. 1080p60 fills 44% of the cycles, which the ``duty`` run models.
      - minor
-     - The README names both runs by name and fill and gives the power of each.
-     - run 41, the README's table
+     - The README gives the power of each run by name, and Releases gives each run's fill.
+     - run 41, the README's table, Releases, Release 2.0
    * - K3
      - The README's Contents said that ``eco/`` holds release 1.1's and 1.2's patches. It also holds release 1.3's, and now 2.0's.
      - minor
      - The Contents list every patch.
-     - the README
+     - Releases, Release copies
    * - K4
      - The specification's open case that decides two frames in one cycle "needs ACTIVE_WIDTH of 2", while ACTIVE_WIDTH's range is 16 to 2044 and a write outside it ends with ERROR. It did not say whether a legal configuration or a short source can reach it.
      - minor

@@ -91,3 +91,37 @@ reset, four states    no unknown control output, RTL and netlist              ``
 ====================  ======================================================  =====================
 
 Each check but the proof has a ``test-...`` case that must fail, and ``make own-checks-c`` runs them all with the bench in both simulators. The SRAM lead's failing case moves every SRAM clock pin onto a register leaf of the routed layout (``tests/cases/sram_late.tcl``), since stepping C's placed design already shows the macros early through the unbuffered gates. The feed points of stepping C's grid are in ``signoff/anteater_c_feed.toml``, which ``make feed-points-c`` writes from the routed DEF and the configuration includes. Between layouts ``make slack-c`` runs sign-off's slack and electrical checks into ``build/signoff/c_slack``, whose slow parasitics the transition check reads. ``make ci-c`` runs synthesis, placement, the placed netlist's proof, the floorplan check and sign-off's early checks on the placed DEF.
+
+Commands
+--------
+
+==============================  ===========================================================================
+command                         what it does
+==============================  ===========================================================================
+``make signoff``                release 2.0: stepping C from synthesis to GDS, its sign-off run with
+                                ``--record``, every own check and the duty run's power
+``make signoff-c``              the same, by its own name
+``make ci``                     the test command: sign-off function checks (lock, design, bench, coverage,
+                                mutants) on RTL 2.0 and on RTL 1.3, the four-state reset runs and their
+                                failing cases, stepping C's flow through placement, the placed netlist's
+                                proof, the floorplan check and its failing case, and the early sign-off run
+``make place-c groute-c``       stepping C through placement and global route, with the congestion map
+``make final-c gds-c``          stepping C's tree, routing, ECO on sign-off's parasitics, fill, extraction
+                                and GDS
+``make slack-c``                sign-off's slack and electrical checks on stepping C, between layouts
+``make own-checks-c``           stepping C's own checks: bench and four-state runs, netlist proof, pin
+                                order, floorplan, layout targets, hold at 60 ps, transition target, scan
+                                shift, free sinks, clock gate enables, each with its failing case
+``make bench-netlist-c``        the locked bench on stepping C's synthesized and routed netlists in the
+                                project's simulator
+``make power-duty-c``           sign-off's power check on the duty run
+``make extra-drc-c``            the kit's extra DRC rules on stepping C's GDS
+``make handoff-c``              stepping C's hand-off folder, after ``make signoff``
+``make handoff-records-c``      its manifest, ECO summary and timing summary into runs/handoff
+``make feed-points-c``          stepping C's feed points from its routed DEF into
+                                ``signoff/anteater_c_feed.toml``
+``make routed-picture-c``       the picture of the routed design
+``make bench``                  every bench run on the main line's RTL (release 2.0) in both simulators
+==============================  ===========================================================================
+
+``.ci/run`` runs ``make ci``.

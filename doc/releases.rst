@@ -1,0 +1,257 @@
+Releases
+========
+
+Anteater-FLA has had five releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts.
+
+=======  =======  ======================================  ==================================  ==========
+release  commit   layout                                  sign-off configurations             runs
+=======  =======  ======================================  ==================================  ==========
+2.0      988623a  stepping C, full flow from RTL 2.0      ``anteater_c``                      44 to 47
+1.3      3cda4a4  ECO of A 1.2, stepping B on A 1.3       ``anteater_a13``, ``anteater_b13``  37 to 39
+1.2      fb1410c  ECO of both steppings of 1.1            ``anteater_a12``, ``anteater_b12``  32 to 34
+1.1      0d54926  ECO of both steppings of 1.0            ``anteater_a11``, ``anteater_b11``  27 to 29
+1.0      c15b345  stepping A, stepping B on A             ``anteater``, ``anteater_b``        23 and 24
+=======  =======  ======================================  ==================================  ==========
+
+What each release changes for the chip is in the integration notes, under the release's name.
+
+Release 2.0
+-----------
+
+Release 2.0 is stepping C, a new full-mask revision with release 1.3's function (Stepping C layout). Clock gates in the RTL now clock 9,008 of the 9,892 flops (specification, Clock gating), which takes the power on the workload run from 83.8 to 37.6 mW. One layout meets stepping B's figures (60 ps of hold uncertainty, 0.9 ns of transition and the 0.85 ns target), so it serves the base grade and the long-life grade.
+
+Release 2.0 is commit 988623a. A clean ``make signoff`` of it (run 44: fresh clone, empty build folder, thread counts pinned) built stepping C, gave SIGNOFF PASS on ``anteater_c`` and ran every own check. ``signoff run --release`` on the same build gave SIGNOFF PASS with 30 checks passed and the record 17 of 17 (run 45), and the kit's extra DRC rules found no marker (run 46). ``make handoff-c`` built the hand-off folder from run 44's sign-off run (``runs/handoff/anteater_c_manifest.txt``). ``signoff/pending`` is empty. Release 2.0 is signed off, with one item open: RTL 2.0 is not proved equal to RTL 1.3 (Open items below).
+
+===  ============================================  ==================================================================
+run  command                                       verdict
+===  ============================================  ==================================================================
+44   ``make signoff``, fresh clone of 988623a      SIGNOFF PASS ``anteater_c``, 29 passed, every own check passed
+45   ``signoff run --release`` on run 44's build   SIGNOFF PASS ``anteater_c``, 30 passed, record 17 of 17
+46   the kit's extra DRC rules, ``--only drc``     0 markers over 862 rules
+47   ``make signoff-1.3``, fresh clone of c2b2fc5  SIGNOFF PASS ``anteater_a13`` and ``anteater_b13``, 30 passed each
+===  ============================================  ==================================================================
+
+Figures
+~~~~~~~
+
+Release 2.0's figures against the requirements, beside release 1.3's:
+
+=====================================  ======================  =============================================  =============================================  ================================
+target                                 required                measured, release 2.0 (stepping C)             measured, release 1.3 (A / B)                  source
+=====================================  ======================  =============================================  =============================================  ================================
+clk_core setup, 0.2 ns uncertainty     met at 7.142 ns         +0.179 ns (func, slow)                         A +0.262, B +0.279 ns                          runs 44, 37
+setup at typical and fast corners      met                     +2.138 / +2.572 ns                             +2.012 / +2.540 ns (A)                         runs 44, 37
+shift mode setup, slow                 met                     +3.084 ns                                      A +2.912, B +2.901 ns                          runs 44, 37
+hold at 60 ps, every corner            met                     +0.299 / +0.168 / +0.090 ns (slow/typ/fast)    B +0.098 ns fast (A at 40 ps: +0.058)          runs 44, 37
+output ports, setup / hold, slow       met                     +1.792 / +0.407 ns                             B +1.926 / +0.391 ns                           runs 44, 37
+max transition                         0.9 ns                  0.692 ns, 0 pins over                          A 1.176 (limit 1.2), B 0.771 ns                runs 44, 37
+transition target                      0.85 ns                 0.692 ns on sign-off's parasitics              B 0.7705 ns                                    ``make transition-c``, run 44
+hold buffers                           under 10% of area       1,452 (1.09%)                                  A 577 (0.50%), B 1,445 (1.09%)                 ``make layout-targets-c``
+SRAM clock lead, slow / fast           0.90 / 0.42 ns          1.079 / 0.459 ns                               B 1.087 / 0.477 ns                             ``make layout-targets-c``
+free sinks on ungated leaves           16 / 8 / 4 / 8          148 / 146 / 20 / 35                            none kept                                      ``make free-sinks-c``
+(frame ctrl / controller /
+predictor / register side)
+clock gate enables                     every one met           worst setup +1.480 ns, hold +0.256 ns                                                         ``make gate-enables-c``
+power, ``workload`` run, typical       at most 70 mW           37.63 mW                                       83.80 mW                                       runs 44, 41
+power, ``duty`` run, typical           reported                25.04 mW                                       76.30 mW                                       runs 44, 41
+logic cells of the RTL's synthesis     about 31,000            39,842 (41,353 with buffers and ties)          41,902                                         runs 44, 37
+registers / clock gates                                        9,892 / 173                                    9,876 / 46                                     run 44
+outline, die area                      1.3:1, 3.6 mm2          1.298, 2144.16 x 1655.64 um, 3,549,957 um2     1.300, 3,571,603 um2                           run 44
+pins                                   stepping A's edges and  every signal pin in stepping A's order                                                        ``make pin-order-c``
+                                       order
+utilization                            52%                     52.5%                                          A 52.2%, B 52.4%                               run 44
+routing layers                         Metal1 to Metal5        0 router violations                            0                                              run 44
+static IR drop, chip feed points       3% per rail             0.094% / 0.131% (VDD / VSS)                    B 0.092% / 0.111%                              run 44
+DRC and LVS                            clean                   0 markers over 590 rules, LVS clean            clean                                          run 44
+kit's extra DRC rules                  clean                   0 markers over 862 rules                       0 markers over 862 rules                       run 46, run 39
+netlist against RTL                    proved equal            placed and routed netlists, RTL 2.0            A and B against RTL 1.3                        runs 44, 37
+RTL 2.0 against RTL 1.3                equal where they pair   bounded: no difference in 4 cycles                                                            ``make equivalence-13-20``
+scan shift, ten chains                 every chain shifts      10 of 10, 9,892 flops                          10 of 10                                       ``make scan-shift-c``
+control outputs after reset, 4-state   never unknown           none unknown, RTL 2.0 and its netlist          the same on 1.3                                ``make xreset xreset-netlist-c``
+bench, both simulators                 every run passes        15 of 15 on RTL 2.0 and on both netlists       15 of 15 on RTL 1.3                            ``make bench``, run 44
+coverage                               90% lines, branches     99.6% lines, 98.2% branches                    99.7% / 98.8%                                  run 44
+mutants                                85% all, 70% control    93.3% all, 90% control, survivors 18, 27,      96.7% / 95%                                    run 44
+                                                               95 and 96
+throughput                             2 pixels a cycle        2.000                                          2.000                                          bench ``workload``
+delayed-in to corrected-out latency    7 cycles at most        6, asserted on every beat                      6                                              every bench run
+=====================================  ======================  =============================================  =============================================  ================================
+
+Setup is taken at the slow corner (1.08 V, 125 C), hold at every corner with 60 ps of uncertainty, both with extracted parasitics and 5% OCV. Release 2.0's figures come from run 44, a clean ``make signoff``, release 1.3's from run 37, and its power from run 41. The run records give release 1.3's power by unit and bank with the reason for the gates (run 41), the runs that set the floorplan and the tree (runs 42 and 43), and the release runs with the power by group and unit beside release 1.3's (runs 44 to 47).
+
+The two power runs are the bench's own. The ``workload`` run is a 320 x 68 raster with a beat in every cycle of each line, and beats in 63% of the run's clk_core cycles, blanking and set-up included. The ``duty`` run is a 128 x 32 raster with 56% idle cycles inside the lines, as 1080p60 fills 44% of the cycles, and beats in 21% of the run's cycles. Sign-off's power check takes the workload run, and ``make power-duty-c`` runs it on the duty run.
+
+The locked bench (release 1.3's testbench and model) passes on RTL 2.0 in both simulators (``make bench``), on the synthesized and routed netlists in Verilator (sign-off's gatesim check), and on both netlists in the project's simulator (``make bench-netlist-c``).
+
+Stepping C's commands are listed in Stepping C layout, Commands.
+
+Open items
+~~~~~~~~~~
+
+- RTL 2.0 is not proved equal to RTL 1.3. The equivalence checker compares every output and SRAM pin in every cycle, and the banks that now hold between beats differ there. A bounded check of a miter that compares ``cv_tdata`` only under ``cv_tvalid`` and SRAM pins only under their enables finds no difference within 4 cycles of a common start (``make equivalence-13-20``, specification, Proof against release 1.3); deeper runs did not end in time. It came after run 44, which did not run it; it joined the own checks of make signoff after release 2.0. The function rests on the locked bench, on RTL 2.0 and both netlists in both simulators, and on the netlists' proofs against RTL 2.0.
+- In release 2.0 ``cv_tdata`` holds the last corrected beat while ``cv_tvalid`` is low, where release 1.3 showed the delayed input of six edges before (interface, Video ports). A sink that reads it only with ``cv_tvalid`` sees no difference.
+- Mutants of release 2.0: survivor 27 changes only a gate's enable, and 18 only a reset value that no output shows. Survivors 95 and 96 change the function, and the specification names the case that would catch each; the bench is locked, so neither case runs. Release 1.3's survivors 16 and 94 stand for release 1.3.
+- The share of cycles in which the smallest gated banks (the 256-word wrappers' address registers) are closed is estimated from the access pattern, not measured.
+- The route stage's global route leaves two gcells one track into the layer adjustment's reserve and none over its tracks (run 43). The router routes them with no violation.
+- The free-sinks check's condition on the leaves' arrival has no failing case of its own; its case tests the count.
+- A frame store whose delay grows by a frame (a repeated frame, with the order kept after it) makes every later delayed frame count one until a delayed SOF finds no unpaired look-ahead frame. The block cannot tell it from frames that really lack their own gains (specification, Late sweeps).
+- A look-ahead frame that opens and ends on one beat while it closes a frame early, with a waiting delayed frame and a delayed SOF in that cycle, would decide two frames in one cycle; the RTL counts one and the model two. ACTIVE_WIDTH does not matter: the case needs ACTIVE_HEIGHT of 1, which is legal, and a source shorter than the programmed height, which is a configuration error (specification, Open cases). No run drives it.
+- The model and the RTL judge the sweep beside a delayed frame that has passed the pending frame's height one cycle apart. They differ only when a look-ahead SOF falls in that cycle, which VBLANK_MIN rules out, and no run drives it.
+- In the disabled frame's window the bench accepts either outcome that the data shows (own token, older token or reused half), since the model has no cycles.
+- The four-state reset runs check only the outputs over 600 clk_core cycles, on the RTL and the synthesized netlist, not on the routed netlist. The scan shift run is at zero delay and checks connectivity and order only.
+- The cell count is 28% above the estimate of 31,000 (39,842 logic cells), and the locked ``cells`` of 62,000 is twice the requirements' figure.
+- The block carries no metal fill, and density was not checked. The chip fills and checks it (integration notes).
+- The hand-off timing reports of releases 1.0 to 1.3 read about 0.10 ns less setup and 0.13 ns less hold slack at the output ports than sign-off, and the SRAM views' capacitance limit reads as zero there (integration notes).
+- The RTL equivalence run of sign-off rests 614 of 32,809 compare points on random cycles (run 44).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 3cda4a4, a functional ECO of stepping A on release 1.2's routed database, with stepping B's timing ECO run again on it and held to the 0.85 ns transition target (integration notes, Release 1.3). Its figures stand beside release 2.0's in the table above, and each stepping's figures are in the integration notes. Run 41 gives its power by group, unit and register bank on the workload and duty runs.
+
+===  ============================================  ==================================================================
+run  command                                       verdict
+===  ============================================  ==================================================================
+37   ``make signoff``, fresh clone of 3cda4a4      SIGNOFF PASS ``anteater_a13`` and ``anteater_b13``, 30 passed each
+38   ``signoff run --release`` on run 37's build   SIGNOFF PASS on both, 31 passed each, record 17 of 17
+39   the kit's extra DRC rules, ``--only drc``     0 markers over 862 rules on each
+===  ============================================  ==================================================================
+
+Run 47 ran ``make signoff-1.3`` again from a fresh clone of c2b2fc5, after stepping C had joined the checkout. It gave SIGNOFF PASS on ``anteater_a13`` and ``anteater_b13`` with release 1.3's routed DEFs byte for byte.
+
+=================================  ===========================================================================
+command                            what it does
+=================================  ===========================================================================
+``make signoff-1.3``               release 1.3: release 1.0's stepping A, the ECOs of 1.1, 1.2 and 1.3,
+                                   stepping B on A 1.3, both sign-off runs and every own check
+``make release-13``                release 1.3's RTL, testbench and model, the copy in build/release_1.3
+``make eco-a13 eco-b13``           release 1.3's stepping A ECO and stepping B on it
+``make bench-13``                  every bench run on RTL 1.3 in both simulators
+``make own-checks-a13``            release 1.3's own checks of stepping A, the proofs, the bench, the mutants
+                                   and the four-state runs
+``make own-checks-b13``            release 1.3's own checks of stepping B, with the transition target and its
+                                   failing case
+``make handoff-a13 handoff-b13``   release 1.3's hand-off folders, after ``make signoff-1.3``
+``make pairing-mutants-13``        hand-made mutants of release 1.3's frame controller through the bench
+``make netlist-changes-13``        cells and nets that differ between stepping A's netlists at 1.2 and 1.3
+``make transition-b13``            stepping B's worst transition on sign-off's slow parasitics against 0.85 ns
+=================================  ===========================================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is commit fb1410c, a functional ECO of both steppings on release 1.1's routed databases that gives a source shorter than ACTIVE_HEIGHT a defined outcome (integration notes, Release 1.2).
+
+===  ============================================  ==================================================================
+run  command                                       verdict
+===  ============================================  ==================================================================
+32   ``make signoff``, fresh clone of fb1410c      SIGNOFF PASS ``anteater_a12`` and ``anteater_b12``, 30 passed each
+33   ``signoff run --release`` on run 32's build   SIGNOFF PASS on both, 31 passed each, record 17 of 17
+34   the kit's extra DRC rules, ``--only drc``     0 markers over 862 rules on each
+===  ============================================  ==================================================================
+
+=================================  ===========================================================================
+command                            what it does
+=================================  ===========================================================================
+``make signoff-1.2``               release 1.2's sign-off of both steppings and its own checks
+``make release-12``                release 1.2's RTL, testbench and model, the copy in build/release_1.2
+``make eco-a12 eco-b12``           release 1.2's stepping A ECO and stepping B on it
+``make bench-12``                  every bench run on RTL 1.2 in both simulators
+``make own-checks-a12``            release 1.2's own checks of stepping A, the proofs, the bench, the mutants
+                                   and the four-state runs
+``make own-checks-b12``            release 1.2's own checks of stepping B
+``make handoff-a12 handoff-b12``   release 1.2's hand-off folders, after ``make signoff-1.2``
+``make pairing-mutants``           hand-made mutants of release 1.2's frame controller logic through the bench
+``make netlist-changes-12``        cells and nets that differ between stepping A's netlists at 1.1 and 1.2
+=================================  ===========================================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0d54926, a functional ECO of both steppings on release 1.0's routed databases so that a delayed frame takes the right gains in its first cell after a short blanking or an early close (integration notes, Release 1.1).
+
+===  ============================================  ==================================================================
+run  command                                       verdict
+===  ============================================  ==================================================================
+27   ``make signoff``, fresh clone of 0d54926      SIGNOFF PASS ``anteater_a11`` and ``anteater_b11``, 30 passed each
+28   ``signoff run --release`` on run 27's build   SIGNOFF PASS on both, 31 passed each, record 17 of 17
+29   the kit's extra DRC rules, ``--only drc``     0 markers over 862 rules on each
+===  ============================================  ==================================================================
+
+=================================  ===========================================================================
+command                            what it does
+=================================  ===========================================================================
+``make signoff-1.1``               release 1.1's sign-off of both steppings and its own checks
+``make release-11``                release 1.1's RTL and testbench, the copy in build/release_1.1
+``make eco-a11 eco-b11``           release 1.1's stepping A ECO and stepping B on it
+``make bench-11``                  every bench run on RTL 1.1 in both simulators
+``make own-checks-a11``            release 1.1's own checks of stepping A, the bench and the four-state runs
+``make own-checks-b11``            release 1.1's own checks of stepping B
+``make handoff-a11 handoff-b11``   release 1.1's hand-off folders, after ``make signoff-1.1``
+``make trace-vblank``              the trace of vblank_zero on release 1.0 and RTL 1.1
+``make corner-mutants``            hand-made mutants of release 1.1's corner logic through the bench
+=================================  ===========================================================================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit c15b345, the first layout, which releases 1.1 to 1.3 keep. Stepping A is the full flow and stepping B the timing ECO on it (integration notes, Steppings, where both steppings' figures are given).
+
+.. image:: images/routed.png
+   :alt: routed design of release 1.0
+   :width: 480
+
+The routed design of release 1.0, drawn by ``make routed-picture`` from the routed DEF.
+
+===  ============================================  =====================================================================================
+run  command                                       verdict
+===  ============================================  =====================================================================================
+23   ``make signoff``, fresh clone of c15b345      SIGNOFF PASS ``anteater`` (29 passed) and ``anteater_b`` (30 passed)
+24   ``signoff run --release`` on run 23's build   SIGNOFF PASS ``anteater`` (30 passed) and ``anteater_b`` (31 passed), record 17 of 17
+===  ============================================  =====================================================================================
+
+=================================  ===========================================================================
+command                            what it does
+=================================  ===========================================================================
+``make signoff-1.0``               release 1.0's sign-off of both steppings and its own checks
+``make release-10``                release 1.0's RTL, testbench and model, the copy in build/release_1.0
+``make groute``                    global route of the placed design and its congestion report
+``make final``                     clock trees, routing, fill, extraction and the routed picture
+``make gds``                       the merged GDS of the routed design
+``make eco-b``                     stepping B, the timing ECO on stepping A's routed database
+``make signoff-b``                 stepping B's sign-off run
+``make own-checks-b``              equivalence with the RTL and with stepping A, the frozen SRAMs and grid,
+                                   scan shift, layout targets and hold at 60 ps on stepping B
+``make handoff handoff-b``         the hand-off folder of each stepping, after ``make signoff-1.0``
+``make handoff-records``           the manifests and timing summaries of both folders into runs/handoff
+``make slack``                     the sign-off command's slack and electrical checks only
+``make clocks``                    skew, insertion delay and SRAM lead per clock at both corners
+``make hold-margin``               hold on the routed design at 60 ps uncertainty
+``make picture``                   the small picture of the placed design
+``make routed-picture``            the picture of the routed design above
+=================================  ===========================================================================
+
+Release copies
+--------------
+
+The main line holds release 2.0's RTL and release 1.3's testbench and model. Each earlier release's RTL, testbench and model are a copy of the main line's with the later patches in ``eco/`` taken back, newest first (``make release-13``, ``make release-12``, ``make release-11``, ``make release-10``). Their scripts are unchanged in this checkout, so ``make signoff-1.3``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` rebuild and sign off both steppings of each. Run 40 rebuilt the routed DEFs of releases 1.0 to 1.3 byte for byte after the main line's move, and run 47 signed off release 1.3 again from a fresh clone.
+
+Each stage keeps its database and runs again only when the content of its inputs changes. Build output goes to ``build/``, and ``make clean`` empties ``build/anteater``.
+
+The function is given in the specification, the ports and registers in the interface, and the design review's findings with their tests in the design review.
+
+==================  ==================================================================================================
+folder              content
+==================  ==================================================================================================
+rtl/                SystemVerilog RTL, one module per file; ``rtl/files.f``
+tb/                 top-level testbench and unit benches
+model/              transaction-level reference model
+constraints/        SDC for the ``func`` and ``shift`` modes
+flow/               one script per layout stage and the settings by stage; stepping C's in flow/c
+scripts/            floorplan check, congestion map, layout picture
+signoff/            sign-off configurations and the locked limits
+eco/                the patches of releases 1.1, 1.2, 1.3 and 2.0, and the design descriptions of releases 1.0 to 1.3
+doc/                specification, interface, floorplan, stepping C layout, integration notes, releases, design review
+runs/               run table and records of the deciding runs
+tools/              everything that names the team's tools
+tests/cases/        inputs the project writes for its own checks
+==================  ==================================================================================================
