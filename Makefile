@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include stepping_c.mk
+include stepping_c21.mk
 
 DESIGN := anteater
 BUILD := build/$(DESIGN)
@@ -452,7 +453,7 @@ picture: $(BUILD)/place.odb
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
-	signoff run signoff/anteater_c.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	signoff run signoff/anteater_c21.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # RTL 2.0 AGAINST RTL 1.3
 # The checker compares every output and SRAM pin in every cycle, and has no key that
@@ -494,9 +495,10 @@ equivalence-13-20-checker: $(RTL_LIST_13)
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
 # The function checks run on the main line's RTL and on release 1.3's copy, and the
-# flow on stepping C. The reset run on the netlist follows place-c, which synthesizes it.
-CI_STEPS = function function-a13 xreset test-xreset test-feed-points-c place-c xreset-netlist-c test-xreset-response \
-  equivalence-c check-floorplan-c test-check-floorplan-c early-c
+# flow on release 2.1 of stepping C. The reset run on the netlist follows place-c21, which
+# synthesizes it.
+CI_STEPS = function function-a13 xreset test-xreset test-feed-points-c place-c21 xreset-netlist-c21 test-xreset-response \
+  equivalence-c21 check-floorplan-c21 test-check-floorplan-c21 early-c21
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -1,14 +1,21 @@
 # STEPPING C
 goal_before_c := $(.DEFAULT_GOAL)
-BUILD_C := build/anteater_c
+# A later release of stepping C builds through these rules under its own name, with the
+# placement step of its own in C_FLOW and C_LAYOUT_ENV, and its own checks in
+# C_OWN_CHECKS.
+C_NAME ?= anteater_c
+C_FLOW ?=
+C_LAYOUT_ENV ?=
+C_OWN_CHECKS ?=
+BUILD_C := build/$(C_NAME)
 STAMPS_C := $(BUILD_C)/stamps
 LOGS_C := $(BUILD_C)/logs
-SIGNOFF_C ?= signoff/anteater_c.toml
-SIGNOFF_C_LIMITS = signoff/anteater_c.limits.toml
+SIGNOFF_C ?= signoff/$(C_NAME).toml
+SIGNOFF_C_LIMITS = signoff/$(C_NAME).limits.toml
 SDC_C = constraints/func_b.sdc
 SDC_SHIFT_C = constraints/shift_b.sdc
 RTL_LIST_C = rtl/files.f
-LAYOUT_C = env RESULTS=$(BUILD_C) $(LAYOUT)
+LAYOUT_C = env RESULTS=$(BUILD_C) $(C_LAYOUT_ENV) $(LAYOUT)
 
 rtl_files_c = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST_C))
 settings_c = flow/settings.tcl flow/c/settings.tcl flow/open.tcl
@@ -69,11 +76,11 @@ $(BUILD_C)/pdn.odb: $(STAMPS_C)/pdn.sum
 	$(call run_c,pdn,$(LAYOUT_C) flow/c/pdn.tcl)
 
 $(STAMPS_C)/place.sum: $(BUILD_C)/pdn.odb FORCE
-	$(call stamp,$< flow/c/place.tcl $(SDC_C) constraints/func.sdc $(settings_c))
+	$(call stamp,$< flow/c/place.tcl $(C_FLOW) $(SDC_C) constraints/func.sdc $(settings_c))
 
 $(BUILD_C)/place.odb: $(STAMPS_C)/place.sum
 	$(call run_c,place,$(LAYOUT_C) flow/c/place.tcl)
-	@grep -E '^(clock gates|pin channels|worst slack|tns)' $(LOGS_C)/place.log
+	@grep -E '^(clock gates|pin channels|spare cells|worst slack|tns)' $(LOGS_C)/place.log
 
 # Global routing of the placed design, to judge its congestion before the tree.
 $(STAMPS_C)/groute.sum: $(BUILD_C)/place.odb FORCE
@@ -160,7 +167,7 @@ $(BUILD_C)/final.gds: $(BUILD_C)/final.odb scripts/merge_gds.py flow/layouts.tcl
 # SIGN-OFF
 # Between layouts only slack and electrical, in a folder of its own. The transition
 # target reads this run's slow parasitics. A full run takes most of an hour.
-SIGNOFF_RUN_C ?= build/signoff/c_slack
+SIGNOFF_RUN_C ?= build/signoff/$(C_NAME)_slack
 DIE_LIMIT_C = 3600000
 
 slack-c: $(BUILD_C)/final.gds
@@ -168,26 +175,24 @@ slack-c: $(BUILD_C)/final.gds
 
 # The duty run's power, and the kit's extra DRC rules, each in a folder of its own.
 power-duty-c: $(BUILD_C)/final.gds
-	signoff run $(SIGNOFF_C) -j $(SIGNOFF_THREADS) -D workload=duty --only power --out build/signoff/c_duty
+	signoff run $(SIGNOFF_C) -j $(SIGNOFF_THREADS) -D workload=duty --only power --out build/signoff/$(C_NAME)_duty
 
 extra-drc-c: $(BUILD_C)/final.gds
-	signoff run signoff/anteater_c_extra_drc.toml -j $(SIGNOFF_THREADS) --only drc --out build/signoff/c_extra_drc
+	signoff run signoff/$(C_NAME)_extra_drc.toml -j $(SIGNOFF_THREADS) --only drc --out build/signoff/$(C_NAME)_extra_drc
 
 # The release's sign-off: stepping C with --record, then every own check and the duty
-# run's power, each even when another fails. Release 1.3's is signoff-1.3.
-signoff: signoff-c
-
+# run's power, each even when another fails.
 signoff-c: $(BUILD_C)/final.gds $(BUILD_C)/synth/synth.v
 	@failed=0; \
-	signoff run $(SIGNOFF_C) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/anteater_c || failed=1; \
-	$(MAKE) -k own-checks-c SIGNOFF_RUN_C=build/signoff/anteater_c || failed=1; \
+	signoff run $(SIGNOFF_C) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$(C_NAME) || failed=1; \
+	$(MAKE) -k own-checks-c SIGNOFF_RUN_C=build/signoff/$(C_NAME) || failed=1; \
 	$(MAKE) power-duty-c || failed=1; \
 	test $$failed = 0
 
 # HAND-OFF
 # The folder takes the parasitics and verdict of a sign-off run of stepping C, by
 # default make signoff's; a --release run of the same build serves too.
-HANDOFF_RUN_C ?= build/signoff/anteater_c
+HANDOFF_RUN_C ?= build/signoff/$(C_NAME)
 
 handoff-c: $(BUILD_C)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 	$(call handoff,$(BUILD_C),$(HANDOFF_RUN_C),$(SDC_C),$(SDC_SHIFT_C))
@@ -315,14 +320,15 @@ test-transition-c: $(BUILD_C)/final.odb scripts/transition_target.tcl
 
 # SCAN SHIFT
 scan-shift-c: $(BUILD_C)/final.odb
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_C)/final.v SCAN_CHAINS=$(BUILD_C)/scan_chains.txt SCAN_DIR=build/scan_c
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_C)/final.v SCAN_CHAINS=$(BUILD_C)/scan_chains.txt SCAN_DIR=$(BUILD_C)/scan
 
 test-scan-shift-c: $(BUILD_C)/final.odb
-	$(MAKE) --no-print-directory test-scan-shift SCAN_NETLIST=$(BUILD_C)/final.v SCAN_CHAINS=$(BUILD_C)/scan_chains.txt SCAN_DIR=build/scan_c
+	$(MAKE) --no-print-directory test-scan-shift SCAN_NETLIST=$(BUILD_C)/final.v SCAN_CHAINS=$(BUILD_C)/scan_chains.txt SCAN_DIR=$(BUILD_C)/scan
 
 # FREE SINKS AND CLOCK GATES
 # Free sinks by unit on ungated clk_core leaves, and the fanout of every tree level.
-# The failing case asks the predictor for more free sinks than its leaves can hold.
+# The failing cases ask the predictor for more free sinks than its leaves can hold, and
+# give it an empty leaf at the root's arrival.
 FREE_SINKS_STAGE ?= final
 
 free-sinks-c: $(BUILD_C)/$(FREE_SINKS_STAGE).odb scripts/free_sinks.tcl
@@ -334,7 +340,10 @@ test-free-sinks-c: $(BUILD_C)/final.odb scripts/free_sinks.tcl
 	  echo "free_sinks passed a unit short of free sinks"; exit 1; fi
 	@grep "^MISS  free sinks u_flash_predictor" $(LOGS_C)/free_sinks_short.log || { tail -5 $(LOGS_C)/free_sinks_short.log; exit 1; }
 	@grep -q "^ok    free sinks u_frame_ctrl" $(LOGS_C)/free_sinks_short.log || { echo "frame control missed with it"; exit 1; }
-	@echo "free_sinks failed the short unit alone, as it must"
+	@if env FREE_SINKS_AMEND=tests/cases/free_leaf_early.tcl $(LAYOUT_C) scripts/free_sinks.tcl > $(LOGS_C)/free_sinks_early.log 2>&1; then \
+	  echo "free_sinks passed a leaf ahead of every register"; exit 1; fi
+	@grep "^MISS  free sinks u_flash_predictor: .*arrival range: no" $(LOGS_C)/free_sinks_early.log || { tail -5 $(LOGS_C)/free_sinks_early.log; exit 1; }
+	@echo "free_sinks failed the short unit and the early leaf alone, as it must"
 
 # The enable of every clock gate, setup at the slow corner and hold at the fast one.
 gate-enables-c: $(BUILD_C)/final.odb scripts/gate_enables.tcl
@@ -356,21 +365,21 @@ BENCH_NETLISTS_C = synth final
 bench-netlist-c: $(BUILD_C)/synth/synth.v $(BUILD_C)/final.odb
 	@failed=0; for stage in $(BENCH_NETLISTS_C); do \
 	  netlist=$(BUILD_C)/$$stage.v; test $$stage = synth && netlist=$(BUILD_C)/synth/synth.v; \
-	  mkdir -p build/bench_c_$$stage; \
-	  sed "s|^-f rtl/files.f|$$netlist|" tb/bench.f > build/bench_c_$$stage/bench.f; \
+	  mkdir -p $(BUILD_C)/bench_$$stage; \
+	  sed "s|^-f rtl/files.f|$$netlist|" tb/bench.f > $(BUILD_C)/bench_$$stage/bench.f; \
 	  echo "bench on $$netlist"; \
-	  $(MAKE) --no-print-directory $(BENCH_OWN_SIMULATOR) BENCH_LIST=build/bench_c_$$stage/bench.f BENCH_DIR=build/bench_c_$$stage || failed=1; \
+	  $(MAKE) --no-print-directory $(BENCH_OWN_SIMULATOR) BENCH_LIST=$(BUILD_C)/bench_$$stage/bench.f BENCH_DIR=$(BUILD_C)/bench_$$stage || failed=1; \
 	done; test $$failed = 0
 
 # FOUR-STATE RESET RUN ON THE NETLIST
 xreset-netlist-c: $(BUILD_C)/synth/synth.v
-	$(MAKE) --no-print-directory xreset-netlist XRESET_NETLIST=$(BUILD_C)/synth/synth.v XRESET_DIR=build/xreset_c
+	$(MAKE) --no-print-directory xreset-netlist XRESET_NETLIST=$(BUILD_C)/synth/synth.v XRESET_DIR=$(BUILD_C)/xreset
 
 # OWN CHECKS
 # Each runs even when another fails. The bench and reset runs take the main line's RTL.
 OWN_CHECKS_C = bench bench-netlist-c equivalence-13-20 test-equivalence-13-20 xreset test-xreset xreset-netlist-c test-xreset-response equivalence-c pin-order-c test-pin-order-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
   hold-margin-c test-hold-margin-c test-feed-points-c transition-c test-transition-c scan-shift-c test-scan-shift-c \
-  free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c
+  free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c $(C_OWN_CHECKS)
 
 own-checks-c: $(BUILD_C)/final.odb
 	@failed=0; \

@@ -18,6 +18,9 @@ if {$stage eq "cts"} {
 } else {
   read_spef $results/$stage.spef
 }
+if {[info exists ::env(FREE_SINKS_AMEND)]} {
+  source $::env(FREE_SINKS_AMEND)
+}
 
 set misses 0
 proc verdict {ok what detail} {

@@ -81,6 +81,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "pin channels: [llength $crowded] cells padded"
 set_placement_padding -instances $crowded -left $channel_padding -right $channel_padding
 
+# SPARE CELLS
+# Only a release that carries spare cells names the step that adds them.
+if {[info exists ::env(SPARE_CELLS)]} {
+  source $::env(SPARE_CELLS)
+}
+
 # SCAN STITCH
 # Each flop's domain is the clock port that its clock pin traces back to through
 # buffers and clock gates.

@@ -23,6 +23,8 @@ proc overflowed {report} {
   close $file
   return $count
 }
+# The router writes the report only when a gcell is congested, so it starts empty.
+close [open $results/route_congestion.rpt w]
 global_route -allow_congestion -congestion_report_file $results/route_congestion.rpt -verbose
 puts "groute: [overflowed $results/route_congestion.rpt] gcells overflow"
 estimate_parasitics -global_routing
