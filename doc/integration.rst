@@ -219,6 +219,25 @@ power, workload / duty run, typical         37.63 / 25.04 mW                    
 
 The chip must take release 2.0's netlist, GDS, abstract, timing views at three corners, parasitics and chain list, place the new outline, route to the pins in their new places, connect the new feed points, time the block's pins with the new views, and run its DRC and LVS with the new GDS. ``make handoff-c`` builds the folder in ``build/anteater_c/handoff``, with ``scan_chains.txt`` and the ECO stage's summary beside the files below.
 
+Release 2.1 (stepping C with spare cells)
+-----------------------------------------
+
+Release 2.1 is stepping C laid out again with 42 groups of spare cells, so that a later fix can be made in the metal and via layers alone (:doc:`spec`, Spare cells). Its function, RTL, ports, registers and timing model are release 2.0's, and software needs no change. The die, core, macro places, pins, TopMetal1 straps and feed points are release 2.0's: the floorplan and grid stage gives release 2.0's DEF byte for byte, and sign-off's frozen check holds the routed layout's pins, pin order, outline and TopMetal1 grid to it. The chip therefore keeps release 2.0's place, routes and supply connections for the block.
+
+=====================  ======  =====  =====  =========
+unit                   groups  flops  gates  area, um2
+=====================  ======  =====  =====  =========
+``u_frame_ctrl``       9       16     216    3,416.5
+``u_gain_ctrl``        9       8      216    2,901.2
+``u_flash_predictor``  9       4      216    2,618.2
+``u_reg_bridge``       9       8      216    2,901.2
+pixel path, six units  1 each  2      24     393.7 each
+=====================  ======  =====  =====  =========
+
+Each group holds six NAND2, four NOR2, four inverters, two each of A21OI, A22OI, O21AI and XNOR2, one MUX2 and one BUF2, its spare flops (``sg13g2_sdfrbpq_1``) and its ties. The spare flops are in the scan chains, so the chain list is new and the chip's patterns must be made again, and they sit on ungated clk_core leaves among their unit's registers.
+
+A later fix is made on release 2.1's routed database. It rewires spare inputs and outputs, ties and existing nets in the metal and via layers, and adds, moves or resizes no cell, fill included. Sign-off judges it with its frozen check against release 2.1's routed DEF, with the base layers, clock tree, pins, pin order and outline kept. The chip then takes the new metal and via masks, netlist, parasitics, timing views and chain list, and runs its DRC and LVS again with the new GDS.
+
 Hand-off folder
 ---------------
 

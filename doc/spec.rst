@@ -415,6 +415,74 @@ unit                   free sinks, at least
 ``u_reg_bridge``       8
 =====================  ===================
 
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 carries spare cells, so that a late change can be made in the metal and via layers alone. Such a change can only rewire cells that are already placed, so the spares must hold the registers and gates that the block's own late changes needed. All three of them (releases 1.1 to 1.3) were in the frame controller. By cell kind they were:
+
+==========================================  ===================  ===================
+kind                                        release 1.2, run 32  release 1.3, run 37
+==========================================  ===================  ===================
+scan flop ``sg13g2_sdfrbpq_1`` and its tie  1 + 1                11 + 11
+inverters                                   13                   77
+two-input NAND                              1                    56
+two-input NOR                               0                    35
+AOI (``a21oi``, ``a22oi``, ``a221oi``)      0                    43
+OAI (``o21ai``)                             0                    30
+XOR and XNOR                                26                   34
+multiplexer ``mux2``                        21                   0
+buffers                                     0                    24
+AND, OR and AND-OR, two to four inputs      64                   29
+NAND and NOR, three and four inputs         1                    27
+all cells                                   128                  377
+==========================================  ===================  ===================
+
+Release 1.3's cells were copied from the new RTL's synthesis, cone by cone, and 72 cells of the old cones were removed, so the frame controller grew by 305 cells. A change of that size mapped by hand onto spare gates needs fewer. Its 11 registers and their 11 ties come from the spare flops and their own ties, the 24 buffers are not needed, and about half of the 77 inverters are absorbed by choosing NAND or NOR, and AOI or OAI, for the right polarity. That leaves about 221 gates, which we give each control unit as nine groups of the following 24 gates:
+
+==============  ===============  ========
+cell            kind             in a group
+==============  ===============  ========
+``nand2_1``     two-input NAND   6
+``nor2_1``      two-input NOR    4
+``inv_1``       inverter         4
+``a21oi_1``     AOI              2
+``a22oi_1``     AOI              2
+``o21ai_1``     OAI              2
+``xnor2_1``     XNOR             2
+``mux2_1``      multiplexer      1
+``buf_2``       buffer           1
+==============  ===============  ========
+
+The AND, OR and wider gates of both changes are built from the two-input gates. Every control unit gets at least as many spare flops as its free-sink requirement (Free clock sinks), spread over its groups, and each unit of the pixel path one group with two flops. Each group has its own ties, at most eight inputs on each because of the library's fanout limit. The spares by unit, from the placement step of release 2.1:
+
+=====================  ======  =====  =====  ====  =========
+unit                   groups  flops  gates  ties  area, um2
+=====================  ======  =====  =====  ====  =========
+``u_frame_ctrl``       9       16     216    72    3,416.5
+``u_gain_ctrl``        9       8      216    71    2,901.2
+``u_flash_predictor``  9       4      216    67    2,618.2
+``u_reg_bridge``       9       8      216    71    2,901.2
+``u_meter_in``         1       2      24     8     393.7
+``u_meter_out``        1       2      24     8     393.7
+``u_tile_history``     1       2      24     8     393.7
+``u_gain_interp``      1       2      24     8     393.7
+``u_pixel_limiter``    1       2      24     8     393.7
+``u_out_format``       1       2      24     8     393.7
+all                    42      48     1,008  329   14,199.5
+=====================  ======  =====  =====  ====  =========
+
+The 14,200 um2 lie inside release 2.0's outline, which the chip has taken, and within the 20,000 um2 that it leaves at about 53% utilization.
+
+A spare gate has every input on a tie of its group and its output open. A spare flop takes the clk_core tree on its clock pin, ``scan_en`` on its scan enable and its place in a scan chain on its scan input and output, with its reset on a tie-high and its data input on a tie-low, so the tester shifts through it. Names give the unit and the group (``u_frame_ctrl.spare_3_flop_0``, ``u_frame_ctrl.spare_3_nand2_1_5``, ``u_frame_ctrl.spare_3_tielo_2``). The netlist proofs hold ``scan_en`` low, so a spare flop loads its tie and feeds only the next flop's scan input, and no spare can be seen from an output or a register that the RTL has. Sign-off's structure check accepts the spares with no entry of the configuration.
+
+A later change in the metal layers may do the following:
+
+- connect a spare gate's inputs to existing nets in place of its ties, and its output to the loads of the change;
+- connect a spare flop's data input, and its reset in place of the tie-high, to the change's nets, and its output to the change's loads, keeping its scan input, its scan output's link to the next flop and its scan enable;
+- cut and rejoin existing nets, and leave the replaced cells in place with their inputs tied.
+
+It must not add, move, resize or remove a cell, fill included, nor change a clock net, a pin, the outline or the grid. Sign-off judges such a change with its ``frozen`` check against release 2.1's routed database (``start`` at that DEF, ``keep`` with ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``). The chip's scan patterns are made again after any such change, because the function of the chains' flops changes.
+
 Proof against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -92,6 +92,15 @@ reset, four states    no unknown control output, RTL and netlist              ``
 
 Each check but the proof has a ``test-...`` case that must fail, and ``make own-checks-c`` runs them all with the bench in both simulators. The SRAM lead's failing case moves every SRAM clock pin onto a register leaf of the routed layout (``tests/cases/sram_late.tcl``), since stepping C's placed design already shows the macros early through the unbuffered gates. The feed points of stepping C's grid are in ``signoff/anteater_c_feed.toml``, which ``make feed-points-c`` writes from the routed DEF and the configuration includes. Between layouts ``make slack-c`` runs sign-off's slack and electrical checks into ``build/signoff/c_slack``, whose slow parasitics the transition check reads. ``make ci-c`` runs synthesis, placement, the placed netlist's proof, the floorplan check and sign-off's early checks on the placed DEF.
 
+Release 2.1
+-----------
+
+Release 2.1 is stepping C laid out again with spare cells (specification, Spare cells). It is built by the same rules into ``build/anteater_c21`` and signed off as ``anteater_c21``. Each target ``X-c21`` is stepping C's ``X-c`` with the release's name, its folder and its placement step, so ``make place-c21`` places release 2.1 while ``make place-c`` still places release 2.0. Synthesis, floorplan and grid run release 2.0's scripts on the same RTL, and ``make frame-c21`` holds the grid stage's DEF to run 44's byte for byte (sha256 50a89a58...), so the die, core, macro places, pins, straps and feed points are release 2.0's. Sign-off's ``frozen`` check then holds the routed layout's pins, pin order, outline and TopMetal1 grid to that stage.
+
+The placement script of stepping C sources the step named by ``SPARE_CELLS`` between global placement and the scan stitch, and only release 2.1 names one (``flow/c21/spares.tcl``, settings in ``flow/c21/settings.tcl``). The step finds each unit's registers on the clk_core root, or also those behind its gates where it has fewer than four for each group, and splits them into as many clusters as the unit has groups. Each group starts at the register nearest its cluster's centre and takes the nearest free place, on whole rows, at least 10 um from every blockage, macro and pin channel and from the corridor's blocked stretches out to the core's edge, and 8 um from the other groups. Its cells are then fixed, and the gates and ties are kept from repair. The spare flops hang on the clk_core root, so the tree builder puts them on ungated leaves beside their unit's registers, and the stitch takes them into the chains by place like every other flop.
+
+``make spare-cells-c21`` reports the spares by unit on the routed layout. It fails when a spare cell is not where placement fixed it or has another master, when a gate input is off its tie or a gate output drives a load, when a flop's reset is not on a tie-high, its data input off a tie, its scan enable off ``scan_en`` or its scan input or output open, when a flop hangs on a gated leaf or lies more than 40 um from its unit's registers, or when its unit's flops arrive outside the clock's register arrivals at the slow corner. The tree builder clusters sinks by place, so a spare flop may share its leaf with another unit's registers; the report gives how many flops sit on a leaf that their own unit owns. ``make test-spare-cells-c21`` moves one flop by a site and takes one gate input off its tie, and the report must fail on both.
+
 Commands
 --------
 
