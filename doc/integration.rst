@@ -270,7 +270,7 @@ The manifest target fails when the sign-off run did not pass, or when the DEF or
 
 The reports' register and input figures agree with sign-off's within 2 ps on run 18's layout. On the output ports they read about 0.10 ns less setup slack and 0.13 ns less hold slack than sign-off (``cv_tuser[0]`` at 1.875 against 1.974 ns, ``cv_tdata[35]`` at 0.256 against 0.386 ns, slow corner). The project SDC gives the same figures as the written one in the same session, so the difference lies in how the two timers take the reference pin's arrival, and the reports are the more pessimistic.
 
-The reports count 448 max_capacitance violators, all on the SRAMs' ``A_DOUT`` pins. The SRAM views state that limit in farads under a picofarad unit, so it reads as zero, and these counts carry no meaning.
+The SRAM views state ``A_DOUT``'s max_capacitance in farads under a picofarad unit, so it reads as zero and no load meets it. Sign-off holds those pins to the SDC's limits, and from release 2.1 on the reports do the same: they count the 448 ``A_DOUT`` rows apart, in a column of their own, and list only the other violators. The folders of earlier releases count those rows as max_capacitance violators.
 
 Exceptions left out of the timing views
 ---------------------------------------

@@ -186,9 +186,11 @@ foreach check {max_slew max_capacitance max_fanout} {
   set total 0
   set sram 0
   set held 0
+  set header {}
+  set rows {}
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line]} {
-      lappend listed $line
+      if {[string trim $line] ne ""} { lappend header $line }
       continue
     }
     set pin [string map {\\ ""} [lindex [split [string trim $line]] 0]]
@@ -198,12 +200,14 @@ foreach check {max_slew max_capacitance max_fanout} {
     }
     incr total
     if {[file dirname $pin] in $macro_names} { incr sram }
-    lappend listed $line
+    lappend rows $line
   }
   puts $report [format "%-16s %10d %10d %24d" $check $total $sram $held]
+  lappend listed {*}[expr {[llength $rows] ? [concat $header $rows] : [list "$check: no violators"]}] ""
 }
 puts $report ""
 puts $report [join $listed \n]
+record report_check_types -max_slew -max_fanout -digits 4
 
 # CLOCK TREES
 # Register clock pins only. The SRAMs' clock leads the registers on purpose and is
