@@ -109,7 +109,7 @@ congestion-c: $(BUILD_C)/congestion.png $(BUILD_C)/route_congestion.png
 
 # The README's picture of the routed design.
 routed-picture-c: $(BUILD_C)/final.png
-	convert $(BUILD_C)/final.png -resize 800x -colors 32 -strip PNG8:doc/images/routed_c.png
+	convert $(BUILD_C)/final.png -resize 800x -colors 32 -strip PNG8:doc/images/$(patsubst anteater_%,routed_%,$(C_NAME)).png
 
 # The placed design's cell outlines, small.
 picture-c: $(BUILD_C)/place.odb

@@ -8,7 +8,7 @@ OWN_CHECKS_C21 = spare-cells-c21 test-spare-cells-c21 frame-c21 test-frame-c21
 C21 = C_NAME=anteater_c21 'C_FLOW=flow/c21/settings.tcl $(SPARE_STEP_C21)' C_LAYOUT_ENV=SPARE_CELLS=$(SPARE_STEP_C21) \
   'C_OWN_CHECKS=$(OWN_CHECKS_C21)'
 
-.PHONY: signoff signoff-2.0 spare-cells-c21 test-spare-cells-c21 frame-c21 test-frame-c21
+.PHONY: signoff signoff-2.0 spare-cells-c21 test-spare-cells-c21 frame-c21 test-frame-c21 spare-picture-c21
 
 %-c21:
 	@$(MAKE) --no-print-directory $*-c $(C21)
@@ -30,6 +30,12 @@ test-spare-cells-c21: final-c21
 	@grep "^MISS  spare places: .* 1 moved" $(BUILD_C21)/logs/spare_moved.log || { tail -5 $(BUILD_C21)/logs/spare_moved.log; exit 1; }
 	@grep "^MISS  spare cells u_frame_ctrl: .*untied" $(BUILD_C21)/logs/spare_moved.log || { tail -5 $(BUILD_C21)/logs/spare_moved.log; exit 1; }
 	@echo "spare_cells failed the moved flop and the untied gate, as it must"
+
+# The spare groups by unit on the routed die, control units red and the pixel path blue.
+spare-picture-c21: final-c21 scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD_C21)/final.def $(BUILD_C21)/spare_cells.txt $(BUILD_C21)/spares.png \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD_C21) tclsh flow/views.tcl),--lef $(lef))
+	convert $(BUILD_C21)/spares.png -colors 16 -strip PNG8:doc/images/spares_c21.png
 
 # RELEASE 2.0'S FLOORPLAN
 # Release 2.1's floorplan and grid stage runs release 2.0's scripts on the same netlist,
