@@ -546,5 +546,38 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0, 0
      - A 1,052,494, B 1,059,976
      - :doc:`44_release_20`
+   * - 49
+     - release 2.1: 42 groups of spare cells fixed after global placement (five placement tries, the route stage's empty congestion report), then a trial sign-off that failed only ``record``
+     - sign-off
+     - +0.44 (flow)
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`49_spares_c21`
+   * - 50
+     - ``make signoff-2.0`` from a fresh clone of 1f9ec00: SIGNOFF PASS ``anteater_c``, routed DEF as run 44
+     - sign-off
+     - 
+     - +0.179
+     - 0
+     - +0.090 at 60 ps
+     - 2 into the reserve, 0 over the tracks
+     - 0
+     - 1,051,191
+     - :doc:`50_release_21`
+   * - 51
+     - ``make signoff`` of release 2.1 from a fresh clone of d8b5e94: SIGNOFF PASS ``anteater_c21``, 38.18 mW workload, 25.61 mW duty
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`50_release_21`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
