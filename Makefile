@@ -491,6 +491,37 @@ equivalence-13-20-checker: $(RTL_LIST_13)
 	  EQUIVALENCE_MODE=$$mode $(EQUIVALENCE_RTL) $(EQUIVALENCE_13_20)/checker_$$mode $(RTL_LIST_13) rtl/files.f || failed=1; \
 	done; test $$failed = 0
 
+# PROOF OF RTL 2.0 AGAINST RTL 1.3
+# The same miter, with an invariant in place of the common start: paired registers agree,
+# each held bank only while its valid bit is set, and the facts of
+# scripts/rtl_proof/invariant.txt hold. The step shows that every cycle keeps it, with the
+# resets free, and the base that it holds once the resets have acted on a common
+# power-up state. The lemmas are facts of release 1.3 alone that the step assumes.
+PROOF_13_20 = build/proof_13_20
+PROOF_13_20_CASE = $(PROOF_13_20)/late_sum
+PROOF_13_20_TIMEOUT ?= 1800
+RTL_PROOF = scripts/rtl_proof.sh $(wildcard scripts/rtl_proof/*) scripts/rtl_miter/miter.py scripts/rtl_miter/clock_gate.sv
+
+.PHONY: proof-13-20 test-proof-13-20
+
+proof-13-20: $(RTL_LIST_13) $(RTL_PROOF)
+	PROOF_TIMEOUT=$(PROOF_13_20_TIMEOUT) scripts/rtl_proof.sh $(PROOF_13_20)/check $(RTL_LIST_13) rtl/files.f
+
+# The copy of test-equivalence-13-20 must fail the step. The base and the lemmas are
+# left out, because the change only shows in a step.
+test-proof-13-20: $(RTL_LIST_13) $(RTL_PROOF)
+	@rm -rf $(PROOF_13_20_CASE); mkdir -p $(PROOF_13_20_CASE)
+	@cp -r rtl $(PROOF_13_20_CASE)/rtl
+	@sed -i '/u_scaled_gate/,/);/s/(valid\[0\])/(valid[1])/' $(PROOF_13_20_CASE)/rtl/pixel_limiter.sv
+	@! cmp -s rtl/pixel_limiter.sv $(PROOF_13_20_CASE)/rtl/pixel_limiter.sv || { echo "the case did not change the limiter"; exit 1; }
+	@sed -i 's|^rtl/|$(PROOF_13_20_CASE)/rtl/|' $(PROOF_13_20_CASE)/rtl/files.f
+	@if PROOF_CHECKS=step PROOF_TIMEOUT=$(PROOF_13_20_TIMEOUT) scripts/rtl_proof.sh $(PROOF_13_20_CASE)/check \
+	  $(RTL_LIST_13) $(PROOF_13_20_CASE)/rtl/files.f > $(PROOF_13_20_CASE)/check.log 2>&1; then \
+	  tail -3 $(PROOF_13_20_CASE)/check.log; echo "the proof passed a changed enable"; exit 1; fi
+	@grep '^rtl_proof: step failed' $(PROOF_13_20_CASE)/check.log || { tail -5 $(PROOF_13_20_CASE)/check.log; exit 1; }
+	@tail -1 $(PROOF_13_20_CASE)/check.log
+	@echo "the proof failed the changed enable, as it must"
+
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
 # The function checks run on the main line's RTL and on release 1.3's copy, and the

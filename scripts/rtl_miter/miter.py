@@ -10,6 +10,8 @@ gate_list = os.environ["MITER_GATE"]
 gate_model = os.environ["MITER_CLOCK_GATE"]
 macro_libs = os.environ["MITER_MACRO_LIBS"].split()
 start_file = os.environ.get("MITER_START", "")
+invariant_file = os.environ.get("MITER_INVARIANT", "")
+base_steps = int(os.environ.get("MITER_BASE_STEPS", "3"))
 
 # Start constraints: reachable-state facts of both designs, as Verilog expressions over
 # gold.NAME and gate.NAME.
@@ -19,11 +21,34 @@ if start_file:
         line = line.split("#")[0].strip()
         if line:
             start_rules.append(line)
-signal_pattern = re.compile(r"\b(gold|gate)\.([A-Za-z_][A-Za-z0-9_.\[\]]*)")
+
+# Invariant: "PATTERN if CONDITION" pairs the matching gate registers with their gold
+# partners only under the condition, and any other line is a fact over both designs.
+holds = []
+facts = []
+lemmas = []
+if invariant_file:
+    for line in open(invariant_file):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        match = re.fullmatch(r"(\S+)\s+if\s+(.+)", line)
+        if match:
+            holds.append((match.group(1), match.group(2)))
+        elif line.startswith("lemma "):
+            lemmas.append(line[len("lemma "):])
+        else:
+            facts.append(line)
+
+# A trailing index selects a bit, and an inner one names an instance of an array.
+signal_pattern = re.compile(r"\b(gold|gate)\.([A-Za-z_][A-Za-z0-9_]*(?:(?:\[\d+\])*\.[A-Za-z_][A-Za-z0-9_]*)*)")
 watched = {"gold": set(), "gate": set()}
-for rule in start_rules:
+offsets = {"gold": {}, "gate": {}}
+for rule in start_rules + facts + lemmas + [condition for _, condition in holds]:
     for side, name in signal_pattern.findall(rule):
         watched[side].add(name)
+for _, condition in holds:
+    assert "gate." not in condition, f"a hold condition reads the gate: {condition}"
 
 design = ys.Design()
 
@@ -85,7 +110,14 @@ for side, file_list in (("gold", gold_list), ("gate", gate_list)):
     synchronous_loads(design.top_module())
     run("opt_clean")
     run("expose -evert t:RM_IHPSG13*")
+    top = design.top_module()
     for name in sorted(watched[side]):
+        wire = top.wire(ys.IdString("\\" + name))
+        if wire is not None and (wire.port_input or wire.port_output):
+            watched[side].discard(name)
+            continue
+        if wire is not None:
+            offsets[side][name] = wire.start_offset
         run("expose w:" + name.replace("[", "\\[").replace("]", "\\]"))
     run("hierarchy -top anteater")
     run(f"rename anteater {side}")
@@ -109,6 +141,17 @@ assert {k: (v["direction"], len(v["bits"])) for k, v in ports.items()} == \
 
 def local(name):
     return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def verilog(rule):
+    # An exposed port counts its bits from 0, whatever the range of its wire.
+    def spelled(match):
+        side, name, index = match.groups()
+        text = f"{side}_{local(name)}"
+        if index is not None:
+            text += f"[{int(index) - offsets[side].get(name, 0)}]"
+        return text
+    return re.sub(signal_pattern.pattern + r"(?:\[(\d+)\])?", spelled, rule)
 
 
 def escaped(name):
@@ -186,7 +229,7 @@ def check(name):
 
 
 for number, rule in enumerate(start_rules):
-    text = signal_pattern.sub(lambda m: f"{m.group(1)}_{local(m.group(2))}", rule)
+    text = verilog(rule)
     lines.append(f"  always_comb begin")
     lines.append(f"    if ($initstate) begin")
     lines.append(f"      start_{number}: assume ({text});")
@@ -194,13 +237,39 @@ for number, rule in enumerate(start_rules):
     lines.append(f"  end")
 lines.append("")
 
-# Resets stay released: a state after a reset is a start state, and the bench and the
-# four-state runs cover the reset itself.
-lines.append("  always_comb begin")
-for reset in ("rst_core_n", "rst_fab_n", "rst_fs_n"):
-    lines.append(f"    released_{reset}: assume ({reset});")
-lines.append("  end")
-lines.append("")
+if not invariant_file:
+    # Resets stay released: a state after a reset is a start state, and the bench and the
+    # four-state runs cover the reset itself.
+    lines.append("  always_comb begin")
+    for reset in ("rst_core_n", "rst_fab_n", "rst_fs_n"):
+        lines.append(f"    released_{reset}: assume ({reset});")
+    lines.append("  end")
+    lines.append("")
+else:
+    # INVARIANT
+    # The step assumes the invariant at its first state and asserts it at the next. The
+    # base starts from a common state with every reset low for its first steps, and
+    # asserts the invariant once they have acted.
+    lines.append(f"  logic [3:0] proof_step = 4'd0;")
+    lines.append(f"  always_ff @(posedge clk_core) if (proof_step != 4'd15) proof_step <= proof_step + 4'd1;")
+    lines.append(f"  logic proof_base;")
+    lines.append(f"  (* keep *) logic proof_check;")
+    lines.append(f"  assign proof_check = proof_base ? proof_step >= 4'd{base_steps} : proof_step != 4'd0;")
+    for number, (_, condition) in enumerate(holds):
+        lines.append(f"  (* keep *) logic hold_{number};")
+        lines.append(f"  assign hold_{number} = {verilog(condition)};")
+    lines.append("  always_comb begin")
+    lines.append(f"    if (proof_base && proof_step < 4'd{base_steps}) reset_held: assume (!rst_core_n && !rst_fab_n && !rst_fs_n);")
+    for number, fact in enumerate(facts):
+        lines.append(f"    if (!proof_base && proof_step == 4'd0) fact_{number}_start: assume ({verilog(fact)});")
+        lines.append(f"    if (proof_check) fact_{number}: assert ({verilog(fact)});")
+    # A lemma is a fact of release 1.3 alone. The step assumes it, and the base and the
+    # lemma proof assert it.
+    for number, lemma in enumerate(lemmas):
+        lines.append(f"    if (!proof_base && proof_step == 4'd0) lemma_{number}_start: assume ({verilog(lemma)});")
+        lines.append(f"    if (proof_base && proof_check) lemma_{number}: assert ({verilog(lemma)});")
+    lines.append("  end")
+    lines.append("")
 
 checks = []
 lines.append("  always_comb begin")
@@ -300,27 +369,106 @@ run("opt_clean")
 run("formalff -clk2ff -ff2anyinit")
 module = design.top_module()
 
-# COMMON START
-# At the first step every gate flop bit that has a gold partner reads the gold bit, so
-# both copies share their start and the solver merges the logic they have in common. A
-# flop that only the gate has opens clock gates alone, so it starts open.
-start = module.Initstate(ys.IdString("$miter_start"))
-partner = {key(gate_bit): gold_bit for gold_bit, gate_bit in pairs}
-flop_cells = [cell for cell in module.cells_.values() if cell.type.str() in ("$ff", "$anyinit")]
-for number, cell in enumerate(flop_cells):
-    q = cell.getPort(ys.IdString("\\Q"))
-    bits = q.bits()
-    if not bits or bits[0].wire is None or not bits[0].wire.name.str().startswith("\\gate."):
-        continue
-    raw = module.addWire(ys.IdString(f"$miter_raw{number}"), q.size())
-    shared = ys.SigSpec()
-    for bit in bits:
-        gold_bit = partner.get(key(bit))
-        if gold_bit is not None:
-            shared.append(ys.SigSpec(gold_bit.wire).extract(gold_bit.offset, 1))
-        else:
-            shared.append(ys.SigSpec(ys.Const(1, 1)))
-    cell.setPort(ys.IdString("\\Q"), ys.SigSpec(raw))
-    module.addMux(ys.IdString(f"$miter_share{number}"), ys.SigSpec(raw), shared, start, q)
-run("opt_clean")
-run(f"write_rtlil {work}/miter.il")
+if invariant_file:
+    # PROOF MODELS
+    # The step model starts from any state in which the paired registers agree, each
+    # held bank only under its condition, and the facts hold. The base model starts
+    # from a common state, as the bounded check does, with the gate's own registers free.
+    def named(bit):
+        return (bit.wire.name.str(), bit.offset)
+
+    def bit_of(module, entry):
+        return ys.SigSpec(module.wire(ys.IdString(entry[0]))).extract(entry[1], 1)
+
+    # Only * is special in a pattern, so that brackets name array instances.
+    hold_patterns = [re.compile(re.escape(pattern).replace("\\*", ".*")) for pattern, _ in holds]
+    hold_of = {}
+    for gold_bit, gate_bit in pairs:
+        names = aliases["gate"][find(key(gate_bit))] | aliases["gold"][find(key(gold_bit))]
+        spelled = [f"{name}[{index}]" for name, index in names] + [name for name, _ in names]
+        hold_of[named(gate_bit)] = next((number for number, pattern in enumerate(hold_patterns)
+                                         if any(pattern.fullmatch(name) for name in spelled)), None)
+    for number, (pattern, _) in enumerate(holds):
+        assert number in hold_of.values(), f"no register matches {pattern}"
+    pair_names = [(named(gold_bit), named(gate_bit), min(aliases["gold"][find(key(gold_bit))]))
+                  for gold_bit, gate_bit in pairs]
+    with open(f"{work}/holds.txt", "w") as out:
+        for number, (pattern, condition) in enumerate(holds):
+            count = sum(1 for value in hold_of.values() if value == number)
+            out.write(f"hold_{number}\t{count} bits\t{pattern} if {condition}\n")
+    run("design -save proof")
+
+    for model in ("step", "base"):
+        run("design -load proof")
+        module = design.top_module()
+        module.connect(ys.SigSpec(module.wire(ys.IdString("\\proof_base"))), ys.SigSpec(ys.Const(int(model == "base"), 1)))
+        start = module.Initstate(ys.IdString("$proof_start"))
+        partner = {gate: gold for gold, gate, _ in pair_names}
+        flop_cells = [cell for cell in module.cells_.values() if cell.type.str() in ("$ff", "$anyinit")]
+        for number, cell in enumerate(flop_cells):
+            q = cell.getPort(ys.IdString("\\Q"))
+            bits = q.bits()
+            if not bits or bits[0].wire is None:
+                continue
+            if not bits[0].wire.name.str().startswith("\\gate."):
+                continue
+            raw = module.addWire(ys.IdString(f"$proof_raw{number}"), q.size())
+            first = ys.SigSpec()
+            for offset, bit in enumerate(bits):
+                own = ys.SigSpec(raw).extract(offset, 1)
+                gold = partner.get(named(bit))
+                if gold is None:
+                    first.append(own)
+                elif model == "base" or hold_of[named(bit)] is None:
+                    first.append(bit_of(module, gold))
+                else:
+                    hold = ys.SigSpec(module.wire(ys.IdString(f"\\hold_{hold_of[named(bit)]}")))
+                    first.append(module.Mux(ys.IdString(f"$proof_hold{number}_{offset}"), own, bit_of(module, gold), hold))
+            cell.setPort(ys.IdString("\\Q"), ys.SigSpec(raw))
+            module.addMux(ys.IdString(f"$proof_share{number}"), ys.SigSpec(raw), first, start, q)
+
+        # Each register word is asserted once, with its hold as the enable.
+        check = ys.SigSpec(module.wire(ys.IdString("\\proof_check")))
+        groups = {}
+        for gold, gate, (word, _) in pair_names:
+            groups.setdefault((word, hold_of[gate]), []).append((gold, gate))
+        for number, ((word, hold), members) in enumerate(sorted(groups.items(), key=lambda item: (item[0][0], item[0][1] is not None, item[0][1] or 0))):
+            gold_word = ys.SigSpec()
+            gate_word = ys.SigSpec()
+            for gold, gate in members:
+                gold_word.append(bit_of(module, gold))
+                gate_word.append(bit_of(module, gate))
+            enable = check
+            if hold is not None:
+                enable = module.And(ys.IdString(f"$proof_enable{number}"), check,
+                                    ys.SigSpec(module.wire(ys.IdString(f"\\hold_{hold}"))))
+            same = module.Eq(ys.IdString(f"$proof_same{number}"), gold_word, gate_word)
+            label = "pair_" + local(word) + (f"_if_{hold}" if hold is not None else "")
+            module.addAssert(ys.IdString("\\" + label), same, enable)
+        run("opt_clean")
+        run(f"write_rtlil {work}/{model}.il")
+else:
+    # COMMON START
+    # At the first step every gate flop bit that has a gold partner reads the gold bit, so
+    # both copies share their start and the solver merges the logic they have in common. A
+    # flop that only the gate has opens clock gates alone, so it starts open.
+    start = module.Initstate(ys.IdString("$miter_start"))
+    partner = {key(gate_bit): gold_bit for gold_bit, gate_bit in pairs}
+    flop_cells = [cell for cell in module.cells_.values() if cell.type.str() in ("$ff", "$anyinit")]
+    for number, cell in enumerate(flop_cells):
+        q = cell.getPort(ys.IdString("\\Q"))
+        bits = q.bits()
+        if not bits or bits[0].wire is None or not bits[0].wire.name.str().startswith("\\gate."):
+            continue
+        raw = module.addWire(ys.IdString(f"$miter_raw{number}"), q.size())
+        shared = ys.SigSpec()
+        for bit in bits:
+            gold_bit = partner.get(key(bit))
+            if gold_bit is not None:
+                shared.append(ys.SigSpec(gold_bit.wire).extract(gold_bit.offset, 1))
+            else:
+                shared.append(ys.SigSpec(ys.Const(1, 1)))
+        cell.setPort(ys.IdString("\\Q"), ys.SigSpec(raw))
+        module.addMux(ys.IdString(f"$miter_share{number}"), ys.SigSpec(raw), shared, start, q)
+    run("opt_clean")
+    run(f"write_rtlil {work}/miter.il")
