@@ -29,7 +29,7 @@ env MITER_WORK="$work" MITER_GOLD="$gold" MITER_GATE="$gate" MITER_MACRO_LIBS="$
   yosys -q -l "$work/miter.log" -y "$here/rtl_miter/miter.py" > "$work/miter.out" 2>&1 || \
   { tail -20 "$work/miter.out"; echo "rtl_proof: FAIL, the models were not built"; exit 1; }
 sed 's/^/rtl_proof: /' "$work/pairs.txt"
-echo "rtl_proof: $(wc -l < "$work/holds.txt") held banks, $(grep -c ': assert' "$work/miter.sv") assertions in the miter"
+echo "rtl_proof: $(wc -l < "$work/holds.txt") held banks, $(grep -c ' fact_[0-9]*: assert' "$work/miter.sv") facts, $(grep -c ' lemma_[0-9]*: assert' "$work/miter.sv") lemmas"
 
 # STEP, BASE AND LEMMAS
 # Each check is one solver process, so the three run side by side on three threads.
@@ -37,7 +37,12 @@ sed -e "s/@DEPTH@/2/" -e "s/@MODEL@/step/g" "$here/rtl_proof/step.sby" > "$work/
 sed -e "s/@DEPTH@/$((base_steps + 1))/" -e "s/@MODEL@/base/g" "$here/rtl_proof/step.sby" > "$work/base.sby"
 cp "$here/rtl_proof/lemma.sby" "$work/lemma.sby"
 for check in $checks; do
-  (cd "$work" && timeout "$limit" sby -j 1 -f $check.sby > $check.log 2>&1; echo $? > $check.status) &
+  (
+    status=0
+    cd "$work"
+    timeout "$limit" sby -j 1 -f $check.sby > $check.log 2>&1 || status=$?
+    echo $status > $check.status
+  ) &
 done
 wait
 seconds=$(( $(date +%s) - start ))

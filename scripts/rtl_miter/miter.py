@@ -277,6 +277,9 @@ for n in outputs:
     label = "check_" + local(n)
     condition, gold, gate = check(n)
     checks.append((label, n, condition))
+    if invariant_file:
+        # Before the resets have acted, the base has no claim on the outputs.
+        condition = f"(!proof_base || proof_check) && ({condition})"
     lines.append(f"    if ({condition}) {label}: assert ({gold} == {gate});")
 lines.append("  end")
 lines.append("")
