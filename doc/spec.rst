@@ -420,6 +420,10 @@ Proof against release 1.3
 
 The equivalence checker pairs registers by name, or frees them after the reset, and compares every output and SRAM pin in every cycle. It has no way to compare ``cv_tdata`` only with ``cv_tvalid``, or an SRAM's address and data only with its enable, so both of its runs of RTL 2.0 against RTL 1.3 are NOT-EQUIVALENT on the banks that now hold between beats. ``make equivalence-13-20`` therefore builds a miter of both releases with the open formal tools and checks it for a bounded number of cycles from one common start state, with the resets released. It compares ``cv_tdata`` only when ``cv_tvalid`` is high, each SRAM's ``A_ADDR`` only when ``A_MEN`` is high, and ``A_BM``, and ``A_DIN`` under ``A_BM``, only when ``A_MEN`` and ``A_WEN`` are high. Every other output and macro pin is compared in every cycle, and 10,052 flop bits pair by name. The start assumes the sweep engine idle, because RTL 2.0's registered copy of the sweep's busy flag stands for its requests at the SRAM gates. It found no difference within 4 cycles (67 s), and ``make test-equivalence-13-20``, a copy whose limiter takes one stage's enable from the next stage's valid bit, fails on ``cv_tdata`` at step 3. This is a bounded check, not a proof: it covers neither start states in which the releases already differ, nor resets, nor more than 4 cycles (a run to 5 cycles took 266 s, and the sixth had not ended after 20 minutes). The rest of the function rests on the locked bench, which passes on RTL 2.0 and both of stepping C's netlists in both simulators, and on the proofs of stepping C's netlists against RTL 2.0.
 
+``make proof-13-20`` tries to remove those limits by induction on the same miter, with the resets free. Its invariant pairs every register by name and holds 142 banks equal only while the valid bit of their reader is set. Its facts tie RTL 2.0's own registers to release 1.3's state (each wrapper's ``capture_q``, ``sweep_busy_q`` while the sweep runs, reads or has writes queued, and ``line_moved`` for the interpolator's resync line), and a lemma of release 1.3 alone says that the sweep's reads, queue and second stage are empty unless it runs. The step assumes the invariant in any state and asserts it, with every output check, in the next. The base holds the resets low for 3 cycles from a common power-up state and asserts the invariant, and compares the outputs, after them. Every check runs as one solver process with a time-out, and a time-out fails. ``make test-proof-13-20`` runs the step on the copy of ``make test-equivalence-13-20``.
+
+The proof is not closed (run 48). The step fails on the held write data of both output-record banks, and 15 outputs behind multipliers and wide adders stay undecided, because their inputs agree only under a valid bit. PDR did not prove the lemma, and the base fails on the read captures, which RTL 2.0 can hold stale through a reset from power-up. So RTL 2.0 is still shown equal to RTL 1.3 only for 4 cycles from a common start, and the proof leaves unchecked the output-record write data, the banks behind multipliers, the lemma and the base. It also models the three clocks as one, keeps ``scan_en`` and ``test_mode`` low, and lets the asynchronous resets act at the next clock edge.
+
 Modes and test
 --------------
 
