@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,48 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - Stepping C gates every bank that holds its value in most cycles (specification, Clock gating).
      - run 41, the power check of ``anteater_c`` on the workload and duty runs
+   * - L1
+     - Stepping C keeps free sinks on ungated leaves for a later metal ECO, but its layout holds no spare cell, so a change confined to the metal and via layers can add neither a register nor a gate, and every fix would need new base masks.
+     - serious
+     - Release 2.1 carries 42 groups of spare cells fixed among their units' registers: 48 flops, 1,008 gates and 329 ties (14,200 um2), derived by unit from the netlist changes of releases 1.2 and 1.3 (specification, Spare cells). The specification states what a metal change may rewire, judged by sign-off's frozen check against release 2.1's routed database.
+     - ``make spare-cells-c21`` and ``test-spare-cells-c21``, runs 49 and 51
+   * - L2
+     - ``make equivalence-13-20`` checks 4 cycles from one common start with the sweep engine idle. Start states in which the releases differ, resets and longer sequences are not covered.
+     - serious
+     - Not fixed. An induction proof with the register correspondence, held banks under their readers' valid bits and RTL 2.0's own registers in the invariant (``make proof-13-20``) was tried three ways and is not closed. The bounded check and its failing case stay in the own checks, and the specification states the limit.
+     - run 48, ``make equivalence-13-20`` and ``test-equivalence-13-20`` in run 51
+   * - L3
+     - The README had grown to 22.5 KB, with a 30-row table, 45 make targets and 15 open items.
+     - minor
+     - The README holds the current release's status, targets, open items and commands in under 6,000 characters. Earlier releases' figures and commands are in Releases.
+     - the README, Releases
+   * - L4
+     - The free-sinks check's condition on the leaves' arrival had no failing case of its own.
+     - minor
+     - A case gives the predictor an empty leaf on the clock's root, which offers enough sinks but arrives far ahead of every register, and the check must fail on the arrival alone.
+     - ``make test-free-sinks-c`` and ``test-free-sinks-c21`` (run 51)
+   * - L5
+     - The SRAM views state a zero capacitance limit on ``A_DOUT``, so the hand-off timing report listed 448 SRAM output pins as violated while sign-off holds them to the SDC's limits.
+     - minor
+     - The report holds those pins to the SDC's limits as sign-off does, counts their rows in a column of their own and lists only the other violators.
+     - ``make handoff-c21`` from run 51's sign-off run (runs/handoff)
+   * - M1
+     - The stitch traces every scan flop's clock to a port and stops on a tied one, and ``scan_en`` is connected before the spares exist, so a spare flop with a tied clock, scan enable or reset would stop the stitch or load its data in shift and lose the bits behind it.
+     - serious
+     - A spare flop takes the clk_core root at insertion, ``scan_en`` on its scan enable, a tie-high on its reset and a tie-low on its data input, and the stitch gives it its place in a chain. Only the gates have all inputs tied.
+     - ``make scan-shift-c21`` (ten chains, 9,940 flops) and ``make spare-cells-c21``, run 51
+   * - M2
+     - The outline grows with the cell area, and the plan's 3% of spare area would have needed 3.63 mm2, over the 3.6 mm2 limit, and moved the outline, pins and feed points that the chip has taken.
+     - serious
+     - Release 2.1 keeps release 2.0's die, core, macros, pins and grid, with 14,200 um2 of spares inside (53.0% utilization).
+     - ``make frame-c21`` (the floorplan and grid DEF equal to run 44's), sign-off's frozen check, ``make pin-order-c21`` and ``layout-targets-c21``, run 51
+   * - M3
+     - The spare step belongs between global placement and the stitch, both in stepping C's placement script, whose content is an input of release 2.0's layout.
+     - serious
+     - Release 2.1 builds in ``build/anteater_c21``, and the placement script sources the spare step only when ``SPARE_CELLS`` names one, which release 2.0 never does.
+     - run 50 (``make signoff-2.0`` from a fresh clone, routed DEF as run 44)
+   * - M4
+     - RTL 2.0's ``sweep_busy_q`` has no partner in RTL 1.3 and drives the SRAM access gates, so an invariant of paired registers alone is not inductive.
+     - serious
+     - The invariant gained facts on RTL 2.0's own registers (``sweep_busy_q``, the wrappers' ``capture_q``, ``line_moved``) and a lemma of RTL 1.3's sweep. The step still fails elsewhere and the proof is not closed (L2).
+     - run 48

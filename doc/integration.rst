@@ -234,6 +234,18 @@ unit                   groups  flops  gates  area, um2
 pixel path, six units  1 each  2      24     393.7 each
 =====================  ======  =====  =====  =========
 
+==========================================  ============================================  ==============================
+figure                                      release 2.1, run 51                           release 2.0, run 44
+==========================================  ============================================  ==============================
+setup WNS, func, slow / typical / fast      +0.447 / +2.184 / +2.633 ns                   +0.179 / +2.138 / +2.572 ns
+hold WNS at 60 ps, slow / typical / fast    +0.303 / +0.173 / +0.087 ns                   +0.299 / +0.168 / +0.090 ns
+output ports, setup / hold WNS, slow        +2.100 / +0.387 ns                            +1.792 / +0.407 ns
+worst transition, slow                      0.719 ns (limit 0.9, target 0.85)             0.692 ns
+static IR drop, VDD / VSS                   0.109% / 0.192%                               0.094% / 0.131%
+power, workload / duty run, typical         38.18 / 25.61 mW                              37.63 / 25.04 mW
+scan chains                                 10 chains, 9,940 flops                        10 chains, 9,892 flops
+==========================================  ============================================  ==============================
+
 Each group holds six NAND2, four NOR2, four inverters, two each of A21OI, A22OI, O21AI and XNOR2, one MUX2 and one BUF2, its spare flops (``sg13g2_sdfrbpq_1``) and its ties. The spare flops are in the scan chains, so the chain list is new and the chip's patterns must be made again, and they sit on ungated clk_core leaves among their unit's registers.
 
 A later fix is made on release 2.1's routed database. It rewires spare inputs and outputs, ties and existing nets in the metal and via layers, and adds, moves or resizes no cell, fill included. Sign-off judges it with its frozen check against release 2.1's routed DEF, with the base layers, clock tree, pins, pin order and outline kept. The chip then takes the new metal and via masks, netlist, parasitics, timing views and chain list, and runs its DRC and LVS again with the new GDS.

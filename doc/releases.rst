@@ -1,11 +1,12 @@
 Releases
 ========
 
-Anteater-FLA has had five releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts.
+Anteater-FLA has had six releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, and release 2.1 is stepping C laid out again with spare cells. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts.
 
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
+2.1      d8b5e94  stepping C with spare cells, RTL 2.0    ``anteater_c21``                    49 to 54
 2.0      988623a  stepping C, full flow from RTL 2.0      ``anteater_c``                      44 to 47
 1.3      3cda4a4  ECO of A 1.2, stepping B on A 1.3       ``anteater_a13``, ``anteater_b13``  37 to 39
 1.2      fb1410c  ECO of both steppings of 1.1            ``anteater_a12``, ``anteater_b12``  32 to 34
@@ -14,6 +15,27 @@ release  commit   layout                                  sign-off configuration
 =======  =======  ======================================  ==================================  ==========
 
 What each release changes for the chip is in the integration notes, under the release's name.
+
+Release 2.1
+-----------
+
+Release 2.1 is stepping C laid out again with 42 groups of spare cells, so that a later fix can be made in the metal and via layers alone (specification, Spare cells). Its RTL, testbench and model are release 2.0's, and its die, pins, grid and feed points too (Stepping C layout, Release 2.1). A clean ``make signoff`` of commit d8b5e94 (run 51) built it, gave SIGNOFF PASS on ``anteater_c21`` and ran every own check, ``--release`` on that build passed with the record 17 of 17 (run 52), and the kit's extra DRC rules found no marker (run 53). ``make signoff-2.0`` from a fresh clone rebuilt release 2.0's routed DEF byte for byte and signed it off again (run 50). The records that follow d8b5e94 add documents, the sign-off record row and the proof attempt of run 48, and change no flow input. The figures beside release 2.0's are in the record of runs 50 to 54.
+
+===  ===================================================  ==========================================================
+run  command                                              verdict
+===  ===================================================  ==========================================================
+50   ``make signoff-2.0``, fresh clone of 1f9ec00         SIGNOFF PASS ``anteater_c``, 29 passed, DEF as run 44
+51   ``make signoff``, fresh clone of d8b5e94             SIGNOFF PASS ``anteater_c21``, 30 passed, every own check
+52   ``signoff run --release`` on run 51's build          SIGNOFF PASS ``anteater_c21``, 31 passed, record 17 of 17
+53   ``make extra-drc-c21``                               0 markers over 862 rules
+54   ``.ci/run``, fresh clone of d8b5e94                  ci: 12 passed, 0 failed, 632 s
+===  ===================================================  ==========================================================
+
+Open items of release 2.1:
+
+- RTL 2.0 is shown equal to RTL 1.3 only for 4 cycles from a common start. The induction proof (``make proof-13-20``, run 48) is not closed, and its failing case times out rather than failing on the bad copy.
+- No metal change has been tried on release 2.1's database. Thirteen of the 48 spare flops share a leaf that another unit owns.
+- Release 2.0's other open items stand (Release 2.0, Open items).
 
 Release 2.0
 -----------

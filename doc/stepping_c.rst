@@ -107,9 +107,15 @@ Commands
 ==============================  ===========================================================================
 command                         what it does
 ==============================  ===========================================================================
-``make signoff``                release 2.0: stepping C from synthesis to GDS, its sign-off run with
-                                ``--record``, every own check and the duty run's power
-``make signoff-c``              the same, by its own name
+``make signoff``                release 2.1: stepping C with spare cells from synthesis to GDS, its
+                                sign-off run with ``--record``, every own check (release 2.0's and the
+                                spare and floorplan checks) and the duty run's power
+``make signoff-2.0``            the same for release 2.0 (``make signoff-c``), in ``build/anteater_c``
+``make X-c21``                  stepping C's target ``X-c`` for release 2.1 (``place-c21``,
+                                ``final-c21``, ``slack-c21``, ``handoff-c21`` and the rest)
+``make spare-cells-c21``        release 2.1's spare cells by unit, with their leaves and free sinks
+``make frame-c21``              release 2.1's floorplan and grid DEF against release 2.0's
+``make spare-picture-c21``      the picture of the spare groups on the die
 ``make ci``                     the test command: sign-off function checks (lock, design, bench, coverage,
                                 mutants) on RTL 2.0 and on RTL 1.3, the four-state reset runs and their
                                 failing cases, stepping C's flow through placement, the placed netlist's

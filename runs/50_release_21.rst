@@ -15,7 +15,8 @@ run  command                                                     result
 51   ``make signoff``, fresh clone of d8b5e94                    SIGNOFF PASS ``anteater_c21``, 30 passed (record written
                                                                  with ``--record``), every own check passed and each failing
                                                                  case failed as it must; 2,650 s
-52   ``signoff run --release`` on run 51's build                 see below
+52   ``signoff run --release`` on run 51's build                 SIGNOFF PASS ``anteater_c21``, 31 passed, record 17 of 17;
+                                                                 1,024 s
 53   ``make extra-drc-c21``                                      0 markers over 862 rules, 2,342 s
 54   ``.ci/run``, fresh clone of d8b5e94, empty HOME             ci: 12 passed, 0 failed, 632 s
 ===  ==========================================================  ===========================================================

@@ -546,6 +546,17 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0, 0
      - A 1,052,494, B 1,059,976
      - :doc:`44_release_20`
+   * - 48
+     - induction proof of RTL 2.0 against RTL 1.3 (``make proof-13-20``): not closed, the step fails on the output-record banks' held write data and 15 outputs stay undecided
+     - proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`48_proof_13_20`
    * - 49
      - release 2.1: 42 groups of spare cells fixed after global placement (five placement tries, the route stage's empty congestion report), then a trial sign-off that failed only ``record``
      - sign-off
@@ -578,6 +589,39 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 0
      - 1,070,100
+     - :doc:`50_release_21`
+   * - 52
+     - ``signoff run --release`` of ``anteater_c21`` on run 51's build: SIGNOFF PASS, 31 passed, record 17 of 17
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`50_release_21`
+   * - 53
+     - the kit's extra DRC rules on release 2.1's GDS (``make extra-drc-c21``)
+     - DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 over 862 rules
+     - 
+     - :doc:`50_release_21`
+   * - 54
+     - ``.ci/run`` from a fresh clone of d8b5e94 with an empty HOME: ci, 12 passed
+     - placement
+     - +0.44 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - :doc:`50_release_21`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
