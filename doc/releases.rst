@@ -6,7 +6,7 @@ Anteater-FLA has had six releases. Releases 1.0 to 1.3 share release 1.0's layou
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
-2.1      d8b5e94  stepping C with spare cells, RTL 2.0    ``anteater_c21``                    49 to 54
+2.1      d8b5e94  stepping C with spare cells, RTL 2.0    ``anteater_c21``                    48 to 56
 2.0      988623a  stepping C, full flow from RTL 2.0      ``anteater_c``                      44 to 47
 1.3      3cda4a4  ECO of A 1.2, stepping B on A 1.3       ``anteater_a13``, ``anteater_b13``  37 to 39
 1.2      fb1410c  ECO of both steppings of 1.1            ``anteater_a12``, ``anteater_b12``  32 to 34
@@ -19,7 +19,7 @@ What each release changes for the chip is in the integration notes, under the re
 Release 2.1
 -----------
 
-Release 2.1 is stepping C laid out again with 42 groups of spare cells, so that a later fix can be made in the metal and via layers alone (specification, Spare cells). Its RTL, testbench and model are release 2.0's, and its die, pins, grid and feed points too (Stepping C layout, Release 2.1). A clean ``make signoff`` of commit d8b5e94 (run 51) built it, gave SIGNOFF PASS on ``anteater_c21`` and ran every own check, ``--release`` on that build passed with the record 17 of 17 (run 52), and the kit's extra DRC rules found no marker (run 53). ``make signoff-2.0`` from a fresh clone rebuilt release 2.0's routed DEF byte for byte and signed it off again (run 50). The records that follow d8b5e94 add documents, the sign-off record row and the proof attempt of run 48, and change no flow input. The figures beside release 2.0's are in the record of runs 50 to 54.
+Release 2.1 is stepping C laid out again with 42 groups of spare cells, so that a later fix can be made in the metal and via layers alone (specification, Spare cells). Its RTL, testbench and model are release 2.0's, and its die, pins, grid and feed points too (Stepping C layout, Release 2.1). A clean ``make signoff`` of commit d8b5e94 (run 51) built it, gave SIGNOFF PASS on ``anteater_c21`` and ran every own check, ``--release`` on that build passed with the record 17 of 17 (run 52), and the kit's extra DRC rules found no marker (run 53). ``make signoff-2.0`` from a fresh clone rebuilt release 2.0's routed DEF byte for byte and signed it off again (run 50). The records that follow d8b5e94 add documents, the sign-off record row and the proof attempt of run 48, and change no flow input; run 55 signed off the commit that holds them again, with the same routed DEF. The figures beside release 2.0's are in the record of runs 50 to 54.
 
 ===  ===================================================  ==========================================================
 run  command                                              verdict
@@ -29,6 +29,8 @@ run  command                                              verdict
 52   ``signoff run --release`` on run 51's build          SIGNOFF PASS ``anteater_c21``, 31 passed, record 17 of 17
 53   ``make extra-drc-c21``                               0 markers over 862 rules
 54   ``.ci/run``, fresh clone of d8b5e94                  ci: 12 passed, 0 failed, 632 s
+55   ``make signoff``, fresh clone of ad1152d             SIGNOFF PASS ``anteater_c21``, 30 passed, same routed DEF
+56   ``.ci/run``, fresh clone of aff18a8                  ci: 12 passed, 0 failed, 626 s
 ===  ===================================================  ==========================================================
 
 Open items of release 2.1:

@@ -1,4 +1,4 @@
-Runs 50 to 54: release 2.1
+Runs 50 to 56: release 2.1
 ==========================
 
 Release 2.1 is stepping C laid out again with 42 groups of spare cells (run 49, specification Spare cells). These runs built it from clean checkouts, signed it off and checked that release 2.0 still builds. Every clean run had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=4 SIGNOFF_THREADS=8``.
@@ -19,9 +19,12 @@ run  command                                                     result
                                                                  1,024 s
 53   ``make extra-drc-c21``                                      0 markers over 862 rules, 2,342 s
 54   ``.ci/run``, fresh clone of d8b5e94, empty HOME             ci: 12 passed, 0 failed, 632 s
+55   ``make signoff``, fresh clone of ad1152d                    SIGNOFF PASS ``anteater_c21``, 30 passed, every own check and
+                                                                 failing case; routed DEF as run 51; 2,386 s
+56   ``.ci/run``, fresh clone of aff18a8, empty HOME             ci: 12 passed, 0 failed, 626 s
 ===  ==========================================================  ===========================================================
 
-Run 51's routed DEF (sha256 22350fb2...) equals run 49's, from which the pictures were drawn. Run 53 read the GDS of run 49's checkout, whose routed DEF is that one. The GDS files of runs 49 and 51 differ in their bytes (32b3b687... and 2e7949d7...), as release 2.0's did, because the merge writes the time into the library's header.
+Run 51's routed DEF (sha256 22350fb2...) equals run 49's, from which the pictures were drawn. Run 55 repeated the clean sign-off at the commit that holds the records, the proof attempt of run 48 and its changes to the miter builder, which the bounded check of the own checks uses: the same verdicts, the same routed DEF and ``rtl_miter: PASS, no difference within 4 cycles of a common start, 58 s``. Run 53 read the GDS of run 49's checkout, whose routed DEF is that one. The GDS files of runs 49 and 51 differ in their bytes (32b3b687... and 2e7949d7...), as release 2.0's did, because the merge writes the time into the library's header.
 
 Sign-off's lines of run 51:
 

@@ -623,5 +623,27 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 
      - 
      - :doc:`50_release_21`
+   * - 55
+     - ``make signoff`` of release 2.1 again from a fresh clone of ad1152d (records, proof attempt, miter builder): SIGNOFF PASS ``anteater_c21``, routed DEF as run 51
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`50_release_21`
+   * - 56
+     - ``.ci/run`` from a fresh clone of aff18a8 with an empty HOME: ci, 12 passed
+     - placement
+     - +0.44 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`50_release_21`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
