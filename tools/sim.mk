@@ -91,8 +91,9 @@ test-xreset:
 # default turns it into a known value.
 XRESET_NETLIST ?= build/anteater/synth/synth.v
 XRESET_RESPONSE_CASE = tests/cases/xreset_unreset_response.patch
-XRESET_NETLIST_SOURCES = tb/xreset/xreset_netlist.f tb/xreset/xreset_tb.sv
-XRESET_NETLIST_RUN = $(XRESET_PIN) $(POPPY) sim -f tb/xreset/xreset_netlist.f -nospecify --top xreset_tb \
+XRESET_NETLIST_LIST ?= tb/xreset/xreset_netlist.f
+XRESET_NETLIST_SOURCES = $(XRESET_NETLIST_LIST) $(filter %.sv,$(shell cat $(XRESET_NETLIST_LIST)))
+XRESET_NETLIST_RUN = $(XRESET_PIN) $(POPPY) sim -f $(XRESET_NETLIST_LIST) -nospecify --top xreset_tb \
   --seed $(XRESET_SEED) --threads 1 --build-threads 4
 
 # Passes on exit 0 with XRESET PASS as the last line of the log.
