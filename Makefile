@@ -3,6 +3,7 @@ include tools/sim.mk
 include tools/scan.mk
 include stepping_c.mk
 include stepping_c21.mk
+include stepping_c22.mk
 
 DESIGN := anteater
 BUILD := build/$(DESIGN)

@@ -8,7 +8,7 @@ OWN_CHECKS_C21 = spare-cells-c21 test-spare-cells-c21 frame-c21 test-frame-c21
 C21 = C_NAME=anteater_c21 'C_FLOW=flow/c21/settings.tcl $(SPARE_STEP_C21)' C_LAYOUT_ENV=SPARE_CELLS=$(SPARE_STEP_C21) \
   'C_OWN_CHECKS=$(OWN_CHECKS_C21)'
 
-.PHONY: signoff signoff-2.0 spare-cells-c21 test-spare-cells-c21 frame-c21 test-frame-c21 spare-picture-c21
+.PHONY: signoff-2.0 spare-cells-c21 test-spare-cells-c21 frame-c21 test-frame-c21 spare-picture-c21
 
 %-c21:
 	@$(MAKE) --no-print-directory $*-c $(C21)
@@ -59,10 +59,7 @@ test-frame-c21: pdn-c21
 	@grep "^MISS  frame" $(BUILD_C21)/logs/pin_moved.log
 	@echo "frame failed the moved pin, as it must"
 
-# The release's sign-off is release 2.1's. Release 2.0 builds and signs off alone in
-# build/anteater_c.
-signoff: signoff-c21
-
+# Release 2.0 builds and signs off alone in build/anteater_c.
 signoff-2.0: signoff-c
 
 .DEFAULT_GOAL := $(goal_before_c21)

@@ -15,6 +15,13 @@ if {$stage eq "cts"} {
 } else {
   read_spef $results/$stage.spef
 }
+# A metal change lists the spares it used, whose ties are cut and outputs joined.
+set spare_used {}
+if {[info exists ::env(SPARE_USED)]} {
+  set in [open $::env(SPARE_USED)]
+  set spare_used [split [string trim [read $in]] \n]
+  close $in
+}
 if {[info exists ::env(SPARE_AMEND)]} {
   source $::env(SPARE_AMEND)
 }
@@ -129,6 +136,7 @@ foreach {unit groups flops_needed} $spare_units {
   set area 0.0
   set faults {}
   set own_leaves 0
+  set used {}
   foreach inst [expr {[dict exists $by_unit $unit] ? [dict get $by_unit $unit] : {}}] {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -139,6 +147,10 @@ foreach {unit groups flops_needed} $spare_units {
     }
     if {$name ne $spare_flop} {
       incr gates
+      if {[$inst getName] in $spare_used} {
+        lappend used [$inst getName]
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL"} continue
         if {[$iterm getIoType] eq "INPUT" && ![spare_tied $iterm $spare_tie_low] && ![spare_tied $iterm $spare_tie_high]} {
@@ -194,7 +206,7 @@ foreach {unit groups flops_needed} $spare_units {
   puts [format "%-18s %6d %6d %6d %8.1f %9s %9s %10d %10s" $unit [llength $flops] $gates $ties $area $earliest $latest $own_leaves \
     [expr {[dict exists $free_sinks_required $unit] ? $free_count : "-"}]]
   verdict [expr {[llength $flops] >= $flops_needed && $inside && ![llength $faults]}] "spare cells $unit" \
-    "[llength $flops] flops ($flops_needed needed), arrivals within the clock's [format "%.3f to %.3f" $clock_low $clock_high] ns: [expr {$inside ? "yes" : "no"}], [llength $faults] faults [lrange $faults 0 2]"
+    "[llength $flops] flops ($flops_needed needed), [llength $used] gates used, arrivals within the clock's [format "%.3f to %.3f" $clock_low $clock_high] ns: [expr {$inside ? "yes" : "no"}], [llength $faults] faults [lrange $faults 0 2]"
 }
 
 if {$misses} {

@@ -1,0 +1,62 @@
+source flow/c/settings.tcl
+
+read_db $results/eco.odb
+set block [ord::get_db_block]
+set snapshot [dict create]
+foreach inst [$block getInsts] {
+  dict set snapshot [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# CHANGED NETS
+# Only the nets whose pins changed lose their wires. The router may still move other
+# nets' wires to make way, which a change in the metal layers allows.
+set in [open $results/changed_nets.txt]
+set names [split [string trim [read $in]] \n]
+close $in
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "route: no net $name"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "route: [llength $names] nets unwired and routed again"
+
+# DETAILED ROUTE
+# Antennas are cured with metal bridges alone and without timing, so that no repeater
+# or diode enters. A violation left over stops the run, since a diode would change
+# the base layers.
+detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer \
+  -output_drc $results/route_drc.rpt -or_seed 0 -verbose 1 -bridge_antennas -no_timing
+set antennas [check_antennas -report_file $results/route_antenna.rpt]
+puts "route: $antennas antenna violations"
+if {$antennas > 0} {
+  error "route: $antennas antenna violations, which only a diode or a moved cell would mend"
+}
+
+# BASE LAYERS
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $snapshot $name]} {
+    error "route: $name was added"
+  }
+  if {[dict get $snapshot $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    error "route: $name was moved or resized"
+  }
+  dict unset snapshot $name
+}
+if {[dict size $snapshot]} {
+  error "route: [dict size $snapshot] cells removed"
+}
+
+write_db $results/route.odb
+write_def $results/route.def
