@@ -24,7 +24,7 @@ timing_c = $(settings_c) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SD
 .PHONY: signoff bench-netlist-c power-duty-c extra-drc-c routed-picture-c pin-order-reference pin-order-c test-pin-order-c handoff-c handoff-records-c xreset-netlist-c synth-c floorplan-c pdn-c place-c groute-c cts-c route-c final-c gds-c clocks-c \
   equivalence-c early-c slack-c check-floorplan-c test-check-floorplan-c layout-targets-c test-layout-targets-c \
   hold-margin-c test-hold-margin-c feed-points-c test-feed-points-c transition-c test-transition-c \
-  scan-shift-c test-scan-shift-c free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c congestion-c picture-c \
+  scan-shift-c test-scan-shift-c free-sinks-c test-free-sinks-c gate-enables-c test-gate-enables-c congestion-c picture-c hold-buffers-c \
   own-checks-c ci-c signoff-c eco-c
 
 synth-c: $(BUILD_C)/synth/synth.v
@@ -291,6 +291,18 @@ test-hold-margin-c: $(BUILD_C)/final.odb
 	  echo "hold_margin passed 0.5 ns of hold uncertainty"; exit 1; fi
 	@grep -q "^hold_margin: [1-9][0-9]* endpoints below zero" $(LOGS_C)/hold_flood.log || { tail -5 $(LOGS_C)/hold_flood.log; exit 1; }
 	@echo "hold_margin failed 0.5 ns of hold uncertainty, as it must"
+
+# HOLD BUFFERS BY ENDPOINT
+# Each hold buffer by the endpoints it serves, the delay cells by kind, and the clock
+# skew on the shift paths. It is a report with no limit and so has no failing case. It
+# fails only when it cannot read the stage or when its groups miss a buffer.
+# HOLD_BUFFERS_LIST names a file that gets one line per shift path, with the capture
+# and launch flops, the capture clock's arrival less the launch clock's at the fast
+# corner in ns, the hold buffers on the path and the flops' distance in um.
+HOLD_BUFFERS_STAGE ?= final
+
+hold-buffers-c: $(BUILD_C)/$(HOLD_BUFFERS_STAGE).odb scripts/hold_buffers.tcl
+	env HOLD_BUFFERS_STAGE=$(HOLD_BUFFERS_STAGE) $(if $(HOLD_BUFFERS_LIST),HOLD_BUFFERS_LIST=$(HOLD_BUFFERS_LIST)) $(LAYOUT_C) scripts/hold_buffers.tcl
 
 # CHIP FEED POINTS
 # Stepping C's outline differs from stepping A's, so its grid has feed points of its

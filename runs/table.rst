@@ -645,5 +645,16 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 
      - 
      - :doc:`50_release_21`
+   * - 57
+     - hold buffers of releases 2.0 and 2.1 by endpoint group (``make hold-buffers-c``, ``make hold-buffers-c21``): 1,452 and 1,870, scan inputs +303, flop data inputs +197, SRAM inputs -99
+     - routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`57_hold_buffers_21`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
