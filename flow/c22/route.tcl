@@ -17,12 +17,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+proc wire_length {net} {
+  set wire [$net getWire]
+  expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
 global_route -start_incremental
+set before [dict create]
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "route: no net $name"
   }
+  dict set before $name [wire_length $net]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -42,6 +49,15 @@ puts "route: $antennas antenna violations"
 if {$antennas > 0} {
   error "route: $antennas antenna violations, which only a diode or a moved cell would mend"
 }
+
+# WIRE ADDED
+set added 0.0
+foreach name $names {
+  set length [wire_length [$block findNet $name]]
+  puts [format "route: %s %.1f um, was %.1f um" $name $length [dict get $before $name]]
+  set added [expr {$added + $length - [dict get $before $name]}]
+}
+puts [format "route: %.1f um of wire added on the changed nets" $added]
 
 # BASE LAYERS
 foreach inst [$block getInsts] {
