@@ -36,6 +36,9 @@ define stamp_c22
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
+# The layout's own rules stand only in the top make, since stepping C's checks run on
+# release 2.2's build through a make of stepping C's rules under its name.
+ifneq ($(C_NAME),anteater_c22)
 # READ PATH AND VALUE
 # Each candidate's changed bits are traced on release 2.1's routed netlist to their
 # heads and port chains, and the legs to the nearest spares are weighed on sign-off's
@@ -118,16 +121,17 @@ $(BUILD_C22)/final.gds: $(BUILD_C22)/final.odb scripts/merge_gds.py flow/layouts
 	  $(shell env RESULTS=$(BUILD_C22) tclsh flow/layouts.tcl))
 
 gds-c22: $(BUILD_C22)/final.gds
+endif
 
 # NETLIST CHANGES
 # Pin by pin against release 2.1's routed netlist. A copy with one gate's inputs
 # swapped outside the spares must fail.
 netlist-changes-c22: $(BUILD_C22)/final.odb scripts/netlist_diff.py
-	python3 scripts/netlist_diff.py $(BUILD_C21)/final.v $(BUILD_C22)/final.v | tee $(BUILD_C22)/netlist_changes.txt; \
-	  exit $${PIPESTATUS[0]}
+	@python3 scripts/netlist_diff.py $(BUILD_C21)/final.v $(BUILD_C22)/final.v > $(BUILD_C22)/netlist_changes.txt; \
+	  status=$$?; cat $(BUILD_C22)/netlist_changes.txt; exit $$status
 
 test-netlist-changes-c22: $(BUILD_C22)/final.odb scripts/netlist_diff.py
-	@sed '0,/^ *sg13g2_nand2_1 /{s/\(^ *sg13g2_nand2_1 [^ ]* (\.A(\)\([^)]*\)),\(.*\.B(\)\([^)]*\))/\1\4),\3\2)/}' \
+	@perl -0pe 's/(sg13g2_nand2_1 \S+ \(\.Y\(\S+\),\s*\.A\()([^)]*)(\),\s*\.B\()([^)]*)(\))/$$1$$4$$3$$2$$5/' \
 	  $(BUILD_C22)/final.v > $(LOGS_C22)/swapped_inputs.v
 	@! cmp -s $(BUILD_C22)/final.v $(LOGS_C22)/swapped_inputs.v || { echo "the case swapped nothing"; exit 1; }
 	@if python3 scripts/netlist_diff.py $(BUILD_C21)/final.v $(LOGS_C22)/swapped_inputs.v > $(LOGS_C22)/swapped_inputs.log 2>&1; then \
