@@ -50,6 +50,14 @@ bench-poppy: $(BENCH_SOURCES)
 	done; \
 	test $$failed = 0
 
+# UNIT BENCHES
+# Arguments: file list, top module.
+UNIT_RUN = $(BENCH_PIN) $(POPPY) sim -f $(1) --top $(2) --seed $(BENCH_SEED) --threads 1 --build-threads 4
+
+# Arguments: file list, top module, build folder. The program takes the top module's name.
+UNIT_BUILD_VERILATOR = $(BENCH_PIN) $(VERILATOR) --binary --timing -Wno-fatal --top-module $(2) -f $(1) \
+  -Mdir $(3) -o $(2) --build-jobs 4
+
 # FOUR-STATE RESET
 XRESET_PIN ?= taskset -c 8-11
 XRESET_DIR ?= build/xreset
