@@ -3,6 +3,7 @@ include tools/sim.mk
 include tools/scan.mk
 include stepping_c.mk
 include stepping_c21.mk
+include stepping_c22.mk
 
 DESIGN := anteater
 BUILD := build/$(DESIGN)
@@ -21,8 +22,9 @@ SIGNOFF_CONFIG ?= signoff/anteater.toml
 # RELEASE COPIES
 # The main line holds stepping C's RTL with release 1.3's testbench and model. Each
 # earlier release's sources are a copy of the main line with the later releases' patches
-# in eco/ taken back, newest first. A copy is made beside the last one and replaces it
-# only when its contents differ, so that its dates, and what depends on them, stay.
+# in eco/ taken back, newest first, and a later release's copy applies its patch instead.
+# A copy is made beside the last one and replaces it only when its contents differ, so
+# that its dates, and what depends on them, stay.
 RELEASE_10 = build/release_1.0
 RELEASE_11 = build/release_1.1
 RELEASE_12 = build/release_1.2
@@ -40,18 +42,24 @@ BACK_TO_12 = $(BACK_TO_13) $(RELEASE_13_PATCH)
 BACK_TO_11 = $(BACK_TO_12) $(RELEASE_12_PATCH)
 BACK_TO_10 = $(BACK_TO_11) $(RELEASE_11_PATCH)
 
-# Arguments: folder, patches to take back, release.
-define release_copy
+# Arguments: folder, patch direction (-R or nothing), patches, release.
+define release_patched
 	@rm -rf $(1).new
 	@mkdir -p $(1).new
 	@cp -r rtl tb model $(1).new
-	@for patch in $(2); do patch -s -R -F 0 --no-backup-if-mismatch -p1 -d $(1).new < $$patch || exit 1; done
+	@for patch in $(3); do patch -s $(2) -F 0 --no-backup-if-mismatch -p1 -d $(1).new < $$patch || exit 1; done
 	@sed -i 's|^rtl/|$(1)/rtl/|' $(1).new/rtl/files.f
 	@sed -i -e 's|^-f rtl/|-f $(1)/rtl/|' -e 's|^tb/|$(1)/tb/|' -e 's|^model/|$(1)/model/|' \
 	  $(1).new/tb/bench.f $(1).new/tb/xreset/xreset.f
 	@if diff -r -q $(1).new $(1) > /dev/null 2>&1; then rm -rf $(1).new; \
-	else rm -rf $(1); mv $(1).new $(1); echo "release $(3): copy made in $(1)"; fi
+	else rm -rf $(1); mv $(1).new $(1); echo "release $(4): copy made in $(1)"; fi
 endef
+
+# Arguments: folder, patches to take back, release.
+release_copy = $(call release_patched,$(1),-R,$(2),$(3))
+
+# Arguments: folder, patches to apply, release.
+release_forward = $(call release_patched,$(1),,$(2),$(3))
 
 .PHONY: release-10 release-11 release-12 release-13
 
