@@ -105,7 +105,7 @@ Registers
 =======  ===========  ====  ===========  =======================================================
 offset   name         type  reset        fields
 =======  ===========  ====  ===========  =======================================================
-0x000    ID           RO    0x464C_4101  block identifier
+0x000    ID           RO    by release   [7:0] METAL_REVISION, [15:8] STEPPING, [31:16] BLOCK_CODE (ID register below)
 0x004    CTRL         RW    0x0000_0000  [0] ENABLE
 0x008    ACTIVE       RW    0x0438_0780  [10:0] ACTIVE_WIDTH (16 to 2044, a multiple of 4), [26:16] ACTIVE_HEIGHT (1 to 2047)
 0x00C    TILE         RW    0x0040_0060  [7:0] TILE_WIDTH (16 to 128, a multiple of 4), [23:16] TILE_HEIGHT (4 to 128, even)
@@ -131,6 +131,33 @@ A write of a value outside a field's range ends with ERROR and leaves the regist
 The derived registers (GRID, RECIP, NORM0 to NORM3, defined in :doc:`spec`, Tiles) are recomputed after every write of ACTIVE or TILE and after ``rst_fab_n``. DERIVING is high for at most 200 clk_fab cycles meanwhile, and no configuration copy is given to the core until it clears.
 
 STATUS.READY is high while the core is out of reset and its initialization pass is over. STATUS.BYPASS is the core's bypass state (:doc:`spec`, Initialization and bypass). READY and BYPASS reach clk_fab through two-flop synchronizers. VIOLATION, FRAME, FLASH_AREA and EVENTS arrive with each configuration copy. When a copy brings a changed violation count, IRQ_STATUS[0] is set, and a changed late-sweep count sets IRQ_STATUS[1].
+
+ID register
+~~~~~~~~~~~
+
+ID names the block, the base layers of the die and the revision of its metal layers. The fields hold for every value other than 0x464C_4101.
+
+=======  ==============  =================================================================
+bits     field           meaning
+=======  ==============  =================================================================
+[31:16]  BLOCK_CODE      0x464C in every release
+[15:8]   STEPPING        ASCII capital letter of the base-layer set, 0x43 for stepping C
+[7:0]    METAL_REVISION  0 for a stepping's base layers, one more for each change made in the metal layers alone
+=======  ==============  =================================================================
+
+The value 0x464C_4101 is reserved. Every release before 2.2 reads it, on steppings A, B and C alike, so it names no stepping, although the fields would decode it as stepping A, metal revision 1. A driver that reads 0x464C_4101 must not decode it, and knows only that the die is one of releases 1.0 to 2.1. We chose release 2.2's value among encodings of the same meaning as the one that best suits a change in the metal layers alone.
+
+=======  ==========  ===========  =========================
+release  stepping    ID           fields
+=======  ==========  ===========  =========================
+1.0      A and B     0x464C_4101  reserved
+1.1      A and B     0x464C_4101  reserved
+1.2      A and B     0x464C_4101  reserved
+1.3      A and B     0x464C_4101  reserved
+2.0      C           0x464C_4101  reserved
+2.1      C           0x464C_4101  reserved
+2.2      C           0x464C_4301  stepping C, metal revision 1
+=======  ==========  ===========  =========================
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -220,3 +247,7 @@ Release 2.0
 
 Release 2.0 keeps every port, register, field, reset value, latency and window of release 1.3, its corrected video, EVENTS and IRQ_STATUS. It adds clock gates to most register banks (:doc:`spec`, Clock gating). The only change that a port shows is ``cv_tdata`` in the cycles where ``cv_tvalid`` is low, which now holds the last corrected beat (Video ports above). A sink that reads ``cv_tdata`` only with ``cv_tvalid``, as AXI4-Stream requires, sees no difference.
 
+Release 2.2
+-----------
+
+Release 2.2 keeps every port, register, field, reset value, latency and window of releases 2.0 and 2.1, and their function. Only the ID register changes. It reads 0x464C_4301, stepping C at metal revision 1, and gains its fields (ID register above).

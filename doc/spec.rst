@@ -483,6 +483,8 @@ A later change in the metal layers may do the following:
 
 It must not add, move, resize or remove a cell, fill included, nor change a clock net, a pin, the outline or the grid. Sign-off judges such a change with its ``frozen`` check against release 2.1's routed database (``start`` at that DEF, ``keep`` with ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``). The chip's scan patterns are made again after any such change, because the function of the chains' flops changes.
 
+The register block (``u_ahb_regs``, 440 flops on clk_fab) and the pass-through (``u_fs_pipe``, on clk_fs) hold no spare group, and every spare flop is on clk_core. A new control bit, a changed register field that needs a flop, or any change in the pass-through therefore needs new base layers. Release 2.2's change of the ID register needed no flop, and was made with two spare gates beside the read multiplexer. Release 2.2 reads 0x464C_4301 at offset 0x000, where every earlier release reads 0x464C_4101 (Anteater-FLA interface, ID register, which lists every release's value). The next base-layer revision should add groups to the register block and the pass-through, with spare flops on clk_fab and clk_fs.
+
 Proof against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
