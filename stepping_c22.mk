@@ -109,7 +109,7 @@ C22 = C_NAME=anteater_c22 $(C22_STAGES)
 
 .PHONY: id-trace-c22 synth-c22 eco-c22 route-c22 final-c22 gds-c22 equivalence-eco-c22 test-equivalence-c22 \
   netlist-changes-c22 test-netlist-changes-c22 spare-cells-c22 test-spare-cells-c22 bench-netlist-c22 \
-  xreset-netlist-c22 own-checks-c22 signoff signoff-c22 slack-c22 power-duty-c22 extra-drc-c22 signoff-2.1
+  xreset-netlist-c22 own-checks-c22 signoff signoff-c22 handoff-c22 handoff-records-c22 slack-c22 power-duty-c22 extra-drc-c22 signoff-2.1
 
 define run_c22
 	@mkdir -p $(LOGS_C22)
@@ -296,6 +296,23 @@ signoff-c22: $(BUILD_C22)/final.gds $(BUILD_C22)/synth/synth.v
 	$(MAKE) -k own-checks-c22 || failed=1; \
 	$(MAKE) power-duty-c22 || failed=1; \
 	test $$failed = 0
+
+# HAND-OFF
+# The folder takes the parasitics and verdict of make signoff's run of release 2.2, or
+# of a --release run of the same build, and carries the change's scripts and records.
+HANDOFF_RUN_C22 ?= $(SIGNOFF_RUN_C22)
+
+handoff-c22: $(BUILD_C22)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
+	$(call handoff,$(BUILD_C22),$(HANDOFF_RUN_C22),$(SDC_C),$(SDC_SHIFT_C))
+	@mkdir -p $(BUILD_C22)/handoff/eco
+	cp $(BUILD_C22)/scan_chains.txt $(BUILD_C22)/handoff
+	cp $(RELEASE_22_PATCH) flow/c22/eco.tcl flow/c22/route.tcl $(BUILD_C22)/id_plan.tcl $(BUILD_C22)/id_trace.txt \
+	  $(BUILD_C22)/netlist_changes.txt $(BUILD_C22)/handoff/eco
+	grep -hE '^(id change|route):' $(LOGS_C22)/eco.log $(LOGS_C22)/route.log > $(BUILD_C22)/handoff/eco/eco_summary.txt
+	$(call manifest,$(BUILD_C22),$(HANDOFF_RUN_C22),C)
+
+handoff-records-c22:
+	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_C22)"
 
 # The release's sign-off is release 2.2's. Release 2.1 signs off alone in
 # build/anteater_c21, and its routed layout is the start of release 2.2's.
