@@ -533,11 +533,11 @@ test-proof-13-20: $(RTL_LIST_13) $(RTL_PROOF)
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
-# The function checks run on the main line's RTL and on release 1.3's copy, and the
-# flow on release 2.1 of stepping C. The reset run on the netlist follows place-c21, which
-# synthesizes it.
-CI_STEPS = function function-a13 xreset test-xreset test-feed-points-c place-c21 xreset-netlist-c21 test-xreset-response \
-  equivalence-c21 check-floorplan-c21 test-check-floorplan-c21 early-c21
+# The function checks run on the main line's RTL and on the copies of releases 1.3 and
+# 2.2, and the flow on release 2.1 of stepping C, whose layout release 2.2 changes in the
+# metal layers. The reset run on the netlist follows place-c21, which synthesizes it.
+CI_STEPS = function function-a13 function-c22 xreset test-xreset xreset-22 test-xreset-22 test-feed-points-c place-c21 \
+  xreset-netlist-c21 test-xreset-response equivalence-c21 check-floorplan-c21 test-check-floorplan-c21 early-c21
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

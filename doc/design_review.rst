@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. A reading of release 2.1's main line added N1 to N4, and the plan of release 2.2 P1 to P5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,48 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - The invariant gained facts on RTL 2.0's own registers (``sweep_busy_q``, the wrappers' ``capture_q``, ``line_moved``) and a lemma of RTL 1.3's sweep. The step still fails elsewhere and the proof is not closed (L2).
      - run 48
+   * - N1
+     - Steppings A and B (releases 1.0 to 1.3) and stepping C (2.0, 2.1) all read ``0x464C_4101`` from ID, while their behaviour at the registers differs, so a driver cannot tell stepping C from the delivered steppings.
+     - serious
+     - Release 2.2 gives ID the fields block code, stepping and metal revision (:doc:`interface`, ID register) and reads ``0x464C_4301``, stepping C at metal revision 1, made in the metal layers alone.
+     - the top-level bench's ID read on RTL 2.2 (``make bench-22``), the reset bench (``make xreset-22``, failing case ``test-xreset-22``), sign-off's ``rtl`` and ``equiv`` on release 2.2's netlist, run 59
+   * - N2
+     - The register block (``u_ahb_regs``, clk_fab) and the pass-through (``u_fs_pipe``, clk_fs) hold no spare group, and every spare flop is on clk_core, so a new control bit or a changed register field needs base layers.
+     - serious
+     - Not fixed, since a metal revision cannot add cells. The specification (Spare cells) states the limit, and the next base-layer revision adds groups there with spare flops on clk_fab and clk_fs. The open items list it.
+     - :doc:`spec`, Spare cells; run 58 (what the groups left can make)
+   * - N3
+     - Release 2.1 has 418 more hold buffers than release 2.0, and the rise was not traced.
+     - minor
+     - The hold buffers of both releases are broken down by endpoint group. The rise is on scan inputs (+303) and flop data inputs (+197), from release 2.1's wider routed clock tree at the fast corner, while the SRAM inputs fell by 99.
+     - ``make hold-buffers-c`` and ``hold-buffers-c21``, run 57
+   * - N4
+     - The extra DRC rules of release 2.1 read run 49's GDS, not the released one.
+     - minor
+     - The kit's extra rules run on release 2.2's GDS from the release run.
+     - run 61
+   * - P1
+     - The plan put the ``ahb_hrdata`` port buffers far from every spare group and feared legs beyond what a spare gate drives within 0.85 ns.
+     - serious
+     - The read-data bits were traced to their heads, which stand beside ``u_reg_bridge`` group 6 about 1,000 um west of the ports, with inverter chains driving the long leg. Four encodings were weighed, and ``0x464C_4301`` needs one bit and two spare gates with legs of 7 to 131 um.
+     - ``make id-trace-c22``, run 58
+   * - P2
+     - The spares carry ``dont_touch``, and the flow's route step answers an antenna violation with diodes and placement, which would change the base layers.
+     - serious
+     - Release 2.2's change clears the mark on the two spares it uses, and its own route unwires the seven changed nets, routes them with metal bridges alone against antennas and stops on a violation or on any changed cell. Sign-off's frozen check holds base layers, clock tree, pins, pin order and outline against release 2.1's routed DEF.
+     - ``make route-c22``, sign-off's ``frozen`` (10 nets rerouted, 0 cells changed), runs 58 and 59
+   * - P3
+     - The ID value also lives in the model, the bench package, the reset bench and two unit benches, so a patch of the RTL alone fails the bench on the RTL and both netlists.
+     - serious
+     - ``eco/release_2.2.patch`` changes all of them in a copy, and release 2.2's benches, netlist benches and reset runs read that copy. The locked main-line files stay.
+     - ``make bench-22``, ``bench-netlist-c22``, ``xreset-netlist-c22``, ``unit-regs-22``, ``unit-model-22``, run 59
+   * - P4
+     - A metal revision changes the abstract's routing obstructions and the timing views as well as the GDS and parasitics.
+     - minor
+     - The integration notes list what release 2.2 keeps and what the chip must take again.
+     - :doc:`integration`, Release 2.2
+   * - P5
+     - Any field layout decodes ``0x464C_4101`` as one stepping and revision, yet steppings A, B and C all read it.
+     - minor
+     - ``0x464C_4101`` is reserved for every release before 2.2, names no stepping and must not be decoded. The fields hold for other values.
+     - :doc:`interface`, ID register

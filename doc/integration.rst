@@ -250,6 +250,31 @@ Each group holds six NAND2, four NOR2, four inverters, two each of A21OI, A22OI,
 
 A later fix is made on release 2.1's routed database. It rewires spare inputs and outputs, ties and existing nets in the metal and via layers, and adds, moves or resizes no cell, fill included. Sign-off judges it with its frozen check against release 2.1's routed DEF, with the base layers, clock tree, pins, pin order and outline kept. The chip then takes the new metal and via masks, netlist, parasitics, timing views and chain list, and runs its DRC and LVS again with the new GDS.
 
+Release 2.2 (stepping C, metal revision 1)
+------------------------------------------
+
+Release 2.2 is release 2.1 changed in the metal and via layers alone, and is stepping C's first metal revision. Its only change of function is the ID register, which reads ``0x464C_4301`` and gains its fields (:doc:`interface`, ID register). A driver that must tell stepping C from earlier dies reads ID and takes ``0x464C_4101`` as one of releases 1.0 to 2.1.
+
+The change joins two spare gates of ``u_reg_bridge`` group 6 (an ``a21oi_1`` and an ``inv_1``) ahead of the port chain of ``ahb_hrdata[9]``. Their ties are cut, and no cell is added, removed, moved or resized, fill included. The router rewired the changed nets and moved the wires of three neighbours (10 nets rerouted by sign-off's count).
+
+The chip keeps, from release 2.1:
+
+- the die, core, macro places, cell places and fill, so the base-layer masks are unchanged;
+- the pin shapes and places, and the pin order;
+- the TopMetal1 grid and its feed points;
+- the clock tree's cells and sinks, and the scan chains and their order.
+
+The chip must take again:
+
+- the GDS and the metal and via masks below TopMetal1;
+- the routed netlist, with the two spares joined;
+- the parasitics at every corner;
+- the abstract, whose routing obstructions below TopMetal1 follow the wires;
+- the timing views at every corner, since the arcs from clk_fab to ``ahb_hrdata`` move with the change (``ahb_hrdata[9]`` has two more gates on its path);
+- DRC and LVS of the chip with the new GDS.
+
+The scan chains are release 2.1's, but the patterns must be made again on the new netlist, because the spare gates now observe and drive functional nets.
+
 Hand-off folder
 ---------------
 
