@@ -39,11 +39,11 @@ global_route -end_incremental
 puts "route: [llength $names] nets unwired and routed again"
 
 # DETAILED ROUTE
-# Antennas are cured with metal bridges alone and without timing, so that no repeater
-# or diode enters. A violation left over stops the run, since a diode would change
-# the base layers.
+# No antenna repair runs, and a violation stops the run, since a diode or a moved cell
+# would change the base layers. The cell check below also stops on any cell that the
+# router itself might add.
 detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer \
-  -output_drc $results/route_drc.rpt -or_seed 0 -verbose 1 -bridge_antennas -no_timing
+  -output_drc $results/route_drc.rpt -or_seed 0 -verbose 1
 set antennas [check_antennas -report_file $results/route_antenna.rpt]
 puts "route: $antennas antenna violations"
 if {$antennas > 0} {
