@@ -265,8 +265,8 @@ xreset-netlist-c22: $(BUILD_C22)/synth/synth.v $(RTL_LIST_22)
 # release 2.1's, whose base layers sign-off's frozen check holds, and the layout
 # targets' failing cases need a placed database, so they run on release 2.1's.
 OWN_CHECKS_C22 = id-trace-c22 equivalence-eco-c22 test-equivalence-c22 netlist-changes-c22 test-netlist-changes-c22 \
-  spare-cells-c22 test-spare-cells-c22 bench-22 bench-netlist-c22 xreset-22 test-xreset-22 xreset-netlist-c22 \
-  test-xreset-response pin-order-c22 test-pin-order-c22 layout-targets-c22 test-layout-targets-c21 hold-margin-c22 \
+  spare-cells-c22 test-spare-cells-c22 bench-22 unit-regs-22 unit-model-22 bench-netlist-c22 xreset-22 test-xreset-22 \
+  xreset-netlist-c22 test-xreset-response pin-order-c22 test-pin-order-c22 layout-targets-c22 test-layout-targets-c21 hold-margin-c22 \
   test-hold-margin-c22 test-feed-points-c transition-c22 test-transition-c22 scan-shift-c22 test-scan-shift-c22 \
   free-sinks-c22 test-free-sinks-c22 gate-enables-c22 test-gate-enables-c22 frame-c21
 
