@@ -296,7 +296,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - Steppings A and B (releases 1.0 to 1.3) and stepping C (2.0, 2.1) all read ``0x464C_4101`` from ID, while their behaviour at the registers differs, so a driver cannot tell stepping C from the delivered steppings.
      - serious
      - Release 2.2 gives ID the fields block code, stepping and metal revision (:doc:`interface`, ID register) and reads ``0x464C_4301``, stepping C at metal revision 1, made in the metal layers alone.
-     - the top-level bench's ID read on RTL 2.2 (``make bench-22``), the reset bench (``make xreset-22``, failing case ``test-xreset-22``), sign-off's ``rtl`` and ``equiv`` on release 2.2's netlist, run 59
+     - the top-level bench's ID read on RTL 2.2 (``make bench-22``), the reset bench (``make xreset-22``, failing case ``test-xreset-22``), sign-off's ``rtl`` and ``equiv`` on release 2.2's netlist, run 60
    * - N2
      - The register block (``u_ahb_regs``, clk_fab) and the pass-through (``u_fs_pipe``, clk_fs) hold no spare group, and every spare flop is on clk_core, so a new control bit or a changed register field needs base layers.
      - serious
@@ -311,7 +311,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - The extra DRC rules of release 2.1 read run 49's GDS, not the released one.
      - minor
      - The kit's extra rules run on release 2.2's GDS from the release run.
-     - run 61
+     - run 62
    * - P1
      - The plan put the ``ahb_hrdata`` port buffers far from every spare group and feared legs beyond what a spare gate drives within 0.85 ns.
      - serious
@@ -321,12 +321,12 @@ The plan was reviewed against the requirements before any design work, by workin
      - The spares carry ``dont_touch``, and the flow's route step answers an antenna violation with diodes and placement, which would change the base layers.
      - serious
      - Release 2.2's change clears the mark on the two spares it uses, and its own route unwires the seven changed nets, routes them with metal bridges alone against antennas and stops on a violation or on any changed cell. Sign-off's frozen check holds base layers, clock tree, pins, pin order and outline against release 2.1's routed DEF.
-     - ``make route-c22``, sign-off's ``frozen`` (10 nets rerouted, 0 cells changed), runs 58 and 59
+     - ``make route-c22``, sign-off's ``frozen`` (10 nets rerouted, 0 cells changed), runs 58 and 60
    * - P3
      - The ID value also lives in the model, the bench package, the reset bench and two unit benches, so a patch of the RTL alone fails the bench on the RTL and both netlists.
      - serious
      - ``eco/release_2.2.patch`` changes all of them in a copy, and release 2.2's benches, netlist benches and reset runs read that copy. The locked main-line files stay.
-     - ``make bench-22``, ``bench-netlist-c22``, ``xreset-netlist-c22``, ``unit-regs-22``, ``unit-model-22``, run 59
+     - ``make bench-22``, ``bench-netlist-c22``, ``xreset-netlist-c22``, ``unit-regs-22``, ``unit-model-22``, run 60
    * - P4
      - A metal revision changes the abstract's routing obstructions and the timing views as well as the GDS and parasitics.
      - minor

@@ -275,10 +275,25 @@ The chip must take again:
 
 The scan chains are release 2.1's, but the patterns must be made again on the new netlist, because the spare gates now observe and drive functional nets.
 
+==========================================  ============================================  ==============================
+figure                                      release 2.2, run 60                           release 2.1, run 51
+==========================================  ============================================  ==============================
+setup WNS, func, slow / typical / fast      +0.447 / +2.184 / +2.633 ns                   +0.447 / +2.184 / +2.633 ns
+hold WNS at 60 ps, slow / typical / fast    +0.303 / +0.173 / +0.087 ns                   +0.303 / +0.173 / +0.087 ns
+output ports, setup / hold WNS, slow        +2.100 / +0.387 ns                            +2.100 / +0.387 ns
+``ahb_hrdata[9]``, setup / hold, slow       +5.380 / +1.819 ns                            +6.051 / +1.397 ns (run 63)
+worst transition, slow                      0.719 ns (limit 0.9, target 0.85)             0.719 ns
+static IR drop, VDD / VSS                   0.109% / 0.192%                               0.109% / 0.192%
+power, workload run, typical                38.18 mW                                      38.18 mW
+frozen against release 2.1                  0 cells changed, 10 nets rerouted             not applicable
+==========================================  ============================================  ==============================
+
+``ahb_hrdata[9]`` lost 0.67 ns of setup slack and is now the slowest read-data bit at the slow corner (the next is ``ahb_hrdata[13]`` at +5.806 ns), with 5.4 ns to spare in its 9 ns budget.
+
 Hand-off folder
 ---------------
 
-``make handoff`` builds the folder of stepping A in ``build/anteater/handoff``, and ``make handoff-b`` that of stepping B in ``build/anteater_b/handoff``. Both are run after ``make signoff``, since each takes the parasitics from its stepping's sign-off run (``build/signoff/anteater_full`` and ``build/signoff/anteater_b``) and fails when one is missing. The folder is made anew each time. Every timing view and report is made in a session of its own with only its corner's Liberty and its corner's parasitics loaded, because with several corners loaded the fast view takes the slow delays and hides hold misses at the boundary.
+Release 2.2's folder is built by ``make handoff-c22`` into ``build/anteater_c22/handoff`` from make signoff's run, and carries the patch, the change's scripts, its plan and trace, and the netlist changes in ``eco/``. ``make handoff`` builds the folder of stepping A in ``build/anteater/handoff``, and ``make handoff-b`` that of stepping B in ``build/anteater_b/handoff``. Both are run after ``make signoff``, since each takes the parasitics from its stepping's sign-off run (``build/signoff/anteater_full`` and ``build/signoff/anteater_b``) and fails when one is missing. The folder is made anew each time. Every timing view and report is made in a session of its own with only its corner's Liberty and its corner's parasitics loaded, because with several corners loaded the fast view takes the slow delays and hides hold misses at the boundary.
 
 Release 1.0's folders were built at commit c15b345 from a clean checkout, after its ``make signoff``. Release 1.1's are built by ``make handoff-a11`` and ``make handoff-b11`` into ``build/anteater_a11/handoff`` and ``build/anteater_b11/handoff`` from the sign-off runs ``build/signoff/anteater_a11`` and ``anteater_b11``, and were built at commit 0d54926 from run 27's clean checkout. Release 1.2's are built by ``make handoff-a12`` and ``make handoff-b12`` into ``build/anteater_a12/handoff`` and ``build/anteater_b12/handoff``, and were built from run 32's clean checkout. Release 1.3's are built by ``make handoff-a13`` and ``make handoff-b13`` into ``build/anteater_a13/handoff`` and ``build/anteater_b13/handoff``, and were built from run 38's ``--release`` runs of run 37's checkout (``SIGNOFF_RUN_A13=build/signoff/release_a13``, ``SIGNOFF_RUN_B13=build/signoff/release_b13``). Each of them carries its ECO in ``eco/`` (stepping A also the release's patches and, at 1.3, the copied cones; both from 1.2 on the chain list; both at 1.3 the shared steps). The manifests, the ECO summaries and the summaries of the timing reports are kept in ``runs/handoff``.
 

@@ -1,11 +1,12 @@
 Releases
 ========
 
-Anteater-FLA has had six releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, and release 2.1 is stepping C laid out again with spare cells. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts.
+Anteater-FLA has had seven releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, and release 2.2 is release 2.1 changed in the metal layers alone. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts.
 
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
+2.2      853adcb  metal change of 2.1, RTL 2.2            ``anteater_c22``                    57 to 63
 2.1      d8b5e94  stepping C with spare cells, RTL 2.0    ``anteater_c21``                    48 to 56
 2.0      988623a  stepping C, full flow from RTL 2.0      ``anteater_c``                      44 to 47
 1.3      3cda4a4  ECO of A 1.2, stepping B on A 1.3       ``anteater_a13``, ``anteater_b13``  37 to 39
@@ -15,6 +16,30 @@ release  commit   layout                                  sign-off configuration
 =======  =======  ======================================  ==================================  ==========
 
 What each release changes for the chip is in the integration notes, under the release's name.
+
+Release 2.2
+-----------
+
+Release 2.2 is stepping C's first metal revision: release 2.1's routed database changed in the metal and via layers alone, with two spare gates of ``u_reg_bridge`` group 6, so that the ID register reads ``0x464C_4301`` (stepping C, metal revision 1) and has fields (interface, ID register). Its RTL, model and benches are the main line with ``eco/release_2.2.patch`` applied, and nothing else in the function changes. Run 58 traced the read path and chose the value, and run 57 broke release 2.1's hold buffers down by endpoint group.
+
+A clean ``make signoff`` of commit 853adcb (run 60) built release 2.1 with run 51's routed DEF, made the change, gave SIGNOFF PASS on ``anteater_c22`` and ran every own check. Its frozen check found 0 changes to the base layers, clock tree, pins, pin order, outline and grid against release 2.1, with 10 nets rerouted. ``--release`` on that build passed (run 61), and ``make signoff-2.1`` from a fresh clone rebuilt release 2.1's routed DEF byte for byte and signed it off again (run 63). Run 59, a clean ``make signoff`` of fcfab82, gave SIGNOFF PASS with the same routed DEF before the route step dropped two of the router's own options.
+
+===  ===================================================  ==========================================================
+run  command                                              verdict
+===  ===================================================  ==========================================================
+58   ``make id-trace-c22 gds-c22``, trial sign-off        ``0x464C_4301`` chosen, 11 checks passed, frozen 7 of 7
+59   ``make signoff``, fresh clone of fcfab82             SIGNOFF PASS ``anteater_c22``, 30 passed; own checks
+                                                          stopped when run 60 began
+60   ``make signoff``, fresh clone of 853adcb             SIGNOFF PASS ``anteater_c22``, 30 passed, every own check
+61   ``signoff run --release`` on run 60's build          SIGNOFF PASS ``anteater_c22``, 31 passed, record 17 of 17
+63   ``make signoff-2.1``, fresh clone of 853adcb         SIGNOFF PASS ``anteater_c21``, 30 passed, DEF as run 51
+===  ===================================================  ==========================================================
+
+Open items of release 2.2:
+
+- The register block and the pass-through hold no spare group, and every spare flop is on clk_core, so a change there that needs a flop needs base layers. The next base-layer revision should add groups with spare flops on clk_fab and clk_fs (specification, Spare cells).
+- ``u_reg_bridge`` group 6 keeps 22 gates beside the read multiplexer, and the frame controller's groups are untouched.
+- Release 2.1's open items stand, except that a metal change has now been made on its database.
 
 Release 2.1
 -----------

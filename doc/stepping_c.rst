@@ -101,16 +101,29 @@ The placement script of stepping C sources the step named by ``SPARE_CELLS`` bet
 
 ``make spare-cells-c21`` reports the spares by unit on the routed layout. It fails when a spare cell is not where placement fixed it or has another master, when a gate input is off its tie or a gate output drives a load, when a flop's reset is not on a tie-high, its data input off a tie, its scan enable off ``scan_en`` or its scan input or output open, when a flop hangs on a gated leaf or lies more than 40 um from its unit's registers, or when its unit's flops arrive outside the clock's register arrivals at the slow corner. The tree builder clusters sinks by place, so a spare flop may share its leaf with another unit's registers; the report gives how many flops sit on a leaf that their own unit owns. ``make test-spare-cells-c21`` moves one flop by a site and takes one gate input off its tie, and the report must fail on both.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 changed in the metal and via layers alone, built into ``build/anteater_c22`` from release 2.1's routed database and signed off as ``anteater_c22``. Its function is RTL 2.2, the main line with ``eco/release_2.2.patch`` applied in ``build/release_2.2``, which changes the ID register's value (interface, ID register). Run 58 records how the value and the change were chosen.
+
+``make id-trace-c22`` traces the ID's read-data bits on release 2.1's routed netlist back from the ports to the read multiplexer, finds the index decode and the window term by their function over random states, weighs each candidate value's spare gates and legs on sign-off's slow parasitics, and writes the chosen value's change. ``flow/c22/eco.tcl`` reaches the same head from the port, takes the first free ``a21oi_1`` and ``inv_1`` of the nearest group, clears ``dont_touch`` on those two only, cuts their ties and joins them ahead of the bit's port chain. It stops when any cell is added, removed, moved or resized. The changed netlist is proved equal to RTL 2.2 before the route (``make equivalence-eco-c22``), and release 2.1's netlist must fail that proof (``test-equivalence-c22``).
+
+``flow/c22/route.tcl`` unwires only the changed nets, routes them incrementally on Metal1 to Metal5, runs no antenna repair and no placement, and stops on an antenna violation or a changed cell. ``flow/c22/final.tcl`` checks and extracts without placing fill, since release 2.1's fill stays. ``make netlist-changes-c22`` lists the pin connections that differ from release 2.1's routed netlist and fails on any change outside the spares, their ties and the loads they drive (failing case ``test-netlist-changes-c22``, two swapped inputs). ``make spare-cells-c22`` runs release 2.1's spare check with the used spares listed, and fails without the list.
+
 Commands
 --------
 
 ==============================  ===========================================================================
 command                         what it does
 ==============================  ===========================================================================
-``make signoff``                release 2.1: stepping C with spare cells from synthesis to GDS, its
-                                sign-off run with ``--record``, every own check (release 2.0's and the
-                                spare and floorplan checks) and the duty run's power
+``make signoff``                release 2.2: release 2.1 from synthesis to GDS, the metal change, its
+                                sign-off run with ``--record``, every own check and the duty run's power
+``make signoff-2.1``            release 2.1's sign-off and own checks (``make signoff-c21``)
 ``make signoff-2.0``            the same for release 2.0 (``make signoff-c``), in ``build/anteater_c``
+``make X-c22``                  stepping C's target ``X-c`` on release 2.2's build where no rule of its
+                                own stands (``pin-order-c22``, ``transition-c22`` and the rest)
+``make own-checks-c22``         release 2.2's own checks, with the benches and reset runs on RTL 2.2
+``make handoff-c22``            release 2.2's hand-off folder, after ``make signoff``
 ``make X-c21``                  stepping C's target ``X-c`` for release 2.1 (``place-c21``,
                                 ``final-c21``, ``slack-c21``, ``handoff-c21`` and the rest)
 ``make spare-cells-c21``        release 2.1's spare cells by unit, with their leaves and free sinks

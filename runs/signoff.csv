@@ -137,3 +137,18 @@ anteater_c21,setup_slack_ns,0.447298
 anteater_c21,synth_cells,41353
 anteater_c21,timed_endpoints,44592
 anteater_c21,wire_length_um,4.24382e+06
+anteater_c22,bench_cycles,120895
+anteater_c22,bench_pixels_per_cycle,2
+anteater_c22,cell_area_um2,1.0701e+06
+anteater_c22,core_area_um2,3.49234e+06
+anteater_c22,die_area_um2,3.54996e+06
+anteater_c22,excepted_endpoints,3386
+anteater_c22,exceptions,24
+anteater_c22,hold_slack_ns,0.087492
+anteater_c22,max_delays_ns,35.142
+anteater_c22,period_ns,7.142
+anteater_c22,power_mw,38.1836
+anteater_c22,setup_slack_ns,0.447298
+anteater_c22,synth_cells,41268
+anteater_c22,timed_endpoints,44592
+anteater_c22,wire_length_um,4.24431e+06

@@ -656,5 +656,60 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 
      - 
      - :doc:`57_hold_buffers_21`
+   * - 58
+     - release 2.2's ID value traced on release 2.1's routed database (``make id-trace-c22``): ``0x464C_4301``, two spare gates of ``u_reg_bridge`` group 6; change, proof before the route, route of 7 nets; trial sign-off 11 checks passed, frozen 7 of 7
+     - routed
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - not run
+     - 1,070,100
+     - :doc:`58_id_change_22`
+   * - 59
+     - ``make signoff`` of release 2.2 from a fresh clone of fcfab82: SIGNOFF PASS ``anteater_c22``, routed DEF fe0e9a18...; own checks stopped when run 60 began
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`59_release_22`
+   * - 60
+     - ``make signoff`` of release 2.2 from a fresh clone of 853adcb: SIGNOFF PASS ``anteater_c22``, frozen 0 changes, 10 nets rerouted
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`59_release_22`
+   * - 61
+     - ``signoff run --release`` on run 60's build: SIGNOFF PASS ``anteater_c22``, 31 passed, record 17 of 17
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`59_release_22`
+   * - 63
+     - ``make signoff-2.1`` from a fresh clone of 853adcb: SIGNOFF PASS ``anteater_c21``, routed DEF as run 51
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`59_release_22`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
