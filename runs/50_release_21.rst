@@ -80,7 +80,7 @@ mutants, all / control                     93.3% / 90%                  93.3% / 
 DRC, LVS, extra rules                      0, clean, 0 over 862 rules   0, clean, 0 over 862 rules
 =========================================  ===========================  ===========================
 
-The spares' flops and clock pins add 0.55 mW on the workload run and 0.57 mW on the duty run. The spare flops take 48 sinks of the ungated leaves, and the groups shift the registers around them, so the control units keep fewer free sinks than in release 2.0, still above their requirement. Setup at the slow corner is 0.27 ns better on the same worst path (``u_meter_in``'s lookup into ``linear_value``), which the layout placed differently. Hold buffers rose by 418 while those on the SRAM inputs fell from 1,168 to 1,067, and the share stays far under the 10% limit. We did not trace where the others went.
+The spares' flops and clock pins add 0.55 mW on the workload run and 0.57 mW on the duty run. The spare flops take 48 sinks of the ungated leaves, and the groups shift the registers around them, so the control units keep fewer free sinks than in release 2.0, still above their requirement. Setup at the slow corner is 0.27 ns better on the same worst path (``u_meter_in``'s lookup into ``linear_value``), which the layout placed differently. Hold buffers rose by 418 while those on the SRAM inputs fell from 1,168 to 1,067, and the share stays far under the 10% limit. Run 57 traced the others to scan inputs (+303) and flop data inputs (+197).
 
 Spares by unit on the routed layout (``make spare-cells-c21``):
 
