@@ -6,7 +6,7 @@ Anteater-FLA has had seven releases. Releases 1.0 to 1.3 share release 1.0's lay
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
-2.2      853adcb  metal change of 2.1, RTL 2.2            ``anteater_c22``                    57 to 63
+2.2      853adcb  metal change of 2.1, RTL 2.2            ``anteater_c22``                    57 to 64
 2.1      d8b5e94  stepping C with spare cells, RTL 2.0    ``anteater_c21``                    48 to 56
 2.0      988623a  stepping C, full flow from RTL 2.0      ``anteater_c``                      44 to 47
 1.3      3cda4a4  ECO of A 1.2, stepping B on A 1.3       ``anteater_a13``, ``anteater_b13``  37 to 39
@@ -33,6 +33,7 @@ run  command                                              verdict
 60   ``make signoff``, fresh clone of 853adcb             SIGNOFF PASS ``anteater_c22``, 30 passed, every own check
 61   ``signoff run --release`` on run 60's build          SIGNOFF PASS ``anteater_c22``, 31 passed, record 17 of 17
 63   ``make signoff-2.1``, fresh clone of 853adcb         SIGNOFF PASS ``anteater_c21``, 30 passed, DEF as run 51
+64   ``.ci/run``, fresh clone of 853adcb                  ci: 15 passed, 0 failed, 1,385 s
 ===  ===================================================  ==========================================================
 
 Open items of release 2.2:

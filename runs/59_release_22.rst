@@ -1,4 +1,4 @@
-Runs 59 to 63: release 2.2
+Runs 59 to 64: release 2.2
 ===========================
 
 Release 2.2 is release 2.1's routed database changed in the metal and via layers alone, so that the ID register reads ``0x464C_4301`` (run 58, interface ID register). These runs built it from clean checkouts, signed it off and checked that release 2.1 still builds. Every clean run had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=4``, with ``SIGNOFF_THREADS=4`` in run 59 and 8 in the others.
@@ -20,6 +20,8 @@ run  command                                                     result
 63   ``make signoff-2.1``, fresh clone of 853adcb                SIGNOFF PASS ``anteater_c21``, 30 passed, every own check
                                                                  and failing case; routed DEF 22350fb2..., as run 51;
                                                                  duty run 25.61 mW; 3,485 s
+64   ``.ci/run``, fresh clone of 853adcb, empty HOME             ci: 15 passed, 0 failed, 1,385 s, with the extra DRC run
+                                                                 beside it on the same machine
 ===  ==========================================================  ===========================================================
 
 Run 59 ran at fcfab82, whose route step still called the router with two options of its own (antennas by metal bridges, no timing). Commit c28c52c dropped them, so that the flow keeps to the usual commands, and the route gave the same DEF (fe0e9a18...). Run 60 is the release run at 853adcb, which also adds the unit benches to the own checks.

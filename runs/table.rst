@@ -711,5 +711,16 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 1,070,100
      - :doc:`59_release_22`
+   * - 64
+     - ``.ci/run`` from a fresh clone of 853adcb with an empty HOME: ci, 15 passed (function checks on RTL 2.0, 1.3 and 2.2, reset runs, release 2.1's flow through placement)
+     - placement
+     - +0.44 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`59_release_22`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
