@@ -315,7 +315,7 @@ The plan was reviewed against the requirements before any design work, by workin
    * - P1
      - The plan put the ``ahb_hrdata`` port buffers far from every spare group and feared legs beyond what a spare gate drives within 0.85 ns.
      - serious
-     - The read-data bits were traced to their heads, which stand beside ``u_reg_bridge`` group 6 about 1,000 um west of the ports, with inverter chains driving the long leg. Four encodings were weighed, and ``0x464C_4301`` needs one bit and two spare gates with legs of 7 to 131 um.
+     - The read-data bits were traced to their heads, which stand beside ``u_reg_bridge`` group 6 about 1,000 um west of the ports, with inverter chains driving the long leg. Four encodings were weighed, and ``0x464C_4301`` needs one bit and two spare gates, with 483.5 um of wire added in all.
      - ``make id-trace-c22``, run 58
    * - P2
      - The spares carry ``dont_touch``, and the flow's route step answers an antenna violation with diodes and placement, which would change the base layers.
