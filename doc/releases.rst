@@ -22,7 +22,7 @@ Release 2.2
 
 Release 2.2 is stepping C's first metal revision: release 2.1's routed database changed in the metal and via layers alone, with two spare gates of ``u_reg_bridge`` group 6, so that the ID register reads ``0x464C_4301`` (stepping C, metal revision 1) and has fields (interface, ID register). Its RTL, model and benches are the main line with ``eco/release_2.2.patch`` applied, and nothing else in the function changes. Run 58 traced the read path and chose the value, and run 57 broke release 2.1's hold buffers down by endpoint group.
 
-A clean ``make signoff`` of commit 853adcb (run 60) built release 2.1 with run 51's routed DEF, made the change, gave SIGNOFF PASS on ``anteater_c22`` and ran every own check. Its frozen check found 0 changes to the base layers, clock tree, pins, pin order, outline and grid against release 2.1, with 10 nets rerouted. ``--release`` on that build passed (run 61), and ``make signoff-2.1`` from a fresh clone rebuilt release 2.1's routed DEF byte for byte and signed it off again (run 63). Run 59, a clean ``make signoff`` of fcfab82, gave SIGNOFF PASS with the same routed DEF before the route step dropped two of the router's own options.
+A clean ``make signoff`` of commit 853adcb (run 60) built release 2.1 with run 51's routed DEF, made the change, gave SIGNOFF PASS on ``anteater_c22`` and ran every own check. Its frozen check found 0 changes to the base layers, clock tree, pins, pin order, outline and grid against release 2.1, with 10 nets rerouted. ``--release`` on that build passed (run 61), the kit's extra DRC rules found no marker in its GDS (run 62), and ``make signoff-2.1`` from a fresh clone rebuilt release 2.1's routed DEF byte for byte and signed it off again (run 63). Run 59, a clean ``make signoff`` of fcfab82, gave SIGNOFF PASS with the same routed DEF before the route step dropped two of the router's own options.
 
 ===  ===================================================  ==========================================================
 run  command                                              verdict
@@ -32,6 +32,7 @@ run  command                                              verdict
                                                           stopped when run 60 began
 60   ``make signoff``, fresh clone of 853adcb             SIGNOFF PASS ``anteater_c22``, 30 passed, every own check
 61   ``signoff run --release`` on run 60's build          SIGNOFF PASS ``anteater_c22``, 31 passed, record 17 of 17
+62   ``make extra-drc-c22`` on run 60's GDS               0 markers over 862 rules
 63   ``make signoff-2.1``, fresh clone of 853adcb         SIGNOFF PASS ``anteater_c21``, 30 passed, DEF as run 51
 64   ``.ci/run``, fresh clone of 853adcb                  ci: 15 passed, 0 failed, 1,385 s
 ===  ===================================================  ==========================================================

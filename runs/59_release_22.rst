@@ -17,6 +17,8 @@ run  command                                                     result
                                                                  failing case failed as it must; duty run 25.61 mW; 3,279 s
 61   ``signoff run --release`` on run 60's build                 SIGNOFF PASS ``anteater_c22``, 31 passed, record 17 of 17;
                                                                  1,612 s
+62   ``make extra-drc-c22`` on run 60's GDS                      0 markers over 862 rules (sha256 of the GDS d4daddd1...,
+                                                                 the hand-off's), 8,720 s beside runs 61, 63 and 64
 63   ``make signoff-2.1``, fresh clone of 853adcb                SIGNOFF PASS ``anteater_c21``, 30 passed, every own check
                                                                  and failing case; routed DEF 22350fb2..., as run 51;
                                                                  duty run 25.61 mW; 3,485 s
@@ -29,7 +31,7 @@ Run 59 ran at fcfab82, whose route step still called the router with two options
 Figures
 -------
 
-Both clean runs built release 2.1 with run 51's routed DEF (sha256 22350fb2...) and release 2.2 with the same routed DEF (sha256 fe0e9a18...). The GDS that run 61 read is run 60's (sha256 d4daddd1...).
+Both clean runs built release 2.1 with run 51's routed DEF (sha256 22350fb2...) and release 2.2 with the same routed DEF (sha256 fe0e9a18...). The GDS that runs 61 and 62 read is run 60's (sha256 d4daddd1...), which the hand-off folder carries.
 
 ==========================================  =========================================  ===============================
 figure (sign-off unless named)              release 2.2, run 60                        release 2.1, run 51

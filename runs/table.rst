@@ -700,6 +700,17 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 1,070,100
      - :doc:`59_release_22`
+   * - 62
+     - the kit's extra DRC rules on run 60's GDS (``make extra-drc-c22``): 0 markers over 862 rules
+     - decks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`59_release_22`
    * - 63
      - ``make signoff-2.1`` from a fresh clone of 853adcb: SIGNOFF PASS ``anteater_c21``, routed DEF as run 51
      - sign-off
