@@ -4,6 +4,7 @@ include tools/scan.mk
 include stepping_c.mk
 include stepping_c21.mk
 include stepping_c22.mk
+include stepping_d.mk
 
 DESIGN := anteater
 BUILD := build/$(DESIGN)

@@ -1,0 +1,113 @@
+source flow/d/settings.tcl
+source flow/open.tcl
+
+foreach lef [list $tech_lef $cell_lef {*}$macro_lefs] {
+  read_lef $lef
+}
+read_verilog $results/synth/synth.v
+link_design $design
+read_sdc $sdc
+source $platform/setRC.tcl
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+# The straps are the block's supply pins, so the ports must exist before the frame's
+# PINS section is read, or the reader skips them.
+set block [ord::get_db_block]
+foreach {name type} {VDD POWER VSS GROUND} {
+  set net [$block findNet $name]
+  $net setSpecial
+  $net setSigType $type
+  set port [odb::dbBTerm_create $net $name]
+  $port setSigType $type
+  $port setIoType INOUT
+}
+
+# STEPPING C'S FRAME
+# Die, rows, tracks, macro places, pins, blockages and grid from stepping C's floorplan
+# and grid DEF. Its standard cells and signal nets are another netlist's, so the copy
+# that is read keeps only the macros among its components and drops the signal nets.
+set source [open $frame_def]
+set frame [open $results/frame.def w]
+set section ""
+set macros {}
+while {[gets $source line] >= 0} {
+  if {[regexp {^(COMPONENTS|NETS) } $line -> section]} continue
+  if {[regexp {^END (COMPONENTS|NETS)} $line -> ended]} {
+    if {$ended eq "COMPONENTS"} {
+      puts $frame "COMPONENTS [llength $macros] ;"
+      puts $frame [join $macros \n]
+      puts $frame $line
+    }
+    set section ""
+    continue
+  }
+  if {$section eq "COMPONENTS"} {
+    if {[regexp {^\s+- \S+ (\S+)} $line -> master]} {
+      set keep [expr {$master in $macro_masters}]
+      if {$keep} {
+        lappend macros $line
+      }
+    } elseif {$keep} {
+      lset macros end "[lindex $macros end]\n$line"
+    }
+    continue
+  }
+  if {$section eq "NETS"} continue
+  puts $frame $line
+}
+close $source
+close $frame
+read_def -floorplan_initialize $results/frame.def
+
+set placed [llength [lmap inst [$block getInsts] { expr {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM" ? 1 : [continue]} }]]
+set unplaced [lmap port [$block getBTerms] { expr {[$port getFirstPinPlacementStatus] eq "NONE" ? [$port getName] : [continue]} }]
+if {$placed != 14 || [llength $unplaced]} {
+  error "frame: $placed macros placed, ports without a place: $unplaced"
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts [format "frame: die %.2f x %.2f um, core %.2f x %.2f um, %d rows, %d macros, %d pins, %d blockages from %s" \
+  [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] [llength [$block getRows]] \
+  $placed [llength [$block getBTerms]] [llength [$block getBlockages]] $frame_def]
+
+# CORRIDOR FOOT AND HEAD
+# The corridor's two hard blockages end this many rows further from the core's edges,
+# which gives the spare group of each pass-through stage its room. No macro, pin or
+# strap moves.
+set dbu [$block getDbUnitsPerMicron]
+set grow [expr {round($corridor_spare_rows * $row_height * $dbu)}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set corridor_parts 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] || [$box dx] != round($corridor_width * $dbu)} continue
+  set x_low [$box xMin]
+  set x_high [$box xMax]
+  set y_low [$box yMin]
+  set y_high [$box yMax]
+  if {$y_high < $middle} {
+    incr y_low $grow
+  } else {
+    incr y_high -$grow
+  }
+  odb::dbBlockage_destroy $blockage
+  odb::dbBlockage_create $block $x_low $y_low $x_high $y_high
+  puts [format "corridor: blockage %.2f to %.2f um high, foot and head %.2f um" \
+    [microns $y_low] [microns $y_high] [expr {$corridor_foot + $corridor_spare_rows * $row_height}]]
+  incr corridor_parts
+}
+if {$corridor_parts != 2} {
+  error "corridor: found $corridor_parts corridor blockages, expected 2"
+}
+
+source flow/scan_swap.tcl
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def
