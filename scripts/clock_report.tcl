@@ -11,6 +11,10 @@ foreach lef [list $tech_lef $cell_lef {*}$macro_lefs] {
 }
 read_def $results/$stage.def
 set ::clock_tree_built 1
+# A later stepping names its own constraints.
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 read_sdc $sdc
 source $platform/setRC.tcl
 if {$stage eq "cts"} {

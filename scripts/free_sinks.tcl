@@ -11,6 +11,10 @@ if {[info exists ::env(FREE_SINKS_REQUIRED)]} {
 }
 read_db $results/$stage.odb
 set ::clock_tree_built 1
+# A later stepping names its own constraints.
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 read_sdc $sdc
 source $platform/setRC.tcl
 if {$stage eq "cts"} {

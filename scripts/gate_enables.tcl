@@ -6,6 +6,10 @@ source flow/c/timing.tcl
 set floor [expr {[info exists ::env(GATE_SLACK_FLOOR)] ? $::env(GATE_SLACK_FLOOR) : 0.0}]
 read_db $results/final.odb
 set ::clock_tree_built 1
+# A later stepping names its own constraints.
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 read_sdc $sdc
 read_spef $results/final.spef
 

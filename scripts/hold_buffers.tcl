@@ -21,6 +21,10 @@ read_db $results/$stage.odb
 set block [ord::get_db_block]
 if {$timed} {
   set ::clock_tree_built 1
+  # A later stepping names its own constraints.
+  if {[info exists ::env(CHECK_SDC)]} {
+    set sdc $::env(CHECK_SDC)
+  }
   read_sdc $sdc
   source $platform/setRC.tcl
   if {$stage eq "cts"} {

@@ -4,6 +4,10 @@ source flow/timing.tcl
 
 read_db $results/final.odb
 set ::clock_tree_built 1
+# A later stepping names its own constraints.
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 read_sdc $sdc
 read_spef $results/final.spef
 

@@ -131,6 +131,10 @@ verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance
 
 # TIMING
 set ::clock_tree_built 1
+# A later stepping names its own constraints.
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 read_sdc $sdc
 source $platform/setRC.tcl
 if {$stage in {floorplan place cts}} {

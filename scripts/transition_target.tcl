@@ -10,6 +10,10 @@ set spef $::env(SPEF)
 if {![file exists $spef]} { error "transition: $spef not found, run the sign-off command first" }
 read_db $results/final.odb
 set ::clock_tree_built 1
+# A later stepping names its own constraints.
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 read_sdc $sdc
 read_spef $spef
 
