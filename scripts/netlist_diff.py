@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""List the pin connections that differ between two flat netlists of one layout, and fail on any change but spares."""
+"""List the pin connections that differ between two flat netlists of one layout, and fail on any change but spares.
+
+With --revision, the only changes allowed are loads moved between the two ties of a
+metal revision bit."""
 
 import re
 import sys
@@ -39,9 +42,12 @@ def drivers(cells):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: netlist_diff.py OLD.v NEW.v")
-    old, new = read(sys.argv[1]), read(sys.argv[2])
+    arguments = [argument for argument in sys.argv[1:] if argument != "--revision"]
+    global revision_mode
+    revision_mode = len(arguments) < len(sys.argv) - 1
+    if len(arguments) != 2:
+        sys.exit("usage: netlist_diff.py [--revision] OLD.v NEW.v")
+    old, new = read(arguments[0]), read(arguments[1])
     new_drivers, old_drivers = drivers(new), drivers(old)
     faults = []
 
@@ -62,7 +68,17 @@ def main():
                 continue
             spare = ".spare_" in name
             tie = ".spare_" in old_drivers.get(before, "") and "_tie" in old_drivers.get(before, "")
-            if spare and pin in OUTPUTS:
+            revision_tie = ".u_metal_revision." in name
+            moved_between_ties = (".u_metal_revision." in old_drivers.get(before, "")
+                                  and ".u_metal_revision." in new_drivers.get(after, ""))
+            if revision_tie and pin in OUTPUTS:
+                kind = "revision tie output"
+            elif moved_between_ties:
+                kind = "load moved between ties"
+            elif revision_mode:
+                kind = "not a revision change"
+                faults.append(f"{name}/{pin} moved from {before} to {after}")
+            elif spare and pin in OUTPUTS:
                 kind = "spare output joined"
             elif spare and tie:
                 kind = "spare input, tie cut"
@@ -73,8 +89,9 @@ def main():
                 faults.append(f"{name}/{pin} moved from {before} to {after}")
             rows[kind].append(f"{name}/{pin}: {before} -> {after}")
 
-    print(f"netlists: {sys.argv[1]} ({len(old)} cells) and {sys.argv[2]} ({len(new)} cells)")
-    for kind in ("spare input, tie cut", "spare output joined", "load moved to a spare", "not a spare change"):
+    print(f"netlists: {arguments[0]} ({len(old)} cells) and {arguments[1]} ({len(new)} cells)")
+    for kind in ("revision tie output", "load moved between ties", "not a revision change",
+                 "spare input, tie cut", "spare output joined", "load moved to a spare", "not a spare change"):
         for row in rows.get(kind, []):
             print(f"{kind:<24} {row}")
     used = sorted({row.split("/")[0] for kind in ("spare input, tie cut", "spare output joined") for row in rows.get(kind, [])})
@@ -84,6 +101,14 @@ def main():
         for fault in faults[:20]:
             print(f"MISS  {fault}")
         return 1
+    if revision_mode:
+        moved = len(rows.get("load moved between ties", []))
+        print(f"revision: {moved} loads moved between the ties of the metal revision bits")
+        if not moved:
+            print("MISS  no load moved between ties")
+            return 1
+        print("ok    only loads of the metal revision bits moved between their ties")
+        return 0
     if not used:
         print("MISS  no spare was used")
         return 1
