@@ -109,7 +109,7 @@ C22 = C_NAME=anteater_c22 $(C22_STAGES)
 
 .PHONY: id-trace-c22 synth-c22 eco-c22 route-c22 final-c22 gds-c22 equivalence-eco-c22 test-equivalence-c22 \
   netlist-changes-c22 test-netlist-changes-c22 spare-cells-c22 test-spare-cells-c22 bench-netlist-c22 \
-  xreset-netlist-c22 own-checks-c22 signoff signoff-c22 handoff-c22 handoff-records-c22 slack-c22 power-duty-c22 extra-drc-c22 signoff-2.1
+  xreset-netlist-c22 own-checks-c22 signoff-2.2 signoff-c22 handoff-c22 handoff-records-c22 slack-c22 power-duty-c22 extra-drc-c22 signoff-2.1
 
 define run_c22
 	@mkdir -p $(LOGS_C22)
@@ -314,9 +314,9 @@ handoff-c22: $(BUILD_C22)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 handoff-records-c22:
 	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_C22)"
 
-# The release's sign-off is release 2.2's. Release 2.1 signs off alone in
-# build/anteater_c21, and its routed layout is the start of release 2.2's.
-signoff: signoff-c22
+# Release 2.2 signs off alone by signoff-2.2, and release 2.1 in build/anteater_c21,
+# whose routed layout is the start of release 2.2's.
+signoff-2.2: signoff-c22
 
 signoff-2.1: signoff-c21
 

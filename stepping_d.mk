@@ -17,7 +17,8 @@ FRAME_C = $(BUILD_C21)/pdn.def
 settings_d = flow/settings.tcl flow/c/settings.tcl flow/d/settings.tcl flow/open.tcl
 timing_d = $(settings_d) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SDC_D)
 
-.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d
+.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d paths-d test-paths-d frame-d test-frame-d \
+  bench-netlist-d xreset-netlist-d slack-d power-duty-d extra-drc-d own-checks-d signoff signoff-d
 
 synth-d: $(BUILD_D)/synth/synth.v
 floorplan-d: $(BUILD_D)/floorplan.odb
@@ -56,8 +57,11 @@ $(BUILD_D)/synth/synth.v: $(STAMPS_D)/synth.sum
 	@grep -E '^(cells|area|logic)' $(SYNTH_OUT)/synth_results.txt || true
 
 # FLOORPLAN AND GRID
-# Stepping C's floorplan and grid come from release 2.1's build, whose grid DEF equals
-# release 2.0's (frame-c21).
+# Stepping C's floorplan and grid come from release 2.1's build, whose grid DEF must
+# equal release 2.0's (frame-c21).
+$(FRAME_C): FORCE
+	@$(MAKE) --no-print-directory frame-c21
+
 $(STAMPS_D)/floorplan.sum: $(BUILD_D)/synth/synth.v $(FRAME_C) FORCE
 	$(call stamp_d,$< $(FRAME_C) flow/d/floorplan.tcl flow/scan_swap.tcl $(SDC_D) $(settings_d))
 
@@ -95,5 +99,154 @@ $(BUILD_D)/final.gds: $(BUILD_D)/final.odb scripts/merge_gds.py flow/layouts.tcl
 	  $(foreach lef,$(shell env RESULTS=$(BUILD_D) tclsh flow/views.tcl),--lef $(lef)) \
 	  $(shell env RESULTS=$(BUILD_D) tclsh flow/layouts.tcl))
 endif
+
+# TRIAL PATHS
+# Setup paths under +0.3 ns at the slow corner by unit and kind, with the placed,
+# post-tree and routed slack of each endpoint (scripts/path_kinds.tcl).
+PATH_SLACK_D ?= 0.6
+
+paths-d: $(BUILD_D)/route.odb scripts/path_kinds.tcl scripts/path_table.py
+	@for stage in place cts route; do \
+	  slack=$(PATH_SLACK_D); test $$stage = route || slack=1.5; \
+	  env PATH_STAGE=$$stage PATH_SLACK=$$slack CHECK_SDC=$(SDC_D) $(LAYOUT_D) scripts/path_kinds.tcl > $(LOGS_D)/paths_$$stage.log 2>&1 || \
+	    { tail -20 $(LOGS_D)/paths_$$stage.log; exit 1; }; \
+	  grep '^paths:' $(LOGS_D)/paths_$$stage.log; \
+	done
+	python3 scripts/path_table.py $(BUILD_D)/paths_place.txt $(BUILD_D)/paths_cts.txt $(BUILD_D)/paths_route.txt > $(BUILD_D)/paths.txt
+	@cat $(BUILD_D)/paths.txt
+
+# A list with a line cut short must fail.
+test-paths-d: paths-d
+	@head -5 $(BUILD_D)/paths_route.txt | sed '$$s/ [^ ]*$$//' > $(LOGS_D)/paths_cut.txt
+	@if python3 scripts/path_table.py $(BUILD_D)/paths_place.txt $(BUILD_D)/paths_cts.txt $(LOGS_D)/paths_cut.txt > $(LOGS_D)/paths_cut.log 2>&1; then \
+	  echo "path_table passed a line cut short"; exit 1; fi
+	@cat $(LOGS_D)/paths_cut.log
+	@echo "path_table failed the line cut short, as it must"
+
+# STEPPING C'S CHECKS
+# Run on stepping D's build, with its layout and synthesis taken as they stand and its
+# own constraints.
+D_STAGES = $(foreach stage,floorplan pdn place groute cts route eco final,-o $(BUILD_D)/$(stage).odb) \
+  -o $(BUILD_D)/synth/synth.v -o $(BUILD_D)/final.gds
+D_AS_C = C_NAME=$(D_NAME) RTL_LIST_C=$(RTL_LIST_D) SDC_C=$(SDC_D) SDC_SHIFT_C=$(SDC_SHIFT_D) SIGNOFF_C=$(SIGNOFF_D) \
+  SIGNOFF_RUN_C=$(SIGNOFF_RUN_D) $(D_STAGES)
+
+%-d:
+	@env CHECK_SDC=$(SDC_D) $(MAKE) --no-print-directory $*-c $(D_AS_C)
+
+# FRAME
+# Stepping D's pins, die, rows and grid against stepping C's floorplan and grid DEF. A
+# copy with one pin moved must fail.
+FRAME_D_DEF ?= $(BUILD_D)/pdn.def
+
+frame-d: $(BUILD_D)/pdn.odb scripts/frame_compare.py
+	python3 scripts/frame_compare.py $(FRAME_C) $(FRAME_D_DEF)
+
+test-frame-d: $(BUILD_D)/pdn.odb scripts/frame_compare.py
+	@mkdir -p $(LOGS_D)
+	@awk '/^PINS/ { pins = 1 } pins && /USE SIGNAL/ { signal = 1 } signal && !moved && $$2 == "FIXED" { $$5 += 840; moved = 1 } { print }' \
+	  $(BUILD_D)/pdn.def > $(LOGS_D)/pin_moved.def
+	@! cmp -s $(BUILD_D)/pdn.def $(LOGS_D)/pin_moved.def || { echo "the case moved no pin"; exit 1; }
+	@if python3 scripts/frame_compare.py $(FRAME_C) $(LOGS_D)/pin_moved.def > $(LOGS_D)/pin_moved.log 2>&1; then \
+	  echo "frame_compare passed a moved pin"; exit 1; fi
+	@grep "^MISS" $(LOGS_D)/pin_moved.log
+	@echo "frame_compare failed the moved pin, as it must"
+
+# BENCH AND RESET RUN ON THE NETLISTS
+# Release 3.0's bench at 6.734 ns and reset bench, from its patched copy.
+bench-netlist-d: $(BUILD_D)/synth/synth.v $(BUILD_D)/final.odb $(RTL_LIST_D)
+	@failed=0; for stage in synth final; do \
+	  netlist=$(BUILD_D)/$$stage.v; test $$stage = synth && netlist=$(BUILD_D)/synth/synth.v; \
+	  mkdir -p $(BUILD_D)/bench_$$stage; \
+	  sed "s|^-f $(RELEASE_30)/rtl/files.f|$$netlist|" $(RELEASE_30)/tb/bench.f > $(BUILD_D)/bench_$$stage/bench.f; \
+	  grep -q "^$$netlist$$" $(BUILD_D)/bench_$$stage/bench.f || { echo "bench.f of release 3.0 names no RTL list"; exit 1; }; \
+	  echo "bench on $$netlist"; \
+	  $(MAKE) --no-print-directory $(BENCH_OWN_SIMULATOR) BENCH_LIST=$(BUILD_D)/bench_$$stage/bench.f BENCH_DIR=$(BUILD_D)/bench_$$stage \
+	    BENCH_PERIOD_NS=$(PERIOD_NS_D) || failed=1; \
+	done; test $$failed = 0
+
+xreset-netlist-d: $(BUILD_D)/synth/synth.v $(RTL_LIST_D)
+	@mkdir -p $(BUILD_D)/xreset
+	sed 's|^tb/|$(RELEASE_30)/tb/|' tb/xreset/xreset_netlist.f > $(BUILD_D)/xreset/xreset_netlist.f
+	$(MAKE) --no-print-directory xreset-netlist XRESET_NETLIST=$(BUILD_D)/synth/synth.v XRESET_DIR=$(BUILD_D)/xreset \
+	  XRESET_NETLIST_LIST=$(BUILD_D)/xreset/xreset_netlist.f
+
+# TRIAL METAL REVISION
+# Release 3.0's routed layout with the ID's metal revision field at 1 (0x464C_4401):
+# each changed bit's loads move from its tie-low cell to its tie-high cell, and only
+# those nets are routed again, by release 2.2's route and check steps. Not a release.
+BUILD_DREV = build/$(D_NAME)_rev1
+LAYOUT_DREV = env RESULTS=$(BUILD_DREV) $(LAYOUT)
+
+.PHONY: revision-d netlist-changes-revision-d test-netlist-changes-revision-d frozen-revision-d
+
+$(BUILD_DREV)/final.gds: $(BUILD_D)/final.gds flow/d/metal_revision.tcl flow/c22/route.tcl flow/c22/final.tcl
+	@mkdir -p $(BUILD_DREV)/logs
+	@echo "revision: $(BUILD_DREV)/logs"
+	@env METAL_REVISION=1 REVISION_START=$(BUILD_D) $(LAYOUT_DREV) flow/d/metal_revision.tcl > $(BUILD_DREV)/logs/eco.log 2>&1 || \
+	  { tail -20 $(BUILD_DREV)/logs/eco.log; exit 1; }
+	@grep '^metal revision:' $(BUILD_DREV)/logs/eco.log
+	@env STAGE=flow/c22/route.tcl $(LAYOUT_DREV) flow/d/stage.tcl > $(BUILD_DREV)/logs/route.log 2>&1 || \
+	  { tail -20 $(BUILD_DREV)/logs/route.log; exit 1; }
+	@grep '^route:' $(BUILD_DREV)/logs/route.log
+	@env STAGE=flow/c22/final.tcl $(LAYOUT_DREV) flow/d/stage.tcl > $(BUILD_DREV)/logs/final.log 2>&1 || \
+	  { tail -20 $(BUILD_DREV)/logs/final.log; exit 1; }
+	@grep -E '^final[ :]' $(BUILD_DREV)/logs/final.log
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_DREV)/final.def $@ \
+	  $(foreach lef,$(shell env RESULTS=$(BUILD_DREV) tclsh flow/views.tcl),--lef $(lef)) \
+	  $(shell env RESULTS=$(BUILD_DREV) tclsh flow/layouts.tcl) > $(BUILD_DREV)/logs/gds.log 2>&1
+
+revision-d: $(BUILD_DREV)/final.gds
+
+# Pin by pin against release 3.0's routed netlist. A copy with one other gate's inputs
+# swapped must fail.
+netlist-changes-revision-d: $(BUILD_DREV)/final.gds scripts/netlist_diff.py
+	@python3 scripts/netlist_diff.py --revision $(BUILD_D)/final.v $(BUILD_DREV)/final.v > $(BUILD_DREV)/netlist_changes.txt; \
+	  status=$$?; cat $(BUILD_DREV)/netlist_changes.txt; exit $$status
+
+test-netlist-changes-revision-d: $(BUILD_DREV)/final.gds scripts/netlist_diff.py
+	@perl -0pe 's/(sg13g2_nand2_1 \S+ \(\.Y\(\S+\),\s*\.A\()([^)]*)(\),\s*\.B\()([^)]*)(\))/$$1$$4$$3$$2$$5/' \
+	  $(BUILD_DREV)/final.v > $(BUILD_DREV)/logs/swapped_inputs.v
+	@! cmp -s $(BUILD_DREV)/final.v $(BUILD_DREV)/logs/swapped_inputs.v || { echo "the case swapped nothing"; exit 1; }
+	@if python3 scripts/netlist_diff.py --revision $(BUILD_D)/final.v $(BUILD_DREV)/logs/swapped_inputs.v > $(BUILD_DREV)/logs/swapped_inputs.log 2>&1; then \
+	  echo "netlist_diff passed swapped inputs"; exit 1; fi
+	@grep "^MISS" $(BUILD_DREV)/logs/swapped_inputs.log | head -2
+	@echo "netlist_diff failed the swapped inputs, as it must"
+
+# Sign-off's frozen check holds the base layers, tree, pins and outline of release 3.0.
+frozen-revision-d: $(BUILD_DREV)/final.gds
+	signoff run signoff/anteater_d_rev1.toml -j $(SIGNOFF_THREADS) --only frozen --out build/signoff/$(D_NAME)_rev1
+
+# SIGN-OFF
+SIGNOFF_D = signoff/anteater_d.toml
+SIGNOFF_RUN_D ?= build/signoff/$(D_NAME)
+PERIOD_NS_D = 6.734
+
+slack-d: $(BUILD_D)/final.gds $(BUILD_C22)/final.gds
+	signoff run $(SIGNOFF_D) -j $(SIGNOFF_THREADS) --only slack,electrical --out build/signoff/$(D_NAME)_slack
+
+power-duty-d: $(BUILD_D)/final.gds
+	signoff run $(SIGNOFF_D) -j $(SIGNOFF_THREADS) -D workload=duty --only power --out build/signoff/$(D_NAME)_duty
+
+extra-drc-d: $(BUILD_D)/final.gds
+	signoff run signoff/anteater_d_extra_drc.toml -j $(SIGNOFF_THREADS) --only drc --out build/signoff/$(D_NAME)_extra_drc
+
+own-checks-d: $(BUILD_D)/final.gds
+	@failed=0; \
+	for check in $(OWN_CHECKS_D); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	test $$failed = 0
+
+# The release's sign-off: releases 2.1 and 2.2 built for the frozen check, stepping D
+# with --record, then every own check and the duty run's power, each even when
+# another fails.
+signoff-d: $(BUILD_D)/final.gds $(BUILD_D)/synth/synth.v $(BUILD_C22)/final.gds
+	@failed=0; \
+	signoff run $(SIGNOFF_D) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUN_D) || failed=1; \
+	$(MAKE) -k own-checks-d || failed=1; \
+	$(MAKE) power-duty-d || failed=1; \
+	test $$failed = 0
+
+# The release's sign-off is release 3.0's.
+signoff: signoff-d
 
 .DEFAULT_GOAL := $(goal_before_d)

@@ -107,6 +107,26 @@ if {$corridor_parts != 2} {
   error "corridor: found $corridor_parts corridor blockages, expected 2"
 }
 
+# GAIN CHANNEL MOUTHS
+# At 6.734 ns the trial routes overflowed by a track where the gain channel opens
+# toward the corridor and where it meets the passage between the two macros of each
+# row. Soft blockages there keep the placer's logic out and leave room for buffers.
+set depth [expr {round($gain_mouth_depth * $dbu)}]
+set upper_west [[macro u_gain_ram 0] getBBox]
+set upper_east [[macro u_gain_ram 1] getBBox]
+set lower_west [[macro u_gain_ram 2] getBBox]
+set lower_east [[macro u_gain_ram 3] getBBox]
+set channel_low [$lower_west yMax]
+set channel_high [$upper_west yMin]
+set mouths [list \
+  [list [expr {[$lower_west xMin] - $depth}] $channel_low [expr {[$lower_west xMin] + $depth}] $channel_high] \
+  [list [expr {[$lower_west xMax] - $depth}] [expr {$channel_low - $depth}] [expr {[$lower_east xMin] + $depth}] [expr {$channel_low + $depth}]] \
+  [list [expr {[$upper_west xMax] - $depth}] [expr {$channel_high - $depth}] [expr {[$upper_east xMin] + $depth}] [expr {$channel_high + $depth}]]]
+foreach box $mouths {
+  [odb::dbBlockage_create $block {*}$box] setSoft
+}
+puts [format "gain channel: %d soft blockages at its mouths, %.0f um deep" [llength $mouths] $gain_mouth_depth]
+
 source flow/scan_swap.tcl
 
 write_db $results/floorplan.odb

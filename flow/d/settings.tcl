@@ -11,9 +11,21 @@ set sdc constraints/func_d.sdc
 set frame_def [expr {[info exists ::env(FRAME_DEF)] ? $::env(FRAME_DEF) : "build/anteater_c21/pdn.def"}]
 
 # ROUTING
-# Detailed routing starts only from a global route with no overflow.
-set route_overflow_limit 0
+# Detailed routing starts only from a global route with no overflow. A trial route,
+# whose only aim is to read the timing, may name the overflow that it accepts.
+set route_overflow_limit [expr {[info exists ::env(TRIAL_OVERFLOW_LIMIT)] ? $::env(TRIAL_OVERFLOW_LIMIT) : 0}]
 
 # The spare group of each pass-through stage stands in the corridor's foot or head,
 # which grows by its rows.
 set corridor_spare_rows 4
+
+# GLOBAL ROUTE
+# At 6.734 ns the trial routes of RTL 2.2 overflowed by a track in two to sixteen
+# gcells after repair, at the gain channel's mouths, in the passage between the two
+# gain macros of a row and at the east history macros' corner by the corridor. With
+# less kept back on Metal3 than stepping C's 0.4, and soft blockages at the gain
+# channel's mouths, one to three were left.
+set layer_adjustment {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+
+# Half width of the soft blockages at the gain channel's mouths.
+set gain_mouth_depth 30.0

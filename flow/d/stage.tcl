@@ -1,7 +1,7 @@
-# Stepping C's stage scripts run here unchanged but for their first line, which
-# sources stepping D's settings in place of stepping C's. flow/c stays as releases 2.0
-# to 2.2 read it.
-set stage_script flow/c/$::env(STAGE).tcl
+# Stepping C's stage scripts, and release 2.2's metal-change steps, run here unchanged
+# but for their first line, which sources stepping D's settings in place of stepping
+# C's. flow/c and flow/c22 stay as releases 2.0 to 2.2 read them.
+set stage_script [expr {[string match */* $::env(STAGE)] ? $::env(STAGE) : "flow/c/$::env(STAGE).tcl"}]
 set file [open $stage_script]
 set text [read $file]
 close $file
