@@ -5,6 +5,7 @@ include stepping_c.mk
 include stepping_c21.mk
 include stepping_c22.mk
 include stepping_d.mk
+include spares_d.mk
 
 DESIGN := anteater
 BUILD := build/$(DESIGN)
@@ -534,11 +535,11 @@ test-proof-13-20: $(RTL_LIST_13) $(RTL_PROOF)
 
 # CONTINUOUS INTEGRATION
 # Make stops at the first step that fails, so the count is printed only when all pass.
-# The function checks run on the main line's RTL and on the copies of releases 1.3 and
-# 2.2, and the flow on release 2.1 of stepping C, whose layout release 2.2 changes in the
-# metal layers. The reset run on the netlist follows place-c21, which synthesizes it.
-CI_STEPS = function function-a13 function-c22 xreset test-xreset xreset-22 test-xreset-22 test-feed-points-c place-c21 \
-  xreset-netlist-c21 test-xreset-response equivalence-c21 check-floorplan-c21 test-check-floorplan-c21 early-c21
+# The function checks run on the main line's RTL and on the copy of release 3.0, and
+# the flow through placement on stepping D, whose floorplan reads release 2.1's. Older
+# releases' copies run in their own targets (function-a13, function-c22, xreset-22).
+CI_STEPS = function function-d xreset test-xreset xreset-30 test-xreset-30 test-feed-points-c place-d frame-d test-frame-d \
+  xreset-netlist-d test-xreset-response equivalence-d check-floorplan-d test-check-floorplan-d scan-shift-place-d early-d
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -17,7 +17,7 @@ FRAME_C = $(BUILD_C21)/pdn.def
 settings_d = flow/settings.tcl flow/c/settings.tcl flow/d/settings.tcl flow/open.tcl
 timing_d = $(settings_d) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SDC_D)
 
-.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d paths-d test-paths-d frame-d test-frame-d \
+.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d paths-d test-paths-d frame-d test-frame-d scan-shift-place-d \
   bench-netlist-d xreset-netlist-d slack-d power-duty-d extra-drc-d own-checks-d signoff signoff-d
 
 synth-d: $(BUILD_D)/synth/synth.v
@@ -87,7 +87,7 @@ $(STAMPS_D)/pdn.sum: $(BUILD_D)/floorplan.odb FORCE
 $(BUILD_D)/pdn.odb: $(STAMPS_D)/pdn.sum
 	$(call run_d,pdn,$(LAYOUT_D) flow/d/pdn.tcl)
 
-$(eval $(call stage_d,place,pdn,$(SPARE_STEP_D) flow/c21/settings.tcl,^(clock gates|pin channels|spare cells|worst slack|tns)))
+$(eval $(call stage_d,place,pdn,$(SPARE_STEP_D) flow/c21/spares.tcl flow/c21/settings.tcl,^(clock gates|pin channels|spare cells|worst slack|tns)))
 $(eval $(call stage_d,groute,place,,^(wns|tns)|Total))
 $(eval $(call stage_d,cts,place,,^(reserve sinks|free sinks|cts (slow|fast)|cts: .*hold buffers|clk_core: SRAM lead)))
 $(eval $(call stage_d,route,cts,,^(groute|repaired)[ :]))
@@ -151,6 +151,11 @@ test-frame-d: $(BUILD_D)/pdn.odb scripts/frame_compare.py
 	  echo "frame_compare passed a moved pin"; exit 1; fi
 	@grep "^MISS" $(LOGS_D)/pin_moved.log
 	@echo "frame_compare failed the moved pin, as it must"
+
+# SCAN SHIFT ON THE PLACED NETLIST
+# CI's scan check, through every chain as stitched by the placement step.
+scan-shift-place-d: $(BUILD_D)/place.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_D)/place.v SCAN_CHAINS=$(BUILD_D)/scan_chains.txt SCAN_DIR=$(BUILD_D)/scan_place
 
 # BENCH AND RESET RUN ON THE NETLISTS
 # Release 3.0's bench at 6.734 ns and reset bench, from its patched copy.

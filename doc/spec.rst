@@ -485,6 +485,44 @@ It must not add, move, resize or remove a cell, fill included, nor change a cloc
 
 The register block (``u_ahb_regs``, 440 flops on clk_fab) and the pass-through (``u_fs_pipe``, on clk_fs) hold no spare group, and every spare flop is on clk_core. A new control bit, a changed register field that needs a flop, or any change in the pass-through therefore needs new base layers. Release 2.2's change of the ID register needed no flop, and was made with two spare gates beside the read multiplexer. Release 2.2 reads 0x464C_4301 at offset 0x000, where every earlier release reads 0x464C_4101 (Anteater-FLA interface, ID register, which lists every release's value). The next base-layer revision should add groups to the register block and the pass-through, with spare flops on clk_fab and clk_fs.
 
+Spare cells of stepping D
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping D (release 3.0) keeps release 2.1's 42 groups on clk_core as they are and adds groups of the same 24 gates on the two other clocks: two by the register block on clk_fab and one at each pass-through stage on clk_fs. We size them for the changes that those units would take:
+
+- A new 8-bit field in the register map. Most counts and steps of the map are 8 bits wide (tile width and height, trim step, frame and event counts), and a wider field needs new base layers.
+- A control bit written through the register map, with its two-flop synchronizer at the pass-through.
+- A pass-through control flop at either stage.
+
+A spare flop hangs on the ungated clock, so a field bit must hold its value through a select on its data input. The read side needs an AND with the register's select and an OR into the read bit, and a field at a new offset needs its own write strobe and read select from ``data_index``.
+
+================================================  ========  =====  =====
+change                                            clock     flops  gates
+================================================  ========  =====  =====
+8-bit field, one flop a bit                       clk_fab   8
+field load with hold, 2 gates a bit                                16
+field read multiplexer, 2 gates a bit                              16
+decode of a new offset                                             6
+control bit, its load and read                    clk_fab   1      5
+synchronizer of the control bit                   clk_fs    2
+pass-through control flop and its enable          clk_fs    1      4
+================================================  ========  =====  =====
+
+The register block's share is 9 flops and 43 gates, so it gets two groups (48 gates) with 5 and 4 flops. A pass-through change can land at either stage, so each stage's group holds all 3 clk_fs flops, and its 24 gates leave room for gating a few of the 16 control bits. The spares by unit, from the placement step of the stepping D trial on RTL 2.2:
+
+=====================  ========  ======  =====  =====  ====  =========
+unit                   clock     groups  flops  gates  ties  area, um2
+=====================  ========  ======  =====  =====  ====  =========
+release 2.1's units    clk_core  42      48     1,008  329   14,199.5
+``u_ahb_regs``         clk_fab   2       9      48     17    1,112.2
+``u_fs_pipe``          clk_fs    2       6      48     16    914.5
+all                              46      63     1,104  362   16,226.2
+=====================  ========  ======  =====  =====  ====  =========
+
+The register block's groups stand among its ungated clk_fab registers, placed as release 2.1's are. Each pass-through group stands in the corridor's end nearest to where its stage's flops land, between the corridor's blockage and the stage. Its 3 flops, 24 gates and 8 ties fill 4 rows at the 36 um row width (two flops to a row), so the floorplan moves each corridor blockage back by 4 rows and the stages keep stepping C's 80 um. In the trial, global placement puts both stages in the corridor's head, the input stage nearer the blockage, so both groups stand there and the foot's added rows hold none.
+
+Each spare flop's clock pin is on its own clock's root before the tree is built, so the tree builder puts it on an ungated leaf of that clock, and the stitch takes it into that clock's chain (8 for clk_fab, 9 for clk_fs). Stepping D's spare check holds every group to release 2.1's rules on its own clock. It also follows each chain from its scan input and finds every spare flop in a chain of its own clock, and it needs a group whose flops all stand within 40 um of the flops of each pass-through stage and of the register block.
+
 Proof against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -99,12 +99,42 @@ foreach blockage [$block getBlockages] {
   }
   odb::dbBlockage_destroy $blockage
   odb::dbBlockage_create $block $x_low $y_low $x_high $y_high
+  if {$y_high < $middle} {
+    set foot [list $x_low [$core yMin] $x_high $y_low]
+  } else {
+    set head [list $x_low $y_high $x_high [$core yMax]]
+  }
   puts [format "corridor: blockage %.2f to %.2f um high, foot and head %.2f um" \
     [microns $y_low] [microns $y_high] [expr {$corridor_foot + $corridor_spare_rows * $row_height}]]
   incr corridor_parts
 }
 if {$corridor_parts != 2} {
   error "corridor: found $corridor_parts corridor blockages, expected 2"
+}
+
+source flow/scan_swap.tcl
+
+# PASS-THROUGH STAGES
+# Wire length alone does not tell the placer which end of the corridor suits the input
+# stage, and it put both stages in the head. Regions hold the input stage to the foot,
+# by the south pins, and the output stage to the head, by the north pins. The scan
+# swap makes new flops, so the groups are formed after it.
+foreach {name box pattern} [list fs_input $foot "u_fs_pipe.in_*" fs_output $head "u_fs_pipe.out_*"] {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members != 144} {
+    error "pass-through: $members cells match $pattern, expected the stage's 144 flops"
+  }
+  puts [format "pass-through: %d flops of %s held to %.2f to %.2f um high" $members $pattern \
+    [microns [lindex $box 1]] [microns [lindex $box 3]]]
 }
 
 # GAIN CHANNEL MOUTHS
@@ -126,8 +156,6 @@ foreach box $mouths {
   [odb::dbBlockage_create $block {*}$box] setSoft
 }
 puts [format "gain channel: %d soft blockages at its mouths, %.0f um deep" [llength $mouths] $gain_mouth_depth]
-
-source flow/scan_swap.tcl
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -19,6 +19,19 @@ set route_overflow_limit [expr {[info exists ::env(TRIAL_OVERFLOW_LIMIT)] ? $::e
 # which grows by its rows.
 set corridor_spare_rows 4
 
+# SPARE CELLS
+# Release 2.1's groups on clk_core, and groups of the same gate set on clk_fab by the
+# register block and on clk_fs at the pass-through stages. Groups and flops by unit.
+set spare_units_d {
+  u_ahb_regs 2 9
+  u_fs_pipe 2 6
+}
+set spare_unit_clocks {u_ahb_regs clk_fab u_fs_pipe clk_fs}
+
+# One group at each pass-through stage, in the grown end of the corridor nearest to
+# where the stage's flops land.
+set spare_stages {u_fs_pipe {u_fs_pipe.in_* u_fs_pipe.out_*}}
+
 # GLOBAL ROUTE
 # At 6.734 ns the trial routes of RTL 2.2 overflowed by a track in two to sixteen
 # gcells after repair, at the gain channel's mouths, in the passage between the two
