@@ -51,6 +51,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Tie cells that the RTL instantiates stay, also those with an open output, because the
+# ID's metal revision keeps both ties of every bit for a later change in the metal layers.
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 # BUILD
 file mkdir $out/stages
 synthesize -stages $out/stages
