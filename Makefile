@@ -4,6 +4,7 @@ include tools/scan.mk
 include stepping_c.mk
 include stepping_c21.mk
 include stepping_c22.mk
+include release_30.mk
 include stepping_d.mk
 include spares_d.mk
 
@@ -464,6 +465,42 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/anteater_c21.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# UNIT BENCHES
+# A unit run passes on exit 0 with BENCH PASS and no BENCH FAIL. Arguments: log, bench.
+define unit_verdict
+status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); failed=0; \
+$(call bench_verdict,$(1)); test $$status = 0 || { verdict=FAIL; failed=1; }; \
+grep -E '^[0-9]+ checks' $(1) | tail -n 1; \
+printf '%-12s %s, exit %s, %.2f s\n' $(2) $$verdict $$status $$seconds; \
+test $$failed = 0
+endef
+
+# The register bench in Verilator and in the four-state simulator, each run judged
+# alone. Arguments: file list, run folder, plusargs.
+define unit_regs
+	@mkdir -p $(2)
+	@$(call UNIT_BUILD_VERILATOR,$(1),tb_regs,$(2)/regs_obj) > $(2)/regs_build.log 2>&1 || \
+	  { tail -20 $(2)/regs_build.log; echo 'tb_regs      FAIL, no build'; exit 1; }
+	@failed=0; for run in verilator four-state; do \
+	  log=$(2)/regs_$$run.log; start=$$(date +%s.%N); \
+	  if test $$run = verilator; then $(BENCH_PIN) $(2)/regs_obj/tb_regs $(3) > $$log 2>&1; \
+	  else $(call UNIT_RUN,$(1),tb_regs) $(3) > $$log 2>&1; fi; \
+	  status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(call bench_verdict,$$log); test $$status = 0 || { verdict=FAIL; failed=1; }; \
+	  grep -E '^[0-9]+ checks' $$log | tail -n 1; \
+	  printf 'tb_regs %-10s %s, exit %s, %.2f s\n' $$run $$verdict $$status $$seconds; \
+	done; test $$failed = 0
+endef
+
+UNIT_DIR ?= build/unit
+UNIT_REGS_LIST ?= tb/unit/regs.f
+UNIT_REGS_PLUSARGS ?=
+
+.PHONY: unit-regs
+
+unit-regs:
+	$(call unit_regs,$(UNIT_REGS_LIST),$(UNIT_DIR),$(UNIT_REGS_PLUSARGS))
 
 # RTL 2.0 AGAINST RTL 1.3
 # The checker compares every output and SRAM pin in every cycle, and has no key that

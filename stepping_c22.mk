@@ -51,41 +51,23 @@ test-xreset-22: $(RTL_LIST_22)
 
 # UNIT BENCHES ON RTL 2.2
 # The copy's unit lists name the main line's folders, so each run takes a list with
-# its paths moved into the copy. A run passes on exit 0 with BENCH PASS and no BENCH FAIL.
+# its paths moved into the copy.
 define unit_list_22
 	@mkdir -p $(UNIT_DIR_22)
 	@sed 's#^\(rtl\|tb\|model\)/#$(RELEASE_22)/\1/#' $(RELEASE_22)/tb/unit/$(1).f > $(UNIT_DIR_22)/$(1).f
 endef
 
-define unit_verdict_22
-status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); failed=0; \
-$(call bench_verdict,$(UNIT_DIR_22)/$(1).log); test $$status = 0 || { verdict=FAIL; failed=1; }; \
-grep -E '^[0-9]+ checks' $(UNIT_DIR_22)/$(1).log | tail -n 1; \
-printf '%-12s %s, exit %s, %.2f s\n' tb_$(1) $$verdict $$status $$seconds; \
-test $$failed = 0
-endef
-
-# The register bench predates release 2.0. Its list lacks the clock gates and the kit's
-# gating cell, which are added here, and it leaves scan_en open on ahb_regs and
-# reg_bridge. It runs in Verilator, where the open input reads 0, because in the
-# four-state simulator it floats and the registers' reset values already fail.
-UNIT_REGS_GATES_22 = +define+FUNCTIONAL $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(RELEASE_22)/rtl/clock_gate.sv
-
+# The register bench drives scan_en low and its list carries the clock gates and the
+# kit's cell models, so it runs in both simulators like the main line's.
 unit-regs-22: $(RTL_LIST_22)
 	$(call unit_list_22,regs)
-	@printf '%s\n' $(UNIT_REGS_GATES_22) >> $(UNIT_DIR_22)/regs.f
-	@$(call UNIT_BUILD_VERILATOR,$(UNIT_DIR_22)/regs.f,tb_regs,$(UNIT_DIR_22)/regs_obj) > $(UNIT_DIR_22)/regs_build.log 2>&1 || \
-	  { tail -20 $(UNIT_DIR_22)/regs_build.log; echo 'tb_regs      FAIL, no build'; exit 1; }
-	@start=$$(date +%s.%N); \
-	$(BENCH_PIN) $(UNIT_DIR_22)/regs_obj/tb_regs > $(UNIT_DIR_22)/regs.log 2>&1; \
-	$(call unit_verdict_22,regs)
+	$(call unit_regs,$(UNIT_DIR_22)/regs.f,$(UNIT_DIR_22))
 
 unit-model-22: $(RTL_LIST_22)
 	$(call unit_list_22,model)
 	@start=$$(date +%s.%N); \
 	$(call UNIT_RUN,$(UNIT_DIR_22)/model.f,tb_model) > $(UNIT_DIR_22)/model.log 2>&1; \
-	$(call unit_verdict_22,model)
+	$(call unit_verdict,$(UNIT_DIR_22)/model.log,tb_model)
 
 # The sign-off command's function checks on RTL 2.2. They need no layout.
 function-c22: $(RTL_LIST_22)

@@ -9,7 +9,7 @@ Ports
 =================  =====  ===========  ====  ==========================================
 port               dir    width        side  clock, meaning
 =================  =====  ===========  ====  ==========================================
-clk_core           in     1            W     video clock, 140 MHz
+clk_core           in     1            W     video clock, 140 or 148.5 MHz
 rst_core_n         in     1            W     core reset, active low, asynchronous assertion
 la_tdata           in     40           W     clk_core, look-ahead video ``{Cr, Y1, Cb, Y0}``
 la_tvalid          in     1            W     clk_core
@@ -141,11 +141,13 @@ ID names the block, the base layers of the die and the revision of its metal lay
 bits     field           meaning
 =======  ==============  =================================================================
 [31:16]  BLOCK_CODE      0x464C in every release
-[15:8]   STEPPING        ASCII capital letter of the base-layer set, 0x43 for stepping C
+[15:8]   STEPPING        ASCII capital letter of the base-layer set, 0x43 for stepping C, 0x44 for stepping D
 [7:0]    METAL_REVISION  0 for a stepping's base layers, one more for each change made in the metal layers alone
 =======  ==============  =================================================================
 
 The value 0x464C_4101 is reserved. Every release before 2.2 reads it, on steppings A, B and C alike, so it names no stepping, although the fields would decode it as stepping A, metal revision 1. A driver that reads 0x464C_4101 must not decode it, and knows only that the die is one of releases 1.0 to 2.1. We chose release 2.2's value among encodings of the same meaning as the one that best suits a change in the metal layers alone.
+
+From release 3.0 each bit of METAL_REVISION is wired to one of two tie cells of its own, a tie-high and a tie-low, which sit beside the read multiplexer. A later metal revision of stepping D therefore changes the field by moving those connections, and needs no spare gate.
 
 =======  ==========  ===========  =========================
 release  stepping    ID           fields
@@ -157,6 +159,7 @@ release  stepping    ID           fields
 2.0      C           0x464C_4101  reserved
 2.1      C           0x464C_4101  reserved
 2.2      C           0x464C_4301  stepping C, metal revision 1
+3.0      D           0x464C_4400  stepping D, metal revision 0
 =======  ==========  ===========  =========================
 
 Memory windows
@@ -171,7 +174,7 @@ address                         type  content
 0x5000 + 0x400 b + 4 a          RO    ``u_gain_ram[b]`` (b = 0 to 3) word a
 ==============================  ====  ====================================================
 
-A window access is accepted only when CTRL.ENABLE is 0, STATUS.READY and STATUS.BYPASS are 1, and the last configuration copy given to the core had ENABLE clear. Any other window access ends with ERROR and has no effect, and so does a write to a read-only window. An accepted access holds ``ahb_hreadyout`` low for at most 16 clk_fab cycles with clk_core at 140 MHz. A table write writes one half of the entry through the bit mask.
+A window access is accepted only when CTRL.ENABLE is 0, STATUS.READY and STATUS.BYPASS are 1, and the last configuration copy given to the core had ENABLE clear. Any other window access ends with ERROR and has no effect, and so does a write to a read-only window. An accepted access holds ``ahb_hreadyout`` low for at most 16 clk_fab cycles with clk_core at 140 or 148.5 MHz (:doc:`spec`, Clock grades). A table write writes one half of the entry through the bit mask.
 
 Where requests meet
 -------------------
@@ -251,3 +254,8 @@ Release 2.2
 -----------
 
 Release 2.2 keeps every port, register, field, reset value, latency and window of releases 2.0 and 2.1, and their function. Only the ID register changes. It reads 0x464C_4301, stepping C at metal revision 1, and gains its fields (ID register above).
+
+Release 3.0
+-----------
+
+Release 3.0 (stepping D) keeps every port, register, field, reset value, latency and window of release 2.2, and its function. clk_core runs at 148.5 MHz, the 1080p60 pixel rate, and the same die also serves the 140 MHz grade. The port budgets keep their values in ns. The ID reads 0x464C_4400, stepping D at metal revision 0 (ID register above).

@@ -1,7 +1,7 @@
 Anteater-FLA specification
 ==========================
 
-Anteater-FLA enforces the ITU-R BT.1702 flash rule on one HD channel of 10-bit 4:2:2 video. It measures a look-ahead copy of every frame, decides per tile how far each flashing tile must be attenuated, and applies those gains when the external frame store returns the same frame one frame later. The block is one flat level, ``anteater``, in IHP SG13G2. It runs at 140 MHz and carries two pixels per clock without stall.
+Anteater-FLA enforces the ITU-R BT.1702 flash rule on one HD channel of 10-bit 4:2:2 video. It measures a look-ahead copy of every frame, decides per tile how far each flashing tile must be attenuated, and applies those gains when the external frame store returns the same frame one frame later. The block is one flat level, ``anteater``, in IHP SG13G2. It runs at 140 MHz, or at 148.5 MHz from release 3.0 (Clock grades), and carries two pixels per clock without stall.
 
 The ports and registers, and the outcome wherever requests meet, are in :doc:`interface`. The floorplan is in :doc:`floorplan`. This document gives the function, the arithmetic, the pipelines and the derived sizes.
 
@@ -205,7 +205,7 @@ Registers live in clk_fab. The core takes copies through the register bridge:
 - back to back while no look-ahead frame is open, including after the initialization pass,
 - once after every early close, when the closed frame's AREA has been taken.
 
-A copy that completes before a look-ahead SOF is applied to that frame. A register written while a look-ahead frame is open, or at least 64 clk_core cycles before the next SOF, is therefore applied from the next look-ahead frame, and corrected one frame later. After an early close the copy applies at the following SOF, so a stream that shrinks below the programmed height recovers within two frames.
+A copy that completes before a look-ahead SOF is applied to that frame. A register written while a look-ahead frame is open, or at least 64 clk_core cycles before the next SOF, is therefore applied from the next look-ahead frame, and corrected one frame later. After an early close the copy applies at the following SOF, so a stream that shrinks below the programmed height recovers within two frames. The 64 cycles hold at both clock grades (Clock grades).
 
 Gain-field interpolator
 -----------------------
@@ -315,6 +315,28 @@ rst_fs_n       4 clk_fs     both pass-through stages cleared.
 =============  ===========  =====================================================
 
 The minimum lengths hold with all three clocks running. Eight clk_fab cycles (160 ns) cover the core's view of a dropped request and the return of its acknowledge. After a core reset the initialization pass (1.8 us) outlasts any handshake still in flight, so no stale acknowledge is taken for a new request. The holding registers of a table access and the configuration shadow carry no reset, and the core captures them once, in the cycle in which its synchronized request rises, so a ``rst_fab_n`` in mid-transfer never changes what the core writes.
+
+Clock grades
+~~~~~~~~~~~~
+
+From release 3.0 (stepping D) clk_core runs at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die also serves the 140 MHz grade (7.142 ns). clk_fab and clk_fs keep their periods, so every figure that adds clk_core and clk_fab cycles is derived again for both grades. A level that crosses between them is acted on within three edges of the receiving clock, two in the synchronizer and one in the state that reads it.
+
+==========================================  =======================  ==============  ==============
+figure                                      count                    140 MHz         148.5 MHz
+==========================================  =======================  ==============  ==============
+rst_core_n, minimum                         8 clk_core               57.1 ns         53.9 ns
+rst_fab_n, minimum                          8 clk_fab                160 ns          160 ns
+dropped request and its acknowledge         3 clk_core, 3 clk_fab    81.4 ns         80.2 ns
+initialization pass                         256 clk_core             1.83 us         1.72 us
+copy that carries a register write          8 clk_fab, 10 clk_core   32.4 clk_core   33.8 clk_core
+window access, core's part                  11 clk_core              78.6 ns         74.1 ns
+==========================================  =======================  ==============  ==============
+
+The minimum reset lengths stay in cycles of their own clocks. Eight clk_fab cycles still cover the core's view of a dropped request and the fall of its acknowledge with half of the 160 ns to spare, and the initialization pass still outlasts any handshake in flight.
+
+A register write that lands just after the shadow was loaded waits for the copy in flight and is carried by the next one. From the write's address phase this takes the transfer's two clk_fab cycles with its wait state, two crossings into clk_fab, three crossings into clk_core and the cycle in which the frame controller takes the copy. That is about half of the 64 clk_core cycles of Configuration copies at both grades. It grows with the clk_core frequency, because most of it is counted in clk_fab cycles.
+
+Only the core's part of a window access is counted in clk_core cycles: three to take the request, five to read the memory and raise the acknowledge, and three for the acknowledge of a previous access to fall. It is shorter at 148.5 MHz, so an access never takes more clk_fab cycles than at 140 MHz and stays within the 16 of :doc:`interface` (Memory windows) at both grades. The register unit bench, whose core answers one cycle sooner than the block, measures at most 8 clk_fab cycles at either period. The two clk_core cycles in which READY falls after ``rst_core_n`` are also shorter than one clk_fab cycle at both grades, so a table access cut by a core reset still ends within 6 clk_fab cycles.
 
 Clock gating
 ------------

@@ -3,7 +3,6 @@ module tb_regs;
   import anteater_pkg::*;
 
   localparam realtime FAB_HALF = 10ns;
-  localparam realtime CORE_HALF = 3.571ns;
   localparam realtime FAB_DRIVE = 1ns;
   localparam realtime CORE_DRIVE = 0.5ns;
   localparam int      TILE_COLUMNS = 30;
@@ -44,6 +43,7 @@ module tb_regs;
   logic fab_reset_n;
   logic core_reset_n;
   logic core_reset;
+  realtime core_half = 3.571ns;      // +period_ns sets the clk_core period
 
   initial begin
     clk_fab = 1'b0;
@@ -51,9 +51,11 @@ module tb_regs;
   end
 
   initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_half = period_ns * 0.5ns;
     clk_core = 1'b0;
     #1.3ns;
-    forever #(CORE_HALF) clk_core = ~clk_core;
+    forever #(core_half) clk_core = ~clk_core;
   end
 
   reset_sync u_fab_reset_sync (
@@ -123,6 +125,7 @@ module tb_regs;
     .TILE_COLUMNS (TILE_COLUMNS)
   ) u_ahb_regs (
     .clk            (clk_fab),
+    .scan_en        (1'b0),
     .reset_n        (fab_reset_n),
     .hsel           (hsel),
     .haddr          (haddr),
@@ -153,6 +156,7 @@ module tb_regs;
 
   reg_bridge u_reg_bridge (
     .clk_fab          (clk_fab),
+    .scan_en          (1'b0),
     .fab_reset_n      (fab_reset_n),
     .table_start      (table_start),
     .table_write      (table_write),
