@@ -17,7 +17,7 @@ FRAME_C = $(BUILD_C21)/pdn.def
 settings_d = flow/settings.tcl flow/c/settings.tcl flow/d/settings.tcl flow/open.tcl
 timing_d = $(settings_d) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SDC_D)
 
-.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d paths-d test-paths-d frame-d test-frame-d scan-shift-place-d \
+.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d paths-d test-paths-d frame-d test-frame-d scan-shift-place-d revision-ties-d test-revision-ties-d \
   bench-netlist-d xreset-netlist-d slack-d power-duty-d extra-drc-d own-checks-d signoff signoff-d
 
 synth-d: $(BUILD_D)/synth/synth.v
@@ -176,6 +176,20 @@ xreset-netlist-d: $(BUILD_D)/synth/synth.v $(RTL_LIST_D)
 	$(MAKE) --no-print-directory xreset-netlist XRESET_NETLIST=$(BUILD_D)/synth/synth.v XRESET_DIR=$(BUILD_D)/xreset \
 	  XRESET_NETLIST_LIST=$(BUILD_D)/xreset/xreset_netlist.f
 
+# METAL REVISION TIES
+# Both ties of every metal revision bit in the routed netlist, with the loads on the
+# tie of revision 0. A copy without one tie-high must fail.
+revision-ties-d: $(BUILD_D)/final.odb scripts/revision_ties.py
+	python3 scripts/revision_ties.py $(BUILD_D)/final.v 0
+
+test-revision-ties-d: $(BUILD_D)/final.odb scripts/revision_ties.py
+	@mkdir -p $(LOGS_D)
+	@grep -v 'u_metal_revision.g_bit\[3\].u_tie_high' $(BUILD_D)/final.v > $(LOGS_D)/tie_missing.v
+	@if python3 scripts/revision_ties.py $(LOGS_D)/tie_missing.v 0 > $(LOGS_D)/tie_missing.log 2>&1; then \
+	  echo "revision_ties passed a missing tie"; exit 1; fi
+	@grep "^MISS  bit 3: tie-high missing" $(LOGS_D)/tie_missing.log
+	@echo "revision_ties failed the missing tie, as it must"
+
 # TRIAL METAL REVISION
 # Release 3.0's routed layout with the ID's metal revision field at 1 (0x464C_4401):
 # each changed bit's loads move from its tie-low cell to its tie-high cell, and only
@@ -197,6 +211,8 @@ $(BUILD_DREV)/final.gds: $(BUILD_D)/final.gds flow/d/metal_revision.tcl flow/c22
 	@env STAGE=flow/c22/final.tcl $(LAYOUT_DREV) flow/d/stage.tcl > $(BUILD_DREV)/logs/final.log 2>&1 || \
 	  { tail -20 $(BUILD_DREV)/logs/final.log; exit 1; }
 	@grep -E '^final[ :]' $(BUILD_DREV)/logs/final.log
+	@python3 scripts/revision_ties.py $(BUILD_DREV)/final.v 1 > $(BUILD_DREV)/logs/ties.log || { cat $(BUILD_DREV)/logs/ties.log; exit 1; }
+	@tail -1 $(BUILD_DREV)/logs/ties.log
 	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_DREV)/final.def $@ \
 	  $(foreach lef,$(shell env RESULTS=$(BUILD_DREV) tclsh flow/views.tcl),--lef $(lef)) \
 	  $(shell env RESULTS=$(BUILD_DREV) tclsh flow/layouts.tcl) > $(BUILD_DREV)/logs/gds.log 2>&1

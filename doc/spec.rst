@@ -505,7 +505,7 @@ A later change in the metal layers may do the following:
 
 It must not add, move, resize or remove a cell, fill included, nor change a clock net, a pin, the outline or the grid. Sign-off judges such a change with its ``frozen`` check against release 2.1's routed database (``start`` at that DEF, ``keep`` with ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``). The chip's scan patterns are made again after any such change, because the function of the chains' flops changes.
 
-The register block (``u_ahb_regs``, 440 flops on clk_fab) and the pass-through (``u_fs_pipe``, on clk_fs) hold no spare group, and every spare flop is on clk_core. A new control bit, a changed register field that needs a flop, or any change in the pass-through therefore needs new base layers. Release 2.2's change of the ID register needed no flop, and was made with two spare gates beside the read multiplexer. Release 2.2 reads 0x464C_4301 at offset 0x000, where every earlier release reads 0x464C_4101 (Anteater-FLA interface, ID register, which lists every release's value). The next base-layer revision should add groups to the register block and the pass-through, with spare flops on clk_fab and clk_fs.
+The register block (``u_ahb_regs``, 440 flops on clk_fab) and the pass-through (``u_fs_pipe``, on clk_fs) hold no spare group, and every spare flop is on clk_core. A new control bit, a changed register field that needs a flop, or any change in the pass-through therefore needs new base layers. Release 2.2's change of the ID register needed no flop, and was made with two spare gates beside the read multiplexer. Release 2.2 reads 0x464C_4301 at offset 0x000, where every earlier release reads 0x464C_4101 (Anteater-FLA interface, ID register, which lists every release's value). The next base-layer revision should add groups to the register block and the pass-through, with spare flops on clk_fab and clk_fs, as stepping D does (below).
 
 Spare cells of stepping D
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +541,7 @@ release 2.1's units    clk_core  42      48     1,008  329   14,199.5
 all                              46      63     1,104  362   16,226.2
 =====================  ========  ======  =====  =====  ====  =========
 
-The register block's groups stand among its ungated clk_fab registers, placed as release 2.1's are. Each pass-through group stands in the corridor's end nearest to where its stage's flops land, between the corridor's blockage and the stage. Its 3 flops, 24 gates and 8 ties fill 4 rows at the 36 um row width (two flops to a row), so the floorplan moves each corridor blockage back by 4 rows and the stages keep stepping C's 80 um. In the trial, global placement puts both stages in the corridor's head, the input stage nearer the blockage, so both groups stand there and the foot's added rows hold none.
+The register block's groups stand among its ungated clk_fab registers, placed as release 2.1's are. Each pass-through group stands in the corridor's end nearest to where its stage's flops land, between the corridor's blockage and the stage. Its 3 flops, 24 gates and 8 ties fill 4 rows at the 36 um row width (two flops to a row), so the floorplan moves each corridor blockage back by 4 rows and the stages keep stepping C's 80 um. Wire length alone leaves the input stage free to sit at either end, and in a first trial global placement put both stages in the head, so stepping D's floorplan holds the input stage to the foot and the output stage to the head by placement regions.
 
 Each spare flop's clock pin is on its own clock's root before the tree is built, so the tree builder puts it on an ungated leaf of that clock, and the stitch takes it into that clock's chain (8 for clk_fab, 9 for clk_fs). Stepping D's spare check holds every group to release 2.1's rules on its own clock. It also follows each chain from its scan input and finds every spare flop in a chain of its own clock, and it needs a group whose flops all stand within 40 um of the flops of each pass-through stage and of the register block.
 

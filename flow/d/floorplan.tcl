@@ -114,6 +114,26 @@ if {$corridor_parts != 2} {
 
 source flow/scan_swap.tcl
 
+# METAL REVISION TIES
+# Both ties of every bit of the ID's metal revision field stay, with their nets, so
+# that a later metal revision only moves a connection. Repair would otherwise merge the
+# tie-lows and drop the tie-highs, whose outputs are open.
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match "u_ahb_regs.u_metal_revision.*" [string map {\\ ""} [$inst getName]]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr ties
+}
+if {$ties != 16} {
+  error "metal revision: $ties tie cells in u_ahb_regs.u_metal_revision, expected 16"
+}
+puts "metal revision: $ties ties kept"
+
 # PASS-THROUGH STAGES
 # Wire length alone does not tell the placer which end of the corridor suits the input
 # stage, and it put both stages in the head. Regions hold the input stage to the foot,
@@ -138,24 +158,14 @@ foreach {name box pattern} [list fs_input $foot "u_fs_pipe.in_*" fs_output $head
 }
 
 # GAIN CHANNEL MOUTHS
-# At 6.734 ns the trial routes overflowed by a track where the gain channel opens
-# toward the corridor and where it meets the passage between the two macros of each
-# row. Soft blockages there keep the placer's logic out and leave room for buffers.
-set depth [expr {round($gain_mouth_depth * $dbu)}]
-set upper_west [[macro u_gain_ram 0] getBBox]
-set upper_east [[macro u_gain_ram 1] getBBox]
-set lower_west [[macro u_gain_ram 2] getBBox]
-set lower_east [[macro u_gain_ram 3] getBBox]
-set channel_low [$lower_west yMax]
-set channel_high [$upper_west yMin]
-set mouths [list \
-  [list [expr {[$lower_west xMin] - $depth}] $channel_low [expr {[$lower_west xMin] + $depth}] $channel_high] \
-  [list [expr {[$lower_west xMax] - $depth}] [expr {$channel_low - $depth}] [expr {[$lower_east xMin] + $depth}] [expr {$channel_low + $depth}]] \
-  [list [expr {[$upper_west xMax] - $depth}] [expr {$channel_high - $depth}] [expr {[$upper_east xMin] + $depth}] [expr {$channel_high + $depth}]]]
-foreach box $mouths {
+# Without these soft blockages the route stage of stepping D overflowed in 13 gcells,
+# and with them in three or four, where the channel's cells crowd its mouths. The
+# spare step takes them out again once global placement has used them.
+source flow/d/gain_mouths.tcl
+foreach box [gain_mouths] {
   [odb::dbBlockage_create $block {*}$box] setSoft
 }
-puts [format "gain channel: %d soft blockages at its mouths, %.0f um deep" [llength $mouths] $gain_mouth_depth]
+puts [format "gain channel: 3 soft blockages at its mouths, %.0f um deep" $gain_mouth_depth]
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -48,17 +48,26 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
     continue
   }
+  # The floorplan step set the ties and their nets dont_touch against repair. The change
+  # clears it on the two ties of the bit and their nets, and sets it again after.
   set old [$from getNet]
   set new [$to getNet]
+  foreach object [list [$from getInst] [$to getInst] $old] {
+    $object setDoNotTouch 0
+  }
   if {$new eq "NULL"} {
     set new [odb::dbNet_create $block "metal_revision_bit${bit}_[expr {$wanted ? "high" : "low"}]"]
     $to connect $new
   }
+  $new setDoNotTouch 0
   foreach load $loads {
     $load disconnect
     $load connect $new
   }
   $from disconnect
+  foreach object [list [$from getInst] [$to getInst] $new] {
+    $object setDoNotTouch 1
+  }
   if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
     odb::dbNet_destroy $old
   } else {

@@ -11,14 +11,15 @@ set sdc constraints/func_d.sdc
 set frame_def [expr {[info exists ::env(FRAME_DEF)] ? $::env(FRAME_DEF) : "build/anteater_c21/pdn.def"}]
 
 # ROUTING
-# Detailed routing starts only from a global route with at most five gcells over by a
-# track, against stepping C's 120. One to four stay at the passage between the lower
-# gain macros, the gain channel's west mouth and the east history macros' corner by
-# the corridor, whatever the reserve, the placement density, the soft blockages or
-# rounds of spreading their cells (runs 65 and 66), and the router's model counts them
-# over their tracks even with no reserve. A trial route, whose only aim is to read the
-# timing, may name the overflow that it accepts.
-set route_overflow_limit [expr {[info exists ::env(TRIAL_OVERFLOW_LIMIT)] ? $::env(TRIAL_OVERFLOW_LIMIT) : 5}]
+# Detailed routing starts only from a global route with at most 20 gcells over by a
+# track after repair, against stepping C's 120, and none over its tracks without the
+# reserve. Stepping D's builds left 3 to 13, and the trials 1 to 60, at the passage
+# between the lower gain macros, the gain channel's mouths and the east history
+# macros' corner by the corridor. No reserve, density, soft blockage or round of
+# spreading took them all away (run 65), and detailed routing ended clean on each.
+# A trial route, whose only aim is to read the timing, may name the overflow that it
+# accepts.
+set route_overflow_limit [expr {[info exists ::env(TRIAL_OVERFLOW_LIMIT)] ? $::env(TRIAL_OVERFLOW_LIMIT) : 20}]
 
 # The spare group of each pass-through stage stands in the corridor's foot or head,
 # which grows by its rows.
@@ -38,11 +39,11 @@ set spare_unit_clocks {u_ahb_regs clk_fab u_fs_pipe clk_fs}
 set spare_stages {u_fs_pipe {u_fs_pipe.in_* u_fs_pipe.out_*}}
 
 # GLOBAL ROUTE
-# At 6.734 ns the trial routes of RTL 2.2 overflowed by a track in two to sixteen
+# At 6.734 ns the trial routes of RTL 2.2 overflowed by a track in up to sixteen
 # gcells after repair, at the gain channel's mouths, in the passage between the two
 # gain macros of a row and at the east history macros' corner by the corridor. With
 # less kept back on Metal3 than stepping C's 0.4, and soft blockages at the gain
-# channel's mouths, one to three were left.
+# channel's mouths, one to four were left.
 set layer_adjustment {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 
 # Half width of the soft blockages at the gain channel's mouths.

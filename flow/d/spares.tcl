@@ -1,3 +1,20 @@
+# GAIN CHANNEL MOUTHS
+# Their soft blockages have served global placement. Taken out here, they no longer
+# keep a spare group away from the registers beside them.
+source flow/d/gain_mouths.tcl
+set mouths [gain_mouths]
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $mouths} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+if {$removed != [llength $mouths]} {
+  error "spare cells: $removed of the gain channel's [llength $mouths] soft blockages found"
+}
+
 source flow/c21/spares.tcl
 
 # STEPPING D
@@ -261,3 +278,25 @@ set clock_area [dict map {clock areas} $clock_area { tcl::mathop::+ {*}$areas }]
 set spare_area [tcl::mathop::+ {*}[dict values $clock_area]]
 puts [format "spare cells: %.1f um2 in all, %s" $spare_area \
   [join [lmap {clock area} $clock_area { format "%.1f on %s" $area $clock }] ", "]]
+
+# METAL REVISION TIES
+# A tie-high whose output is open has nothing to pull it anywhere in placement. It is
+# put beside its bit's tie-low, which stands by the read multiplexer's gate, so that a
+# metal revision moves a short connection.
+set block [ord::get_db_block]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set pair {}
+  foreach kind {high low} {
+    set name "u_ahb_regs.u_metal_revision.g_bit\[$bit\].u_tie_$kind"
+    set found [lmap inst [$block getInsts] { expr {[string map {\\ ""} [$inst getName]] eq $name ? $inst : [continue]} }]
+    if {[llength $found] != 1} {
+      error "metal revision: no cell $name"
+    }
+    lappend pair [lindex $found 0]
+  }
+  lassign $pair high low
+  lassign [$low getLocation] x y
+  $high setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+  $high setOrient [$low getOrient]
+}
+puts "metal revision: 8 tie-highs placed beside their tie-lows"
