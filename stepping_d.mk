@@ -18,7 +18,7 @@ settings_d = flow/settings.tcl flow/c/settings.tcl flow/d/settings.tcl flow/open
 timing_d = $(settings_d) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SDC_D)
 
 .PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d paths-d test-paths-d frame-d test-frame-d scan-shift-place-d revision-ties-d test-revision-ties-d \
-  bench-netlist-d xreset-netlist-d slack-d power-duty-d extra-drc-d own-checks-d signoff signoff-d
+  bench-netlist-d xreset-netlist-d slack-d power-duty-d extra-drc-d own-checks-d signoff signoff-d handoff-d handoff-records-d
 
 synth-d: $(BUILD_D)/synth/synth.v
 floorplan-d: $(BUILD_D)/floorplan.odb
@@ -252,6 +252,14 @@ power-duty-d: $(BUILD_D)/final.gds
 extra-drc-d: $(BUILD_D)/final.gds
 	signoff run signoff/anteater_d_extra_drc.toml -j $(SIGNOFF_THREADS) --only drc --out build/signoff/$(D_NAME)_extra_drc
 
+# Each runs even when another fails. The function checks take release 3.0's copy.
+OWN_CHECKS_D = bench-30 bench-30-140 unit-regs-30 test-unit-regs-30 unit-model-30 xreset-30 test-xreset-30 \
+  bench-netlist-d xreset-netlist-d test-xreset-response equivalence-d frame-d test-frame-d paths-d test-paths-d \
+  revision-ties-d test-revision-ties-d spare-cells-d test-spare-cells-d pin-order-d test-pin-order-d \
+  check-floorplan-d test-check-floorplan-d layout-targets-d test-layout-targets-d hold-margin-d test-hold-margin-d \
+  test-feed-points-c transition-d test-transition-d scan-shift-d test-scan-shift-d free-sinks-d test-free-sinks-d \
+  gate-enables-d test-gate-enables-d revision-d netlist-changes-revision-d test-netlist-changes-revision-d frozen-revision-d
+
 own-checks-d: $(BUILD_D)/final.gds
 	@failed=0; \
 	for check in $(OWN_CHECKS_D); do $(MAKE) --no-print-directory $$check || failed=1; done; \
@@ -266,6 +274,33 @@ signoff-d: $(BUILD_D)/final.gds $(BUILD_D)/synth/synth.v $(BUILD_C22)/final.gds
 	$(MAKE) -k own-checks-d || failed=1; \
 	$(MAKE) power-duty-d || failed=1; \
 	test $$failed = 0
+
+# HAND-OFF
+# The folder takes the parasitics and verdict of make signoff's run of release 3.0, or
+# of a --release run of the same build. Its timing views are at 148.5 MHz, and those in
+# grade_140 at 140 MHz, from stepping C's functional constraints on the same layout.
+HANDOFF_RUN_D ?= $(SIGNOFF_RUN_D)
+SDC_140_D = constraints/func_b.sdc
+
+handoff-d: $(BUILD_D)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
+	$(call handoff,$(BUILD_D),$(HANDOFF_RUN_D),$(SDC_D),$(SDC_SHIFT_D))
+	@grade=$(BUILD_D)/handoff/grade_140; mkdir -p $$grade; \
+	cp $(BUILD_D)/handoff/anteater.odb $(BUILD_D)/handoff/anteater_*.spef $$grade; \
+	for corner in all slow typ fast; do \
+	  echo "handoff func $$corner at 140 MHz: $(LOGS_D)/handoff_140_$$corner.log"; \
+	  env RESULTS=$(BUILD_D) HANDOFF_OUT=$$grade HANDOFF_MODE=func HANDOFF_CORNER=$$corner HANDOFF_FUNC_SDC=$(SDC_140_D) \
+	    HANDOFF_SHIFT_SDC=$(SDC_SHIFT_D) $(LAYOUT) flow/handoff.tcl > $(LOGS_D)/handoff_140_$$corner.log 2>&1 || \
+	    { tail -20 $(LOGS_D)/handoff_140_$$corner.log; exit 1; }; \
+	done; \
+	rm -f $$grade/anteater.odb $$grade/anteater_*.spef $$grade/anteater.lef
+	@mkdir -p $(BUILD_D)/handoff/eco
+	cp $(BUILD_D)/scan_chains.txt $(BUILD_D)/spare_cells.txt $(BUILD_D)/handoff
+	cp $(RELEASE_30_PATCH) flow/d/metal_revision.tcl $(BUILD_D)/handoff/eco
+	grep -E '^eco:' $(LOGS_D)/eco.log > $(BUILD_D)/handoff/eco/eco_summary.txt
+	$(call manifest,$(BUILD_D),$(HANDOFF_RUN_D),D)
+
+handoff-records-d:
+	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_D)"
 
 # The release's sign-off is release 3.0's.
 signoff: signoff-d

@@ -13,7 +13,7 @@ foreach master $macro_masters {
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-set out $results/handoff
+set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "$results/handoff"}]
 set reports $out/reports
 file mkdir $reports
 

@@ -21,6 +21,12 @@ set frame_def [expr {[info exists ::env(FRAME_DEF)] ? $::env(FRAME_DEF) : "build
 # accepts.
 set route_overflow_limit [expr {[info exists ::env(TRIAL_OVERFLOW_LIMIT)] ? $::env(TRIAL_OVERFLOW_LIMIT) : 20}]
 
+# Long nets lose 0.9 to 1.2 ns of setup between the tree's placement estimates and
+# the route (runs 65 and 66), more than stepping C's route stage mends when it repairs
+# only below -0.10 ns. Stepping D's repairs on the global route's parasitics whenever
+# a path is under +0.3 ns, and to that margin.
+set route_setup_limit 0.3
+
 # The spare group of each pass-through stage stands in the corridor's foot or head,
 # which grows by its rows.
 set corridor_spare_rows 4
