@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. A reading of release 2.1's main line added N1 to N4, and the plan of release 2.2 P1 to P5. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. A reading of release 2.1's main line added N1 to N4, and the plan of release 2.2 P1 to P5. A reading of release 2.2 added Q1 to Q3, and the plan of stepping D (release 3.0) T1 to T4. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +337,38 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - ``0x464C_4101`` is reserved for every release before 2.2, names no stepping and must not be decoded. The fields hold for other values.
      - :doc:`interface`, ID register
+   * - Q1
+     - CI ran past its 20-minute aim, with the function checks on three source sets.
+     - minor
+     - CI runs the function checks on the main line and release 3.0 only, and stepping D's flow through placement. Older releases' copies keep their own targets (``function-a13``, ``function-c22``, ``xreset-22``).
+     - ``make ci``, run 73
+   * - Q2
+     - The register unit bench left ``scan_en`` open and ran in Verilator alone.
+     - minor
+     - ``tb/unit/tb_regs.sv`` drives ``scan_en`` low and its list carries the clock gates and the kit's models, so it runs in both simulators on the main line, RTL 2.2 and RTL 3.0.
+     - ``make unit-regs``, ``unit-regs-22``, ``unit-regs-30``
+   * - Q3
+     - The route stage went on into detailed routing with up to 120 gcells of overflow.
+     - serious
+     - Stepping D's route stage stops above 20 gcells over by a track after repair, or any gcell over its tracks without the reserve. Zero was planned and not reached: 3 to 10 gcells stay at two passages by the macros that are at capacity in the router's model even with no reserve. Open.
+     - run 65, :doc:`stepping_d`, Route
+   * - T1
+     - Stepping C's floorplan script derives the core from the synthesized area, so a few hundred um2 move the outline and pins.
+     - serious
+     - Stepping D's floorplan reads the die, core, rows, tracks, macro places, pins and grid from stepping C's floorplan DEF and derives none. The area budget at 54% is stated, and release 3.0 is 0.1 point over it (open).
+     - ``make frame-d``, sign-off's ``frozen`` against release 2.2, ``make layout-targets-d``, run 67
+   * - T2
+     - Placed slack does not protect the routed margin: it fell by up to 0.24 ns to sign-off.
+     - serious
+     - The RTL was changed from a trial route's paths after the tree and on extracted parasitics (runs 65, 66). The RTL changes alone reached +0.097 ns on the trial route; with the route stage's setup repair to +0.3 ns release 3.0 starts its ECO at +0.334 ns.
+     - ``make paths-d``, runs 65 to 67
+   * - T3
+     - No spare group fits by the pass-through's first stage.
+     - serious
+     - The corridor's foot and head are four rows longer, placement regions hold each stage to its end, and one clk_fs group stands at each stage. The spare check holds a group within 40 um of each stage and of the register block, on every clock.
+     - ``make spare-cells-d``, ``test-spare-cells-d``
+   * - T4
+     - Every metal revision must change the ID, which synthesis folds into the read multiplexer.
+     - serious
+     - The metal revision field comes from a tie-high and a tie-low for each bit, kept through synthesis and layout. A trial change to ``0x464C_4401`` moves one load between ties and routes one net, and sign-off's frozen check holds the base layers.
+     - ``make revision-ties-d``, ``revision-d``, ``frozen-revision-d``, run 72

@@ -601,6 +601,15 @@ The 0.9 ns limit bounds the range over which the library's tables were character
 
 The repair that meets it runs on the routed layout, extracted as sign-off extracts it (the PDK's cut resistances, and the slow corner's capacitance scaled by 1.12), and mends every pin over 0.80 ns, 11% under the limit. The 0.05 ns between the repair's aim and the target covers the nets that the repair changes, which are routed again after it. Up to release 1.2 the repair ran only on global-route estimates with 25% in hand. That did not hold at ``rebuffer12198/A``, whose input net runs 1,379 um around the SRAM column at x = 1,171 um where its Steiner estimate is about 400 um. An ``sg13g2_inv_2`` drives it, and sign-off reads 0.27 pF on it against 0.18 pF at the placement estimate.
 
+Stepping D
+----------
+
+Stepping D (release 3.0) runs clk_core at 148.5 MHz in stepping C's die and keeps its outline, pins and grid (:doc:`stepping_d`). Inside the kept core (3,492,339 um2, macros 782,287 um2) the layout check's 54% leaves 1,103,576 um2 for cells, about 33,000 um2 above release 2.1's routed cells. That budget holds the spare groups on clk_fab and clk_fs (2,027 um2), the registers that RTL 3.0 adds and the repair at 6.734 ns.
+
+RTL 3.0 is RTL 2.2 with the ID of stepping D and five changes for the long paths of the trial routes at 6.734 ns (run 66). Three of them keep every cycle: the table access return's memory select comes from 22 flops decoded a cycle early, the register bridge gives the kind and bank of a table access from flops, and every memory bank takes its own copy of the initialization flag. The gain interpolator's word selects are decoded into flops with the last token stage. The luminance meters register the lane memories' read data before the linearization, so their results come one clk_core cycle later than in RTL 2.2. A look-ahead beat then reaches the tile history 15 cycles after its register, a record of a meter is last read 9 cycles after its tile completed, and the output meter writes its records 17 cycles after the delayed beat, inside the 32 cycles of the VBLANK_MIN table. AREA and VIOLATION are taken with 8 cycles to spare. No figure of the interface moves.
+
+Three registers of RTL 2.2 have no partner in RTL 3.0, the last stage of the table access return's kind, bank and half (``tbl_kind_q[2]``, ``tbl_bank_q[2]``, ``tbl_half_q[2]``), whose decode the 22 select flops hold. The ``tables`` run of the locked bench reads every memory through its window, so it covers the new select as it covered the old one, and the netlists are proved equal to RTL 3.0.
+
 Size
 ----
 

@@ -1,5 +1,5 @@
 Run 65: release 2.2's RTL in stepping D's floorplan at 6.734 ns
-==============================================================
+===============================================================
 
 Before any RTL change we laid out release 2.2's RTL (``build/release_2.2``, ID 0x464C_4301) with stepping D's floorplan step, constraints (``constraints/func_d.sdc``, clk_core at 6.734 ns) and settings, and release 2.1's spare step, through a trial route. The targets are ``make route-d paths-d D_NAME=trial_d22 RTL_LIST_D=... SPARE_STEP_D=flow/c21/spares.tcl TRIAL_OVERFLOW_LIMIT=10``, run in the integration checkout at 9deff23 to 176d060. ``scripts/path_kinds.tcl`` lists the setup paths at the slow corner by unit and kind at three stages: placed (ideal clocks, placement estimates), after the tree (propagated clocks, placement estimates) and routed (``route.odb`` before the ECO, on sign-off's parasitics as the ECO extracts them). ``scripts/path_table.py`` joins them by endpoint.
 
@@ -13,19 +13,19 @@ First trial
 
 The first draw had no soft blockages at the gain channel and Metal3 at 0.3. Its route stage reached +0.377 ns at the slow corner on sign-off's parasitics, and no endpoint was under +0.3 ns after the tree or routed. The 50 routed endpoints under +0.6 ns were:
 
-==================  ============  =====
-unit                kind          count
-==================  ============  =====
-``u_gain_interp``   logic         16
-``u_meter_in``      logic         13
-``u_meter_in``      arithmetic    6
-``u_tile_history``  logic         4
-``u_pixel_limiter`` logic         3
-``u_pixel_limiter`` arithmetic    3
-``u_meter_out``     arithmetic    2
-top                 logic         2
-``u_hist_ram[0]``   SRAM read     1
-==================  ============  =====
+=====================  ============  =====
+unit                   kind          count
+=====================  ============  =====
+``u_gain_interp``      logic         16
+``u_meter_in``         logic         13
+``u_meter_in``         arithmetic    6
+``u_tile_history``     logic         4
+``u_pixel_limiter``    logic         3
+``u_pixel_limiter``    arithmetic    3
+``u_meter_out``        arithmetic    2
+top                    logic         2
+``u_hist_ram[0]``      SRAM read     1
+=====================  ============  =====
 
 Placed with ideal clocks, the worst endpoints were the SRAM read captures (192 of the history memories' under +0.6 ns, worst +0.012 ns), which the tree's clock lead then moves clear. No endpoint of the kinds crossing, port or clock gate enable came under +0.6 ns at any stage.
 

@@ -1,5 +1,5 @@
 Run 66: RTL changes for the long paths at 6.734 ns
-=================================================
+==================================================
 
 Run 65's trial routes put the table access return and three other die-crossing paths under +0.32 ns at the slow corner. We changed the RTL in two rounds, each measured by the same trial route (``make route-d paths-d`` with release 2.1's spare step and ``TRIAL_OVERFLOW_LIMIT`` up to 20) on RTL 2.2 with the changes, in a worktree of 176d060. The changes are in ``eco/release_3.0.patch`` from c63dfbc. Every change was run through the locked bench at 6.734 ns and 7.142 ns in both simulators (15 of 15 each).
 
