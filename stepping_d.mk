@@ -17,7 +17,7 @@ FRAME_C = $(BUILD_C21)/pdn.def
 settings_d = flow/settings.tcl flow/c/settings.tcl flow/d/settings.tcl flow/open.tcl
 timing_d = $(settings_d) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SDC_D)
 
-.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d paths-d test-paths-d frame-d test-frame-d scan-shift-place-d revision-ties-d test-revision-ties-d \
+.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d routed-picture-d paths-d test-paths-d frame-d test-frame-d scan-shift-place-d revision-ties-d test-revision-ties-d \
   bench-netlist-d xreset-netlist-d slack-d power-duty-d extra-drc-d own-checks-d signoff signoff-d handoff-d handoff-records-d
 
 synth-d: $(BUILD_D)/synth/synth.v
@@ -99,6 +99,14 @@ $(BUILD_D)/final.gds: $(BUILD_D)/final.odb scripts/merge_gds.py flow/layouts.tcl
 	  $(foreach lef,$(shell env RESULTS=$(BUILD_D) tclsh flow/views.tcl),--lef $(lef)) \
 	  $(shell env RESULTS=$(BUILD_D) tclsh flow/layouts.tcl))
 endif
+
+# PICTURE
+# The README's picture of the routed design.
+$(BUILD_D)/final.png: $(BUILD_D)/final.odb flow/picture.tcl
+	$(call run_d,final_picture,env RESULTS=$(BUILD_D) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -no_init -exit flow/picture.tcl)
+
+routed-picture-d: $(BUILD_D)/final.png
+	convert $(BUILD_D)/final.png -resize 800x -colors 32 -strip PNG8:doc/images/routed_d.png
 
 # TRIAL PATHS
 # Setup paths under +0.3 ns at the slow corner by unit and kind, with the placed,
