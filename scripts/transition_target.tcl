@@ -18,9 +18,19 @@ read_sdc $sdc
 read_spef $spef
 
 # WORST TRANSITION
-# The SPEF is sign-off's slow one, whose capacitance unit carries its scale.
-sta::with_output_to_variable report {report_check_types -max_slew -digits 4}
-if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $report -> pin limit slew slack]} {
+# The SPEF is sign-off's slow one, whose capacitance unit carries its scale. The report
+# orders pins by slack, and a pin with a tighter limit of its own, such as an SRAM's
+# clock, can come first with a low transition, so the largest transition of every pin
+# is taken.
+sta::with_output_to_variable report {report_check_types -max_slew -max_count 1000000 -digits 4}
+set slew -1.0
+foreach {all name limit value slack} [regexp -all -line -inline {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $report] {
+  if {$value > $slew} {
+    set slew $value
+    set pin $name
+  }
+}
+if {$slew < 0} {
   error "transition: no transition in the report"
 }
 set margin [expr {$transition_target - $slew}]
