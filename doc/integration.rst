@@ -9,7 +9,8 @@ Clocks
 ============  ========  =========  ==================================================
 port          period    frequency  domain
 ============  ========  =========  ==================================================
-``clk_core``  7.142 ns  140 MHz    video, meters, history, sweep, interpolator, SRAMs
+``clk_core``  7.142 ns  140 MHz    video, meters, history, sweep, interpolator, SRAMs;
+                                   6.734 ns (148.5 MHz) on stepping D's 148.5 MHz grade
 ``clk_fab``   20 ns     50 MHz     AHB-Lite slave and registers
 ``clk_fs``    8 ns      125 MHz    pass-through pipeline
 ============  ========  =========  ==================================================
@@ -289,6 +290,46 @@ frozen against release 2.1                  0 cells changed, 10 nets rerouted   
 ==========================================  ============================================  ==============================
 
 ``ahb_hrdata[9]`` lost 0.67 ns of setup slack and is now the slowest read-data bit at the slow corner (the next is ``ahb_hrdata[13]`` at +5.806 ns), with 5.4 ns to spare in its 9 ns budget.
+
+Release 3.0 (stepping D)
+------------------------
+
+Release 3.0 is stepping D, new base layers in stepping C's outline. Its function is release 2.2's, and its ID reads ``0x464C_4400`` (stepping D, metal revision 0), whose metal revision field comes from tie cells so that a later metal revision moves a connection (:doc:`interface`, ID register). clk_core runs at 148.5 MHz, the 1080p60 pixel rate, so the chip can clock the block from its HD video clock. The same die serves the 140 MHz parts. The port delays keep their values in ns, so the block's share of each clk_core port path is 0.408 ns shorter at 148.5 MHz, and clk_fab and clk_fs keep their periods.
+
+The chip keeps, from release 2.2:
+
+- the die outline and the core;
+- the pin shapes, places and order, on the same edges;
+- the TopMetal1 grid and its feed points (``signoff/anteater_c_feed.toml``).
+
+Sign-off's frozen check holds these against release 2.2's routed DEF. The chip must take again:
+
+- every mask, since the base layers are new, and the GDS;
+- the routed netlist, the abstract and the parasitics at every corner;
+- the timing views, with the 148.5 MHz constraints and reports and the 140 MHz ones in ``grade_140`` of the hand-off folder, both from the same layout;
+- the scan chains, whose order is new and whose chains 8 (clk_fab) and 9 (clk_fs) now also hold spare flops, and the test patterns;
+- DRC and LVS of the chip with the new GDS;
+- a driver that reads ``0x464C_4400`` as stepping D.
+
+The chip's constraints for the block at 148.5 MHz are ``constraints/func_d.sdc`` and ``shift_d.sdc``. At 140 MHz stepping C's ``func_b.sdc`` and ``shift_b.sdc`` apply to the same layout.
+
+==========================================  ==============================  ==============================
+figure, sign-off unless named               release 3.0 at 148.5 MHz,       release 2.2 at 140 MHz,
+                                            run 69                          run 68
+==========================================  ==============================  ==============================
+setup WNS, func, slow / typical / fast      +0.404 / +1.722 / +2.230 ns     +0.447 / +2.184 / +2.633 ns
+hold WNS at 60 ps, slow / typical / fast    +0.254 / +0.151 / +0.076 ns     +0.303 / +0.173 / +0.087 ns
+output ports, setup / hold WNS, slow        +1.375 / +0.431 ns              +2.100 / +0.387 ns
+worst transition, slow                      0.688 ns                        0.719 ns
+static IR drop, VDD / VSS                   0.118% / 0.196%                 0.109% / 0.192%
+power, workload run, typical                42.83 mW                        38.18 mW
+frozen against release 2.2                  pins, pin order, outline,       not applicable
+                                            TopMetal1, TopVia1: 0 changes
+==========================================  ==============================  ==============================
+
+At 140 MHz the same layout, timed with stepping C's functional constraints in the hand-off's 140 MHz session, has +0.812 / +2.138 / +2.645 ns of setup at the slow, typical and fast corners, and the same hold slack. The timing views that the 140 MHz session writes in ``grade_140`` equal those at 148.5 MHz byte for byte at every corner, because a view holds the block's arcs and not the period. The chip's own constraints set the grade, and the reports in ``grade_140/reports`` give the slack at 140 MHz.
+
+Release 3.0's folder is built by ``make handoff-d`` into ``build/anteater_d/handoff`` from make signoff's run. It adds ``grade_140`` with the 140 MHz constraints, timing views and reports, and carries the spare cell list, the patch and the metal revision script in ``eco/``.
 
 Hand-off folder
 ---------------

@@ -1,11 +1,12 @@
 Releases
 ========
 
-Anteater-FLA has had seven releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, and release 2.2 is release 2.1 changed in the metal layers alone. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts.
+Anteater-FLA has had eight releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, release 2.2 is release 2.1 changed in the metal layers alone, and release 3.0 is stepping D, new base layers in stepping C's outline at 148.5 MHz. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts. Release 3.0 gave SIGNOFF PASS, but one of its own targets, the layout check's utilization, is missed and stands in ``signoff/pending``, so stepping D is not signed off.
 
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
+3.0      1a201d3  stepping D at 148.5 MHz, RTL 3.0        ``anteater_d``                      65 to 73
 2.2      853adcb  metal change of 2.1, RTL 2.2            ``anteater_c22``                    57 to 64
 2.1      d8b5e94  stepping C with spare cells, RTL 2.0    ``anteater_c21``                    48 to 56
 2.0      988623a  stepping C, full flow from RTL 2.0      ``anteater_c``                      44 to 47
@@ -16,6 +17,38 @@ release  commit   layout                                  sign-off configuration
 =======  =======  ======================================  ==================================  ==========
 
 What each release changes for the chip is in the integration notes, under the release's name.
+
+Release 3.0
+-----------
+
+Release 3.0 is stepping D: new base layers in stepping C's die, outline, pins and grid, with clk_core at 148.5 MHz (6.734 ns) and the same die for the 140 MHz grade. Its RTL is the main line with ``eco/release_3.0.patch``: release 2.2's function with the ID ``0x464C_4400``, whose metal revision field comes from tie cells, and five changes for the long paths at 6.734 ns (run 66). It adds spare groups with flops on clk_fab by the register block and on clk_fs at each pass-through stage (specification, Spare cells of stepping D). Run 65 laid release 2.2's RTL out in stepping D's floorplan first, and its paths by kind are the reason for each RTL change. Stepping D layout gives the flow.
+
+A clean ``make signoff`` of commit 1a201d3 (run 69) built releases 2.1 and 2.2 with their routed DEFs, built stepping D, gave SIGNOFF PASS on ``anteater_d`` at 6.734 ns with its frozen check holding release 2.2's pins, pin order, outline and grid, and ran every own check. Two failed: the layout check on utilization (54.1%, pending), and the transition check's failing case, which showed that the check read the wrong pin and was mended in 8578abf. ``--release`` on that build passed (run 70), the kit's extra DRC rules found no marker in its GDS (run 71), and ``make signoff-2.2`` from a fresh clone rebuilt release 2.2's routed DEF byte for byte and signed it off again (run 68).
+
+===  ===================================================  ==========================================================
+run  command                                              verdict
+===  ===================================================  ==========================================================
+65   trial routes of RTL 2.2 in stepping D's floorplan    paths by unit and kind; +0.377 and +0.031 ns routed
+66   RTL changes, trial routes                            best +0.097 ns routed, +0.32 ns not reached
+67   stepping D's builds                                  release layout: ECO start +0.334 ns, 54.1%
+68   ``make signoff-2.2``, fresh clone of 74e7ea9         SIGNOFF PASS ``anteater_c22``, 30 passed, DEF as run 60
+69   ``make signoff``, fresh clone of 1a201d3             SIGNOFF PASS ``anteater_d``, 30 passed; own checks but
+                                                          two passed
+70   ``signoff run --release`` on run 69's build          SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17
+71   ``make extra-drc-d`` on run 69's GDS                 0 markers over 862 rules
+72   trial metal revision to ``0x464C_4401``              one load moved, one net routed, frozen 7 of 7
+73   ``.ci/run``, fresh clone of dbd3c76                  ci: 17 passed, 0 failed, 1,089 s
+===  ===================================================  ==========================================================
+
+Open items of release 3.0:
+
+- The layout check reads 54.1% utilization, 0.1 point (1,942 um2) over its 54%, and ``make layout-targets-d`` fails on it (``signoff/pending``). The outline was not derived again, since a new one moves the pins that the chip has taken. A later build with 80 ps of extra hold margin into the SRAMs, in place of 100, reads 53.9% and passes sign-off's slack check, and has not been signed off (run 67, build 9).
+- The route stage goes into detailed routing with up to 20 gcells over by a track (9 in release 3.0), where the plan asked for none.
+- The RTL changes alone reached +0.097 ns on the trial route, short of +0.32 ns. Release 3.0 starts its ECO at +0.334 ns only with the route stage's repair to +0.3 ns.
+- RTL 3.0 is not proved equal to RTL 2.2: the first round's changes were checked for about four cycles, the meters' stage changes the cycles, and the interpolator's select flops had no formal check. The locked bench at 6.734 and 7.142 ns is the check of record.
+- The transition check's mend ran again on run 69's build, not in a new clean run. Stepping C's final stage, which stepping D also runs, prints its worst transition from the pin of least slack in the same way; it is a report line, and ``flow/c`` stays as releases 2.0 to 2.2 read it.
+- The spare check's room report gives the same 14,175 um2 of cells for the corridor's foot and head, which we did not trace.
+- Scan patterns for the new netlist were not made, and the block has no metal fill. Release 2.2's other open items stand.
 
 Release 2.2
 -----------

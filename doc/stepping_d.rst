@@ -37,7 +37,7 @@ Area
 
 The layout check holds the utilization to 52% plus or minus 2 points, counted as the cells, antenna diodes and macros over the core (3,492,339 um2, of which the macros take 782,287 um2). At its 54% the core takes 1,103,576 um2 of cells, about 33,000 um2 more than release 2.1's routed cells. Stepping D spends that on the new spare groups (2,027 um2), the RTL's new registers (about 190 flops, run 66) and the repair at 6.734 ns.
 
-Release 3.0's build reached 54.1% (1,105,518 um2, run 67), 0.1 point and 1,942 um2 over the budget, and ``make layout-targets-d`` fails on it. A build without the meters' extra stage reached 53.6%, but its routed setup slack fell from +0.334 to +0.058 ns, so the stage stays and the overrun stays open. The outline was not derived again.
+Release 3.0's build reached 54.1% (1,105,518 um2, run 67), 0.1 point and 1,942 um2 over the budget, and ``make layout-targets-d`` fails on it, so the item stands in ``signoff/pending``. A build without the meters' extra stage reached 53.6%, but its routed setup slack fell from +0.334 to +0.058 ns. A build with 80 ps of extra hold margin into the SRAMs, in place of 100, took 585 fewer hold buffers and reached 53.9%, with +0.320 ns of setup and +0.068 ns of hold in sign-off's slack check. It came after release 3.0's sign-off and is the next layout to sign off. The outline was not derived again.
 
 Route
 -----

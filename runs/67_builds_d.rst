@@ -1,7 +1,7 @@
 Run 67: stepping D's builds to the release layout
 =================================================
 
-Run 67 built stepping D from release 3.0's sources in the integration checkout, from 74e7ea9 to 1a201d3, with ``make gds-d`` and then the spare, tie, revision and layout checks. Each build is deterministic: two builds of the same inputs at 6 and 8 layout threads gave the same figures, and the clean build of run 69 gave the last row's again. Slack is at the slow corner on sign-off's parasitics as the ECO extracts them, at the ECO's start (the routed layout before any repair) and after it, and the flow's own extraction at the final stage.
+Run 67 built stepping D from release 3.0's sources in the integration checkout, from 74e7ea9 to 1a201d3 and build 9 after run 69, with ``make gds-d`` and then the spare, tie, revision and layout checks. Each build is deterministic: two builds of the same inputs at 6 and 8 layout threads gave the same figures, and the clean build of run 69 gave the last row's again. Slack is at the slow corner on sign-off's parasitics as the ECO extracts them, at the ECO's start (the routed layout before any repair) and after it, and the flow's own extraction at the final stage.
 
 =====  ======================================  ========  ========  ========  ========  =======  =========
 build  change                                  overflow  ECO       after     final     hold     layout
@@ -17,6 +17,8 @@ build  change                                  overflow  ECO       after     fin
        route stage (release 3.0)
 7      hold margin 30 ps in place of 40        4         +0.270    +0.247    +0.445    2,421    54.1%
 8      build 6 without the meters' stage       12        +0.058    +0.058    +0.305             53.6%
+9      build 6 with 80 ps of extra hold        10        +0.242    +0.246    +0.417    2,037    53.9%
+       margin into the SRAMs, not 100
 =====  ======================================  ========  ========  ========  ========  =======  =========
 
 Builds 1 to 4 failed the spare check on one flop of ``u_pixel_limiter`` 48.1 um from its unit's registers, over the 40 um reach: the group had stood between the gain channel's soft blockages. From build 5 on, the group stands by its registers. Build 1's flow had merged six of the eight tie-lows of the metal revision and dropped nothing else, which build 2's ``dont_touch`` cured; ``make revision-ties-d`` finds all sixteen ties in every later build, each bit's load on its tie-low.
@@ -26,7 +28,7 @@ Build 6 is release 3.0's layout. The RTL changes alone left the route start at +
 Area
 ----
 
-Build 6 reaches 54.1% in the layout check (cells 1,105,518 um2 with antenna diodes, macros 782,287 um2, core 3,492,339 um2), 0.1 point or 1,942 um2 over the 54% budget, and ``make layout-targets-d`` fails on it alone. Build 7 took 201 fewer hold buffers and still reached 54.1%, and its slack fell to +0.270 ns, so the margin stays at 40 ps. Build 8 leaves out the meters' extra stage (144 flops) and reaches 53.6%, but its route start falls to +0.058 ns. We keep build 6 and leave the overrun open. Against release 2.1 the cells grew by the new spare groups (2,027 um2), about 190 new flops of RTL 3.0, 752 more hold buffers and the repair at 6.734 ns.
+Build 6 reaches 54.1% in the layout check (cells 1,105,518 um2 with antenna diodes, macros 782,287 um2, core 3,492,339 um2), 0.1 point or 1,942 um2 over the 54% budget, and ``make layout-targets-d`` fails on it alone. Build 7 took 201 fewer hold buffers and still reached 54.1%, and its slack fell to +0.270 ns, so the margin stays at 40 ps. Build 8 leaves out the meters' extra stage (144 flops) and reaches 53.6%, but its route start falls to +0.058 ns. Build 9, after run 69, takes the extra hold margin into the SRAMs from 100 to 80 ps. The SRAMs' input nets carried 1,179 of build 6's hold buffers, and build 9 has 585 fewer hold buffers in all and reaches 53.9%, inside the budget, with +0.242 ns at the ECO's start, under the +0.32 ns asked of the trial route. It is the next layout to sign off. Release 3.0 stays build 6, whose overrun stands in ``signoff/pending``. Against release 2.1 the cells grew by the new spare groups (2,027 um2), about 190 new flops of RTL 3.0, 752 more hold buffers and the repair at 6.734 ns.
 
 Trial metal revision
 --------------------

@@ -733,5 +733,104 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 
      - 
      - :doc:`59_release_22`
+   * - 65
+     - trial routes of RTL 2.2 in stepping D's floorplan at 6.734 ns, paths by unit and kind
+     - route
+     - +0.01
+     - +0.377, +0.031 (flow)
+     - 0
+     - 
+     - 2, 3
+     - 0
+     - 
+     - :doc:`65_trial_route_d`
+   * - 66
+     - RTL changes for the trial's long paths, two rounds
+     - route
+     - +0.04
+     - +0.097 best (flow)
+     - 0
+     - 
+     - 14 to 16
+     - 0
+     - 
+     - :doc:`66_rtl_timing_d`
+   * - 67
+     - stepping D's builds from RTL 3.0; the route stage's repair to +0.3 ns
+     - sign-off parasitics (flow)
+     - +0.01 to +0.09
+     - +0.334 at the ECO's start (flow)
+     - 0
+     - not judged
+     - 3 to 13
+     - 0
+     - 1,105,518
+     - :doc:`67_builds_d`
+   * - 68
+     - ``make signoff-2.2`` from a fresh clone of 74e7ea9: SIGNOFF PASS ``anteater_c22``, DEF as run 60
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`69_release_30`
+   * - 69
+     - ``make signoff`` of release 3.0 from a fresh clone of 1a201d3: SIGNOFF PASS ``anteater_d`` at 6.734 ns, frozen 0 changes against 2.2
+     - sign-off
+     - 
+     - +0.404
+     - 0
+     - +0.076 at 60 ps
+     - 9
+     - 0
+     - 1,105,518
+     - :doc:`69_release_30`
+   * - 70
+     - ``signoff run --release`` on run 69's build: SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17
+     - sign-off
+     - 
+     - +0.404
+     - 0
+     - +0.076 at 60 ps
+     - 9
+     - 0
+     - 1,105,518
+     - :doc:`69_release_30`
+   * - 71
+     - the kit's extra DRC rules on run 69's GDS: 0 markers over 862 rules
+     - decks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`69_release_30`
+   * - 72
+     - trial metal revision to 0x464C_4401 on run 69's layout: one net routed, frozen 7 of 7
+     - route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`69_release_30`
+   * - 73
+     - ``.ci/run`` from a fresh clone of dbd3c76 with an empty HOME: ci, 17 passed, 0 failed, 1,089 s
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`69_release_30`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
