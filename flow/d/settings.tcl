@@ -31,6 +31,13 @@ set route_setup_limit 0.3
 # which grows by its rows.
 set corridor_spare_rows 4
 
+# TIMING REPAIR
+# Hold into the SRAMs is mended to 80 ps over the 60 ps uncertainty, not stepping C's
+# 100 ps. Their input nets carried 1,179 of the 2,622 hold buffers of release 3.0's
+# layout, which overran the 54% area budget by 0.1 point; with 80 ps the layout has
+# 585 fewer hold buffers and 53.9% (run 67, build 9).
+set sram_hold_margin 0.08
+
 # SPARE CELLS
 # Release 2.1's groups on clk_core, and groups of the same gate set on clk_fab by the
 # register block and on clk_fs at the pass-through stages. Groups and flops by unit.
