@@ -360,6 +360,7 @@ if {[info exists spare_stages]} {
 
   # CORRIDOR ENDS
   # The room left between each corridor blockage and the core's edge, by cell area.
+  # Filler cells take the empty sites of a finished layout and are not counted.
   set core [$block getCoreArea]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -373,7 +374,7 @@ if {[info exists spare_stages]} {
       set cell [$inst getBBox]
       set width [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
       set height [expr {min([$cell yMax], $high) - max([$cell yMin], $low)}]
-      if {$width <= 0 || $height <= 0 || [$inst isBlock]} continue
+      if {$width <= 0 || $height <= 0 || [$inst isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
       set area [expr {[microns $width] * [microns $height]}]
       set cells [expr {$cells + $area}]
       if {[string match *.spare_* [$inst getName]]} {
