@@ -13,16 +13,16 @@ We define utilization as standard-cell area plus macro area over core area, with
    core area = (cell area x growth + macro area) / 0.52
    width     = sqrt(core area x 1.3),  height = width / 1.3
 
-=======================  ===================  =====================================
-figure                   value                source
-=======================  ===================  =====================================
-macro area               782,287 um2          four 256x48, six 256x32, four 64x64
-synthesized cell area    784,285 um2          first synthesis at TILE_COLUMNS = 20
-growth                   1.32                 placement alone gave 1.25 to 1.26
-core                     2131.68 x 1640.52 um aspect 1.299
-die                      2147.04 x 1655.64 um 7.68 and 7.56 um margins
-utilization, placed      50.4%                cells 981,785 um2 after scan and repair
-=======================  ===================  =====================================
+=======================  ====================  =====================================
+figure                   value                 source
+=======================  ====================  =====================================
+macro area               782,287 um2           four 256x48, six 256x32, four 64x64
+synthesized cell area    784,285 um2           first synthesis at TILE_COLUMNS = 20
+growth                   1.32                  placement alone gave 1.25 to 1.26
+core                     2131.68 x 1640.52 um  aspect 1.299
+die                      2147.04 x 1655.64 um  7.68 and 7.56 um margins
+utilization, placed      50.4%                 cells 981,785 um2 after scan and repair
+=======================  ====================  =====================================
 
 The width must also hold the widest rows, S1 and S2: two 784.48 um memories, 20 um beside the corridor on each side, and the 150 um corridor give 1759 um, which the core exceeds. The figures above come from run 15 in runs/ (commit 434ae87). The final utilization is measured on the routed database, where the clock tree and hold buffers bring it toward 52%.
 
@@ -66,14 +66,14 @@ Inside the two stacks the corridor holds no cells, so it carries only the pass-t
 Pins
 ----
 
-=====================================================  =====  ==================================
-ports                                                  edge   where
-=====================================================  =====  ==================================
-``la_*``, ``dv_*``, ``clk_core``, ``rst_core_n``       west   within the central band
-``cv_*``, ``ahb_*``, ``irq``, scan and test, ``clk_fab``, ``rst_fab_n``  east   within the central band
-``fsi_*``, ``clk_fs``, ``rst_fs_n``                    south  at the corridor's foot
-``fso_*``                                              north  at the corridor's head
-=====================================================  =====  ==================================
+=========================================================================  =====  ==================================
+ports                                                                      edge   where
+=========================================================================  =====  ==================================
+``la_*``, ``dv_*``, ``clk_core``, ``rst_core_n``                           west   within the central band
+``cv_*``, ``ahb_*``, ``irq``, scan and test, ``clk_fab``, ``rst_fab_n``    east   within the central band
+``fsi_*``, ``clk_fs``, ``rst_fs_n``                                        south  at the corridor's foot
+``fso_*``                                                                  north  at the corridor's head
+=========================================================================  =====  ==================================
 
 Horizontal pins are on Metal3 and vertical ones on Metal2 and Metal4. Signals route on Metal2 to Metal5. Global routing keeps 40% of Metal2 and Metal3 and 15% of Metal4 and Metal5 in reserve, and up to 120 gcells may stay over that adjusted capacity before detailed routing, because the router has routed every such layout with no violation (runs/ records 16 and 17).
 
