@@ -331,6 +331,34 @@ At 140 MHz the same layout, timed with stepping C's functional constraints in th
 
 Release 3.0's folder is built by ``make handoff-d`` into ``build/anteater_d/handoff`` from make signoff's run. It adds ``grade_140`` with the 140 MHz constraints, timing views and reports, and carries the spare cell list, the patch and the metal revision script in ``eco/``.
 
+Release 3.1 (stepping D again)
+------------------------------
+
+Release 3.1 is stepping D laid out again from release 3.0's RTL and constraints, with 80 ps of extra hold margin into the SRAMs in place of 100, so that the layout fits the layout check's area budget (53.9% against release 3.0's 54.1%). Release 3.0 did not meet that target, and its layout is not to be taken. ``anteater_d`` gives SIGNOFF PASS on release 3.1 with every own check and ``--release`` passing. One item of the plan stays open, a global route without overflow before detailed routing (``signoff/pending``), so stepping D is not counted as signed off; detailed routing of release 3.1 ended with no violation and sign-off's DRC and LVS are clean.
+
+The chip keeps, from release 3.0 and release 2.2 alike, the die outline, core, pin shapes, places and order, the TopMetal1 grid and its feed points, the ID ``0x464C_4400``, the function and the constraints (``constraints/func_d.sdc`` and ``shift_d.sdc`` at 148.5 MHz, ``func_b.sdc`` and ``shift_b.sdc`` at 140 MHz). Sign-off's frozen check holds the pins, pin order, outline, TopMetal1 and TopVia1 against release 2.2's routed DEF with 0 changes. The chip must take again, against release 3.0:
+
+- the GDS and every base-layer mask, since cells moved and 585 hold buffers went;
+- the routed netlist, the abstract (its pins are unchanged, its antenna figures and obstructions are not) and the parasitics at every corner;
+- the timing views and reports at both grades;
+- the scan chains' order inside each chain (the chains' heads, ends and lengths are release 3.0's) and the test patterns;
+- DRC and LVS of the chip with the new GDS.
+
+==========================================  ==============================  ==============================
+figure, sign-off unless named               release 3.1 at 148.5 MHz,       release 3.0 at 148.5 MHz,
+                                            run 75                          run 69
+==========================================  ==============================  ==============================
+setup WNS, func, slow / typical / fast      +0.320 / +1.709 / +2.218 ns     +0.404 / +1.722 / +2.230 ns
+the same at 140 MHz, hand-off reports       +0.726 / +2.119 / +2.622 ns     +0.812 / +2.138 / +2.645 ns
+hold WNS at 60 ps, slow / typical / fast    +0.260 / +0.148 / +0.068 ns     +0.254 / +0.151 / +0.076 ns
+output ports, setup / hold WNS, slow        +1.335 / +0.448 ns              +1.375 / +0.431 ns
+worst transition, slow                      0.712 ns                        0.688 ns
+static IR drop, VDD / VSS                   0.119% / 0.198%                 0.118% / 0.196%
+power, workload run, typical                42.83 mW                        42.83 mW
+==========================================  ==============================  ==============================
+
+The worst hold at the block's edge is now an input of the pass-through (``fsi_data[74]``, +0.068 ns at the fast corner), and the chip's delay on that input must not fall below the constraints' minimum input delay. As in release 3.0, the 140 MHz timing views in ``grade_140`` equal the 148.5 MHz ones byte for byte at every corner. Release 3.1's folder is built by ``make handoff-d`` from run 75's sign-off; its manifest names commit 5f0c3ad, whose only changes against 0ca6152 are the emptied pending list and the spare check's room report, and the GDS and DEF that sign-off read (sha256 9080d00d... and 5e650bf0...).
+
 Hand-off folder
 ---------------
 

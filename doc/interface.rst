@@ -160,6 +160,7 @@ release  stepping    ID           fields
 2.1      C           0x464C_4101  reserved
 2.2      C           0x464C_4301  stepping C, metal revision 1
 3.0      D           0x464C_4400  stepping D, metal revision 0
+3.1      D           0x464C_4400  stepping D, metal revision 0
 =======  ==========  ===========  =========================
 
 Memory windows
@@ -259,3 +260,8 @@ Release 3.0
 -----------
 
 Release 3.0 (stepping D) keeps every port, register, field, reset value, latency and window of release 2.2, and its function. clk_core runs at 148.5 MHz, the 1080p60 pixel rate, and the same die also serves the 140 MHz grade. The port budgets keep their values in ns. The ID reads 0x464C_4400, stepping D at metal revision 0 (ID register above).
+
+Release 3.1
+-----------
+
+Release 3.1 is stepping D laid out again, with release 3.0's RTL, ports, registers, latencies, windows and clock grades. Its ID reads 0x464C_4400 as release 3.0's does, since both are stepping D at metal revision 0 and differ only in their layout.

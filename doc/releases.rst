@@ -1,12 +1,13 @@
 Releases
 ========
 
-Anteater-FLA has had eight releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, release 2.2 is release 2.1 changed in the metal layers alone, and release 3.0 is stepping D, new base layers in stepping C's outline at 148.5 MHz. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts. Release 3.0 gave SIGNOFF PASS, but one of its own targets, the layout check's utilization, is missed and stands in ``signoff/pending``, so stepping D is not signed off.
+Anteater-FLA has had nine releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, release 2.2 is release 2.1 changed in the metal layers alone, release 3.0 is stepping D, new base layers in stepping C's outline at 148.5 MHz, and release 3.1 is stepping D laid out again inside its area budget. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts. Release 3.0 gave SIGNOFF PASS, but one of its own targets, the layout check's utilization, was missed. Release 3.1 meets it and every other own check, but the plan's global route without overflow is not reached and stands in ``signoff/pending``, so stepping D is not signed off.
 
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
-3.0      1a201d3  stepping D at 148.5 MHz, RTL 3.0        ``anteater_d``                      65 to 73
+3.1      0ca6152  stepping D again, 53.9%, RTL 3.0        ``anteater_d``, not signed off      74 to 78
+3.0      1a201d3  stepping D at 148.5 MHz, RTL 3.0        ``anteater_d``, not signed off      65 to 73
 2.2      853adcb  metal change of 2.1, RTL 2.2            ``anteater_c22``                    57 to 64
 2.1      d8b5e94  stepping C with spare cells, RTL 2.0    ``anteater_c21``                    48 to 56
 2.0      988623a  stepping C, full flow from RTL 2.0      ``anteater_c``                      44 to 47
@@ -17,6 +18,29 @@ release  commit   layout                                  sign-off configuration
 =======  =======  ======================================  ==================================  ==========
 
 What each release changes for the chip is in the integration notes, under the release's name.
+
+Release 3.1
+-----------
+
+Release 3.1 is stepping D laid out again from release 3.0's sources. The one change is in ``flow/d/settings.tcl``: hold into the SRAMs is mended to 80 ps over the hold uncertainty, in place of 100 ps. The SRAMs' input nets had carried 1,179 of release 3.0's 2,622 hold buffers; release 3.1 has 2,037 in all, 527 of them there, and reads 53.9% in the layout check, inside its 52 plus or minus 2 points (Stepping D layout, Area). Its RTL, ID (``0x464C_4400``), constraints, outline, pins and grid are release 3.0's, so the chip keeps what it kept from release 2.2 and takes the layout again (integration notes, Release 3.1).
+
+A clean ``make signoff`` of commit 0ca6152 (run 75) built releases 2.1 and 2.2 with their routed DEFs, built stepping D, gave SIGNOFF PASS on ``anteater_d`` at 6.734 ns with its frozen check holding release 2.2's pins, pin order, outline and grid, and ran every own check, each of which passed while its failing case failed. ``--release`` on that build with the pending list empty passed (run 76), the kit's extra DRC rules found no marker in its GDS (run 77), and ``make signoff-2.2`` from a fresh clone rebuilt release 2.2's routed DEF byte for byte and signed it off again, with the mended transition check (run 78). Run 74 tried three more ways to reach a global route without overflow, and none did, so that item of the plan stands in ``signoff/pending`` and stepping D is not signed off.
+
+===  ===================================================  ==========================================================
+run  command                                              verdict
+===  ===================================================  ==========================================================
+74   global route trials on release 3.1's tree stage      1 to 23 gcells over; zero overflow not reached
+75   ``make signoff``, fresh clone of 0ca6152             SIGNOFF PASS ``anteater_d``, 30 passed; every own check
+76   ``signoff run --release`` on run 75's build          SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17
+77   ``make extra-drc-d`` on run 75's GDS                 0 markers over 862 rules
+78   ``make signoff-2.2``, fresh clone of 5f0c3ad         SIGNOFF PASS ``anteater_c22``, 30 passed, DEF as run 60
+===  ===================================================  ==========================================================
+
+Open items of release 3.1:
+
+- The route stage goes into detailed routing with up to 20 gcells one track into the router's reserve (10 in release 3.1) and none over its tracks, where the plan asked for none. The passage between the lower gain macros and the corner of the lower-west gain macro by the corridor are at capacity in the router's model of the kept floorplan (runs 65 and 74). Detailed routing ends with no violation.
+- The RTL changes alone reached +0.097 ns on the trial route, short of +0.32 ns, and the route stage's repair to +0.3 ns makes up the rest: release 3.1 starts its ECO at +0.242 ns on sign-off-like parasitics, under the +0.32 ns asked of the trial route, and signs off at +0.320 ns.
+- RTL 3.0 is not proved equal to RTL 2.2 (release 3.0's open items), scan patterns for the new netlist were not made, and the block has no metal fill. Release 2.2's other open items stand.
 
 Release 3.0
 -----------
@@ -42,12 +66,12 @@ run  command                                              verdict
 
 Open items of release 3.0:
 
-- The layout check reads 54.1% utilization, 0.1 point (1,942 um2) over its 54%, and ``make layout-targets-d`` fails on it (``signoff/pending``). The outline was not derived again, since a new one moves the pins that the chip has taken. A later build with 80 ps of extra hold margin into the SRAMs, in place of 100, reads 53.9% and passes sign-off's slack check, and has not been signed off (run 67, build 9).
+- The layout check reads 54.1% utilization, 0.1 point (1,942 um2) over its 54%, and ``make layout-targets-d`` fails on it, so release 3.0 is not signed off. The outline was not derived again, since a new one moves the pins that the chip has taken. Release 3.1 mends it with 80 ps of extra hold margin into the SRAMs in place of 100 (53.9%). Release 3.0 rebuilds from its own commit; the main line builds release 3.1.
 - The route stage goes into detailed routing with up to 20 gcells over by a track (9 in release 3.0), where the plan asked for none.
 - The RTL changes alone reached +0.097 ns on the trial route, short of +0.32 ns. Release 3.0 starts its ECO at +0.334 ns only with the route stage's repair to +0.3 ns.
 - RTL 3.0 is not proved equal to RTL 2.2: the first round's changes were checked for about four cycles, the meters' stage changes the cycles, and the interpolator's select flops had no formal check. The locked bench at 6.734 and 7.142 ns is the check of record.
 - The transition check's mend ran again on run 69's build, not in a new clean run. Stepping C's final stage, which stepping D also runs, prints its worst transition from the pin of least slack in the same way; it is a report line, and ``flow/c`` stays as releases 2.0 to 2.2 read it.
-- The spare check's room report gives the same 14,175 um2 of cells for the corridor's foot and head, which we did not trace.
+- The spare check's room report gave the same 14,175 um2 of cells for the corridor's foot and head, since it counted the filler cells; 1fa4be5 leaves them out (run 75's record).
 - Scan patterns for the new netlist were not made, and the block has no metal fill. Release 2.2's other open items stand.
 
 Release 2.2

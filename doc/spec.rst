@@ -604,7 +604,7 @@ The repair that meets it runs on the routed layout, extracted as sign-off extrac
 Stepping D
 ----------
 
-Stepping D (release 3.0) runs clk_core at 148.5 MHz in stepping C's die and keeps its outline, pins and grid (:doc:`stepping_d`). Inside the kept core (3,492,339 um2, macros 782,287 um2) the layout check's 54% leaves 1,103,576 um2 for cells, about 33,000 um2 above release 2.1's routed cells. That budget holds the spare groups on clk_fab and clk_fs (2,027 um2), the registers that RTL 3.0 adds and the repair at 6.734 ns.
+Stepping D (releases 3.0 and 3.1) runs clk_core at 148.5 MHz in stepping C's die and keeps its outline, pins and grid (:doc:`stepping_d`). Inside the kept core (3,492,339 um2, macros 782,287 um2) the layout check's 54% leaves 1,103,576 um2 for cells, about 33,000 um2 above release 2.1's routed cells. That budget holds the spare groups on clk_fab and clk_fs (2,027 um2), the registers that RTL 3.0 adds and the repair at 6.734 ns. Release 3.0's layout took 1,105,518 um2 (54.1%, over it). Release 3.1 lays the same RTL out with 80 ps of extra hold margin into the SRAMs in place of 100 and takes 1,100,058 um2 (53.9%, run 75).
 
 RTL 3.0 is RTL 2.2 with the ID of stepping D and five changes for the long paths of the trial routes at 6.734 ns (run 66). Three of them keep every cycle: the table access return's memory select comes from 22 flops decoded a cycle early, the register bridge gives the kind and bank of a table access from flops, and every memory bank takes its own copy of the initialization flag. The gain interpolator's word selects are decoded into flops with the last token stage. The luminance meters register the lane memories' read data before the linearization, so their results come one clk_core cycle later than in RTL 2.2. A look-ahead beat then reaches the tile history 15 cycles after its register, a record of a meter is last read 9 cycles after its tile completed, and the output meter writes its records 17 cycles after the delayed beat, inside the 32 cycles of the VBLANK_MIN table. AREA and VIOLATION are taken with 8 cycles to spare. No figure of the interface moves.
 

@@ -1,7 +1,7 @@
 Stepping D layout
 =================
 
-Stepping D is release 3.0, a new base-layer revision in stepping C's die. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.0.patch``, made in ``build/release_3.0`` by ``make release-30``.
+Stepping D is release 3.0 and, laid out again with less hold margin into the SRAMs, release 3.1: a new base-layer revision in stepping C's die. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.0.patch``, made in ``build/release_3.0`` by ``make release-30``.
 
 Flow
 ----
@@ -37,23 +37,23 @@ Area
 
 The layout check holds the utilization to 52% plus or minus 2 points, counted as the cells, antenna diodes and macros over the core (3,492,339 um2, of which the macros take 782,287 um2). At its 54% the core takes 1,103,576 um2 of cells, about 33,000 um2 more than release 2.1's routed cells. Stepping D spends that on the new spare groups (2,027 um2), the RTL's new registers (about 190 flops, run 66) and the repair at 6.734 ns.
 
-Release 3.0's build reached 54.1% (1,105,518 um2, run 67), 0.1 point and 1,942 um2 over the budget, and ``make layout-targets-d`` fails on it, so the item stands in ``signoff/pending``. A build without the meters' extra stage reached 53.6%, but its routed setup slack fell from +0.334 to +0.058 ns. A build with 80 ps of extra hold margin into the SRAMs, in place of 100, took 585 fewer hold buffers and reached 53.9%, with +0.320 ns of setup and +0.068 ns of hold in sign-off's slack check. It came after release 3.0's sign-off and is the next layout to sign off. The outline was not derived again.
+Release 3.0's build reached 54.1% (1,105,518 um2, run 67), 0.1 point and 1,942 um2 over the budget, and ``make layout-targets-d`` failed on it. A build without the meters' extra stage reached 53.6%, but its routed setup slack fell from +0.334 to +0.058 ns. The SRAMs' input nets carried 1,179 of release 3.0's 2,622 hold buffers, which repair mends to 100 ps over the hold uncertainty there, against 40 ps elsewhere. Release 3.1 mends them to 80 ps (``sram_hold_margin`` in ``flow/d/settings.tcl``): 585 fewer hold buffers, 1,100,058 um2 of cells and 53.9% (run 75), inside the budget, with the worst hold at sign-off +0.068 ns on an input of the pass-through, not at an SRAM. The outline was not derived again.
 
 Route
 -----
 
 Long nets lose 0.9 to 1.2 ns of setup between the tree's placement estimates and the route at 6.734 ns (runs 65 and 66). The route stage therefore repairs setup on the global route's parasitics whenever a path is under +0.3 ns, and to that margin, where stepping C repairs only below -0.10 ns. The repair resized 558 cells and added 0.1% of area in release 3.0's build.
 
-Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Detailed routing ended with no violation in every build.
+Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Detailed routing ended with no violation in every build.
 
 Metal revision
 --------------
 
 The ID's metal revision field comes from ``u_ahb_regs.u_metal_revision``, one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each bit, each bit's load on the tie that the revision names. Synthesis keeps both ties, the floorplan step sets them and their nets ``dont_touch`` against repair, and the spare step puts each tie-high beside its tie-low by the read multiplexer. ``make revision-ties-d`` reads the routed netlist and fails a copy with one tie missing.
 
-``make revision-d`` changes release 3.0's routed database to revision 1 (``0x464C_4401``) with ``flow/d/metal_revision.tcl``: bit 0's load moves from its tie-low to its tie-high, and release 2.2's route and check steps route that net alone. ``make netlist-changes-revision-d`` lists the pin changes against release 3.0's routed netlist and fails on anything but a load moved between ties, and ``make frozen-revision-d`` runs sign-off's frozen check on the base layers, clock tree, pins, outline and grid. The trial is a record, not a release.
+``make revision-d`` changes the current release's routed database to revision 1 (``0x464C_4401``) with ``flow/d/metal_revision.tcl``: bit 0's load moves from its tie-low to its tie-high, and release 2.2's route and check steps route that net alone. ``make netlist-changes-revision-d`` lists the pin changes against release 3.0's routed netlist and fails on anything but a load moved between ties, and ``make frozen-revision-d`` runs sign-off's frozen check on the base layers, clock tree, pins, outline and grid. The trial is a record, not a release.
 
 Checks
 ------
 
-``make own-checks-d`` runs every own check of release 3.0 with its failing case: the locked bench on RTL 3.0 in both simulators at 6.734 ns and once at 7.142 ns, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.0 and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.
+``make own-checks-d`` runs every own check of stepping D with its failing case: the locked bench on RTL 3.0 in both simulators at 6.734 ns and once at 7.142 ns, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.0 and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.

@@ -28,7 +28,7 @@ Build 6 is release 3.0's layout. The RTL changes alone left the route start at +
 Area
 ----
 
-Build 6 reaches 54.1% in the layout check (cells 1,105,518 um2 with antenna diodes, macros 782,287 um2, core 3,492,339 um2), 0.1 point or 1,942 um2 over the 54% budget, and ``make layout-targets-d`` fails on it alone. Build 7 took 201 fewer hold buffers and still reached 54.1%, and its slack fell to +0.270 ns, so the margin stays at 40 ps. Build 8 leaves out the meters' extra stage (144 flops) and reaches 53.6%, but its route start falls to +0.058 ns. Build 9, after run 69, takes the extra hold margin into the SRAMs from 100 to 80 ps. The SRAMs' input nets carried 1,179 of build 6's hold buffers, and build 9 has 585 fewer hold buffers in all and reaches 53.9%, inside the budget, with +0.242 ns at the ECO's start, under the +0.32 ns asked of the trial route. It is the next layout to sign off. Release 3.0 stays build 6, whose overrun stands in ``signoff/pending``. Against release 2.1 the cells grew by the new spare groups (2,027 um2), about 190 new flops of RTL 3.0, 752 more hold buffers and the repair at 6.734 ns.
+Build 6 reaches 54.1% in the layout check (cells 1,105,518 um2 with antenna diodes, macros 782,287 um2, core 3,492,339 um2), 0.1 point or 1,942 um2 over the 54% budget, and ``make layout-targets-d`` fails on it alone. Build 7 took 201 fewer hold buffers and still reached 54.1%, and its slack fell to +0.270 ns, so the margin stays at 40 ps. Build 8 leaves out the meters' extra stage (144 flops) and reaches 53.6%, but its route start falls to +0.058 ns. Build 9, after run 69, takes the extra hold margin into the SRAMs from 100 to 80 ps. The SRAMs' input nets carried 1,179 of build 6's hold buffers, and build 9 has 585 fewer hold buffers in all and reaches 53.9%, inside the budget, with +0.242 ns at the ECO's start, under the +0.32 ns asked of the trial route. It is release 3.1's layout: run 75 built it again from a fresh clone of 0ca6152 with the same figures (overflow 10, ECO start +0.242 ns, 2,037 hold buffers, 53.9%). Release 3.0 stays build 6. Against release 2.1 the cells grew by the new spare groups (2,027 um2), about 190 new flops of RTL 3.0, 752 more hold buffers and the repair at 6.734 ns.
 
 Trial metal revision
 --------------------

@@ -832,5 +832,60 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 
      - 
      - :doc:`69_release_30`
+   * - 74
+     - global route trials on release 3.1's tree stage: density caps at the gain macro's corner, routability target, Metal2 and Metal4 reserves, router rounds
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 1 to 23
+     - not run
+     - 
+     - :doc:`74_route_trials_d`
+   * - 75
+     - ``make signoff`` of release 3.1 from a fresh clone of 0ca6152: 80 ps of extra hold margin into the SRAMs; SIGNOFF PASS ``anteater_d``, every own check
+     - sign-off
+     - 
+     - +0.320
+     - 0
+     - +0.068 at 60 ps
+     - 10
+     - 0
+     - 1,100,058
+     - :doc:`75_release_31`
+   * - 76
+     - ``signoff run --release`` on run 75's build with the pending list empty: SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17
+     - sign-off
+     - 
+     - +0.320
+     - 0
+     - +0.068 at 60 ps
+     - 10
+     - 0
+     - 1,100,058
+     - :doc:`75_release_31`
+   * - 77
+     - the kit's extra DRC rules on run 75's GDS: 0 markers over 862 rules
+     - sign-off DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`75_release_31`
+   * - 78
+     - ``make signoff-2.2`` from a fresh clone of 5f0c3ad: SIGNOFF PASS ``anteater_c22``, DEF as run 60
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`75_release_31`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
