@@ -341,7 +341,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - CI ran past its 20-minute aim, with the function checks on three source sets.
      - minor
      - CI runs the function checks on the main line and release 3.0 only, and stepping D's flow through placement. Older releases' copies keep their own targets (``function-a13``, ``function-c22``, ``xreset-22``).
-     - ``make ci``, run 73
+     - ``make ci``, runs 73 and 79
    * - Q2
      - The register unit bench left ``scan_en`` open and ran in Verilator alone.
      - minor

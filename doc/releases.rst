@@ -6,7 +6,7 @@ Anteater-FLA has had nine releases. Releases 1.0 to 1.3 share release 1.0's layo
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
-3.1      0ca6152  stepping D again, 53.9%, RTL 3.0        ``anteater_d``, not signed off      74 to 78
+3.1      0ca6152  stepping D again, 53.9%, RTL 3.0        ``anteater_d``, not signed off      74 to 79
 3.0      1a201d3  stepping D at 148.5 MHz, RTL 3.0        ``anteater_d``, not signed off      65 to 73
 2.2      853adcb  metal change of 2.1, RTL 2.2            ``anteater_c22``                    57 to 64
 2.1      d8b5e94  stepping C with spare cells, RTL 2.0    ``anteater_c21``                    48 to 56
@@ -34,6 +34,7 @@ run  command                                              verdict
 76   ``signoff run --release`` on run 75's build          SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17
 77   ``make extra-drc-d`` on run 75's GDS                 0 markers over 862 rules
 78   ``make signoff-2.2``, fresh clone of 5f0c3ad         SIGNOFF PASS ``anteater_c22``, 30 passed, DEF as run 60
+79   ``.ci/run``, fresh clone of c38a1cb, empty HOME      ci: 17 passed, 0 failed, 1,087 s
 ===  ===================================================  ==========================================================
 
 Open items of release 3.1:

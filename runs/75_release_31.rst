@@ -1,7 +1,7 @@
-Runs 75 to 78: release 3.1
+Runs 75 to 79: release 3.1
 ==========================
 
-Release 3.1 is stepping D laid out again from release 3.0's sources with 80 ps of extra hold margin into the SRAMs in place of 100 (commit 0ca6152, run 67's build 9). Release 3.0's layout had overrun the layout check's 54% by 0.1 point. These runs built release 3.1 from clean checkouts and signed it off, ran the kit's extra DRC rules on its GDS and built release 2.2 again. Every clean run had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=4 SIGNOFF_THREADS=8``.
+Release 3.1 is stepping D laid out again from release 3.0's sources with 80 ps of extra hold margin into the SRAMs in place of 100 (commit 0ca6152, run 67's build 9). Release 3.0's layout had overrun the layout check's 54% by 0.1 point. These runs built release 3.1 from clean checkouts and signed it off, ran the kit's extra DRC rules on its GDS, built release 2.2 again and ran CI on the records' commit. Every clean run had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=4 SIGNOFF_THREADS=8``.
 
 Verdicts
 --------
@@ -23,6 +23,7 @@ run  command                                                     result
                                                                  as runs 51 and 60; every own check passed and each
                                                                  failing case failed, the mended transition check
                                                                  included (0.719 ns); 4,398 s beside run 77
+79   ``.ci/run``, fresh clone of c38a1cb, empty HOME             ci: 17 passed, 0 failed, 1,087 s, alone on the machine
 ===  ==========================================================  ===========================================================
 
 Run 76 ran in run 75's checkout after it had been brought forward to 5f0c3ad, whose only changes are the emptied pending list and the spare check's room report; run 75's build was not touched.

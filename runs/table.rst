@@ -887,5 +887,16 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 1,070,100
      - :doc:`75_release_31`
+   * - 79
+     - ``.ci/run`` from a fresh clone of c38a1cb with an empty HOME: ci, 17 passed, 0 failed, 1,087 s
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`75_release_31`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
