@@ -341,7 +341,7 @@ The chip keeps, from release 3.0 and release 2.2 alike, the die outline, core, p
 - the GDS and every base-layer mask, since cells moved and 585 hold buffers went;
 - the routed netlist, the abstract (its pins are unchanged, its antenna figures and obstructions are not) and the parasitics at every corner;
 - the timing views and reports at both grades;
-- the scan chains' order inside each chain (the chains' heads, ends and lengths are release 3.0's) and the test patterns;
+- the scan chains and the test patterns: the chains' heads, ends and lengths are release 3.0's, but their order differs in a few places (8,636 of release 3.0's 8,693 direct links from one scan flop to the next are kept);
 - DRC and LVS of the chip with the new GDS.
 
 ==========================================  ==============================  ==============================
