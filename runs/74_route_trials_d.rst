@@ -34,7 +34,7 @@ placed again, routability target 0.9 of capacity     21               19        
 both of the last two                                 10               13               1
 ===================================================  ===============  ===============  ============
 
-The router stops after 26 rounds whatever limit it is given, because every gcell over its adjusted capacity still has free tracks. A smaller reserve on Metal2 lets it pack more routes into the same places, so the count falls but the same passage stays over: with Metal2 at 0.25 one gcell of the passage is 18 routes on 17 tracks. A density cap where the corner is crowded moves the overflow up or beside the cap, and every new placement moves the lane mouth's and the history corner's gcells as run 65 found. Caps and targets that spread the corner's cells more widely also left gcells over their real tracks, which the route stage refuses.
+The router stops after 26 rounds whatever limit it is given, and its last message says that every gcell over its adjusted capacity still has free tracks, which we take to be why it stops. A smaller reserve on Metal2 lets it pack more routes into the same places, so the count falls but the same passage stays over: with Metal2 at 0.25 one gcell of the passage is 18 routes on 17 tracks. A density cap where the corner is crowded moves the overflow up or beside the cap, and every new placement moves the lane mouth's and the history corner's gcells as run 65 found. Caps and targets that spread the corner's cells more widely also left gcells over their real tracks, which the route stage refuses.
 
 Outcome
 -------
