@@ -58,16 +58,7 @@ Power
 - The chip must run TopMetal2 straps of each net across the block at a pitch of 150 um or less, with vias down to every TopMetal1 strap of the same net that they cross. Those crossings are the block's feed points.
 - The block's static drop and the chip's drop down to the feed points add up, and together they must stay within 3% of the supply at the workload's activity.
 
-The block's drop was measured by the sign-off IR check (``signoff run --only ir``) with the feed points of the 150 um pitch as its sources, 308 for VDD and 309 for VSS. The rest of the 3% is the chip's share:
-
-===========  ==========  ==========  =====================  =====================
-stepping     VDD, block  VSS, block  VDD, left to the chip  VSS, left to the chip
-===========  ==========  ==========  =====================  =====================
-A (run 23)   0.088%      0.111%      2.912%                 2.889%
-B (run 23)   0.095%      0.111%      2.905%                 2.889%
-===========  ==========  ==========  =====================  =====================
-
-Run 23 is the first full sign-off run with these sources. Runs 18 and 19 measured 0.095% and 0.113% (A) and 0.093% and 0.113% (B) with ``--only ir``.
+The block's drop is measured by the sign-off IR check (``signoff run --only ir``) with the feed points of the 150 um pitch as its sources, and the rest of the 3% is the chip's share. Release 3.1's block drop is 0.119% on VDD and 0.198% on VSS (run 75), on the grid of 308 VDD and 281 VSS feed points that releases 2.0 to 3.1 keep, so the chip's share is at most 2.881% on VDD and 2.802% on VSS.
 
 Metal fill and density
 ----------------------
@@ -191,8 +182,8 @@ Software
 
 IRQ_STATUS[1] (late sweep) is set with the configuration copy that brings a changed late count. From release 1.3 EVENTS[15:8] counts every delayed frame that was not corrected with its own look-ahead frame's sweep, one per frame. A late sweep now and then follows a blanking shorter than VBLANK_MIN, or a frame in which ENABLE changed, and needs no action. A frame that the frame store drops is not counted, and one that it repeats in place of the next is corrected with the next frame's gains and not counted, since the block cannot see either. A frame store whose delay grows by a frame makes every later frame count until the streams realign. When EVENTS[15:8] grows by one on every frame, the source is shorter than ACTIVE_HEIGHT (on one stream or both), or the frame store does not return every frame one frame later:
 
-- Measure the source's height (the frame store or the video receiver knows it) and write it into ACTIVE, with TILE if the tile grid must change. The copy takes effect at the second look-ahead frame after the write.
-- Clear IRQ_STATUS[1] and read EVENTS again after two frames. If the count still grows, the frame store is at fault, and the correction should be turned off (ENABLE cleared) until it is fixed, since the gains then stay those of the last sweep before the fault.
+- Measure the source's height (the frame store or the video receiver knows it) and write it into ACTIVE, with TILE if the tile grid must change. The copy takes effect at the second look-ahead frame after the write, and pairing returns there, or at the third when only the delayed stream is short and its SOFs come before the look-ahead SOFs.
+- Clear IRQ_STATUS[1] and read EVENTS again after two frames, or three in that case. If the count still grows, the frame store is at fault, and the correction should be turned off (ENABLE cleared) until it is fixed, since the gains then stay those of the last sweep before the fault.
 
 During a short-source episode the block attenuates with the gains that it held when the source fell short, and measures no new flash, so the correction is stale until ACTIVE is right.
 
@@ -201,7 +192,7 @@ Release 2.0 (stepping C)
 
 Release 2.0 is a new full-mask revision, laid out by the full flow from RTL with clock gates on most register banks (:doc:`spec`, Clock gating). Its function, ports, registers, latency and blanking rule are release 1.3's, and software needs no change. The one change that a port shows is ``cv_tdata`` while ``cv_tvalid`` is low, which now holds the last corrected beat (:doc:`interface`, Video ports). One layout meets stepping B's constraints (60 ps of hold uncertainty at every corner, 0.9 ns of transition), so the same block serves the base grade and the long-life grade, and the chip needs no second floorplan.
 
-The outline is new, and smaller: the die is 2144.16 x 1655.64 um (3,549,957 um2) against 2152.32 x 1659.42 um. The macro rows, the corridor, and the edge, layer and order of every signal pin are stepping A's. West and east pins keep their place in the band between the macro stacks as a share of its length, and south and north pins keep their offset in the corridor, whose west edge lies 3.84 um further west. The exact pin places are in the hand-off's abstract and DEF, and ``flow/c/pin_order.txt`` lists the order. The supply straps follow the new outline, so the feed points are new too: 308 for VDD and 281 for VSS at the 150 um pitch (``signoff/anteater_c_feed.toml``), with a drop of 0.094% and 0.131%, which leaves 2.906% and 2.869% to the chip.
+The outline is new, and smaller: the die is 2144.16 x 1655.64 um (3,549,957 um2) against 2152.32 x 1659.42 um. The macro rows, the corridor, and the edge, layer and order of every signal pin are stepping A's. West and east pins keep their place in the band between the macro stacks as a share of its length, and south and north pins keep their offset in the corridor, whose west edge lies 3.84 um further west. The exact pin places are in the hand-off's abstract and DEF, and ``flow/c/pin_order.txt`` lists the order. The supply straps follow the new outline, so the feed points are new too: 308 for VDD and 281 for VSS at the 150 um pitch (``signoff/anteater_c_feed.toml``), with a block drop of 0.094% and 0.131% in release 2.0 (Power above gives the current release's).
 
 The scan chains are stitched anew, ten chains over 9,892 flops (1,088 to 1,094 flops on clk_core, 867 on clk_fab and 290 on clk_fs), so the chip's test patterns for the block must be made again from the hand-off's chain list. Every clock gate takes ``scan_en`` on its test enable and is open in shift. In capture the gates follow their enables, which the pattern generator must model from the netlist.
 

@@ -77,8 +77,8 @@ In a cycle with ``cv_tvalid`` low the other ``cv_*`` outputs carry no beat, and 
 output                      release 1.3                                         release 2.0
 ==========================  ==================================================  ==================================================
 ``cv_tdata``                the word on ``dv_tdata`` six edges earlier,         the corrected data of the last delayed beat,
-                            accepted or not, through the limiter at unity       until the next one; after a core reset the last
-                            gain: clamped to the legal range, or unchanged      beat from before it, and from power-up to the
+                            accepted or not, through the limiter at unity       until the next one; any value from a core reset
+                            gain: clamped to the legal range, or unchanged      to the next beat, and from power-up to the
                             where ``dv_tuser[1]`` was high                      first beat the flops' power-up state
 ``cv_tuser``, ``cv_tlast``  ``dv_tuser`` and ``dv_tlast`` six edges earlier,    the same as release 1.3
                             accepted or not, also during a core reset and the
@@ -95,7 +95,7 @@ Pass-through
 AHB-Lite slave
 --------------
 
-The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). Only 32-bit aligned transfers are supported. A transfer with ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an address that the map does not name ends with a two-cycle ERROR response and has no effect. Register reads, and writes to registers without a range, complete with no wait state. A write to ACTIVE, TILE, STEP, WINDOW or ATTEN takes one wait state, in which the value is checked. A read of an unused bit returns 0.
+The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). Only 32-bit aligned transfers are supported. A transfer with ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an address that the map does not name, and a write to a read-only register, end with a two-cycle ERROR response and have no effect. Register reads, and writes to registers without a range, complete with no wait state. A write to ACTIVE, TILE, STEP, WINDOW or ATTEN takes one wait state, in which the value is checked. A read of an unused bit returns 0.
 
 During ``rst_fab_n`` the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and registers no address phase, so no transfer has an effect. The reset ends two clk_fab cycles after ``rst_fab_n`` rises, when the reset synchronizer releases it, and the first transfer may have its address phase in the next cycle. The master must not address the block before then.
 
@@ -119,18 +119,18 @@ offset   name         type  reset        fields
 0x02C    GRID         RO    derived      [4:0] COLS_USED, [12:8] ROWS_USED, [23:16] LAST_WIDTH, [31:24] LAST_HEIGHT
 0x030    RECIP        RO    derived      [12:0] RECIP_WIDTH, [30:16] RECIP_HEIGHT
 0x034    NORM0..3     RO    derived      0x034, 0x038, 0x03C, 0x040: [16:0] RECIP, [27:24] SHIFT of class 0 to 3
-0x044    STATUS       RO    0x0000_0000  [0] READY, [1] BYPASS, [2] DERIVING, [3] VIOLATION, [15:8] FRAME
+0x044    STATUS       RO    0x0000_0000  [0] READY, [1] BYPASS, [2] DERIVING, [3] VIOLATION, [15:8] FRAME, the frame stamp F when the copy is taken (:doc:`spec`, Tile history)
 0x048    FLASH_AREA   RO    0x0000_0000  [21:0] AREA of the last enabled look-ahead frame
-0x04C    EVENTS       RO    0x0000_0000  [7:0] violation frames, [15:8] late sweeps (counts, wrapping)
+0x04C    EVENTS       RO    0x0000_0000  [7:0] enabled look-ahead frames whose sweep starts with VIOLATION set, [15:8] late sweeps (counts, wrapping)
 0x050    IRQ_STATUS   W1C   0x0000_0000  [0] violation, [1] late sweep
 0x054    IRQ_ENABLE   RW    0x0000_0000  [0] violation, [1] late sweep
 =======  ===========  ====  ===========  =======================================================
 
-A write of a value outside a field's range ends with ERROR and leaves the register unchanged. Bits outside the fields are ignored on writes. A write to a read-only register completes with OKAY and has no effect. ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. The reset values are those of a 1920 x 1080 raster with tiles 64 lines high and just wide enough for the built columns to cover the line (96 pixels at ``TILE_COLUMNS`` = 20, 64 at 30), a 60-frame window, three flashes (six transitions), a quarter of the picture, and thresholds for a table whose full scale 65535 stands for 200 cd/m2 (20 cd/m2 step, 160 cd/m2 dark level).
+A write of a value outside a field's range ends with ERROR and leaves the register unchanged. Bits outside the fields are ignored on writes. A write to a read-only register (ID, GRID, RECIP, NORM0 to NORM3, STATUS, FLASH_AREA, EVENTS) ends with the two-cycle ERROR response, with no wait state before it, and leaves the register unchanged, as a write to a read-only window does. ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. The reset values are those of a 1920 x 1080 raster with tiles 64 lines high and just wide enough for the built columns to cover the line (96 pixels at ``TILE_COLUMNS`` = 20, 64 at 30), a 60-frame window, three flashes (six transitions), a quarter of the picture, and thresholds for a table whose full scale 65535 stands for 200 cd/m2 (20 cd/m2 step, 160 cd/m2 dark level).
 
 The derived registers (GRID, RECIP, NORM0 to NORM3, defined in :doc:`spec`, Tiles) are recomputed after every write of ACTIVE or TILE and after ``rst_fab_n``. DERIVING is high for at most 200 clk_fab cycles meanwhile, and no configuration copy is given to the core until it clears.
 
-STATUS.READY is high while the core is out of reset and its initialization pass is over. STATUS.BYPASS is the core's bypass state (:doc:`spec`, Initialization and bypass). READY and BYPASS reach clk_fab through two-flop synchronizers. VIOLATION, FRAME, FLASH_AREA and EVENTS arrive with each configuration copy. When a copy brings a changed violation count, IRQ_STATUS[0] is set, and a changed late-sweep count sets IRQ_STATUS[1].
+STATUS.READY is high while the core is out of reset and its initialization pass is over. STATUS.BYPASS is the core's bypass state (:doc:`spec`, Initialization and bypass). READY and BYPASS reach clk_fab through two-flop synchronizers. VIOLATION, FRAME, FLASH_AREA and EVENTS arrive with each configuration copy. When a copy brings a violation count that differs from EVENTS[7:0], IRQ_STATUS[0] is set, and a late-sweep count that differs from EVENTS[15:8] sets IRQ_STATUS[1], so the first copy after ``rst_fab_n`` or ``rst_core_n`` sets the bit of every count that is not then equal.
 
 ID register
 ~~~~~~~~~~~
@@ -175,7 +175,7 @@ address                         type  content
 0x5000 + 0x400 b + 4 a          RO    ``u_gain_ram[b]`` (b = 0 to 3) word a
 ==============================  ====  ====================================================
 
-A window access is accepted only when CTRL.ENABLE is 0, STATUS.READY and STATUS.BYPASS are 1, and the last configuration copy given to the core had ENABLE clear. Any other window access ends with ERROR and has no effect, and so does a write to a read-only window. An accepted access holds ``ahb_hreadyout`` low for at most 16 clk_fab cycles with clk_core at 140 or 148.5 MHz (:doc:`spec`, Clock grades). A table write writes one half of the entry through the bit mask.
+A window access is accepted only when CTRL.ENABLE is 0, STATUS.READY and STATUS.BYPASS are 1, and the last configuration copy given to the core had ENABLE clear. That ENABLE is kept through ``rst_fab_n`` and is unknown from power-up to the first copy, so a window access before the first copy after either may end with ERROR. Any other window access ends with ERROR and has no effect, and so does a write to a read-only window. An accepted access holds ``ahb_hreadyout`` low for at most 16 clk_fab cycles with clk_core at 140 or 148.5 MHz (:doc:`spec`, Clock grades). A table write writes one half of the entry through the bit mask.
 
 Where requests meet
 -------------------
@@ -195,7 +195,7 @@ two look-ahead frames end before a sweep can start          the older pending sw
 delayed SOF before the token of its frame                   previous half and configuration reused, late-sweep count + 1
 delayed SOF before its look-ahead frame closes              counted + 1 at that close, unless the frame is disabled and the delayed frame passes at unity
 look-ahead frame closes early, ENABLE set                   its sweep never runs, and its delayed frame reuses the previous half and counts + 1
-source shorter than ACTIVE_HEIGHT on one or both streams    late-sweep count + 1 for every delayed frame that is not corrected with its own frame's sweep; pairing returns two frames after ACTIVE is written
+source shorter than ACTIVE_HEIGHT on one or both streams    late-sweep count + 1 for every delayed frame that is not corrected with its own frame's sweep; pairing returns two frames after ACTIVE is written, three when only the delayed stream is short and its SOFs come before the look-ahead SOFs
 a delayed frame dropped by the frame store                  not counted; the next delayed frame takes the newest token and pairs with its frame
 a delayed frame repeated in place of the next one           paired with the next look-ahead frame and corrected with its gains, not counted
 look-ahead SOF before the counted end                       the open frame closes, the new one opens, a copy is requested

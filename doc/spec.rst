@@ -1,7 +1,7 @@
 Anteater-FLA specification
 ==========================
 
-Anteater-FLA enforces the ITU-R BT.1702 flash rule on one HD channel of 10-bit 4:2:2 video. It measures a look-ahead copy of every frame, decides per tile how far each flashing tile must be attenuated, and applies those gains when the external frame store returns the same frame one frame later. The block is one flat level, ``anteater``, in IHP SG13G2. It runs at 140 MHz, or at 148.5 MHz from release 3.0 (Clock grades), and carries two pixels per clock without stall.
+Anteater-FLA enforces the ITU-R BT.1702 flash rule on one HD channel of 10-bit 4:2:2 video. Only luminance transitions are counted: BT.1702's transitions to or from a saturated red are not detected. It measures a look-ahead copy of every frame, decides per tile how far each flashing tile must be attenuated, and applies those gains when the external frame store returns the same frame one frame later. The block is one flat level, ``anteater``, in IHP SG13G2. It runs at 140 MHz, or at 148.5 MHz from release 3.0 (Clock grades), and carries two pixels per clock without stall.
 
 The ports and registers, and the outcome wherever requests meet, are in :doc:`interface`. The floorplan is in :doc:`floorplan`. This document gives the function, the arithmetic, the pipelines and the derived sizes.
 
@@ -49,7 +49,7 @@ AW and AH are the active width and height. A tile is used when c < COLS_USED and
 Luminance meter
 ---------------
 
-The meter (``lum_meter``) is used twice: ``u_meter_in`` on the look-ahead stream and ``u_meter_out`` on the corrected stream. Each lane linearizes its Y sample through a 64-entry table in its own SRAM. Entry s holds BASE in bits 15:0 and SLOPE in bits 27:16. Bits 63:28 are stored but not used.
+The meter (``lum_meter``) is used twice: ``u_meter_in`` on the look-ahead stream and ``u_meter_out`` on the corrected stream. Each lane linearizes its Y sample through a 64-entry table in its own SRAM. Lane 0 linearizes Y0 and lane 1 Y1. Entry s holds BASE in bits 15:0 and SLOPE in bits 27:16. Bits 63:28 are stored but not used.
 
 .. code-block:: text
 
@@ -104,7 +104,7 @@ Gain controller
 
 Each look-ahead frame ends with a sweep (``gain_ctrl``) that computes its tile gains. Gains are 16-bit with unity at 32768 (0x8000) and never above it. Each gain word holds two gains, half 0 in bits 15:0 and half 1 in bits 31:16, and a sweep writes one half with the bit mask while the delayed stream reads the other. Tile (c, r) lies in ``u_gain_ram[2 (r mod 2) + (c mod 2)]`` at address (r div 2) x ceil(TILE_COLUMNS / 2) + c div 2, so the four corners of any interpolation cell are in four different banks. The output record of the tile is in ``u_orec_ram[c mod 2]`` at the history address, with the re-measured mean MO in bits 15:0 and the loop integrator I, signed, in bits 31:16.
 
-The sweep writes half H, the half not named by the newest published token. For every used tile, in raster order, with G_prev the gain of half not H:
+The sweep writes half H, the half not named by the newest published token (half 1 for the first sweep after a core reset). For every used tile, in raster order, with G_prev the gain of half not H:
 
 .. code-block:: text
 
@@ -120,11 +120,11 @@ The sweep writes half H, the half not named by the newest published token. For e
    G                = GT                                       if GT <= G_prev
                       G_prev + ((GT - G_prev + 2^S - 1) >> S)  otherwise, S = GAIN_SHIFT
 
-A drop in gain is taken at once, because the flash is in the frame being corrected, and the return to unity is recursive so that the correction itself does not flicker. The rounding up makes the gain reach unity. ``trim`` is true when a corrected enabled frame has ended since the previous sweep started, so MO is the re-measured output of the frame that last used G_prev. The integrator deepens the attenuation while the corrected tile still exceeds OUT_CEILING and relaxes it otherwise.
+A drop in gain is taken at once, because the flash is in the frame being corrected, and the return to unity is recursive so that the correction itself does not flicker. The rounding up makes the gain reach unity. ``trim`` is true when a corrected enabled frame has closed on the corrected stream (its counted end or an early close) since the previous sweep started, so MO is the re-measured output of the frame that last used G_prev. The integrator deepens the attenuation while the corrected tile still exceeds OUT_CEILING and relaxes it otherwise.
 
 The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory, so it waits neither for the delayed stream nor for the look-ahead stream: it runs as soon as no other sweep runs, and publishes a token with the enable bit clear and the half unchanged.
 
-The sweep reads word A, the output record and the gain word of a tile in one cycle and writes two of them later, so it issues a tile at most every second cycle. The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per used tile plus 64, so 2,104 cycles for 510 tiles.
+The sweep reads word A, the output record and the gain word of a tile in one cycle and writes two of them later. Reads of one column parity share cycles with writes of the other, so it issues up to one tile a cycle, and a full grid's token is visible about 1.75 cycles a tile after the close (627 cycles at 340 tiles, 921 at 510). The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per used tile plus 64, so 2,104 cycles for 510 tiles.
 
 Frame pairing
 -------------
@@ -152,7 +152,7 @@ A look-ahead frame is fresh when its active size, tile size or enable bit differ
 A delayed frame runs beside the pending sweep when either:
 
 - its SOF came after the pending frame's close, and when the SOF was taken no look-ahead frame was open or the open one had taken only its SOF beat, or
-- it has taken as many lines as the pending frame's ACTIVE_HEIGHT (from release 1.2), at a beat when no look-ahead frame is open.
+- it has taken as many lines as the pending frame's ACTIVE_HEIGHT and is still open (from release 1.2), at a beat when no look-ahead frame is open.
 
 Where a look-ahead beat and a delayed beat are taken in the same cycle, these rules take the look-ahead beat first. A delayed SOF on the beat of a counted end therefore comes after that close, and a delayed SOF on the beat of an early close comes after the close but finds a frame that closed early.
 
@@ -163,12 +163,12 @@ A delayed SOF takes the newest token if it has not been taken before and was pub
 Late sweeps
 ~~~~~~~~~~~
 
-Delayed frame k pairs with look-ahead frame k, since the frame store returns every frame once and in order. The controller counts both streams, and each delayed SOF pairs with the oldest look-ahead frame that has opened since the core reset and is not yet paired. Each token carries the stamp of its look-ahead frame (3 bits).
+Delayed frame k pairs with look-ahead frame k, since the frame store returns every frame once and in order. The controller counts both streams, and each delayed SOF pairs with the oldest look-ahead frame that has opened since the core reset and is not yet paired. Each token carries the stamp of its look-ahead frame (3 bits). Stamps are compared modulo 8, so a token still untaken when its frame is eight or more look-ahead frames behind is taken for the token of the waiting frame whose stamp it matches: that frame pairs and counts nothing, and older waiting frames are dropped uncounted (frame 5's token taken after eight to ten early-closed frames with no delayed frame, for example).
 
 The late sweep of a delayed frame is decided once, at the later of two events, its delayed SOF and its look-ahead frame's close. It counts one when the delayed frame is not corrected with its look-ahead frame's sweep:
 
 - for an enabled look-ahead frame, when the delayed SOF did not take that frame's token,
-- for a disabled look-ahead frame, when the delayed frame does not pass at unity.
+- for a disabled look-ahead frame, when the delayed frame does not pass at unity (its configuration has ENABLE clear).
 
 The cause does not matter. It may be a token not yet published because the sweep is pending or still running, a look-ahead frame that closed early and so is never swept, a delayed stream that falls short, an older token that was never taken, or a change of ENABLE. A delayed frame that opens before its look-ahead frame closes cannot take that frame's token, so it counts at that close unless the frame is disabled and the delayed frame passes at unity. Since the later event decides, at most one frame is decided in a cycle, and EVENTS[15:8] grows by one at a time and wraps from 0xFF to 0x00. IRQ_STATUS[1] is set by the first configuration copy that brings a changed count. The copy after an early close carries the status of 24 cycles after the close, so a count decided in those cycles arrives with it.
 
@@ -193,7 +193,7 @@ A source whose frames have fewer lines than ACTIVE_HEIGHT is a configuration err
 - No enabled frame that closes early is swept. Every delayed frame of the episode reuses the half and configuration of the delayed frame before it, so the whole episode carries the gains of the last sweep before it, at every offset between the two SOFs.
 - Every delayed frame of an enabled early-closed frame counts one late sweep (Late sweeps), so EVENTS counts one per frame from the first short frame and IRQ_STATUS[1] is set with the next copy. The copy after an early close runs when the closed frame's area has been taken, so the status reaches the registers once per frame. From release 1.3 the count is decided at the later of the delayed SOF and the close, at every phase.
 - Since no sweep runs for a frame that closed early, no sweep reads the history or output records of the tile rows that the short frames never complete. Those rows keep their gains and integrators. Every sweep is of a frame that reached its counted end and so completed every used row.
-- When software writes the source's height into ACTIVE, the copy after the next early close applies at the following look-ahead SOF. That frame M reaches its counted end. The delayed frame in progress still carries the old height, and once it has taken M's height in lines with the look-ahead side closed, M's sweep runs beside it. With a blanking of VBLANK_MIN, delayed frame M then takes M's token, so correct pairing returns at the second look-ahead frame after the write, and EVENTS stops counting.
+- When software writes the source's height into ACTIVE, the copy after the next early close applies at the following look-ahead SOF. That frame M reaches its counted end. The delayed frame in progress still carries the old height, and once it has taken M's height in lines with the look-ahead side closed, M's sweep runs beside it. With a blanking of VBLANK_MIN, delayed frame M then takes M's token, so correct pairing returns at the second look-ahead frame after the write, and EVENTS stops counting. When only the delayed stream is short and its SOFs come before the look-ahead SOFs, each short delayed frame takes the token before its own and the pending sweep cannot run beside it, so the delayed copy of the second look-ahead frame after the write still counts, and pairing returns at the third.
 
 We also looked at restoring the pairing without software, by closing a frame after an idle time longer than any line blanking, which needs an idle counter per stream and a threshold. We did not take it. The threshold in clk_core cycles depends on the source's line rate, which no register holds, so it would need a register-map change. An AXI4-Stream source may also pause inside a frame for longer than a line blanking, which such a rule would split into two frames. The counters would also add about 30 scan flops and their logic to the ECO.
 
@@ -205,7 +205,7 @@ Registers live in clk_fab. The core takes copies through the register bridge:
 - back to back while no look-ahead frame is open, including after the initialization pass,
 - once after every early close, when the closed frame's AREA has been taken.
 
-A copy that completes before a look-ahead SOF is applied to that frame. A register written while a look-ahead frame is open, or at least 64 clk_core cycles before the next SOF, is therefore applied from the next look-ahead frame, and corrected one frame later. After an early close the copy applies at the following SOF, so a stream that shrinks below the programmed height recovers within two frames. The 64 cycles hold at both clock grades (Clock grades).
+A copy that completes before a look-ahead SOF is applied to that frame. A register written while a look-ahead frame is open, or at least 64 clk_core cycles before the next SOF, is therefore applied from the next look-ahead frame, and corrected one frame later. For ACTIVE and TILE the 64 cycles count from the fall of STATUS.DERIVING, since no copy is given while it is high (up to 200 clk_fab cycles, about 600 clk_core). After an early close the copy applies at the following SOF, so a stream that shrinks below the programmed height recovers within two frames. The 64 cycles hold at both clock grades (Clock grades).
 
 Gain-field interpolator
 -----------------------
@@ -306,7 +306,10 @@ rst_core_n     8 clk_core   tready low and cv_tvalid low from the first edge; al
                             pipelines, frames, tokens and copies cleared; an
                             outstanding table access ends with ERROR; after release
                             the initialization pass runs, then bypass until a copy
-                            with ENABLE arrives. Tables and registers are kept.
+                            with ENABLE arrives. Tables and registers are kept;
+                            the counts, frame stamp and flash area restart from 0
+                            and reach STATUS, FLASH_AREA and EVENTS with the next
+                            copy.
 rst_fab_n      8 clk_fab    registers and IRQ state to their reset values; a table
                             access the core has already taken completes in the core;
                             the next copy brings ENABLE = 0, so the core drops to
