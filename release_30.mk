@@ -11,14 +11,15 @@ PERIOD_NS_30 = 6.734
 BENCH_DIR_30 = build/bench_3.0
 XRESET_DIR_30 = build/xreset_3.0
 UNIT_DIR_30 = build/unit_3.0
+RELEASE_30_NAME = 3.0
 
 .PHONY: release-30 tree-30 patch-30 bench-30 bench-30-140 xreset-30 test-xreset-30 unit-regs-30 test-unit-regs-30 \
-  unit-model-30 function-d
+  unit-model-30
 
 release-30: $(RTL_LIST_30)
 
 $(RTL_LIST_30): $(RELEASE_30_PATCH) FORCE
-	$(call release_forward,$(RELEASE_30),$(RELEASE_30_PATCH),3.0)
+	$(call release_forward,$(RELEASE_30),$(RELEASE_30_PATCH),$(RELEASE_30_NAME))
 
 # PATCH
 # RTL 3.0 is edited in a tree of rtl, tb and model that keeps the main line's paths.
@@ -69,7 +70,7 @@ test-xreset-30: $(RTL_LIST_30) $(RTL_LIST_22)
 	cp -r $(RELEASE_22)/rtl $$copy/rtl; cp -r $(RELEASE_30)/tb/xreset $$copy/tb/xreset; \
 	sed -i 's|^$(RELEASE_22)/||' $$copy/rtl/files.f; sed -i 's|$(RELEASE_30)/||' $$copy/tb/xreset/xreset.f; \
 	grep -q "BLOCK_ID = 32'h464C_4301;" $$copy/rtl/ahb_regs.sv && grep -q "ID_VALUE = 32'h464C_4400;" $$copy/tb/xreset/xreset_tb.sv || \
-	  { echo 'test-xreset-30: FAIL, the case is not RTL 2.2 under the bench of 3.0'; exit 1; }; \
+	  { echo 'test-xreset-30: FAIL, the case is not RTL 2.2 under the bench of $(RELEASE_30_NAME)'; exit 1; }; \
 	log=$(XRESET_DIR_30)/rtl_2.2.log; start=$$(date +%s.%N); \
 	(cd $$copy && $(XRESET_RUN)) > $$log 2>&1; status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -102,7 +103,7 @@ test-unit-regs-30: $(RTL_LIST_30) $(RTL_LIST_22)
 	  $(RELEASE_30)/tb/unit/regs.f > $(UNIT_DIR_30)/rtl_2.2/regs.f
 	@if $(MAKE) --no-print-directory unit-regs UNIT_REGS_LIST=$(UNIT_DIR_30)/rtl_2.2/regs.f UNIT_DIR=$(UNIT_DIR_30)/rtl_2.2 \
 	  UNIT_REGS_PLUSARGS=+period_ns=$(PERIOD_NS_30); then \
-	  echo 'test-unit-regs-30: FAIL, RTL 2.2 passed the register bench of 3.0'; exit 1; fi
+	  echo 'test-unit-regs-30: FAIL, RTL 2.2 passed the register bench of $(RELEASE_30_NAME)'; exit 1; fi
 	@for log in $(UNIT_DIR_30)/rtl_2.2/regs_verilator.log $(UNIT_DIR_30)/rtl_2.2/regs_four-state.log; do \
 	  grep -q '^ERROR at .*: reset value of register 0: read 464c4301 from 0000, expected 464c4400' $$log && \
 	  ! grep '^ERROR at ' $$log | grep -qv -e 'register 0: read 464c4301' -e 'ID after an ERROR' || \
@@ -115,9 +116,5 @@ unit-model-30: $(RTL_LIST_30)
 	@start=$$(date +%s.%N); \
 	$(call UNIT_RUN,$(UNIT_DIR_30)/model.f,tb_model) > $(UNIT_DIR_30)/model.log 2>&1; \
 	$(call unit_verdict,$(UNIT_DIR_30)/model.log,tb_model)
-
-# The sign-off command's function checks on RTL 3.0. They need no layout.
-function-d: $(RTL_LIST_30)
-	signoff run signoff/anteater_d.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function_d
 
 .DEFAULT_GOAL := $(goal_before_30)

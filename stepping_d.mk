@@ -1,4 +1,4 @@
-# STEPPING D, RELEASE 3.0
+# STEPPING D
 # clk_core at 148.5 MHz in stepping C's die, with spare flops on every clock. Its own
 # floorplan step reads stepping C's floorplan and grid, and each other stage runs
 # stepping C's script with stepping D's settings (flow/d/stage.tcl).
@@ -7,7 +7,8 @@ D_NAME ?= anteater_d
 BUILD_D = build/$(D_NAME)
 STAMPS_D = $(BUILD_D)/stamps
 LOGS_D = $(BUILD_D)/logs
-RTL_LIST_D ?= $(RTL_LIST_30)
+RELEASE_D = $(RELEASE_32)
+RTL_LIST_D ?= $(RTL_LIST_32)
 rtl_files_d = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST_D) 2> /dev/null)
 SDC_D = constraints/func_d.sdc
 SDC_SHIFT_D = constraints/shift_d.sdc
@@ -17,7 +18,7 @@ FRAME_C = $(BUILD_C21)/pdn.def
 settings_d = flow/settings.tcl flow/c/settings.tcl flow/d/settings.tcl flow/open.tcl
 timing_d = $(settings_d) flow/corners.tcl flow/timing.tcl flow/c/timing.tcl $(SDC_D)
 
-.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d routed-picture-d paths-d test-paths-d frame-d test-frame-d scan-shift-place-d revision-ties-d test-revision-ties-d \
+.PHONY: synth-d floorplan-d pdn-d place-d groute-d cts-d route-d eco-d final-d gds-d routed-picture-d paths-d test-paths-d frame-d test-frame-d scan-shift-place-d revision-ties-d test-revision-ties-d reset-paths-d test-reset-paths-d \
   bench-netlist-d xreset-netlist-d slack-d power-duty-d extra-drc-d own-checks-d signoff signoff-d handoff-d handoff-records-d
 
 synth-d: $(BUILD_D)/synth/synth.v
@@ -166,13 +167,13 @@ scan-shift-place-d: $(BUILD_D)/place.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_D)/place.v SCAN_CHAINS=$(BUILD_D)/scan_chains.txt SCAN_DIR=$(BUILD_D)/scan_place
 
 # BENCH AND RESET RUN ON THE NETLISTS
-# Release 3.0's bench at 6.734 ns and reset bench, from its patched copy.
+# The release's bench at 6.734 ns and reset bench, from its patched copy.
 bench-netlist-d: $(BUILD_D)/synth/synth.v $(BUILD_D)/final.odb $(RTL_LIST_D)
 	@failed=0; for stage in synth final; do \
 	  netlist=$(BUILD_D)/$$stage.v; test $$stage = synth && netlist=$(BUILD_D)/synth/synth.v; \
 	  mkdir -p $(BUILD_D)/bench_$$stage; \
-	  sed "s|^-f $(RELEASE_30)/rtl/files.f|$$netlist|" $(RELEASE_30)/tb/bench.f > $(BUILD_D)/bench_$$stage/bench.f; \
-	  grep -q "^$$netlist$$" $(BUILD_D)/bench_$$stage/bench.f || { echo "bench.f of release 3.0 names no RTL list"; exit 1; }; \
+	  sed "s|^-f $(RELEASE_D)/rtl/files.f|$$netlist|" $(RELEASE_D)/tb/bench.f > $(BUILD_D)/bench_$$stage/bench.f; \
+	  grep -q "^$$netlist$$" $(BUILD_D)/bench_$$stage/bench.f || { echo "bench.f of the release names no RTL list"; exit 1; }; \
 	  echo "bench on $$netlist"; \
 	  $(MAKE) --no-print-directory $(BENCH_OWN_SIMULATOR) BENCH_LIST=$(BUILD_D)/bench_$$stage/bench.f BENCH_DIR=$(BUILD_D)/bench_$$stage \
 	    BENCH_PERIOD_NS=$(PERIOD_NS_D) || failed=1; \
@@ -180,9 +181,32 @@ bench-netlist-d: $(BUILD_D)/synth/synth.v $(BUILD_D)/final.odb $(RTL_LIST_D)
 
 xreset-netlist-d: $(BUILD_D)/synth/synth.v $(RTL_LIST_D)
 	@mkdir -p $(BUILD_D)/xreset
-	sed 's|^tb/|$(RELEASE_30)/tb/|' tb/xreset/xreset_netlist.f > $(BUILD_D)/xreset/xreset_netlist.f
+	sed 's|^tb/|$(RELEASE_D)/tb/|' tb/xreset/xreset_netlist.f > $(BUILD_D)/xreset/xreset_netlist.f
 	$(MAKE) --no-print-directory xreset-netlist XRESET_NETLIST=$(BUILD_D)/synth/synth.v XRESET_DIR=$(BUILD_D)/xreset \
 	  XRESET_NETLIST_LIST=$(BUILD_D)/xreset/xreset_netlist.f
+
+# RESET PATHS
+# No path from a reset pin may reach an output port, and each synchronizer's clear
+# must reach the ports within their output delays, on the routed netlist with the
+# sign-off parasitics of the slow corner. Release 2.2's routed netlist, whose reset
+# pins clear the handshake, response and pass-through flops directly, must fail.
+STA ?= sta
+
+reset-paths-d: $(BUILD_D)/final.odb scripts/reset_paths.tcl $(SDC_D)
+	@mkdir -p $(LOGS_D)
+	@env RESET_NETLIST=$(BUILD_D)/final.v RESET_SPEF=$(BUILD_D)/signoff_slow.spef CHECK_SDC=$(SDC_D) \
+	  $(STA) -no_init -exit scripts/reset_paths.tcl > $(LOGS_D)/reset_paths.log 2>&1; status=$$?; \
+	  grep -E '^(reset_paths|RESET PATHS)' $(LOGS_D)/reset_paths.log; \
+	  test $$status = 0 && test "$$(grep -c '^RESET PATHS PASS' $(LOGS_D)/reset_paths.log)" = 1
+
+test-reset-paths-d: $(BUILD_C22)/final.gds scripts/reset_paths.tcl $(SDC_D)
+	@mkdir -p $(LOGS_D)
+	@if env RESET_NETLIST=$(BUILD_C22)/final.v RESET_SPEF=$(BUILD_C22)/signoff_slow.spef CHECK_SDC=$(SDC_D) \
+	  $(STA) -no_init -exit scripts/reset_paths.tcl > $(LOGS_D)/reset_paths_22.log 2>&1; then \
+	  echo "reset_paths passed release 2.2's netlist"; exit 1; fi
+	@grep -E '^reset_paths: rst_.* reaches [0-9]+ outputs' $(LOGS_D)/reset_paths_22.log
+	@grep -q '^RESET PATHS FAIL' $(LOGS_D)/reset_paths_22.log || { echo "reset_paths did not end with its verdict"; exit 1; }
+	@echo "reset_paths failed release 2.2's netlist, as it must"
 
 # METAL REVISION TIES
 # Both ties of every metal revision bit in the routed netlist, with the loads on the
@@ -199,7 +223,7 @@ test-revision-ties-d: $(BUILD_D)/final.odb scripts/revision_ties.py
 	@echo "revision_ties failed the missing tie, as it must"
 
 # TRIAL METAL REVISION
-# Release 3.0's routed layout with the ID's metal revision field at 1 (0x464C_4401):
+# The release's routed layout with the ID's metal revision field at 1 (0x464C_4401):
 # each changed bit's loads move from its tie-low cell to its tie-high cell, and only
 # those nets are routed again, by release 2.2's route and check steps. Not a release.
 BUILD_DREV = build/$(D_NAME)_rev1
@@ -227,7 +251,7 @@ $(BUILD_DREV)/final.gds: $(BUILD_D)/final.gds flow/d/metal_revision.tcl flow/c22
 
 revision-d: $(BUILD_DREV)/final.gds
 
-# Pin by pin against release 3.0's routed netlist. A copy with one other gate's inputs
+# Pin by pin against the release's routed netlist. A copy with one other gate's inputs
 # swapped must fail.
 netlist-changes-revision-d: $(BUILD_DREV)/final.gds scripts/netlist_diff.py
 	@python3 scripts/netlist_diff.py --revision $(BUILD_D)/final.v $(BUILD_DREV)/final.v > $(BUILD_DREV)/netlist_changes.txt; \
@@ -242,7 +266,7 @@ test-netlist-changes-revision-d: $(BUILD_DREV)/final.gds scripts/netlist_diff.py
 	@grep "^MISS" $(BUILD_DREV)/logs/swapped_inputs.log | head -2
 	@echo "netlist_diff failed the swapped inputs, as it must"
 
-# Sign-off's frozen check holds the base layers, tree, pins and outline of release 3.0.
+# Sign-off's frozen check holds the base layers, tree, pins and outline of the release.
 frozen-revision-d: $(BUILD_DREV)/final.gds
 	signoff run signoff/anteater_d_rev1.toml -j $(SIGNOFF_THREADS) --only frozen --out build/signoff/$(D_NAME)_rev1
 
@@ -260,9 +284,10 @@ power-duty-d: $(BUILD_D)/final.gds
 extra-drc-d: $(BUILD_D)/final.gds
 	signoff run signoff/anteater_d_extra_drc.toml -j $(SIGNOFF_THREADS) --only drc --out build/signoff/$(D_NAME)_extra_drc
 
-# Each runs even when another fails. The function checks take release 3.0's copy.
-OWN_CHECKS_D = bench-30 bench-30-140 unit-regs-30 test-unit-regs-30 unit-model-30 xreset-30 test-xreset-30 \
+# Each runs even when another fails. The function checks take release 3.2's copy.
+OWN_CHECKS_D = bench-32 bench-32-140 unit-regs-32 test-unit-regs-32 unit-model-32 xreset-32 test-xreset-32 test-mends-32 \
   bench-netlist-d xreset-netlist-d test-xreset-response equivalence-d frame-d test-frame-d paths-d test-paths-d \
+  reset-paths-d test-reset-paths-d \
   revision-ties-d test-revision-ties-d spare-cells-d test-spare-cells-d pin-order-d test-pin-order-d \
   check-floorplan-d test-check-floorplan-d layout-targets-d test-layout-targets-d hold-margin-d test-hold-margin-d \
   test-feed-points-c transition-d test-transition-d scan-shift-d test-scan-shift-d free-sinks-d test-free-sinks-d \
@@ -284,7 +309,7 @@ signoff-d: $(BUILD_D)/final.gds $(BUILD_D)/synth/synth.v $(BUILD_C22)/final.gds
 	test $$failed = 0
 
 # HAND-OFF
-# The folder takes the parasitics and verdict of make signoff's run of release 3.0, or
+# The folder takes the parasitics and verdict of make signoff's run of the release, or
 # of a --release run of the same build. Its timing views are at 148.5 MHz, and those in
 # grade_140 at 140 MHz, from stepping C's functional constraints on the same layout.
 HANDOFF_RUN_D ?= $(SIGNOFF_RUN_D)
@@ -303,14 +328,14 @@ handoff-d: $(BUILD_D)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 	rm -f $$grade/anteater.odb $$grade/anteater_*.spef $$grade/anteater.lef
 	@mkdir -p $(BUILD_D)/handoff/eco
 	cp $(BUILD_D)/scan_chains.txt $(BUILD_D)/spare_cells.txt $(BUILD_D)/handoff
-	cp $(RELEASE_30_PATCH) flow/d/metal_revision.tcl $(BUILD_D)/handoff/eco
+	cp $(RELEASE_32_PATCH) flow/d/metal_revision.tcl $(BUILD_D)/handoff/eco
 	grep -E '^eco:' $(LOGS_D)/eco.log > $(BUILD_D)/handoff/eco/eco_summary.txt
 	$(call manifest,$(BUILD_D),$(HANDOFF_RUN_D),D)
 
 handoff-records-d:
 	@$(MAKE) --no-print-directory handoff-records HANDOFF_RECORDS="$(BUILD_D)"
 
-# The release's sign-off is release 3.0's.
+# The release's sign-off is stepping D's.
 signoff: signoff-d
 
 .DEFAULT_GOAL := $(goal_before_d)

@@ -85,18 +85,19 @@ foreach {clock period} [list clk_core $core_period clk_fab $fab_period clk_fs $f
 }
 
 # RESETS
-# Asserted asynchronously and released through a reset synchronizer in each domain,
-# so only the wire to the synchronizer is bounded, by one period of its clock.
+# Each pin reaches only the data input of its synchronizer's first flop, which samples
+# it as an asynchronous level, and no path from a pin reaches an output port. That wire
+# is bounded by one period of its clock, which bounds the edge at which the reset acts.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
-# Asynchronous assertion: no hold relation to any clock.
+# The pin is asynchronous to every clock: no hold relation.
 set_false_path -hold -from [get_ports rst_core_n]
 # Bounded like rst_core_n, by one clk_fab period.
 set_max_delay -ignore_clock_latency $fab_period -from [get_ports rst_fab_n]
-# Asynchronous assertion: no hold relation to any clock.
+# The pin is asynchronous to every clock: no hold relation.
 set_false_path -hold -from [get_ports rst_fab_n]
 # Bounded like rst_core_n, by one clk_fs period.
 set_max_delay -ignore_clock_latency $fs_period -from [get_ports rst_fs_n]
-# Asynchronous assertion: no hold relation to any clock.
+# The pin is asynchronous to every clock: no hold relation.
 set_false_path -hold -from [get_ports rst_fs_n]
 
 # REGISTER BRIDGE (clk_fab and clk_core)

@@ -137,23 +137,29 @@ puts "metal revision: $ties ties kept"
 # PASS-THROUGH STAGES
 # Wire length alone does not tell the placer which end of the corridor suits the input
 # stage, and it put both stages in the head. Regions hold the input stage to the foot,
-# by the south pins, and the output stage to the head, by the north pins. The scan
-# swap makes new flops, so the groups are formed after it.
-foreach {name box pattern} [list fs_input $foot "u_fs_pipe.in_*" fs_output $head "u_fs_pipe.out_*"] {
+# by the south pins, and the output stage to the head, by the north pins. The output
+# stage's reset synchronizer goes with it, so that its clear reaches fso within the
+# port's output delay. The scan swap makes new flops, so the groups are formed after it.
+foreach {name box patterns expected} [list fs_input $foot {u_fs_pipe.in_*} 144 \
+                                          fs_output $head {u_fs_pipe.out_* u_fs_out_reset_sync.*} 146] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
-      $group addInst $inst
-      incr members
+    set inst_name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
     }
   }
-  if {$members != 144} {
-    error "pass-through: $members cells match $pattern, expected the stage's 144 flops"
+  if {$members != $expected} {
+    error "pass-through: $members cells match $patterns, expected the stage's $expected flops"
   }
-  puts [format "pass-through: %d flops of %s held to %.2f to %.2f um high" $members $pattern \
+  puts [format "pass-through: %d flops of %s held to %.2f to %.2f um high" $members $patterns \
     [microns [lindex $box 1]] [microns [lindex $box 3]]]
 }
 
