@@ -20,14 +20,14 @@ The three clocks are asynchronous to each other. The block needs no phase relati
 Resets
 ------
 
-Each domain has an active-low reset with asynchronous assertion, released through a reset synchronizer in its domain. The chip must hold each reset low for at least its minimum length with all three clocks running. The resets can be asserted and released in any order, and no domain waits for another.
+Each domain has an active-low reset pin, which a two-flop synchronizer in the domain samples, so the domain's reset asserts and releases at edges of its own clock and the block's outputs change only at those edges. The chip must hold each reset low for at least its minimum length with all three clocks running. The resets can be asserted and released in any order, and no domain waits for another.
 
 ==============  ==========  ============================================================
 reset           minimum     ports while the domain is in reset
 ==============  ==========  ============================================================
-``rst_core_n``  8 clk_core  ``la_tready`` and ``dv_tready`` low from the assertion, ``cv_tvalid`` low from the first clk_core edge. An outstanding AHB table access ends with ERROR, and STATUS.READY is low.
-``rst_fab_n``   8 clk_fab   ``ahb_hreadyout`` high, ``ahb_hresp`` low and no address phase registered, so no transfer has an effect. ``irq`` low with the IRQ state cleared.
-``rst_fs_n``    4 clk_fs    ``fso_data`` and ``fso_ctrl`` zero from the assertion.
+``rst_core_n``  8 clk_core  ``la_tready``, ``dv_tready`` and ``cv_tvalid`` low from the third rising clk_core edge after the assertion. Beats accepted at the first three edges are lost. An outstanding AHB table access ends with ERROR, and STATUS.READY is low.
+``rst_fab_n``   8 clk_fab   From the second rising clk_fab edge after the assertion, ``ahb_hreadyout`` high, ``ahb_hresp`` low and no address phase registered, so no transfer has an effect, and ``irq`` low with the IRQ state cleared. A transfer still in its data phase then ends at the next edge with OKAY, and no window write reaches a table from the assertion on.
+``rst_fs_n``    4 clk_fs    ``fso_data`` and ``fso_ctrl`` zero from the second rising clk_fs edge after the assertion.
 ==============  ==========  ============================================================
 
 After each release:
@@ -36,7 +36,7 @@ After each release:
 - ``rst_fab_n``: the reset synchronizer holds the register bus in reset for two clk_fab cycles after ``rst_fab_n`` rises. The AHB master must not address the block before then, and the first transfer may have its address phase in the next cycle. The registers return to the reset values of the interface document, and the memories are kept.
 - ``rst_fs_n``: the pass-through stages are released at the second rising clk_fs edge after ``rst_fs_n`` rises, and the outputs carry data again from the fourth.
 
-Inside the block the wire from each reset pin to its synchronizer is bounded by one period of its clock (7.142, 20 and 8 ns), and assertion has no hold relation to any clock. ``test_mode`` and ``scan_en`` must be held low in functional operation.
+Inside the block each reset pin reaches only its synchronizers (and, for ``rst_fab_n``, the table request's clear), over a wire bounded by one period of its clock (7.142, 20 and 8 ns), and assertion has no hold relation to any clock. No path leads from a reset pin to an output, and the clears that leave the synchronizers reach the outputs within their output delays (``make reset-paths-d``). ``test_mode`` and ``scan_en`` must be held low in functional operation.
 
 Video and frame store
 ---------------------

@@ -69,7 +69,7 @@ Every port is specified with an ``sg13g2_buf_4`` driver and a 10 fF load.
 Video ports
 ~~~~~~~~~~~
 
-``la_tready`` and ``dv_tready`` are high whenever the core is out of reset and its initialization pass is over, and low otherwise. A beat is accepted at a rising edge of clk_core where ``tvalid`` and ``tready`` are both high. While they are high the block accepts a beat on both inputs in every cycle. A delayed beat accepted at edge t appears on ``cv_*`` from edge t + 6 for one cycle, with ``cv_tvalid`` high, its ``tuser`` and ``tlast`` unchanged, and its data corrected (:doc:`spec`, Pixel limiter). Ancillary beats keep their data. ``cv_tvalid`` is low in every other cycle, and from the first clk_core edge of a core reset.
+``la_tready`` and ``dv_tready`` are high whenever the core is out of reset and its initialization pass is over, and low otherwise. After ``rst_core_n`` falls they fall at the third rising clk_core edge, and a beat accepted at the first three edges is lost in the reset. A beat is accepted at a rising edge of clk_core where ``tvalid`` and ``tready`` are both high. While they are high the block accepts a beat on both inputs in every cycle. A delayed beat accepted at edge t appears on ``cv_*`` from edge t + 6 for one cycle, with ``cv_tvalid`` high, its ``tuser`` and ``tlast`` unchanged, and its data corrected (:doc:`spec`, Pixel limiter). Ancillary beats keep their data. ``cv_tvalid`` is low in every other cycle, and from the third rising clk_core edge after ``rst_core_n`` falls.
 
 In a cycle with ``cv_tvalid`` low the other ``cv_*`` outputs carry no beat, and a sink must not read them. They hold:
 
@@ -90,14 +90,14 @@ In release 2.0 the port data registers load only with an accepted beat, and the 
 Pass-through
 ~~~~~~~~~~~~
 
-``fso_data`` and ``fso_ctrl`` equal ``fsi_data`` and ``fsi_ctrl`` two clk_fs cycles earlier. Both stages are cleared by ``rst_fs_n``, so the outputs are zero from its assertion. The reset synchronizer releases the stages at the second rising clk_fs edge after ``rst_fs_n`` rises, so the outputs carry data again from the fourth edge.
+``fso_data`` and ``fso_ctrl`` equal ``fsi_data`` and ``fsi_ctrl`` two clk_fs cycles earlier. Both stages are cleared by ``rst_fs_n`` through reset synchronizers, so the outputs are zero from the second rising clk_fs edge after its assertion and carry data until then. The reset synchronizer releases the stages at the second rising clk_fs edge after ``rst_fs_n`` rises, so the outputs carry data again from the fourth edge.
 
 AHB-Lite slave
 --------------
 
 The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). Only 32-bit aligned transfers are supported. A transfer with ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an address that the map does not name, and a write to a read-only register, end with a two-cycle ERROR response and have no effect. Register reads, and writes to registers without a range, complete with no wait state. A write to ACTIVE, TILE, STEP, WINDOW or ATTEN takes one wait state, in which the value is checked. A read of an unused bit returns 0.
 
-During ``rst_fab_n`` the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and registers no address phase, so no transfer has an effect. The reset ends two clk_fab cycles after ``rst_fab_n`` rises, when the reset synchronizer releases it, and the first transfer may have its address phase in the next cycle. The master must not address the block before then.
+From the second rising clk_fab edge after ``rst_fab_n`` falls until the release, the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and registers no address phase, so no transfer has an effect. A transfer whose data phase ends at the first two edges completes as usual, except that a window write then reaches no table and a register write is undone by the reset. A transfer still in its data phase at the second edge ends at the next edge with OKAY, a read returning the ID word. The reset ends two clk_fab cycles after ``rst_fab_n`` rises, when the reset synchronizer releases it, and the first transfer may have its address phase in the next cycle. The master must not address the block before then.
 
 Registers
 ~~~~~~~~~
@@ -111,7 +111,7 @@ offset   name         type  reset        fields
 0x00C    TILE         RW    0x0040_0060  [7:0] TILE_WIDTH (16 to 128, a multiple of 4), [23:16] TILE_HEIGHT (4 to 128, even)
 0x010    STEP         RW    0x0000_199A  [15:0] STEP_THRESHOLD (1 to 65535)
 0x014    DARK         RW    0x0000_CCCC  [15:0] DARK_THRESHOLD
-0x018    WINDOW       RW    0x0000_063C  [6:0] WINDOW_FRAMES (1 to 127), [10:8] FLASH_LIMIT (1 to 6)
+0x018    WINDOW       RW    0x0000_073C  [6:0] WINDOW_FRAMES (1 to 127), [10:8] FLASH_LIMIT (1 to 7)
 0x01C    AREA_LIMIT   RW    0x0007_E900  [21:0] AREA_LIMIT, pixels
 0x020    ATTEN        RW    0x0000_4000  [15:0] ATTEN_GAIN (0 to 32768)
 0x024    LOOP         RW    0x0000_4002  [2:0] GAIN_SHIFT, [15:8] TRIM_STEP
@@ -126,7 +126,7 @@ offset   name         type  reset        fields
 0x054    IRQ_ENABLE   RW    0x0000_0000  [0] violation, [1] late sweep
 =======  ===========  ====  ===========  =======================================================
 
-A write of a value outside a field's range ends with ERROR and leaves the register unchanged. Bits outside the fields are ignored on writes. A write to a read-only register (ID, GRID, RECIP, NORM0 to NORM3, STATUS, FLASH_AREA, EVENTS) ends with the two-cycle ERROR response, with no wait state before it, and leaves the register unchanged, as a write to a read-only window does. ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. The reset values are those of a 1920 x 1080 raster with tiles 64 lines high and just wide enough for the built columns to cover the line (96 pixels at ``TILE_COLUMNS`` = 20, 64 at 30), a 60-frame window, three flashes (six transitions), a quarter of the picture, and thresholds for a table whose full scale 65535 stands for 200 cd/m2 (20 cd/m2 step, 160 cd/m2 dark level).
+A write of a value outside a field's range ends with ERROR and leaves the register unchanged. Bits outside the fields are ignored on writes. A write to a read-only register (ID, GRID, RECIP, NORM0 to NORM3, STATUS, FLASH_AREA, EVENTS) ends with the two-cycle ERROR response, with no wait state before it, and leaves the register unchanged, as a write to a read-only window does. ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. The reset values are those of a 1920 x 1080 raster with tiles 64 lines high and just wide enough for the built columns to cover the line (96 pixels at ``TILE_COLUMNS`` = 20, 64 at 30), a 60-frame window, a tile flagged at its seventh transition (more than three flashes, as BT.1702 allows three), a quarter of the picture, and thresholds for a table whose full scale 65535 stands for 200 cd/m2 (20 cd/m2 step, 160 cd/m2 dark level).
 
 The derived registers (GRID, RECIP, NORM0 to NORM3, defined in :doc:`spec`, Tiles) are recomputed after every write of ACTIVE or TILE and after ``rst_fab_n``. DERIVING is high for at most 200 clk_fab cycles meanwhile, and no configuration copy is given to the core until it clears.
 
@@ -184,7 +184,7 @@ Where requests meet
 case                                                        outcome
 =========================================================  ==========================================================
 pixel access and sweep on one memory bank                  pixel side first (updater, meters, interpolator), the sweep waits
-updater and sweep on a history bank in one cycle           updater first, the sweep waits one slot
+updater and sweep on a history bank in one cycle           updater first, the sweep waits one slot; a sweep's write-back to a word that the updater wrote since the sweep read it is dropped
 sweep and output meter on an output record                  output meter first, the sweep waits; they meet only when the sweep runs beside a delayed frame
 sweep and interpolator on a gain bank                       interpolator first, the sweep waits; they meet only beside a delayed frame, and use different halves
 AHB window access and any video access                      cannot meet: windows are open only in bypass, where no unit reads the memories
@@ -192,7 +192,7 @@ AHB access while the core is reset or initializing          ERROR at once, or ER
 ENABLE written while a look-ahead frame is open             applies from the next look-ahead frame, corrected one frame later
 ACTIVE or TILE written while frames run                     the same; the first frame with the new size is fresh
 two look-ahead frames end before a sweep can start          the older pending sweep is discarded
-delayed SOF before the token of its frame                   previous half and configuration reused, late-sweep count + 1
+delayed SOF before the token of its frame                   previous half and configuration reused (those of the token that the last sweep replaced, where the delayed stream had not taken it), late-sweep count + 1
 delayed SOF before its look-ahead frame closes              counted + 1 at that close, unless the frame is disabled and the delayed frame passes at unity
 look-ahead frame closes early, ENABLE set                   its sweep never runs, and its delayed frame reuses the previous half and counts + 1
 source shorter than ACTIVE_HEIGHT on one or both streams    late-sweep count + 1 for every delayed frame that is not corrected with its own frame's sweep; pairing returns two frames after ACTIVE is written, three when only the delayed stream is short and its SOFs come before the look-ahead SOFs
@@ -201,7 +201,7 @@ a delayed frame repeated in place of the next one           paired with the next
 look-ahead SOF before the counted end                       the open frame closes, the new one opens, a copy is requested
 rst_fab_n during a table access already taken by the core    the access completes with the data held before the reset
 rst_fab_n during a configuration copy                        the core takes either the held copy or the reset values, never a mixture
-rst_core_n during a table access                            the AHB transfer ends within 6 clk_fab cycles of the assertion (two clk_core cycles for READY to fall, three clk_fab cycles through its synchronizer and the bridge, two for the ERROR response), with OKAY only if the core had already completed the access, and a write that ends with ERROR may or may not have taken effect
+rst_core_n during a table access                            the AHB transfer ends within 7 clk_fab cycles of the assertion (four clk_core cycles for READY to fall, three clk_fab cycles through its synchronizer and the bridge, two for the ERROR response), with OKAY only if the core had already completed the access, and a write that ends with ERROR may or may not have taken effect
 rst_core_n while a table write is at the SRAM pins          the write completes to the right word or not at all
 =========================================================  ==========================================================
 
@@ -265,3 +265,12 @@ Release 3.1
 -----------
 
 Release 3.1 is stepping D laid out again, with release 3.0's RTL, ports, registers, latencies, windows and clock grades. Its ID reads 0x464C_4400 as release 3.0's does, since both are stepping D at metal revision 0 and differ only in their layout.
+
+Release 3.2
+-----------
+
+Release 3.2 is stepping D with its function mended, laid out again in the same die, pins and grid. Its ID reads 0x464C_4400, since releases 3.0 and 3.1 were never signed off and no silicon carries them. Compared with release 3.1, the ports show these changes:
+
+- WINDOW resets to 0x0000_073C and FLASH_LIMIT ranges from 1 to 7, so at the reset values a tile is flagged at its seventh transition and three flashes within the window pass. Word A of the history holds a seventh stamp in bits 44:37.
+- Each reset acts at clock edges only. ``la_tready``, ``dv_tready`` and ``cv_tvalid`` fall at the third rising clk_core edge after ``rst_core_n`` falls, ``fso_*`` are zero from the second clk_fs edge after ``rst_fs_n`` falls, and the AHB slave takes the reset at the second clk_fab edge (AHB-Lite slave above).
+- The corrected video differs only where release 3.1 broke the specification: after a change of size whose first frame closed early, for a tile that short lines left incomplete for 256 frames or more, for a delayed frame that reused the previous half while a sweep wrote it, and for a frame that could complete a tile within the drain of the close before it.

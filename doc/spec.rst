@@ -74,25 +74,28 @@ word     bits   field
 A        15:0   MEAN, the tile's mean in the last updated frame
 A        31:16  EXTREME, the luminance of the last extreme
 A        32     DIRECTION, 1 when EXTREME is a maximum
-A        35:33  COUNT, number of valid stamps (0 to 6)
+A        35:33  COUNT, number of valid stamps (0 to 7)
 A        36     VALID, 0 after initialization or a fresh frame
-A        47:37  zero
-B        47:0   six 8-bit frame stamps, newest in bits 7:0
+A        44:37  stamp 6, the oldest of seven 8-bit frame stamps
+A        47:45  zero
+B        47:0   stamps 0 to 5, newest in bits 7:0
 =======  =====  ===========================================================
 
 The frame stamp F is an 8-bit counter that is cleared by the core reset and grows by one at every look-ahead SOF, so the first frame after a reset has stamp 1. For each completed used tile of an enabled frame, with mean m, the updater (``tile_history``) reads both words and writes back:
 
-1. If VALID is 0 or the frame is fresh (see Configuration), word A becomes MEAN = EXTREME = m, DIRECTION = 0, COUNT = 0, VALID = 1, word B becomes 0, and no transition is counted.
+1. If VALID is 0 or the frame is fresh (see Configuration), word A becomes MEAN = EXTREME = m, DIRECTION = 0, COUNT = 0, VALID = 1 with stamp 6 zero, word B becomes 0, and no transition is counted.
 2. Otherwise the stamps are aged first. The age of stamp i is (F - stamp[i]) mod 256. The aged count is the number of leading stamps i < COUNT whose age is below WINDOW_FRAMES, counted from the newest and stopping at the first that is not.
 3. Transitions follow the BT.1702 definition of a potentially harmful change (the luminance step is at least STEP_THRESHOLD, and the darker of the two states is below DARK_THRESHOLD), counting only changes opposite to the last one:
 
    - DIRECTION 1: if m > EXTREME, EXTREME becomes m. Else, if EXTREME - m >= STEP_THRESHOLD and m < DARK_THRESHOLD, a downward transition sets EXTREME to m and DIRECTION to 0.
    - DIRECTION 0: if m < EXTREME, EXTREME becomes m. Else, if m - EXTREME >= STEP_THRESHOLD and EXTREME < DARK_THRESHOLD, an upward transition sets EXTREME to m and DIRECTION to 1.
 
-4. On a transition the stamps shift by one place toward the oldest, stamp 0 becomes F, and COUNT becomes min(aged count + 1, 6). Otherwise the stamps stay and COUNT becomes the aged count.
+4. On a transition the seven stamps shift by one place toward the oldest, stamp 0 becomes F, and COUNT becomes min(aged count + 1, 7). Otherwise the stamps stay and COUNT becomes the aged count.
 5. MEAN becomes m. The tile is flagged when COUNT >= FLASH_LIMIT.
 
-A stamp older than the window is dropped from COUNT within one frame of leaving it, and a used tile is updated every enabled frame, so an 8-bit stamp that wraps is never counted again. Tiles that stop being used are not aged. Their history is ignored when they return, because the geometry change that brings them back makes the frame fresh.
+A transition is one change, so the reset FLASH_LIMIT of 7 flags a tile at the seventh transition within the window, the first change of a fourth flash. BT.1702 allows three flashes in any second.
+
+A stamp older than the window is dropped from COUNT within one frame of leaving it. A used tile is aged at every enabled frame that completes it, and every sweep also ages the tiles that it visits (Gain controller), so a tile that short lines leave incomplete still loses its stamps. A run of 128 enabled look-ahead frames that close with no sweep started makes the next frame fresh, so an 8-bit stamp that wraps is never counted again. Tiles that stop being used are not aged. Their history is ignored when they return, because the geometry change that brings them back makes the frames fresh until a fresh sweep has replaced the old history.
 
 Violation predictor
 -------------------
@@ -124,7 +127,9 @@ A drop in gain is taken at once, because the flash is in the frame being correct
 
 The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory, so it waits neither for the delayed stream nor for the look-ahead stream: it runs as soon as no other sweep runs, and publishes a token with the enable bit clear and the half unchanged.
 
-The sweep reads word A, the output record and the gain word of a tile in one cycle and writes two of them later. Reads of one column parity share cycles with writes of the other, so it issues up to one tile a cycle, and a full grid's token is visible about 1.75 cycles a tile after the close (627 cycles at 340 tiles, 921 at 510). The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per used tile plus 64, so 2,104 cycles for 510 tiles.
+The sweep also ages the history of the tiles it visits. It reads word B with word A, takes the aged count of Tile history rule 2 at the swept frame's stamp and WINDOW_FRAMES, and where VALID is 1, COUNT is above the aged count and stamp 0 is less than 128 frames old (no later frame has updated the tile with a transition), it writes the aged count into COUNT through the bit mask. Its gains use COUNT as read. A fresh sweep instead clears VALID of every used tile whose word A is not in the state that initialization leaves (COUNT 0, DIRECTION 0, EXTREME = MEAN), so history that the fresh frames did not replace is never used. A write-back goes out with the tile's record write and waits for the updater on its bank, and it is dropped if the updater has written the word since the sweep read it.
+
+The sweep reads word A, word B, the output record and the gain word of a tile in one cycle and writes three of them later. Reads of one column parity share cycles with writes of the other, so it issues up to one tile a cycle, and a full grid's token is visible about 1.75 cycles a tile after the close (627 cycles at 340 tiles, 921 at 510). The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per used tile plus 64, so 2,104 cycles for 510 tiles.
 
 Frame pairing
 -------------
@@ -142,11 +147,11 @@ token          when the sweep ends                          the next delayed SOF
 delayed        at a delayed SOF that finds a new token      interpolator, limiter, output meter
 =============  ===========================================  =========================
 
-A closed frame's AREA and VIOLATION are taken 24 cycles after its close, when its last tile has left the meter and the updater and before the next frame can complete a tile (three lines of eight beats at the least). The predictor is cleared for the next frame then. From release 1.2 an enabled frame that closes early is never swept: its pending sweep is discarded at the next close (see Source shorter than the programmed height).
+Each look-ahead frame's stamp, fresh bit and thresholds reach the updater and the predictor 15 cycles after its SOF, after the last tile of the frame before and before the frame's own first tile (14 cycles from its beat to the updater), and the predictor is cleared then. A closed frame's AREA and VIOLATION are taken 24 cycles after its close, when its last tile has left the meter and the updater, or 15 cycles after the next look-ahead SOF if that comes first, so a frame of one line has its own parameters and area. A frame of 8 to 14 beats followed by the next SOF within 15 cycles of its own is the one case that still takes the previous frame's. From release 1.2 an enabled frame that closes early is never swept: its pending sweep is discarded at the next close (see Source shorter than the programmed height).
 
-A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, its frame's AREA has been taken, no other sweep runs, the initialization pass is over, and either:
+A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. Freshness then holds for every later frame until the sweep of an enabled fresh frame has published its token, so a fresh frame that closes early, and is never swept, passes it on. That sweep starts from I = 0 and G_prev = unity for every used tile. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, its frame's AREA has been taken, no other sweep runs, the initialization pass is over, and either:
 
-- no look-ahead frame is open, no delayed frame is in progress, and the meters and the updater have nothing to write, or
+- no look-ahead frame is open, no delayed frame is in progress, the meters and the updater have nothing to write, and for an enabled sweep the delayed stream reads the newest token or that token is visible, or
 - the pending look-ahead frame closed at its counted end, and the delayed frame in progress runs beside it, its SOF has reached the corrected stream, and it reads the half of the newest published token (or reads no gains, in a disabled frame). The output meter's record writes then win their banks.
 
 A delayed frame runs beside the pending sweep when either:
@@ -158,7 +163,7 @@ Where a look-ahead beat and a delayed beat are taken in the same cycle, these ru
 
 A delayed frame is in progress from its SOF until it has closed and its last corrected beat has left the output meter. In normal operation the delayed frame N - 1 is still in progress when look-ahead frame N closes, so the sweep waits for the corrected frame N - 1 and its trim sees the whole re-measured frame. The sweep runs beside a delayed frame after a blanking too short for it, when that delayed frame then closes early, and after ACTIVE has been lowered below the height of the delayed frame's token. It runs in the half that frame does not read. Beside a frame that opened after the close it starts within 30 cycles of that delayed SOF, before the new look-ahead frame can complete a tile (32 beats and 14 cycles at the least), and reads a tile row in at most 4 cycles a tile, where that frame needs at least TH lines of AW/2 beats, so it still reads the history of its own frame. Beside a frame that has passed the pending frame's height it starts before the next look-ahead SOF when the blanking meets VBLANK_MIN. A dropped or repeated delayed frame delays the sweep at most one frame and never shifts the pairing for good.
 
-A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame. Until the first token after a core reset, delayed frames pass with unity gain and close after their first line. Until the first copy after a core reset, look-ahead frames are disabled and counted at the registers' reset size (1920 x 1080).
+A delayed SOF takes the newest token if it has not been taken before and was published at least 8 cycles earlier. Otherwise the frame reuses the half and configuration of the previous delayed frame. When an enabled sweep ends while the delayed stream has not taken the newest token, the half and configuration of that token, which the sweep has not written, become the ones a reusing frame takes, so that no sweep writes the half a delayed frame reads. Until the first token after a core reset, delayed frames pass with unity gain and close after their first line. Until the first copy after a core reset, look-ahead frames are disabled and counted at the registers' reset size (1920 x 1080).
 
 Late sweeps
 ~~~~~~~~~~~
@@ -226,7 +231,7 @@ The delayed stream's gain field is bilinear between tile centres. Centres lie at
 
 Here g(c, r) is half H of the gain word of tile (c, r), where H is the delayed frame's half, and >>> is an arithmetic shift (division rounded toward minus infinity). Every other pixel gets unity gain: outside the active raster, outside the used grid, in a disabled frame, and before the first token.
 
-The interpolator (``gain_interp``) keeps no memory read in the pixel latency. It walks the segments between tile centres along each line and reads the four corners of the next segment ahead of the beat, and it steps the gain along the segment by adding the step. Segment boundaries lie on even pixels, so one beat never straddles two segments. Between delayed frames, and never while a sweep runs, it reads the corners of the first cell (address 0 of all four banks, both halves) in every cycle, so the first beats of a frame need no read. From release 1.1 the registers that hold these corners also take every write to word 0 of banks 0 and 1, under its bit mask, at the edge where the write lands in the macro. They then hold the memory's word whatever the gap between frames, also when a frame that closed early stays open until the next SOF and no read runs. In release 1.0 the read alone kept them, and a delayed frame that followed the previous one after 4 or fewer idle cycles, when a sweep had run beside that frame, started from the corners of the sweep before (see release 1.0's misses below). The first segment of a line is at least TW/4 beats long. A delayed line that ends before the active width leaves prepared segments behind, and the engine needs at least 16 cycles without a delayed beat before the next line to restart; a line that follows sooner is corrected with unity gain, and exact gains resume on a later line.
+The interpolator (``gain_interp``) keeps no memory read in the pixel latency. It walks the segments between tile centres along each line and reads the four corners of the next segment ahead of the beat, and it steps the gain along the segment by adding the step. Segment boundaries lie on even pixels, so one beat never straddles two segments. Between delayed frames, and never while a sweep runs, it reads the corners of the first cell (address 0 of all four banks, both halves) in every cycle, so the first beats of a frame need no read. From release 1.1 the registers that hold these corners also take every write to word 0 of banks 0 and 1, under its bit mask, at the edge where the write lands in the macro. They then hold the memory's word whatever the gap between frames, also when a frame that closed early stays open until the next SOF and no read runs. In release 1.0 the read alone kept them, and a delayed frame that followed the previous one after 4 or fewer idle cycles, when a sweep had run beside that frame, started from the corners of the sweep before (see release 1.0's misses below). The first segment of a line is at least TW/4 beats long. A delayed line that ends before the active width leaves prepared segments behind, and the engine needs at least 16 cycles without a delayed beat before the next line to restart; a line that follows sooner may be corrected with unity gain, where its first segment starts before the engine has prepared it, and exact gains resume on a later line.
 
 Pixel limiter
 -------------
@@ -295,14 +300,14 @@ clk_fab     20 ns     AHB-Lite slave and registers
 clk_fs      8 ns      pass-through pipeline
 ==========  ========  ===================================================
 
-The three clocks are asynchronous. Only clk_fab and clk_core exchange data, through ``reg_bridge`` (see :doc:`interface`). Each domain has an active-low reset with asynchronous assertion, released through a ``reset_sync`` in its domain.
+The three clocks are asynchronous. Only clk_fab and clk_core exchange data, through ``reg_bridge`` (see :doc:`interface`). Each domain has an active-low reset pin with no timing relation to any clock. A ``reset_sync`` of two flops in the domain samples it, so the domain's reset both asserts and releases just after an edge of its own clock, and every port output changes only at an edge of its own clock. The pass-through's output stage has a ``reset_sync`` of its own, placed with it by the north pins, so that its clear reaches ``fso_*`` within the port's output delay. In clk_fab the table request alone also clears from the pin itself, so that no table access reaches the core in the two edges before the reset arrives.
 
-In clk_core every register is reset synchronously by ``core_reset``, a flop that follows the synchronized reset at each edge, and the SRAM wrappers clear their enables from the same flop. So every flop whose output reaches a wrapper input changes only at a clock edge, and no reset can present a new address with an old write enable. Only the port handshake flops (``la_tready``, ``dv_tready``) take the asynchronous reset, so that the inputs stop accepting as soon as the reset is asserted.
+In clk_core every register is reset synchronously by ``core_reset``, a flop that follows the synchronized reset at each edge, and the SRAM wrappers clear their enables from the same flop. So every flop whose output reaches a wrapper input changes only at a clock edge, and no reset can present a new address with an old write enable. The port handshake flops (``la_tready``, ``dv_tready``) sample the synchronized reset itself, so they fall at the edge at which ``core_reset`` rises, the third after the pin falls, and no beat is accepted at an edge where the core is in reset.
 
 =============  ===========  =====================================================
 reset          minimum      effect alone
 =============  ===========  =====================================================
-rst_core_n     8 clk_core   tready low and cv_tvalid low from the first edge; all
+rst_core_n     8 clk_core   tready low and cv_tvalid low from the third edge; all
                             pipelines, frames, tokens and copies cleared; an
                             outstanding table access ends with ERROR; after release
                             the initialization pass runs, then bypass until a copy
@@ -311,10 +316,11 @@ rst_core_n     8 clk_core   tready low and cv_tvalid low from the first edge; al
                             and reach STATUS, FLASH_AREA and EVENTS with the next
                             copy.
 rst_fab_n      8 clk_fab    registers and IRQ state to their reset values; a table
-                            access the core has already taken completes in the core;
+                            access the core has already taken completes in the core,
+                            and none starts from the assertion on;
                             the next copy brings ENABLE = 0, so the core drops to
                             bypass after its open frames. Memories are kept.
-rst_fs_n       4 clk_fs     both pass-through stages cleared.
+rst_fs_n       4 clk_fs     both pass-through stages cleared at the second edge.
 =============  ===========  =====================================================
 
 The minimum lengths hold with all three clocks running. Eight clk_fab cycles (160 ns) cover the core's view of a dropped request and the return of its acknowledge. After a core reset the initialization pass (1.8 us) outlasts any handshake still in flight, so no stale acknowledge is taken for a new request. The holding registers of a table access and the configuration shadow carry no reset, and the core captures them once, in the cycle in which its synchronized request rises, so a ``rst_fab_n`` in mid-transfer never changes what the core writes.
@@ -339,7 +345,7 @@ The minimum reset lengths stay in cycles of their own clocks. Eight clk_fab cycl
 
 A register write that lands just after the shadow was loaded waits for the copy in flight and is carried by the next one. From the write's address phase this takes the transfer's two clk_fab cycles with its wait state, two crossings into clk_fab, three crossings into clk_core and the cycle in which the frame controller takes the copy. That is about half of the 64 clk_core cycles of Configuration copies at both grades. It grows with the clk_core frequency, because most of it is counted in clk_fab cycles.
 
-Only the core's part of a window access is counted in clk_core cycles: three to take the request, five to read the memory and raise the acknowledge, and three for the acknowledge of a previous access to fall. It is shorter at 148.5 MHz, so an access never takes more clk_fab cycles than at 140 MHz and stays within the 16 of :doc:`interface` (Memory windows) at both grades. The register unit bench, whose core answers one cycle sooner than the block, measures at most 8 clk_fab cycles at either period. The two clk_core cycles in which READY falls after ``rst_core_n`` are also shorter than one clk_fab cycle at both grades, so a table access cut by a core reset still ends within 6 clk_fab cycles.
+Only the core's part of a window access is counted in clk_core cycles: three to take the request, five to read the memory and raise the acknowledge, and three for the acknowledge of a previous access to fall. It is shorter at 148.5 MHz, so an access never takes more clk_fab cycles than at 140 MHz and stays within the 16 of :doc:`interface` (Memory windows) at both grades. The register unit bench, whose core answers one cycle sooner than the block, measures at most 8 clk_fab cycles at either period. The four clk_core cycles in which READY falls after ``rst_core_n`` (28.6 ns at 140 MHz, 26.9 ns at 148.5 MHz) are shorter than two clk_fab cycles at both grades, so a table access cut by a core reset ends within 7 clk_fab cycles.
 
 Clock gating
 ------------
