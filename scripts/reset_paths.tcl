@@ -46,10 +46,11 @@ foreach reset {rst_core_n rst_fab_n rst_fs_n} {
 # routed netlist with its parasitics a negative slack fails; on a synthesized one it is
 # only reported, since the reset nets have no buffer tree yet.
 set clear_pins [all_registers -async_pins]
-foreach {reset units} {rst_core_n u_core_reset_sync rst_fab_n u_fab_reset_sync rst_fs_n {u_fs_reset_sync u_fs_out_reset_sync}} {
+foreach {reset patterns} {rst_core_n {u_core_reset_sync.*} rst_fab_n {u_fab_reset_sync.*}
+                          rst_fs_n {u_fs_reset_sync.* u_fs_out_reset_sync.* fs_out_copy_q*}} {
   set sources {}
-  foreach unit $units {
-    set sources [concat $sources [get_cells -quiet "$unit.*"]]
+  foreach pattern $patterns {
+    set sources [concat $sources [get_cells -quiet $pattern]]
   }
   foreach delay {max min} {
     set worst ""

@@ -80,7 +80,7 @@ reason = "In shift mode test_mode takes each reset pin straight to its flops, pa
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n", "rst_fs_n"]
 modes = ["func"]
-reason = "Asynchronous reset pins, each asserted asynchronously and released through the reset_sync of its domain."
+reason = "Reset pins with no timing relation to any clock, each taken in through the reset_sync of its domain, which releases it at an edge of its clock and, from release 3.2, asserts it at one too."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -138,10 +138,11 @@ puts "metal revision: $ties ties kept"
 # Wire length alone does not tell the placer which end of the corridor suits the input
 # stage, and it put both stages in the head. Regions hold the input stage to the foot,
 # by the south pins, and the output stage to the head, by the north pins. The output
-# stage's reset synchronizer goes with it, so that its clear reaches fso within the
-# port's output delay. The scan swap makes new flops, so the groups are formed after it.
+# stage's reset synchronizer and the copies of its third flop go with it, so that its
+# clear reaches fso within the port's output delay. The scan swap makes new flops, so
+# the groups are formed after it.
 foreach {name box patterns expected} [list fs_input $foot {u_fs_pipe.in_*} 144 \
-                                          fs_output $head {u_fs_pipe.out_* u_fs_out_reset_sync.*} 146] {
+                                          fs_output $head {u_fs_pipe.out_* u_fs_out_reset_sync.* fs_out_copy_q*} 154] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]

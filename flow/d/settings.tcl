@@ -32,11 +32,12 @@ set route_setup_limit 0.3
 set corridor_spare_rows 4
 
 # TIMING REPAIR
-# Hold into the SRAMs is mended to 80 ps over the 60 ps uncertainty, not stepping C's
-# 100 ps. Their input nets carried 1,179 of the 2,622 hold buffers of release 3.0's
-# layout, which overran the 54% area budget by 0.1 point; with 80 ps the layout has
-# 585 fewer hold buffers and 53.9% (run 67, build 9).
-set sram_hold_margin 0.08
+# Hold into the SRAMs is mended to 40 ps over the 60 ps uncertainty, 100 ps in all, not
+# stepping C's 100 ps over it. Release 3.2's history write-back drives the bit masks and
+# word B's address of the history SRAMs, and with 80 ps over the uncertainty its trial
+# layouts carried 958 to 1,068 hold buffers on SRAM inputs and reached 53.8 to 54.2% of
+# the 54% area budget.
+set sram_hold_margin 0.04
 
 # SPARE CELLS
 # Release 2.1's groups on clk_core, and groups of the same gate set on clk_fab by the
@@ -56,8 +57,11 @@ set spare_stages {u_fs_pipe {u_fs_pipe.in_* u_fs_pipe.out_*}}
 # gcells after repair, at the gain channel's mouths, in the passage between the two
 # gain macros of a row and at the east history macros' corner by the corridor. With
 # less kept back on Metal3 than stepping C's 0.4, and soft blockages at the gain
-# channel's mouths, one to four were left.
-set layer_adjustment {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+# channel's mouths, one to four were left. Release 3.2 also reads the history's word B
+# into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over
+# their tracks by the history macros and at the corridor's foot, which the route stage
+# refuses. With 0.25, the fewest of run 74's trials, none were.
+set layer_adjustment {Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 
 # Half width of the soft blockages at the gain channel's mouths.
 set gain_mouth_depth 30.0
