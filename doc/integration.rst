@@ -26,17 +26,17 @@ Each domain has an active-low reset pin, which a two-flop synchronizer in the do
 reset           minimum     ports while the domain is in reset
 ==============  ==========  ============================================================
 ``rst_core_n``  8 clk_core  ``la_tready``, ``dv_tready`` and ``cv_tvalid`` low from the third rising clk_core edge after the assertion. Beats accepted at the first three edges are lost. An outstanding AHB table access ends with ERROR, and STATUS.READY is low.
-``rst_fab_n``   8 clk_fab   From the second rising clk_fab edge after the assertion, ``ahb_hreadyout`` high, ``ahb_hresp`` low and no address phase registered, so no transfer has an effect, and ``irq`` low with the IRQ state cleared. A transfer still in its data phase then ends at the next edge with OKAY, and no window write reaches a table from the assertion on.
-``rst_fs_n``    4 clk_fs    ``fso_data`` and ``fso_ctrl`` zero from the second rising clk_fs edge after the assertion.
+``rst_fab_n``   8 clk_fab   From the second rising clk_fab edge after the assertion, ``ahb_hreadyout`` high, ``ahb_hresp`` low and no address phase registered, so no transfer has an effect, and ``irq`` low with the IRQ state cleared. A transfer still in its data phase then ends at the next edge with OKAY. One whose data phase ends at the first two edges completes, so the AHB master must keep a write's data valid to its end, also when it shares ``rst_fab_n``.
+``rst_fs_n``    4 clk_fs    ``fso_data`` and ``fso_ctrl`` zero from the third rising clk_fs edge after the assertion.
 ==============  ==========  ============================================================
 
 After each release:
 
 - ``rst_core_n``: the core runs its initialization pass, 256 clk_core cycles (1.8 us), with both ``tready`` outputs low. The block then stays in bypass, with unity gain on the delayed stream, until software sets CTRL.ENABLE. The linearization tables and the registers survive a core reset.
 - ``rst_fab_n``: the reset synchronizer holds the register bus in reset for two clk_fab cycles after ``rst_fab_n`` rises. The AHB master must not address the block before then, and the first transfer may have its address phase in the next cycle. The registers return to the reset values of the interface document, and the memories are kept.
-- ``rst_fs_n``: the pass-through stages are released at the second rising clk_fs edge after ``rst_fs_n`` rises, and the outputs carry data again from the fourth.
+- ``rst_fs_n``: the pass-through's input stage is released at the second rising clk_fs edge after ``rst_fs_n`` rises and its output stage at the third, and the outputs carry data again from the fourth.
 
-Inside the block each reset pin reaches only its synchronizers (and, for ``rst_fab_n``, the table request's clear), over a wire bounded by one period of its clock (7.142, 20 and 8 ns), and assertion has no hold relation to any clock. No path leads from a reset pin to an output, and the clears that leave the synchronizers reach the outputs within their output delays (``make reset-paths-d``). ``test_mode`` and ``scan_en`` must be held low in functional operation.
+Inside the block each reset pin reaches only its synchronizers, over a wire bounded by one period of its clock (7.142, 20 and 8 ns), and assertion has no hold relation to any clock. No path leads from a reset pin to an output, and the clears that leave the synchronizers reach the outputs within their output delays (``make reset-paths-d``). ``test_mode`` and ``scan_en`` must be held low in functional operation.
 
 Video and frame store
 ---------------------

@@ -90,14 +90,14 @@ In release 2.0 the port data registers load only with an accepted beat, and the 
 Pass-through
 ~~~~~~~~~~~~
 
-``fso_data`` and ``fso_ctrl`` equal ``fsi_data`` and ``fsi_ctrl`` two clk_fs cycles earlier. Both stages are cleared by ``rst_fs_n`` through reset synchronizers, so the outputs are zero from the second rising clk_fs edge after its assertion and carry data until then. The reset synchronizer releases the stages at the second rising clk_fs edge after ``rst_fs_n`` rises, so the outputs carry data again from the fourth edge.
+``fso_data`` and ``fso_ctrl`` equal ``fsi_data`` and ``fsi_ctrl`` two clk_fs cycles earlier. Both stages are cleared by ``rst_fs_n`` through reset synchronizers, so the outputs are zero from the third rising clk_fs edge after its assertion and carry data until then. The input stage is released at the second rising clk_fs edge after ``rst_fs_n`` rises and the output stage at the third, so the outputs carry data again from the fourth edge.
 
 AHB-Lite slave
 --------------
 
 The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). Only 32-bit aligned transfers are supported. A transfer with ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an address that the map does not name, and a write to a read-only register, end with a two-cycle ERROR response and have no effect. Register reads, and writes to registers without a range, complete with no wait state. A write to ACTIVE, TILE, STEP, WINDOW or ATTEN takes one wait state, in which the value is checked. A read of an unused bit returns 0.
 
-From the second rising clk_fab edge after ``rst_fab_n`` falls until the release, the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and registers no address phase, so no transfer has an effect. A transfer whose data phase ends at the first two edges completes as usual, except that a window write then reaches no table and a register write is undone by the reset. A transfer still in its data phase at the second edge ends at the next edge with OKAY, a read returning the ID word. The reset ends two clk_fab cycles after ``rst_fab_n`` rises, when the reset synchronizer releases it, and the first transfer may have its address phase in the next cycle. The master must not address the block before then.
+From the second rising clk_fab edge after ``rst_fab_n`` falls until the release, the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and registers no address phase, so no transfer has an effect. A transfer whose data phase ends at the first two edges completes as usual, so the master must keep a write's ``ahb_hwdata`` valid to its end, and a register write is then undone by the reset. A transfer still in its data phase at the second edge ends at the next edge with OKAY, a read returning the ID word. The reset ends two clk_fab cycles after ``rst_fab_n`` rises, when the reset synchronizer releases it, and the first transfer may have its address phase in the next cycle. The master must not address the block before then.
 
 Registers
 ~~~~~~~~~
@@ -184,7 +184,7 @@ Where requests meet
 case                                                        outcome
 =========================================================  ==========================================================
 pixel access and sweep on one memory bank                  pixel side first (updater, meters, interpolator), the sweep waits
-updater and sweep on a history bank in one cycle           updater first, the sweep waits one slot; a sweep's write-back to a word that the updater wrote since the sweep read it is dropped
+updater and sweep on a history bank in one cycle           updater first, the sweep waits one slot; a sweep's write-back is dropped if the updater wrote to its bank since the sweep read the tile
 sweep and output meter on an output record                  output meter first, the sweep waits; they meet only when the sweep runs beside a delayed frame
 sweep and interpolator on a gain bank                       interpolator first, the sweep waits; they meet only beside a delayed frame, and use different halves
 AHB window access and any video access                      cannot meet: windows are open only in bypass, where no unit reads the memories
@@ -272,5 +272,5 @@ Release 3.2
 Release 3.2 is stepping D with its function mended, laid out again in the same die, pins and grid. Its ID reads 0x464C_4400, since releases 3.0 and 3.1 were never signed off and no silicon carries them. Compared with release 3.1, the ports show these changes:
 
 - WINDOW resets to 0x0000_073C and FLASH_LIMIT ranges from 1 to 7, so at the reset values a tile is flagged at its seventh transition and three flashes within the window pass. Word A of the history holds a seventh stamp in bits 44:37.
-- Each reset acts at clock edges only. ``la_tready``, ``dv_tready`` and ``cv_tvalid`` fall at the third rising clk_core edge after ``rst_core_n`` falls, ``fso_*`` are zero from the second clk_fs edge after ``rst_fs_n`` falls, and the AHB slave takes the reset at the second clk_fab edge (AHB-Lite slave above).
+- Each reset acts at clock edges only. ``la_tready``, ``dv_tready`` and ``cv_tvalid`` fall at the third rising clk_core edge after ``rst_core_n`` falls, ``fso_*`` are zero from the third clk_fs edge after ``rst_fs_n`` falls, and the AHB slave takes the reset at the second clk_fab edge (AHB-Lite slave above).
 - The corrected video differs only where release 3.1 broke the specification: after a change of size whose first frame closed early, for a tile that short lines left incomplete for 256 frames or more, for a delayed frame that reused the previous half while a sweep wrote it, and for a frame that could complete a tile within the drain of the close before it.

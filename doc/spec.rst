@@ -127,7 +127,7 @@ A drop in gain is taken at once, because the flash is in the frame being correct
 
 The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory, so it waits neither for the delayed stream nor for the look-ahead stream: it runs as soon as no other sweep runs, and publishes a token with the enable bit clear and the half unchanged.
 
-The sweep also ages the history of the tiles it visits. It reads word B with word A, takes the aged count of Tile history rule 2 at the swept frame's stamp and WINDOW_FRAMES, and where VALID is 1, COUNT is above the aged count and stamp 0 is less than 128 frames old (no later frame has updated the tile with a transition), it writes the aged count into COUNT through the bit mask. Its gains use COUNT as read. A fresh sweep instead clears VALID of every used tile whose word A is not in the state that initialization leaves (COUNT 0, DIRECTION 0, EXTREME = MEAN), so history that the fresh frames did not replace is never used. A write-back goes out with the tile's record write and waits for the updater on its bank, and it is dropped if the updater has written the word since the sweep read it.
+The sweep also ages the history of the tiles it visits. It reads word B with word A, takes the aged count of Tile history rule 2 at the frame stamp and WINDOW_FRAMES that the updater holds when the tile is read (the swept frame's, or the next frame's once that frame has begun), and where VALID is 1, COUNT is above the aged count and stamp 0 is less than 128 frames old, it writes the aged count into COUNT through the bit mask. Its gains use COUNT as read. A fresh sweep instead clears VALID of every used tile whose word A is not in the state that initialization leaves (COUNT 0, DIRECTION 0, EXTREME = MEAN), so history that the fresh frames did not replace is never used. A write-back goes out with the tile's record write and waits for the updater on its bank, and it is dropped if the updater has written to the bank since the sweep read the tile.
 
 The sweep reads word A, word B, the output record and the gain word of a tile in one cycle and writes three of them later. Reads of one column parity share cycles with writes of the other, so it issues up to one tile a cycle, and a full grid's token is visible about 1.75 cycles a tile after the close (627 cycles at 340 tiles, 921 at 510). The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per used tile plus 64, so 2,104 cycles for 510 tiles.
 
@@ -300,7 +300,7 @@ clk_fab     20 ns     AHB-Lite slave and registers
 clk_fs      8 ns      pass-through pipeline
 ==========  ========  ===================================================
 
-The three clocks are asynchronous. Only clk_fab and clk_core exchange data, through ``reg_bridge`` (see :doc:`interface`). Each domain has an active-low reset pin with no timing relation to any clock. A ``reset_sync`` of two flops in the domain samples it, so the domain's reset both asserts and releases just after an edge of its own clock, and every port output changes only at an edge of its own clock. The pass-through's output stage has a ``reset_sync`` of its own, placed with it by the north pins, so that its clear reaches ``fso_*`` within the port's output delay. In clk_fab the table request alone also clears from the pin itself, so that no table access reaches the core in the two edges before the reset arrives.
+The three clocks are asynchronous. Only clk_fab and clk_core exchange data, through ``reg_bridge`` (see :doc:`interface`). Each domain has an active-low reset pin with no timing relation to any clock. A ``reset_sync`` of two flops in the domain samples it, so the domain's reset both asserts and releases just after an edge of its own clock, and every port output changes only at an edge of its own clock. The pass-through's output stage has a ``reset_sync`` of its own by the north pins, and eight copies of a third flop each clear a share of the stage, so that the clear reaches ``fso_*`` within the port's output delay. The output stage is therefore cleared and released one edge after the input stage.
 
 In clk_core every register is reset synchronously by ``core_reset``, a flop that follows the synchronized reset at each edge, and the SRAM wrappers clear their enables from the same flop. So every flop whose output reaches a wrapper input changes only at a clock edge, and no reset can present a new address with an old write enable. The port handshake flops (``la_tready``, ``dv_tready``) sample the synchronized reset itself, so they fall at the edge at which ``core_reset`` rises, the third after the pin falls, and no beat is accepted at an edge where the core is in reset.
 
@@ -316,11 +316,11 @@ rst_core_n     8 clk_core   tready low and cv_tvalid low from the third edge; al
                             and reach STATUS, FLASH_AREA and EVENTS with the next
                             copy.
 rst_fab_n      8 clk_fab    registers and IRQ state to their reset values; a table
-                            access the core has already taken completes in the core,
-                            and none starts from the assertion on;
+                            access the core has already taken completes in the core;
                             the next copy brings ENABLE = 0, so the core drops to
                             bypass after its open frames. Memories are kept.
-rst_fs_n       4 clk_fs     both pass-through stages cleared at the second edge.
+rst_fs_n       4 clk_fs     pass-through input stage cleared at the second edge,
+                            output stage at the third.
 =============  ===========  =====================================================
 
 The minimum lengths hold with all three clocks running. Eight clk_fab cycles (160 ns) cover the core's view of a dropped request and the return of its acknowledge. After a core reset the initialization pass (1.8 us) outlasts any handshake still in flight, so no stale acknowledge is taken for a new request. The holding registers of a table access and the configuration shadow carry no reset, and the core captures them once, in the cycle in which its synchronized request rises, so a ``rst_fab_n`` in mid-transfer never changes what the core writes.

@@ -1,7 +1,7 @@
 Stepping D layout
 =================
 
-Stepping D is release 3.0 and, laid out again with less hold margin into the SRAMs, release 3.1: a new base-layer revision in stepping C's die. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.0.patch``, made in ``build/release_3.0`` by ``make release-30``.
+Stepping D is a new base-layer revision in stepping C's die, built as releases 3.0 and 3.1 and, with its function mended, as release 3.2. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.2.patch``, made in ``build/release_3.2`` by ``make release-32``. Releases 3.0 and 3.1 build from their own commits (Releases).
 
 Flow
 ----
@@ -13,14 +13,15 @@ stage      script                       what differs from stepping C
 =========  ===========================  ================================================================
 synth      synthesis script             ``func_d.sdc``, and the metal revision ties kept
 floorplan  ``flow/d/floorplan.tcl``     stepping C's frame read, not derived; foot and head four rows
-                                        longer; pass-through stages held to the corridor's ends; ties
-                                        kept; soft blockages at the gain channel's mouths
+                                        longer; pass-through stages held to the corridor's ends, with
+                                        the output stage's reset flops; ties kept; soft blockages at
+                                        the gain channel's mouths
 pdn        ``flow/d/pdn.tcl``           the grid comes with the frame, only the cells are joined
 place      stepping C's, with           spare groups on every clock (``flow/d/spares.tcl``)
            ``flow/d/spares.tcl``
 cts        stepping C's                 none
-route      stepping C's                 Metal3 reserve 0.25, setup repaired to +0.3 ns on the global
-                                        route, at most 20 gcells over by a track
+route      stepping C's                 Metal2 and Metal3 reserves 0.25, setup repaired to +0.3 ns on
+                                        the global route, at most 20 gcells over by a track
 eco        stepping C's                 none
 final      stepping C's                 none
 =========  ===========================  ================================================================
@@ -39,12 +40,14 @@ The layout check holds the utilization to 52% plus or minus 2 points, counted as
 
 Release 3.0's build reached 54.1% (1,105,518 um2, run 67), 0.1 point and 1,942 um2 over the budget, and ``make layout-targets-d`` failed on it. A build without the meters' extra stage reached 53.6%, but its routed setup slack fell from +0.334 to +0.058 ns. The SRAMs' input nets carried 1,179 of release 3.0's 2,622 hold buffers, which repair mends to 100 ps over the hold uncertainty there, against 40 ps elsewhere. Release 3.1 mends them to 80 ps (``sram_hold_margin`` in ``flow/d/settings.tcl``): 585 fewer hold buffers, 1,100,058 um2 of cells and 53.9% (run 75), inside the budget, with the worst hold at sign-off +0.068 ns on an input of the pass-through, not at an SRAM. The outline was not derived again.
 
+Release 3.2 adds the history's write-back, which drives the bit masks and word B's address of the history SRAMs, and its trial layouts carried 958 to 1,068 hold buffers on SRAM inputs at 80 ps and reached 53.8 to 54.2%. It mends hold into the SRAMs to 40 ps over the uncertainty, 100 ps in all.
+
 Route
 -----
 
 Long nets lose 0.9 to 1.2 ns of setup between the tree's placement estimates and the route at 6.734 ns (runs 65 and 66). The route stage therefore repairs setup on the global route's parasitics whenever a path is under +0.3 ns, and to that margin, where stepping C repairs only below -0.10 ns. The repair resized 558 cells and added 0.1% of area in release 3.0's build.
 
-Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Detailed routing ended with no violation in every build.
+Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Release 3.2 reads the history's word B into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over their real tracks by the history macros and at the corridor's foot. It keeps 0.25 on Metal2, the setting of run 74 with the fewest gcells over. Detailed routing ended with no violation in every build.
 
 Metal revision
 --------------
@@ -56,4 +59,4 @@ The ID's metal revision field comes from ``u_ahb_regs.u_metal_revision``, one ``
 Checks
 ------
 
-``make own-checks-d`` runs every own check of stepping D with its failing case: the locked bench on RTL 3.0 in both simulators at 6.734 ns and once at 7.142 ns, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.0 and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.
+``make own-checks-d`` runs every own check of stepping D with its failing case: the locked bench with release 3.2's tests on RTL 3.2 in both simulators at 6.734 ns and once at 7.142 ns, those tests on RTL 3.0, where each must fail, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the reset paths to the outputs, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.2, the new tests on RTL 3.0, and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.
