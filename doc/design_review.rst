@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. A reading of release 2.1's main line added N1 to N4, and the plan of release 2.2 P1 to P5. A reading of release 2.2 added Q1 to Q3, and the plan of stepping D (release 3.0) T1 to T4. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. A reading of release 2.1's main line added N1 to N4, and the plan of release 2.2 P1 to P5. A reading of release 2.2 added Q1 to Q3, and the plan of stepping D (release 3.0) T1 to T4. Driving release 3.1 through its ports added R1 to R7. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +350,17 @@ The plan was reviewed against the requirements before any design work, by workin
    * - Q3
      - The route stage went on into detailed routing with up to 120 gcells of overflow.
      - serious
-     - Stepping D's route stage stops above 20 gcells over by a track after repair, or any gcell over its tracks without the reserve. Zero was planned and not reached: 3 to 10 gcells stay at two passages by the macros that are at capacity in the router's model even with no reserve (10 in release 3.1, 1 at best in run 74's trials). Open, in ``signoff/pending``.
+     - Stepping D's route stage stops above 20 gcells over by a track after repair, or any gcell over its tracks without the reserve. Zero was planned and not reached: 3 to 10 gcells stay at two passages by the macros that are at capacity in the router's model even with no reserve (1 in release 3.2, 10 in release 3.1, 1 at best in run 74's trials). Open, in ``signoff/pending``.
      - runs 65 and 74, :doc:`stepping_d`, Route
    * - T1
      - Stepping C's floorplan script derives the core from the synthesized area, so a few hundred um2 move the outline and pins.
      - serious
-     - Stepping D's floorplan reads the die, core, rows, tracks, macro places, pins and grid from stepping C's floorplan DEF and derives none. The area budget at 54% is stated. Release 3.0 was 0.1 point over it, and release 3.1 reads 53.9% with less hold margin into the SRAMs.
-     - ``make frame-d``, sign-off's ``frozen`` against release 2.2, ``make layout-targets-d``, runs 67 and 75
+     - Stepping D's floorplan reads the die, core, rows, tracks, macro places, pins and grid from stepping C's floorplan DEF and derives none. The area budget at 54% is stated. Release 3.0 was 0.1 point over it, release 3.1 reads 53.9% with less hold margin into the SRAMs, and release 3.2 53.8%.
+     - ``make frame-d``, sign-off's ``frozen`` against release 2.2, ``make layout-targets-d``, runs 67, 75 and 81
    * - T2
      - Placed slack does not protect the routed margin: it fell by up to 0.24 ns to sign-off.
      - serious
-     - The RTL was changed from a trial route's paths after the tree and on extracted parasitics (runs 65, 66). The RTL changes alone reached +0.097 ns on the trial route; with the route stage's setup repair to +0.3 ns release 3.0 starts its ECO at +0.334 ns and release 3.1 at +0.242 ns.
+     - The RTL was changed from a trial route's paths after the tree and on extracted parasitics (runs 65, 66). The RTL changes alone reached +0.097 ns on the trial route; with the route stage's setup repair to +0.3 ns release 3.0 starts its ECO at +0.334 ns, release 3.1 at +0.242 ns and release 3.2 at +0.328 ns.
      - ``make paths-d``, runs 65 to 67
    * - T3
      - No spare group fits by the pass-through's first stage.
@@ -372,3 +372,38 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - The metal revision field comes from a tie-high and a tie-low for each bit, kept through synthesis and layout. A trial change to ``0x464C_4401`` moves one load between ties and routes one net, and sign-off's frozen check holds the base layers.
      - ``make revision-ties-d``, ``revision-d``, ``frozen-revision-d``, run 72
+   * - R1
+     - A change of size whose first frame closed early left the old grid's history, gains and integrators in use, since freshness was decided only against the frame before.
+     - serious
+     - Freshness holds until the sweep of an enabled fresh frame has published, and that sweep starts every used tile from I = 0 and unity.
+     - ``fresh_early``
+   * - R2
+     - Three flashes in a second were attenuated at the reset thresholds: six stamps, COUNT to 6 and FLASH_LIMIT to 6 could not flag only more than three.
+     - serious
+     - Seven stamps, COUNT 0 to 7 and FLASH_LIMIT 1 to 7 with reset 7, so the seventh transition, the first of a fourth flash, is the first that flags.
+     - ``three_flashes``, ``make unit-regs-32``, ``test-unit-regs-32``
+   * - R3
+     - Asserting one reset moved ``la_tready``, ``dv_tready``, the AHB response and ``fso_*`` between edges of their clocks, and no constraint timed a path from a reset pin to an output.
+     - serious
+     - Each reset is taken in by two flops and acts at its clock's edges; the output stage of the pass-through has its own synchronizer and eight copies of a third flop. No path leads from a reset pin to an output, and the clears reach the outputs within their output delays.
+     - ``reset_phase``, the reset bench, ``make reset-paths-d``, ``test-reset-paths-d``, run 80
+   * - R4
+     - The stamps of a tile that short lines left incomplete were never aged and counted again after the 8-bit stamp wrapped.
+     - serious
+     - The sweep ages every used tile it visits and writes COUNT back; 128 enabled closes with no sweep make the next frames fresh; a fresh sweep clears history that the fresh frames did not replace.
+     - ``stamp_wrap``, ``tb/unit/tb_control.sv``
+   * - R5
+     - A delayed frame that reused the previous half read gains that the next sweep wrote or had just written.
+     - serious
+     - An enabled sweep with no delayed frame in progress waits until the newest token is read or visible, and a sweep that ends while the stream holds an older half moves the delayed copy to the token it replaced.
+     - ``reused_half``
+   * - R6
+     - A frame shorter than the 24-cycle drain was updated with the previous frame's stamp, fresh bit and thresholds, and its area went to the frame that closed.
+     - moderate
+     - Each frame's parameters reach the updater and the predictor 15 cycles after its SOF, and a closed frame's area is taken at its drain end or that settle. A frame of 8 to 14 beats followed by an SOF within 15 cycles still takes the previous frame's.
+     - ``drain_frame``
+   * - R7
+     - The assertion ``queue_never_starves`` fired on a legal line that follows a short line within 16 cycles.
+     - minor
+     - The assertion allows the one miss of a line that starts within 16 cycles of a restart, and the bench accepts unity or exact gains on such a line.
+     - ``short_restart``

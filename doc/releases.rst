@@ -1,11 +1,12 @@
 Releases
 ========
 
-Anteater-FLA has had nine releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, release 2.2 is release 2.1 changed in the metal layers alone, release 3.0 is stepping D, new base layers in stepping C's outline at 148.5 MHz, and release 3.1 is stepping D laid out again inside its area budget. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts. Release 3.0 gave SIGNOFF PASS, but one of its own targets, the layout check's utilization, was missed. Release 3.1 meets it and every other own check, but the plan's global route without overflow is not reached and stands in ``signoff/pending``, so stepping D is not signed off.
+Anteater-FLA has had ten releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, release 2.2 is release 2.1 changed in the metal layers alone, release 3.0 is stepping D, new base layers in stepping C's outline at 148.5 MHz, release 3.1 is stepping D laid out again inside its area budget, and release 3.2 is stepping D with seven causes in its function mended, laid out again. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts. Release 3.0 gave SIGNOFF PASS, but one of its own targets, the layout check's utilization, was missed. Releases 3.1 and 3.2 meet it and every other own check, but the plan's global route without overflow is not reached (1 gcell one track into the reserve in release 3.2) and stands in ``signoff/pending``, so stepping D is not signed off.
 
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
+3.2      a758f08  stepping D again, 53.8%, RTL 3.2        ``anteater_d``, not signed off      80 to 82
 3.1      0ca6152  stepping D again, 53.9%, RTL 3.0        ``anteater_d``, not signed off      74 to 79
 3.0      1a201d3  stepping D at 148.5 MHz, RTL 3.0        ``anteater_d``, not signed off      65 to 73
 2.2      853adcb  metal change of 2.1, RTL 2.2            ``anteater_c22``                    57 to 64
@@ -18,6 +19,41 @@ release  commit   layout                                  sign-off configuration
 =======  =======  ======================================  ==================================  ==========
 
 What each release changes for the chip is in the integration notes, under the release's name.
+
+Release 3.2
+-----------
+
+Release 3.2 is stepping D with its function mended at seven causes that driving release 3.1 through its ports found (design review R1 to R7), laid out again in the same die, pins and grid. Its RTL is the main line with ``eco/release_3.2.patch``, which holds release 3.0's changes and these:
+
+- freshness holds after a change of size until an enabled fresh sweep has published (R1);
+- seven stamps, COUNT to 7 and FLASH_LIMIT 1 to 7 with reset 7, so three flashes in a second pass at the reset values (R2);
+- every reset acts at its clock's edges, with a synchronizer and eight third-flop copies for the pass-through's output stage (R3);
+- the sweep ages the tiles it visits and clears history that fresh frames did not replace, and 128 enabled closes with no sweep make the next frames fresh (R4);
+- no sweep writes the half that a reusing delayed frame reads (R5);
+- each frame's parameters and area follow its own SOF, also for frames shorter than the drain (R6);
+- the interpolator's assertion allows the legal miss after a short line (R7).
+
+Each cause has a test in the top-level bench (``fresh_early``, ``three_flashes``, ``reset_phase``, ``stamp_wrap``, ``reused_half``, ``drain_frame``, ``short_restart``), which passes on RTL 3.2 in both simulators and fails on RTL 3.0 on its own check (``make test-mends-32``). The ID stays ``0x464C_4400``, since releases 3.0 and 3.1 were never signed off. The flow keeps 0.25 of Metal2 in the global route's reserve in place of 0.4 and mends hold into the SRAMs to 40 ps over the uncertainty in place of 80 (run 80).
+
+A clean ``make signoff`` of commit a758f08 (run 81) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D (routed DEF 3767df09..., the same as run 80's last trial), gave SIGNOFF PASS on ``anteater_d`` and ran every own check. ``--release`` on that build passed (run 82). ``make signoff-2.2`` was not run again: release 2.2's routed DEF came out byte for byte in run 81, and of its sign-off's inputs only the reason text of one crossing changed.
+
+===  ===================================================  ==========================================================
+run  command                                              verdict
+===  ===================================================  ==========================================================
+80   trial layouts of release 3.2                         eight trials; the last passes every check it ran
+81   ``make signoff``, fresh clone of a758f08             SIGNOFF PASS ``anteater_d``, 30 passed; every own check
+82   ``signoff run --release`` on run 81's build          SIGNOFF PASS, 31 passed, record 17 of 17
+===  ===================================================  ==========================================================
+
+Open items of release 3.2:
+
+- The route stage goes into detailed routing with 1 gcell one track into the router's reserve and none over its tracks, where the plan asked for none (``signoff/pending``). Detailed routing ends with no violation.
+- Two mutants of the draw survive because no port can tell them from the design: the input stage's ctrl flops without their reset (the output stage, released an edge later, never passes their reset value on) and the sweep's write-back mask and data set on a history read. They were not proved equivalent. Sign-off's twelve bench runs never make the sweep write back, so three lines and two branches of the history banks' arbitration are covered only by the project's own tests (``stamp_wrap``, the control unit bench).
+- A frame of 8 to 14 beats followed by an SOF within 15 cycles of its own still takes the previous frame's parameters and gives its area to it.
+- A tile that the fresh frames leave incomplete and whose history is in the state that initialization leaves keeps its old EXTREME as the reference for its next transition.
+- An AHB write whose data phase ends in the two clk_fab edges before ``rst_fab_n`` reaches the block completes, also a window write to a table, so a master that shares the reset must keep its data valid to the end.
+- The model ages absent tiles at the swept frame's stamp, where the block uses the updater's stamp at the tile's read; they differ only for a sweep that runs after the next frame has begun, in a COUNT that the next update sets alike.
+- RTL 3.2 is not proved equal to RTL 2.2, scan patterns for the new netlist were not made, and the block has no metal fill. Release 2.2's other open items stand.
 
 Release 3.1
 -----------

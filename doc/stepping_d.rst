@@ -40,14 +40,14 @@ The layout check holds the utilization to 52% plus or minus 2 points, counted as
 
 Release 3.0's build reached 54.1% (1,105,518 um2, run 67), 0.1 point and 1,942 um2 over the budget, and ``make layout-targets-d`` failed on it. A build without the meters' extra stage reached 53.6%, but its routed setup slack fell from +0.334 to +0.058 ns. The SRAMs' input nets carried 1,179 of release 3.0's 2,622 hold buffers, which repair mends to 100 ps over the hold uncertainty there, against 40 ps elsewhere. Release 3.1 mends them to 80 ps (``sram_hold_margin`` in ``flow/d/settings.tcl``): 585 fewer hold buffers, 1,100,058 um2 of cells and 53.9% (run 75), inside the budget, with the worst hold at sign-off +0.068 ns on an input of the pass-through, not at an SRAM. The outline was not derived again.
 
-Release 3.2 adds the history's write-back, which drives the bit masks and word B's address of the history SRAMs, and its trial layouts carried 958 to 1,068 hold buffers on SRAM inputs at 80 ps and reached 53.8 to 54.2%. It mends hold into the SRAMs to 40 ps over the uncertainty, 100 ps in all.
+Release 3.2 adds the history's write-back, which drives the bit masks and word B's address of the history SRAMs, and its trial layouts carried 958 to 1,068 hold buffers on SRAM inputs at 80 ps and reached 53.8 to 54.2%. It mends hold into the SRAMs to 40 ps over the uncertainty, 100 ps in all, and reads 53.8% with 1,147 hold buffers, 164 of them on SRAM inputs (run 81).
 
 Route
 -----
 
 Long nets lose 0.9 to 1.2 ns of setup between the tree's placement estimates and the route at 6.734 ns (runs 65 and 66). The route stage therefore repairs setup on the global route's parasitics whenever a path is under +0.3 ns, and to that margin, where stepping C repairs only below -0.10 ns. The repair resized 558 cells and added 0.1% of area in release 3.0's build.
 
-Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Release 3.2 reads the history's word B into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over their real tracks by the history macros and at the corridor's foot. It keeps 0.25 on Metal2, the setting of run 74 with the fewest gcells over. Detailed routing ended with no violation in every build.
+Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Release 3.2 reads the history's word B into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over their real tracks by the history macros and at the corridor's foot. It keeps 0.25 on Metal2, the setting of run 74 with the fewest gcells over, and leaves 1 gcell one track into the reserve (run 81). Detailed routing ended with no violation in every build.
 
 Metal revision
 --------------

@@ -898,5 +898,38 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 
      - 
      - :doc:`75_release_31`
+   * - 80
+     - trial layouts of release 3.2: the seven mends, the output stage's reset flops, the sweep's write-back, SRAM hold margin and Metal2 reserve; the last passes every check run on it
+     - routed
+     - 
+     - +0.328 (flow, ECO start)
+     - 0
+     - +0.071 at 60 ps (flow)
+     - 1
+     - 0 (router)
+     - 1,095,928
+     - :doc:`80_trials_32`
+   * - 81
+     - ``make signoff`` of release 3.2 from a fresh clone of a758f08: SIGNOFF PASS ``anteater_d``, every own check
+     - sign-off
+     - 
+     - +0.409
+     - 0
+     - +0.077 at 60 ps
+     - 1
+     - 0
+     - 1,095,928
+     - :doc:`81_release_32`
+   * - 82
+     - ``signoff run --release`` on run 81's build: SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17
+     - sign-off
+     - 
+     - +0.409
+     - 0
+     - +0.077 at 60 ps
+     - 1
+     - 0
+     - 1,095,928
+     - :doc:`81_release_32`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
