@@ -1,7 +1,7 @@
-Runs 81 and 82: release 3.2
-===========================
+Runs 81 to 84: release 3.2
+==========================
 
-Release 3.2 is commit a758f08: stepping D with the seven mends of commit 677b95c and the changes that run 80's trials led to. These runs built it from a clean checkout and signed it off, and ran ``--release`` on that build. The clean run had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=4 SIGNOFF_THREADS=8``.
+Release 3.2 is commit a758f08: stepping D with the seven mends of commit 677b95c and the changes that run 80's trials led to. These runs built it from a clean checkout and signed it off, ran ``--release`` and the kit's extra DRC rules on that build, and ran CI on the records' commit. The clean run had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=4 SIGNOFF_THREADS=8``.
 
 Verdicts
 --------
@@ -17,6 +17,10 @@ run  command                                                     result
 82   ``signoff run --release`` on run 81's build                 SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17,
                                                                  with the route row in the pending list as a project key;
                                                                  about 15 minutes
+83   the kit's extra DRC rules on run 81's GDS (``make           0 markers over 862 rules (GDS sha256 71dd0445..., the
+     extra-drc-d``'s command, run directly)                      hand-off's), 4,599 s beside runs 81, 82 and 84
+84   ``.ci/run``, fresh clone of 348dce9, empty HOME             ci: 18 passed, 0 failed, 749 s, beside run 83's last
+                                                                 minutes
 ===  ==========================================================  ===========================================================
 
 Figures

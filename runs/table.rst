@@ -931,5 +931,27 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 1,095,928
      - :doc:`81_release_32`
+   * - 83
+     - the kit's extra DRC rules on run 81's GDS: 0 markers over 862 rules
+     - sign-off DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`81_release_32`
+   * - 84
+     - ``.ci/run`` from a fresh clone of 348dce9 with an empty HOME: ci, 18 passed, 0 failed, 749 s
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`81_release_32`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
