@@ -6,7 +6,7 @@ Anteater-FLA has had ten releases. Releases 1.0 to 1.3 share release 1.0's layou
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
-3.2      a758f08  stepping D again, 53.8%, RTL 3.2        ``anteater_d``, not signed off      80 to 84
+3.2      a758f08  stepping D again, 53.8%, RTL 3.2        ``anteater_d``, not signed off      80 to 85
 3.1      0ca6152  stepping D again, 53.9%, RTL 3.0        ``anteater_d``, not signed off      74 to 79
 3.0      1a201d3  stepping D at 148.5 MHz, RTL 3.0        ``anteater_d``, not signed off      65 to 73
 2.2      853adcb  metal change of 2.1, RTL 2.2            ``anteater_c22``                    57 to 64
@@ -35,7 +35,7 @@ Release 3.2 is stepping D with its function mended at seven causes that driving 
 
 Each cause has a test in the top-level bench (``fresh_early``, ``three_flashes``, ``reset_phase``, ``stamp_wrap``, ``reused_half``, ``drain_frame``, ``short_restart``), which passes on RTL 3.2 in both simulators and fails on RTL 3.0 on its own check (``make test-mends-32``). The ID stays ``0x464C_4400``, since releases 3.0 and 3.1 were never signed off. The flow keeps 0.25 of Metal2 in the global route's reserve in place of 0.4 and mends hold into the SRAMs to 40 ps over the uncertainty in place of 80 (run 80).
 
-A clean ``make signoff`` of commit a758f08 (run 81) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D (routed DEF 3767df09..., the same as run 80's last trial), gave SIGNOFF PASS on ``anteater_d`` and ran every own check. ``--release`` on that build passed (run 82), the kit's extra DRC rules found no marker in its GDS (run 83), and CI passed on the records' commit (run 84). ``make signoff-2.2`` was not run again: release 2.2's routed DEF came out byte for byte in run 81, and of its sign-off's inputs only the reason text of one crossing changed.
+A clean ``make signoff`` of commit a758f08 (run 81) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D (routed DEF 3767df09..., the same as run 80's last trial), gave SIGNOFF PASS on ``anteater_d`` and ran every own check. ``--release`` on that build passed (run 82), the kit's extra DRC rules found no marker in its GDS (run 83), and CI passed on the records' commit (run 84). ``make signoff-2.2`` from a fresh clone of the records' commit signed release 2.2 off again with its routed DEF byte for byte (run 85).
 
 ===  ===================================================  ==========================================================
 run  command                                              verdict
@@ -45,6 +45,7 @@ run  command                                              verdict
 82   ``signoff run --release`` on run 81's build          SIGNOFF PASS, 31 passed, record 17 of 17
 83   ``make extra-drc-d``'s check on run 81's GDS         0 markers over 862 rules
 84   ``.ci/run``, fresh clone of 348dce9, empty HOME      ci: 18 passed, 0 failed, 749 s
+85   ``make signoff-2.2``, fresh clone of 6091007         SIGNOFF PASS ``anteater_c22``, 30 passed, DEF as run 60
 ===  ===================================================  ==========================================================
 
 Open items of release 3.2:

@@ -1,7 +1,7 @@
-Runs 81 to 84: release 3.2
+Runs 81 to 85: release 3.2
 ==========================
 
-Release 3.2 is commit a758f08: stepping D with the seven mends of commit 677b95c and the changes that run 80's trials led to. These runs built it from a clean checkout and signed it off, ran ``--release`` and the kit's extra DRC rules on that build, and ran CI on the records' commit. The clean run had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=4 SIGNOFF_THREADS=8``.
+Release 3.2 is commit a758f08: stepping D with the seven mends of commit 677b95c and the changes that run 80's trials led to. These runs built it from a clean checkout and signed it off, ran ``--release`` and the kit's extra DRC rules on that build, ran CI on the records' commit, and built and signed off release 2.2 again from a fresh clone of the commit after. The clean run had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=4 SIGNOFF_THREADS=8``.
 
 Verdicts
 --------
@@ -21,6 +21,10 @@ run  command                                                     result
      extra-drc-d``'s command, run directly)                      hand-off's), 4,599 s beside runs 81, 82 and 84
 84   ``.ci/run``, fresh clone of 348dce9, empty HOME             ci: 18 passed, 0 failed, 749 s, beside run 83's last
                                                                  minutes
+85   ``make signoff-2.2``, fresh clone of 6091007                SIGNOFF PASS ``anteater_c22``, 30 passed; routed DEFs
+                                                                 22350fb2... (release 2.1) and fe0e9a18... (release 2.2),
+                                                                 as runs 51 and 60; every own check passed and each
+                                                                 failing case failed (transition 0.719 ns); 1,855 s
 ===  ==========================================================  ===========================================================
 
 Figures
@@ -71,7 +75,3 @@ Five of the fifty drawn mutants survive, within both bars (27 of 30 and 18 of 20
 
 Sign-off's twelve bench runs never make the sweep write back, so lines 827 to 829 of ``anteater.sv`` are uncovered there; ``stamp_wrap`` and the control unit bench exercise them.
 
-Not run
--------
-
-``make signoff-2.2`` was not run again. Release 2.2's routed DEF came out byte for byte in run 81, and of its sign-off's inputs only the reason text of one crossing in ``signoff/anteater_block.toml`` changed.

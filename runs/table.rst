@@ -953,5 +953,16 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 
      - 
      - :doc:`81_release_32`
+   * - 85
+     - ``make signoff-2.2`` from a fresh clone of 6091007: SIGNOFF PASS ``anteater_c22``, DEF as run 60
+     - sign-off
+     - 
+     - +0.447
+     - 0
+     - +0.087 at 60 ps
+     - 0
+     - 0
+     - 1,070,100
+     - :doc:`81_release_32`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
