@@ -137,11 +137,13 @@ puts "metal revision: $ties ties kept"
 # PASS-THROUGH STAGES
 # Wire length alone does not tell the placer which end of the corridor suits the input
 # stage, and it put both stages in the head. Regions hold the input stage to the foot,
-# by the south pins, and the output stage to the head, by the north pins. The output
-# stage's reset synchronizer and the copies of its third flop go with it, so that its
-# clear reaches fso within the port's output delay. The scan swap makes new flops, so
-# the groups are formed after it.
-foreach {name box patterns expected} [list fs_input $foot {u_fs_pipe.in_*} 144 \
+# by the south pins, and the output stage to the head, by the north pins. Each stage's
+# reset synchronizer goes with it, and the output stage's copies of its third flop too,
+# so that its clear reaches fso within the port's output delay. In scan shift the input
+# stage's reset runs from rst_fs_n through its synchronizer's test mux, which release
+# 3.3's trial layouts placed in the head, 1.5 mm from both, and the path then missed
+# its 8 ns by 0.52 ns. The scan swap makes new flops, so the groups are formed after it.
+foreach {name box patterns expected} [list fs_input $foot {u_fs_pipe.in_* u_fs_reset_sync.*} 146 \
                                           fs_output $head {u_fs_pipe.out_* u_fs_out_reset_sync.* fs_out_copy_q*} 154] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$box

@@ -32,12 +32,14 @@ set route_setup_limit 0.3
 set corridor_spare_rows 4
 
 # TIMING REPAIR
-# Hold into the SRAMs is mended to 40 ps over the 60 ps uncertainty, 100 ps in all, not
-# stepping C's 100 ps over it. Release 3.2's history write-back drives the bit masks and
-# word B's address of the history SRAMs, and with 80 ps over the uncertainty its trial
-# layouts carried 958 to 1,068 hold buffers on SRAM inputs and reached 53.8 to 54.2% of
-# the 54% area budget.
-set sram_hold_margin 0.04
+# Hold is mended to 20 ps over the 60 ps uncertainty, and into the SRAMs to the
+# uncertainty alone, not stepping C's 40 and 100 ps over it. Release 3.3's trial layouts
+# read at least +0.086 ns of hold at sign-off's fast corner with 40 ps everywhere, and
+# +0.062 ns (+0.070 ns on SRAM inputs) with these figures and 580 fewer hold buffers,
+# which leaves room in the 54% area budget for release 3.3's history epochs and
+# per-frame parameters.
+set hold_margin 0.02
+set sram_hold_margin 0.0
 
 # SPARE CELLS
 # Release 2.1's groups on clk_core, and groups of the same gate set on clk_fab by the
