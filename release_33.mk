@@ -7,7 +7,7 @@ RELEASE_33 = build/release_3.3
 RELEASE_33_PATCH = eco/release_3.3.patch
 RTL_LIST_33 = $(RELEASE_33)/rtl/files.f
 MEND_TESTS_33 = old_grid old_grid_reset short_fresh
-BENCH_TESTS_33 = $(BENCH_TESTS_32) $(MEND_TESTS_33)
+BENCH_TESTS_33 = $(BENCH_TESTS_32) $(MEND_TESTS_33) dirty_walk
 AS_33 = RELEASE_30=$(RELEASE_33) RELEASE_30_PATCH=$(RELEASE_33_PATCH) RELEASE_30_NAME=3.3 TREE_30=build/tree_3.3 \
   PATCH_LINKS_30=build/patch_3.3 BENCH_DIR_30=build/bench_3.3 XRESET_DIR_30=build/xreset_3.3 UNIT_DIR_30=build/unit_3.3 \
   BENCH_TESTS_30="$(BENCH_TESTS_33)"

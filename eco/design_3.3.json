@@ -81,7 +81,7 @@
       "+test=pairing +then=early_close",
       "+test=stamps",
       "+test=tables",
-      "+test=raster",
+      "+test=raster +then=dirty_walk",
       "+test=random +seed=1",
       "+test=vblank_zero"
     ]
