@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. A reading of release 2.1's main line added N1 to N4, and the plan of release 2.2 P1 to P5. A reading of release 2.2 added Q1 to Q3, and the plan of stepping D (release 3.0) T1 to T4. Driving release 3.1 through its ports added R1 to R7. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. A reading of release 2.1's main line added N1 to N4, and the plan of release 2.2 P1 to P5. A reading of release 2.2 added Q1 to Q3, and the plan of stepping D (release 3.0) T1 to T4. Driving release 3.1 through its ports added R1 to R7, and the two cases that release 3.2 left open added U1 and U2. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +400,20 @@ The plan was reviewed against the requirements before any design work, by workin
    * - R6
      - A frame shorter than the 24-cycle drain was updated with the previous frame's stamp, fresh bit and thresholds, and its area went to the frame that closed.
      - moderate
-     - Each frame's parameters reach the updater and the predictor 15 cycles after its SOF, and a closed frame's area is taken at its drain end or that settle. A frame of 8 to 14 beats followed by an SOF within 15 cycles still takes the previous frame's.
+     - Each frame's parameters reach the updater and the predictor 15 cycles after its SOF, and a closed frame's area is taken at its drain end or that settle.
      - ``drain_frame``
    * - R7
      - The assertion ``queue_never_starves`` fired on a legal line that follows a short line within 16 cycles.
      - minor
      - The assertion allows the one miss of a line that starts within 16 cycles of a restart, and the bench accepts unity or exact gains on such a line.
      - ``short_restart``
+   * - U1
+     - A steady tile of the old grid kept its word through a fresh sweep, since its content is the state that initialization leaves, and the new tile at its address counted a transition against its EXTREME at its first measurement.
+     - serious
+     - Every word holds the epoch of the frame that wrote it, a change of size or enable starts a new epoch, and a word of another epoch is never used. The fresh sweep clears every older word in the largest grid used since the last one.
+     - ``old_grid``, ``old_grid_reset``, ``tb/unit/tb_control.sv``
+   * - U2
+     - A frame of 8 to 14 beats whose next SOF came within 15 cycles was updated with the previous frame's stamp, fresh bit and thresholds, since the next SOF restarted the settle.
+     - serious
+     - Every SOF reaches the updater through a 15-stage line with its frame's enable, and the values of the last frame of 8 cycles or more before the newest are kept until its turn.
+     - ``short_fresh``

@@ -274,3 +274,11 @@ Release 3.2 is stepping D with its function mended, laid out again in the same d
 - WINDOW resets to 0x0000_073C and FLASH_LIMIT ranges from 1 to 7, so at the reset values a tile is flagged at its seventh transition and three flashes within the window pass. Word A of the history holds a seventh stamp in bits 44:37.
 - Each reset acts at clock edges only. ``la_tready``, ``dv_tready`` and ``cv_tvalid`` fall at the third rising clk_core edge after ``rst_core_n`` falls, ``fso_*`` are zero from the third clk_fs edge after ``rst_fs_n`` falls, and the AHB slave takes the reset at the second clk_fab edge (AHB-Lite slave above).
 - The corrected video differs only where release 3.1 broke the specification: after a change of size whose first frame closed early, for a tile that short lines left incomplete for 256 frames or more, for a delayed frame that reused the previous half while a sweep wrote it, and for a frame that could complete a tile within the drain of the close before it.
+
+Release 3.3
+-----------
+
+Release 3.3 is stepping D with two more mends to its function, laid out again in the same die, pins and grid. Its ID reads 0x464C_4400, since release 3.2 was never signed off and no silicon carries it. Compared with release 3.2, the ports show these changes:
+
+- Bits 47:45 of history word A, read through the window, hold the epoch of the frame that last updated the word (:doc:`spec`, Tile history). Release 3.2 read them as zero.
+- The corrected video, FLASH_AREA, STATUS.VIOLATION and EVENTS differ only where release 3.2 broke the specification. It compared a tile that a fresh frame had left incomplete with the history of the old grid's tile at the same address, and it updated a look-ahead frame of 8 to 14 beats whose next SOF followed within 15 cycles of its own with the previous frame's stamp, fresh bit and thresholds.

@@ -77,13 +77,13 @@ A        32     DIRECTION, 1 when EXTREME is a maximum
 A        35:33  COUNT, number of valid stamps (0 to 7)
 A        36     VALID, 0 after initialization or a fresh frame
 A        44:37  stamp 6, the oldest of seven 8-bit frame stamps
-A        47:45  zero
+A        47:45  EPOCH, the epoch of the frame that last updated the word
 B        47:0   stamps 0 to 5, newest in bits 7:0
 =======  =====  ===========================================================
 
 The frame stamp F is an 8-bit counter that is cleared by the core reset and grows by one at every look-ahead SOF, so the first frame after a reset has stamp 1. For each completed used tile of an enabled frame, with mean m, the updater (``tile_history``) reads both words and writes back:
 
-1. If VALID is 0 or the frame is fresh (see Configuration), word A becomes MEAN = EXTREME = m, DIRECTION = 0, COUNT = 0, VALID = 1 with stamp 6 zero, word B becomes 0, and no transition is counted.
+1. If VALID is 0, EPOCH is not the frame's epoch, or the frame is fresh (see Configuration), word A becomes MEAN = EXTREME = m, DIRECTION = 0, COUNT = 0, VALID = 1 with stamp 6 zero, word B becomes 0, and no transition is counted.
 2. Otherwise the stamps are aged first. The age of stamp i is (F - stamp[i]) mod 256. The aged count is the number of leading stamps i < COUNT whose age is below WINDOW_FRAMES, counted from the newest and stopping at the first that is not.
 3. Transitions follow the BT.1702 definition of a potentially harmful change (the luminance step is at least STEP_THRESHOLD, and the darker of the two states is below DARK_THRESHOLD), counting only changes opposite to the last one:
 
@@ -91,11 +91,13 @@ The frame stamp F is an 8-bit counter that is cleared by the core reset and grow
    - DIRECTION 0: if m < EXTREME, EXTREME becomes m. Else, if m - EXTREME >= STEP_THRESHOLD and EXTREME < DARK_THRESHOLD, an upward transition sets EXTREME to m and DIRECTION to 1.
 
 4. On a transition the seven stamps shift by one place toward the oldest, stamp 0 becomes F, and COUNT becomes min(aged count + 1, 7). Otherwise the stamps stay and COUNT becomes the aged count.
-5. MEAN becomes m. The tile is flagged when COUNT >= FLASH_LIMIT.
+5. MEAN becomes m, EPOCH becomes the frame's epoch. The tile is flagged when COUNT >= FLASH_LIMIT.
 
 A transition is one change, so the reset FLASH_LIMIT of 7 flags a tile at the seventh transition within the window, the first change of a fourth flash. BT.1702 allows three flashes in any second.
 
 A stamp older than the window is dropped from COUNT within one frame of leaving it. A used tile is aged at every enabled frame that completes it, and every sweep also ages the tiles that it visits (Gain controller), so a tile that short lines leave incomplete still loses its stamps. A run of 128 enabled look-ahead frames that close with no sweep started makes the next frame fresh, so an 8-bit stamp that wraps is never counted again. Tiles that stop being used are not aged. Their history is ignored when they return, because the geometry change that brings them back makes the frames fresh until a fresh sweep has replaced the old history.
+
+The epoch is a 3-bit count that the core reset clears. It grows by one at a look-ahead SOF whose frame is fresh because its active size, tile size or enable bit has changed, or by the 128-frame rule above, provided an enabled frame has opened since the count last grew. Every word that an earlier grid or an earlier enable state left therefore holds an older epoch than the words written since, whatever its content.
 
 Violation predictor
 -------------------
@@ -112,7 +114,7 @@ The sweep writes half H, the half not named by the newest published token (half 
 .. code-block:: text
 
    if fresh:          I = 0, G_prev = 32768
-   flagged          = VALID and COUNT >= FLASH_LIMIT          (word A)
+   flagged          = VALID and EPOCH = e and COUNT >= FLASH_LIMIT   (word A, e the frame's epoch)
    attenuate        = VIOLATION and flagged
    T                = attenuate ? ATTEN_GAIN : 32768
    if not attenuate:                                 I' = 0
@@ -127,9 +129,9 @@ A drop in gain is taken at once, because the flash is in the frame being correct
 
 The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory, so it waits neither for the delayed stream nor for the look-ahead stream: it runs as soon as no other sweep runs, and publishes a token with the enable bit clear and the half unchanged.
 
-The sweep also ages the history of the tiles it visits. It reads word B with word A, takes the aged count of Tile history rule 2 at the frame stamp and WINDOW_FRAMES that the updater holds when the tile is read (the swept frame's, or the next frame's once that frame has begun), and where VALID is 1, COUNT is above the aged count and stamp 0 is less than 128 frames old, it writes the aged count into COUNT through the bit mask. Its gains use COUNT as read. A fresh sweep instead clears VALID of every used tile whose word A is not in the state that initialization leaves (COUNT 0, DIRECTION 0, EXTREME = MEAN), so history that the fresh frames did not replace is never used. A write-back goes out with the tile's record write and waits for the updater on its bank, and it is dropped if the updater has written to the bank since the sweep read the tile.
+The sweep also ages the history of the tiles it visits. It reads word B with word A, takes the aged count of Tile history rule 2 at the frame stamp and WINDOW_FRAMES that the updater holds when the tile is read (the swept frame's, or the next frame's once that frame has begun), and where VALID is 1, COUNT is above the aged count and stamp 0 is less than 128 frames old, it writes the aged count into COUNT through the bit mask. Its gains use COUNT as read. A fresh sweep instead clears VALID of every word whose EPOCH is older than the swept frame's, so history that the fresh frames did not replace is never used. Epochs are compared modulo 8 against the newest look-ahead frame's, so the words of frames after the swept one are kept. The fresh sweep walks, in raster order, the largest grid that an enabled frame has opened with since the last fresh sweep that ended with no clear dropped and no enabled frame opened after its own, and writes only history words for the tiles outside its own grid. An epoch value is never reused while a valid word may hold it: when the eighth epoch after the frame of the last fresh sweep that ended with no clear dropped starts, fresh sweeps clear VALID of every word they read until one ends with no clear dropped, and those tiles begin their history again at their next measurement. A write-back goes out with the tile's record write and waits for the updater on its bank, and it is dropped if the updater has written to the bank since the sweep read the tile.
 
-The sweep reads word A, word B, the output record and the gain word of a tile in one cycle and writes three of them later. Reads of one column parity share cycles with writes of the other, so it issues up to one tile a cycle, and a full grid's token is visible about 1.75 cycles a tile after the close (627 cycles at 340 tiles, 921 at 510). The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per used tile plus 64, so 2,104 cycles for 510 tiles.
+The sweep reads word A, word B, the output record and the gain word of a tile in one cycle and writes three of them later. Reads of one column parity share cycles with writes of the other, so it issues up to one tile a cycle, and a full grid's token is visible about 1.75 cycles a tile after the close (627 cycles at 340 tiles, 921 at 510). The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per tile walked plus 64, so 2,104 cycles for 510 tiles.
 
 Frame pairing
 -------------
@@ -147,9 +149,9 @@ token          when the sweep ends                          the next delayed SOF
 delayed        at a delayed SOF that finds a new token      interpolator, limiter, output meter
 =============  ===========================================  =========================
 
-Each look-ahead frame's stamp, fresh bit and thresholds reach the updater and the predictor 15 cycles after its SOF, after the last tile of the frame before and before the frame's own first tile (14 cycles from its beat to the updater), and the predictor is cleared then. A closed frame's AREA and VIOLATION are taken 24 cycles after its close, when its last tile has left the meter and the updater, or 15 cycles after the next look-ahead SOF if that comes first, so a frame of one line has its own parameters and area. A frame of 8 to 14 beats followed by the next SOF within 15 cycles of its own is the one case that still takes the previous frame's. From release 1.2 an enabled frame that closes early is never swept: its pending sweep is discarded at the next close (see Source shorter than the programmed height).
+Each look-ahead frame's stamp, epoch, fresh bit and thresholds reach the updater and the predictor 15 cycles after its SOF, after the last tile of the frame before and before the frame's own first tile (14 cycles from its beat to the updater), and the predictor is cleared then. Every SOF passes through a 15-stage line with its frame's enable bit, so each frame is updated with its own values however soon the next SOF follows. The fresh bit and epoch are kept for the newest frame and for the last frame before it that lasted 8 cycles or more, since a frame of fewer than 8 beats completes no tile. An SOF that comes while such a frame waits for its settle leaves its thresholds in the pending copy until that settle. A closed frame's AREA and VIOLATION are taken 24 cycles after its close, when its last tile has left the meter and the updater, or 15 cycles after the next look-ahead SOF if that comes first. From release 1.2 an enabled frame that closes early is never swept: its pending sweep is discarded at the next close (see Source shorter than the programmed height).
 
-A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. Freshness then holds for every later frame until the sweep of an enabled fresh frame has published its token, so a fresh frame that closes early, and is never swept, passes it on. That sweep starts from I = 0 and G_prev = unity for every used tile. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, its frame's AREA has been taken, no other sweep runs, the initialization pass is over, and either:
+A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. Freshness then holds for every later frame until the sweep of an enabled fresh frame of the newest epoch has published its token, so a fresh frame that closes early, and is never swept, passes it on. That sweep starts from I = 0 and G_prev = unity for every used tile. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, its frame's AREA has been taken, no other sweep runs, the initialization pass is over, and either:
 
 - no look-ahead frame is open, no delayed frame is in progress, the meters and the updater have nothing to write, and for an enabled sweep the delayed stream reads the newest token or that token is visible, or
 - the pending look-ahead frame closed at its counted end, and the delayed frame in progress runs beside it, its SOF has reached the corrected stream, and it reads the half of the newest published token (or reads no gains, in a disabled frame). The output meter's record writes then win their banks.
@@ -210,7 +212,7 @@ Registers live in clk_fab. The core takes copies through the register bridge:
 - back to back while no look-ahead frame is open, including after the initialization pass,
 - once after every early close, when the closed frame's AREA has been taken.
 
-A copy that completes before a look-ahead SOF is applied to that frame. A register written while a look-ahead frame is open, or at least 64 clk_core cycles before the next SOF, is therefore applied from the next look-ahead frame, and corrected one frame later. For ACTIVE and TILE the 64 cycles count from the fall of STATUS.DERIVING, since no copy is given while it is high (up to 200 clk_fab cycles, about 600 clk_core). After an early close the copy applies at the following SOF, so a stream that shrinks below the programmed height recovers within two frames. The 64 cycles hold at both clock grades (Clock grades).
+A copy that completes before a look-ahead SOF is applied to that frame. A copy that completes while the thresholds of an SOF wait in the pending copy (Frame pairing), at most 7 cycles, is taken when they have moved on. A register written while a look-ahead frame is open, or at least 64 clk_core cycles before the next SOF, is therefore applied from the next look-ahead frame, and corrected one frame later. For ACTIVE and TILE the 64 cycles count from the fall of STATUS.DERIVING, since no copy is given while it is high (up to 200 clk_fab cycles, about 600 clk_core). After an early close the copy applies at the following SOF, so a stream that shrinks below the programmed height recovers within two frames. The 64 cycles hold at both clock grades (Clock grades).
 
 Gain-field interpolator
 -----------------------
