@@ -26,6 +26,10 @@ h      g with the input stage's synchronizer held to   54.1%        921 (58)    
        the corridor's foot
 i      h with the thresholds of an early SOF kept in   53.9%        1,213 (4)       +0.359 / +0.055    every check run passes (below)
        the pending copy, not in a third copy
+j      i with the epochs' bookkeeping mended and the   not judged   not judged      not run            the route stage stops: 1 gcell over its
+       closing frame's own flash limit                                                                 real tracks by the corridor's foot
+k      j with the route stage's limit of gcells over   54.0%        1,360 (4)       +0.142 / +0.051    detailed routing ends with no violation;
+       real tracks at 1 for stepping D                                                                 the layout of runs 89 to 91
 =====  ==============================================  ===========  ==============  =================  ==========================================
 
 Cause and fix
@@ -34,6 +38,8 @@ Cause and fix
 The first RTL added 144 registers to the frame controller and the sweep, about 9,000 um2 of scan flops, and the trials read 10,500 to 16,900 um2 more cells than release 3.2 apart from hold buffers, whose count moved by hundreds between placements. Release 3.2 had left 7,600 um2 under the 54% budget, so no placement of that RTL fitted. Three changes made room. The sweep takes the running grid from the frame controller's sweep copy and hands its epoch back, and the drain-end sample compares 4 bits of stamp, which saved 17 registers (trial c). The thresholds of an SOF that comes while the frame before waits for its settle stay in the pending copy until that settle, and the register bridge holds a copy that completes in those at most 7 cycles, so the frame controller needs no third copy of the 64 threshold bits (trial i, 5,588 um2 of synthesis area). Hold repair aims at 20 ps over the 60 ps uncertainty and at the uncertainty alone on SRAM inputs, from sign-off's readings of +0.086 ns with 40 ps and +0.062 ns with these figures at the fast corner (trials b, d, g).
 
 Trials d and g missed the shift mode's 8 ns from ``rst_fs_n`` to the input stage's clears by about 0.5 ns. Placement had put the input stage's reset synchronizer, whose test mux the path passes, in the corridor's head, so the path crossed the die twice through 50 slew buffers; trial b, with the synchronizer at the foot, read +3.25 ns there. The fs_input region now holds the synchronizer with the stage.
+
+Trial j left 16 gcells over by a track after repair, one of them over its real tracks: a vertical gcell on the west flank of the corridor's foot with 8 tracks, counted at 10 against 9.4 with the smallest reserve, since the congestion report names no layer. The same flank was the fullest gcell of trial i too (24 against 23). The foot holds the input stage, its spares and its synchronizer at 77% of its rows, so the buffers that repair adds to its nets stand west of it. Trial k let the route stage go on with one such gcell, and detailed routing ended with no violation; sign-off's routing and DRC checks judge the rest.
 
 Raising the SRAM lead (trials e and f) would have cut the hold buffers on the history macros' bit masks, but one delay buffer took the lead from 0.472 to 0.563 ns, and both layouts stopped at the route stage with a gcell over its tracks. The setting went again.
 
@@ -52,6 +58,6 @@ route overflow after repair                           2 gcells one track into th
                                                       over their tracks
 ====================================================  ===========================================
 
-Synthesis of RTL 3.3 gives 42,774 cells and 1,587,696 um2 with the macros, against RTL 3.2's 42,710 and 1,583,766 um2.
+Synthesis of trial i's RTL gave 42,774 cells and 1,587,696 um2 with the macros, against RTL 3.2's 42,710 and 1,583,766 um2. The three changes to the epochs' bookkeeping that followed (commit df2c645) gave a layout at 53.9% with +0.138 ns of setup and +0.058 ns of hold at sign-off, the routed DEF of run 87 (ce3ed198...).
 
 Not run on the trials: coverage, mutants, power, IR, DRC and LVS; they belong to the clean build.
