@@ -51,6 +51,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# The reset synchronizers' test bypass muxes stay cells of their own, so that a held
+# test_mode cuts each reset pin's path to the flops of its domain.
+set muxes [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+if {[llength $muxes]} {
+  set_dont_touch $muxes
+}
+
 # Tie cells that the RTL instantiates stay, also those with an open output, because the
 # ID's metal revision keeps both ties of every bit for a later change in the metal layers.
 set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
