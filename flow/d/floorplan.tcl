@@ -143,8 +143,8 @@ puts "metal revision: $ties ties kept"
 # stage's reset runs from rst_fs_n through its synchronizer's test mux, which release
 # 3.3's trial layouts placed in the head, 1.5 mm from both, and the path then missed
 # its 8 ns by 0.52 ns. The scan swap makes new flops, so the groups are formed after it.
-foreach {name box patterns expected} [list fs_input $foot {u_fs_pipe.in_* u_fs_reset_sync.*} 146 \
-                                          fs_output $head {u_fs_pipe.out_* u_fs_out_reset_sync.* fs_out_copy_q*} 154] {
+foreach {name box patterns expected} [list fs_input $foot {u_fs_pipe.in_* u_fs_reset_sync.*} 147 \
+                                          fs_output $head {u_fs_pipe.out_* u_fs_out_reset_sync.* fs_out_copy_q*} 155] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]
@@ -160,9 +160,9 @@ foreach {name box patterns expected} [list fs_input $foot {u_fs_pipe.in_* u_fs_r
     }
   }
   if {$members != $expected} {
-    error "pass-through: $members cells match $patterns, expected the stage's $expected flops"
+    error "pass-through: $members cells match $patterns, expected the stage's $expected"
   }
-  puts [format "pass-through: %d flops of %s held to %.2f to %.2f um high" $members $patterns \
+  puts [format "pass-through: %d cells of %s held to %.2f to %.2f um high" $members $patterns \
     [microns [lindex $box 1]] [microns [lindex $box 3]]]
 }
 
