@@ -568,7 +568,7 @@ The proof is not closed (run 48). The step fails on the held write data of both 
 Modes and test
 --------------
 
-``func`` is the normal mode. In ``shift``, ``scan_en`` and ``test_mode`` are high and every clock runs at 40 ns (25 MHz). Every flop is a scan flop. There are ten chains, eight on clk_core, one on clk_fab and one on clk_fs, so no chain changes clock and no lockup latch is needed. Scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by placement. Scan ports have an input budget of 10 ns and an output budget of 10 ns in ``shift``. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on ``scan_en``. ``test_mode`` bypasses the reset synchronizers.
+``func`` is the normal mode. In ``shift``, ``scan_en`` and ``test_mode`` are high and every clock runs at 40 ns (25 MHz). Every flop is a scan flop. There are ten chains, eight on clk_core, one on clk_fab and one on clk_fs, so no chain changes clock and no lockup latch is needed. Scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by placement. Scan ports have an input budget of 10 ns and an output budget of 10 ns in ``shift``. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on ``scan_en``. ``test_mode`` bypasses the reset synchronizers through a kept ``sg13g2_mux2_1`` in each, so that with ``test_mode`` low no reset pin reaches a flop but its synchronizer.
 
 Memories
 --------

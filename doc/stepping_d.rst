@@ -1,7 +1,7 @@
 Stepping D layout
 =================
 
-Stepping D is a new base-layer revision in stepping C's die, built as releases 3.0 and 3.1 and, with its function mended, as release 3.2. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.2.patch``, made in ``build/release_3.2`` by ``make release-32``. Releases 3.0 and 3.1 build from their own commits (Releases).
+Stepping D is a new base-layer revision in stepping C's die, built as releases 3.0 and 3.1 and, with its function mended, as releases 3.2 and 3.3. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.3.patch``, made in ``build/release_3.3`` by ``make release-33``. Releases 3.0, 3.1 and 3.2 build from their own commits (Releases).
 
 Flow
 ----
@@ -31,7 +31,7 @@ Frame
 
 The floorplan step reads release 2.1's floorplan and grid DEF (``build/anteater_c21/pdn.def``, which ``make frame-c21`` holds to release 2.0's, sha256 50a89a58...). It copies the DEF with the macros as its only components and no signal nets, and reads it as the starting floorplan of stepping D's netlist, with the supply ports made first so that their pins are read too. The die, core, 836 rows, tracks, the 14 macro places, all 543 pins and the grid's wiring are therefore stepping C's and none is derived. ``make frame-d`` compares them with stepping C's DEF line by line and fails a copy with one pin moved.
 
-Two things change inside the core. Each of the corridor's two hard blockages ends four rows further from the core's edge, which gives the foot and the head 95.12 um in place of 80 um for a spare group each. Wire length alone left the pass-through's input stage free to sit at either end, and a first placement put both stages in the head, so placement regions hold the input stage's 144 flops to the foot and the output stage's to the head.
+Two things change inside the core. Each of the corridor's two hard blockages ends four rows further from the core's edge, which gives the foot and the head 95.12 um in place of 80 um for a spare group each. Wire length alone left the pass-through's input stage free to sit at either end, and a first placement put both stages in the head, so placement regions hold the input stage's 144 flops to the foot and the output stage's to the head. Each stage's reset synchronizer goes with it, since the scan-shift reset of the input stage passes its synchronizer's test mux, and with that synchronizer in the head the path crossed the die twice and missed its 8 ns (run 86).
 
 Area
 ----

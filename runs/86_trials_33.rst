@@ -28,8 +28,13 @@ i      h with the thresholds of an early SOF kept in   53.9%        1,213 (4)   
        the pending copy, not in a third copy
 j      i with the epochs' bookkeeping mended and the   not judged   not judged      not run            the route stage stops: 1 gcell over its
        closing frame's own flash limit                                                                 real tracks by the corridor's foot
-k      j with the route stage's limit of gcells over   54.0%        1,360 (4)       +0.142 / +0.051    detailed routing ends with no violation;
-       real tracks at 1 for stepping D                                                                 the layout of runs 89 to 91
+k      j with the route stage's limit of gcells over   54.0%        1,360 (4)       +0.142 / +0.051    detailed routing ends with no violation,
+       real tracks at 1 for stepping D                                                                 but a spare flop of u_gain_ctrl stands
+                                                                                                       64 um from its unit's registers
+l      j with the epochs' run-out counted against      53.8%        924 (4)         +0.073 / +0.060    passes the checks run on it, but the
+       the swept epoch, the route limit at 0 again                                                     clean build's crossings check fails
+m      l with each reset synchronizer's bypass a       54.0%        1,323 (19)      +0.214 / +0.070    every check run passes (below); the
+       kept mux cell                                                                                   layout of runs 89 to 91
 =====  ==============================================  ===========  ==============  =================  ==========================================
 
 Cause and fix
@@ -39,25 +44,28 @@ The first RTL added 144 registers to the frame controller and the sweep, about 9
 
 Trials d and g missed the shift mode's 8 ns from ``rst_fs_n`` to the input stage's clears by about 0.5 ns. Placement had put the input stage's reset synchronizer, whose test mux the path passes, in the corridor's head, so the path crossed the die twice through 50 slew buffers; trial b, with the synchronizer at the foot, read +3.25 ns there. The fs_input region now holds the synchronizer with the stage.
 
-Trial j left 16 gcells over by a track after repair, one of them over its real tracks: a vertical gcell on the west flank of the corridor's foot with 8 tracks, counted at 10 against 9.4 with the smallest reserve, since the congestion report names no layer. The same flank was the fullest gcell of trial i too (24 against 23). The foot holds the input stage, its spares and its synchronizer at 77% of its rows, so the buffers that repair adds to its nets stand west of it. Trial k let the route stage go on with one such gcell, and detailed routing ended with no violation; sign-off's routing and DRC checks judge the rest.
+Trial j left 16 gcells over by a track after repair, one of them over its real tracks: a vertical gcell on the west flank of the corridor's foot with 8 tracks, counted at 10 against 9.4 with the smallest reserve, since the congestion report names no layer. The same flank was the fullest gcell of trial i too (24 against 23). The foot holds the input stage, its spares and its synchronizer at 77% of its rows, so the buffers that repair adds to its nets stand west of it. Trial k let the route stage go on with one such gcell, and detailed routing ended with no violation, but the spare check then found a spare flop of the sweep 64 um from the sweep's registers, against a reach of 40 um: the group had been placed beside registers that the placement stage's repair later moved. Trial l, with the next RTL change, left 2 gcells one track into the reserve and none over their tracks, so the route stage's limit stayed at 0, and every spare flop stood within reach. Its clean build (run 88) then failed sign-off's crossings check: synthesis had folded a reset synchronizer's test_mode select into the logic behind it, so that rst_core_n reached core_reset, the ready flops and cv_tvalid structurally with test_mode held low. Each synchronizer's bypass is now an instantiated mux that synthesis keeps (trial m).
 
 Raising the SRAM lead (trials e and f) would have cut the hold buffers on the history macros' bit masks, but one delay buffer took the lead from 0.472 to 0.563 ns, and both layouts stopped at the route stage with a gcell over its tracks. The setting went again.
 
-Trial i, before its clean build
+Trial m, before its clean build
 -------------------------------
 
 ====================================================  ===========================================
 check                                                 result
 ====================================================  ===========================================
 bench, 26 tests, Verilator, seed 1                    all pass
-sign-off ``--only`` slack, electrical                 pass: setup +0.359 ns, hold +0.055 ns
-layout targets                                        pass, 53.9% (1,101,497 um2 of cells)
-reset paths (slow, sign-off parasitics)               pass; clears reach fso with +0.061 ns
+control and measure unit benches                      pass
+sign-off ``--only`` slack, electrical, structure,     pass: setup +0.214 ns, hold +0.070 ns
+equiv, crossings, rtl
+layout targets                                        pass, 54.0% (1,102,402 um2 of cells, 1,174 under
+                                                      the budget)
+reset paths (slow, sign-off parasitics)               pass; clears reach fso with +0.395 ns
 spare cells                                           pass
-route overflow after repair                           2 gcells one track into the reserve, none
+route overflow after repair                           4 gcells one track into the reserve, none
                                                       over their tracks
 ====================================================  ===========================================
 
-Synthesis of trial i's RTL gave 42,774 cells and 1,587,696 um2 with the macros, against RTL 3.2's 42,710 and 1,583,766 um2. The three changes to the epochs' bookkeeping that followed (commit df2c645) gave a layout at 53.9% with +0.138 ns of setup and +0.058 ns of hold at sign-off, the routed DEF of run 87 (ce3ed198...).
+Synthesis of trial i's RTL gave 42,774 cells and 1,587,696 um2 with the macros, against RTL 3.2's 42,710 and 1,583,766 um2. The three changes to the epochs' bookkeeping that followed (commit df2c645) gave a layout at 53.9% with +0.138 ns of setup and +0.058 ns of hold at sign-off, the routed DEF of run 87 (ce3ed198...), and trials j to m followed the three changes after it.
 
 Not run on the trials: coverage, mutants, power, IR, DRC and LVS; they belong to the clean build.
