@@ -140,8 +140,10 @@ D_STAGES = $(foreach stage,floorplan pdn place groute cts route eco final,-o $(B
 D_AS_C = C_NAME=$(D_NAME) RTL_LIST_C=$(RTL_LIST_D) SDC_C=$(SDC_D) SDC_SHIFT_C=$(SDC_SHIFT_D) SIGNOFF_C=$(SIGNOFF_D) \
   SIGNOFF_RUN_C=$(SIGNOFF_RUN_D) $(D_STAGES)
 
+# The floorplan check's placed band ends at the layout check's 54%, the budget of the
+# outline that stepping D keeps.
 %-d:
-	@env CHECK_SDC=$(SDC_D) $(MAKE) --no-print-directory $*-c $(D_AS_C)
+	@env CHECK_SDC=$(SDC_D) PLACED_BAND="44 54" $(MAKE) --no-print-directory $*-c $(D_AS_C)
 
 # FRAME
 # Stepping D's pins, die, rows and grid against stepping C's floorplan and grid DEF. A

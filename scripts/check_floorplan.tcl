@@ -13,7 +13,9 @@ set side_plan {
   south {fsi_* clk_fs rst_fs_n}
   north {fso_*}
 }
-set utilization_band {44 52}
+# The placed cells must leave the outline's final budget to the tree and repair. Stepping
+# D keeps stepping C's outline, whose budget is the layout check's 54%, and names it.
+set utilization_band [expr {[info exists ::env(PLACED_BAND)] ? $::env(PLACED_BAND) : {44 52}}]
 set aspect_tolerance 0.05
 set plain_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
