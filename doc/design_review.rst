@@ -350,17 +350,17 @@ The plan was reviewed against the requirements before any design work, by workin
    * - Q3
      - The route stage went on into detailed routing with up to 120 gcells of overflow.
      - serious
-     - Stepping D's route stage stops above 20 gcells over by a track after repair, or any gcell over its tracks without the reserve. Zero was planned and not reached: 3 to 10 gcells stay at two passages by the macros that are at capacity in the router's model even with no reserve (1 in release 3.2, 10 in release 3.1, 1 at best in run 74's trials). Open, in ``signoff/pending``.
+     - Stepping D's route stage stops above 20 gcells over by a track after repair, or any gcell over its tracks without the reserve. Zero was planned and not reached: 3 to 10 gcells stay at two passages by the macros that are at capacity in the router's model even with no reserve (4 in release 3.3, 1 in release 3.2, 10 in release 3.1, 1 at best in run 74's trials). Open, in ``signoff/pending``.
      - runs 65 and 74, :doc:`stepping_d`, Route
    * - T1
      - Stepping C's floorplan script derives the core from the synthesized area, so a few hundred um2 move the outline and pins.
      - serious
-     - Stepping D's floorplan reads the die, core, rows, tracks, macro places, pins and grid from stepping C's floorplan DEF and derives none. The area budget at 54% is stated. Release 3.0 was 0.1 point over it, release 3.1 reads 53.9% with less hold margin into the SRAMs, and release 3.2 53.8%.
+     - Stepping D's floorplan reads the die, core, rows, tracks, macro places, pins and grid from stepping C's floorplan DEF and derives none. The area budget at 54% is stated. Release 3.0 was 0.1 point over it, release 3.1 reads 53.9% with less hold margin into the SRAMs, release 3.2 53.8%, and release 3.3 54.0% with 20 ps of hold margin. Stepping D's floorplan check holds the placed cells to that budget too (52.2% in release 3.3).
      - ``make frame-d``, sign-off's ``frozen`` against release 2.2, ``make layout-targets-d``, runs 67, 75 and 81
    * - T2
      - Placed slack does not protect the routed margin: it fell by up to 0.24 ns to sign-off.
      - serious
-     - The RTL was changed from a trial route's paths after the tree and on extracted parasitics (runs 65, 66). The RTL changes alone reached +0.097 ns on the trial route; with the route stage's setup repair to +0.3 ns release 3.0 starts its ECO at +0.334 ns, release 3.1 at +0.242 ns and release 3.2 at +0.328 ns.
+     - The RTL was changed from a trial route's paths after the tree and on extracted parasitics (runs 65, 66). The RTL changes alone reached +0.097 ns on the trial route; with the route stage's setup repair to +0.3 ns release 3.0 starts its ECO at +0.334 ns, release 3.1 at +0.242 ns, release 3.2 at +0.328 ns and release 3.3 at +0.137 ns.
      - ``make paths-d``, runs 65 to 67
    * - T3
      - No spare group fits by the pass-through's first stage.

@@ -42,12 +42,14 @@ Release 3.0's build reached 54.1% (1,105,518 um2, run 67), 0.1 point and 1,942 u
 
 Release 3.2 adds the history's write-back, which drives the bit masks and word B's address of the history SRAMs, and its trial layouts carried 958 to 1,068 hold buffers on SRAM inputs at 80 ps and reached 53.8 to 54.2%. It mends hold into the SRAMs to 40 ps over the uncertainty, 100 ps in all, and reads 53.8% with 1,147 hold buffers, 164 of them on SRAM inputs (run 81).
 
+Release 3.3 adds the history epochs and the per-frame settle, 65 registers and 3,649 um2 of synthesis area (10,190 registers, 1,587,415 um2 with the macros) once the thresholds of an early SOF wait in the pending copy rather than in a third copy of their own. Sign-off read +0.086 ns of hold at the fast corner with 40 ps over the uncertainty everywhere, so hold is mended to 20 ps over it, and into the SRAMs to the uncertainty alone. The layout reads 54.0% (1,102,402 um2 of cells, 1,174 um2 under the budget) with 1,323 hold buffers, 19 of them on SRAM inputs (runs 86 and 90). The floorplan check's band before the tree ends at that budget, 54%, since stepping D keeps its outline; release 3.3 places at 52.2%.
+
 Route
 -----
 
 Long nets lose 0.9 to 1.2 ns of setup between the tree's placement estimates and the route at 6.734 ns (runs 65 and 66). The route stage therefore repairs setup on the global route's parasitics whenever a path is under +0.3 ns, and to that margin, where stepping C repairs only below -0.10 ns. The repair resized 558 cells and added 0.1% of area in release 3.0's build.
 
-Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Release 3.2 reads the history's word B into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over their real tracks by the history macros and at the corridor's foot. It keeps 0.25 on Metal2, the setting of run 74 with the fewest gcells over, and leaves 1 gcell one track into the reserve (run 81). Detailed routing ended with no violation in every build.
+Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Release 3.2 reads the history's word B into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over their real tracks by the history macros and at the corridor's foot. It keeps 0.25 on Metal2, the setting of run 74 with the fewest gcells over, and leaves 1 gcell one track into the reserve (run 81). Release 3.3 leaves 4 (run 90); one of its trials left a gcell on the corridor foot's west flank over its real tracks, which the route stage refuses (run 86). Detailed routing ended with no violation in every build.
 
 Metal revision
 --------------
@@ -59,4 +61,4 @@ The ID's metal revision field comes from ``u_ahb_regs.u_metal_revision``, one ``
 Checks
 ------
 
-``make own-checks-d`` runs every own check of stepping D with its failing case: the locked bench with release 3.2's tests on RTL 3.2 in both simulators at 6.734 ns and once at 7.142 ns, those tests on RTL 3.0, where each must fail, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the reset paths to the outputs, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.2, the new tests on RTL 3.0, and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.
+``make own-checks-d`` runs every own check of stepping D with its failing case: the locked bench with release 3.3's tests on RTL 3.3 in both simulators at 6.734 ns and once at 7.142 ns, the tests of releases 3.2 and 3.3 on RTL 3.0 and 3.2, where each must fail, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the reset paths to the outputs, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.3, the new tests of releases 3.2 and 3.3 on the RTL before them, and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.

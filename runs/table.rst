@@ -964,5 +964,71 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 1,070,100
      - :doc:`81_release_32`
+   * - 86
+     - trial layouts of release 3.3: the epochs, the per-frame settle, the thresholds kept in the pending copy, hold margins, the input stage's synchronizer, the kept bypass mux; the last passes every check run on it
+     - routed
+     - 
+     - +0.214
+     - 0
+     - +0.070 at 60 ps
+     - 4
+     - 0 (router)
+     - 1,102,402
+     - :doc:`86_trials_33`
+   * - 87
+     - ``make signoff`` of 77fb7e0 from a fresh clone: SIGNOFF FAIL ``anteater_d``, a chained bench test wrote tables while enabled
+     - sign-off
+     - 
+     - +0.138
+     - 0
+     - +0.058 at 60 ps
+     - 2
+     - 0
+     - 1,100,541
+     - :doc:`87_release_33`
+   * - 88
+     - ``make signoff`` of 43877c2 and of 49e5060 from fresh clones, stopped: the flash limit at the close, then the synchronizers' bypass in the crossings check
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`87_release_33`
+   * - 89
+     - ``make signoff`` of 0f0bdcc from a fresh clone: SIGNOFF PASS ``anteater_d``; the register bench's four-state run and the placed band failed
+     - sign-off
+     - 
+     - +0.214
+     - 0
+     - +0.070 at 60 ps
+     - 4
+     - 0
+     - 1,102,402
+     - :doc:`87_release_33`
+   * - 90
+     - ``make signoff`` of release 3.3 from a fresh clone of 4296795: SIGNOFF PASS ``anteater_d``, every own check
+     - sign-off
+     - 
+     - +0.214
+     - 0
+     - +0.070 at 60 ps
+     - 4
+     - 0
+     - 1,102,402
+     - :doc:`87_release_33`
+   * - 91
+     - the kit's extra DRC rules on run 89's GDS, the same as run 90's
+     - sign-off DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`87_release_33`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
