@@ -6,7 +6,7 @@ Anteater-FLA has had eleven releases. Releases 1.0 to 1.3 share release 1.0's la
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
-3.3      4296795  stepping D again, 54.0%, RTL 3.3        ``anteater_d``, not signed off      86 to 91
+3.3      4296795  stepping D again, 54.0%, RTL 3.3        ``anteater_d``, not signed off      86 to 93
 3.2      a758f08  stepping D again, 53.8%, RTL 3.2        ``anteater_d``, not signed off      80 to 85
 3.1      0ca6152  stepping D again, 53.9%, RTL 3.0        ``anteater_d``, not signed off      74 to 79
 3.0      1a201d3  stepping D at 148.5 MHz, RTL 3.0        ``anteater_d``, not signed off      65 to 73
@@ -32,7 +32,7 @@ Release 3.3 is stepping D with two causes in release 3.2's function mended (desi
 
 Each cause has tests in the top-level bench (``old_grid`` and ``old_grid_reset`` for U1, ``short_fresh`` for U2), which pass on RTL 3.3 in both simulators and fail on RTL 3.2 on their own checks (``make test-mends-33``). ``dirty_walk`` times a fresh sweep after the grid shrinks, and the control unit bench covers the epochs, the dirty region, the settle line and the held copies. The ID stays ``0x464C_4400``, since release 3.2 was never signed off. The flow mends hold to 20 ps over the uncertainty, and into the SRAMs to the uncertainty alone, and holds the input stage's reset synchronizer to the corridor's foot (run 86).
 
-A clean ``make signoff`` of commit 4296795 (run 90) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D (routed DEF d0495e17..., the same as run 86's last trial), gave SIGNOFF PASS on ``anteater_d`` and ran every own check. The kit's extra DRC rules found no marker in its GDS (run 91). Runs 87 to 89 were clean builds of earlier commits, and each found something that one of the changes above mends: a bench test that could not follow another, the closing frame's flash limit, the synchronizers' bypass, the register bench's open copy hold, and the floorplan check's band (Runs 87 to 91).
+A clean ``make signoff`` of commit 4296795 (run 90) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D (routed DEF d0495e17..., the same as run 86's last trial), gave SIGNOFF PASS on ``anteater_d`` and ran every own check. The kit's extra DRC rules found no marker in its GDS (run 91), ``--release`` on that build passed (run 92), and CI passed on the records' commit (run 93). Runs 87 to 89 were clean builds of earlier commits, and each found something that one of the changes above mends: a bench test that could not follow another, the closing frame's flash limit, the synchronizers' bypass, the register bench's open copy hold, and the floorplan check's band (Runs 87 to 93).
 
 ===  ===================================================  ==========================================================
 run  command                                              verdict
@@ -46,6 +46,8 @@ run  command                                              verdict
                                                           register bench's four-state run, the placed band)
 90   ``make signoff``, fresh clone of 4296795             SIGNOFF PASS ``anteater_d``, 30 passed; every own check
 91   ``make extra-drc-d``'s check on run 89's GDS         0 markers over 862 rules
+92   ``signoff run --release`` on run 90's build          SIGNOFF PASS, 31 passed, record 17 of 17
+93   ``.ci/run``, fresh clone of 51e424b, empty HOME      ci: 19 passed, 0 failed, 939 s
 ===  ===================================================  ==========================================================
 
 Open items of release 3.3:

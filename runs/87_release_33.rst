@@ -1,4 +1,4 @@
-Runs 87 to 91: release 3.3
+Runs 87 to 93: release 3.3
 ==========================
 
 Release 3.3 is commit 4296795: stepping D with the two mends of commit 6f8f172 and the changes that run 86's trials and the clean builds of runs 87 to 89 led to. Every clean build below had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=4 SIGNOFF_THREADS=8``.
@@ -35,6 +35,10 @@ run  command                                                     result
      extra-drc-d``'s command, run directly)                      run 89's GDS (32148a74...) and run 90's hold the same
                                                                  geometry by KLayout's layout comparison and differ only
                                                                  in the file's header
+92   ``signoff run --release`` on run 90's build, at 51e424b     SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17,
+                                                                 with the route row in the pending list as a project key;
+                                                                 1,059 s
+93   ``.ci/run``, fresh clone of 51e424b, empty HOME             ci: 19 passed, 0 failed, 939 s, beside run 92
 ===  ==========================================================  ===========================================================
 
 Cause and fix
@@ -49,7 +53,7 @@ Run 89's register bench left the bridge's new copy_hold input open, which the fo
 Figures
 -------
 
-Release 3.3's routed DEF is sha256 d0495e17..., the same as run 86's trial m and run 89, and its GDS 93d61a5f.... The hand-off reports at 140 MHz read +0.622 / +2.162 / +2.616 ns of setup (slow, typical, fast), and the 140 MHz timing views equal the 148.5 MHz ones byte for byte. ``make handoff-d`` built the hand-off folder from run 90's sign-off in its checkout, and ``runs/handoff/anteater_d_*`` now hold release 3.3's manifest and timing summaries (release 3.2's are in commit 92b7fa3). ``doc/images/routed_d.png`` is run 90's layout. The check lists are in ``runs/excerpts/`` (90 and 91).
+Release 3.3's routed DEF is sha256 d0495e17..., the same as run 86's trial m and run 89, and its GDS 93d61a5f.... The hand-off reports at 140 MHz read +0.622 / +2.162 / +2.616 ns of setup (slow, typical, fast), and the 140 MHz timing views equal the 148.5 MHz ones byte for byte. ``make handoff-d`` built the hand-off folder from run 90's sign-off in its checkout, and ``runs/handoff/anteater_d_*`` now hold release 3.3's manifest and timing summaries (release 3.2's are in commit 92b7fa3). ``doc/images/routed_d.png`` is run 90's layout. The check lists are in ``runs/excerpts/`` (90, 91 and 92).
 
 ==========================================  ===========================================  ===============================
 figure (sign-off unless named)              release 3.3 at 6.734 ns, run 90              release 3.2, run 81

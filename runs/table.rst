@@ -1030,5 +1030,27 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 
      - :doc:`87_release_33`
+   * - 92
+     - ``signoff run --release`` on run 90's build: SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17
+     - sign-off
+     - 
+     - +0.214
+     - 0
+     - +0.070 at 60 ps
+     - 4
+     - 0
+     - 1,102,402
+     - :doc:`87_release_33`
+   * - 93
+     - ``.ci/run`` from a fresh clone of 51e424b with an empty HOME: ci, 19 passed, 0 failed, 939 s
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`87_release_33`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
