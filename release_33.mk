@@ -13,7 +13,7 @@ AS_33 = RELEASE_30=$(RELEASE_33) RELEASE_30_PATCH=$(RELEASE_33_PATCH) RELEASE_30
   BENCH_TESTS_30="$(BENCH_TESTS_33)"
 TARGETS_33 = release-33 tree-33 patch-33 bench-33 bench-33-140 xreset-33 test-xreset-33 unit-regs-33 unit-model-33
 
-.PHONY: $(TARGETS_33) test-mends-33 function-d
+.PHONY: $(TARGETS_33) test-mends-33
 
 ifneq ($(RELEASE_30),$(RELEASE_33))
 $(TARGETS_33):
@@ -30,10 +30,6 @@ MEND_SIGNS_33 = old_grid) sign='old grid, frame 7';; old_grid_reset) sign='old g
 
 test-mends-33: $(RTL_LIST_32) $(RTL_LIST_33)
 	$(call test_mends,33,build/mends_3.2,$(RELEASE_32),3.2)
-
-# The sign-off command's function checks on stepping D's RTL. They need no layout.
-function-d: $(RTL_LIST_33)
-	signoff run signoff/anteater_d.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function_d
 endif
 
 .DEFAULT_GOAL := $(goal_before_33)

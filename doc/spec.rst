@@ -129,7 +129,7 @@ A drop in gain is taken at once, because the flash is in the frame being correct
 
 The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory, so it waits neither for the delayed stream nor for the look-ahead stream: it runs as soon as no other sweep runs, and publishes a token with the enable bit clear and the half unchanged.
 
-The sweep also ages the history of the tiles it visits. It reads word B with word A, takes the aged count of Tile history rule 2 at the frame stamp and WINDOW_FRAMES that the updater holds when the tile is read (the swept frame's, or the next frame's once that frame has begun), and where VALID is 1, COUNT is above the aged count and stamp 0 is less than 128 frames old, it writes the aged count into COUNT through the bit mask. Its gains use COUNT as read. A fresh sweep instead clears VALID of every word whose EPOCH is older than the swept frame's, so history that the fresh frames did not replace is never used. Epochs are compared modulo 8 against the newest look-ahead frame's, so the words of frames after the swept one are kept. The fresh sweep walks, in raster order, the largest grid that an enabled frame has opened with since the last fresh sweep that ended with no clear dropped and no enabled frame opened after its own, and writes only history words for the tiles outside its own grid. An epoch value is never reused while a valid word may hold it. A fresh sweep that ends with no clear dropped makes its own epoch the oldest that a valid word can hold. When an epoch starts whose value is that oldest epoch, fresh sweeps clear VALID of every word they read until one ends with no clear dropped and no epoch has reached its own while it ran, and those tiles begin their history again at their next measurement. A write-back goes out with the tile's record write and waits for the updater on its bank, and it is dropped if the updater has written to the bank since the sweep read the tile.
+The sweep also ages the history of the tiles it visits. It reads word B with word A, takes the aged count of Tile history rule 2 at the frame stamp and WINDOW_FRAMES that the updater holds when the tile is read (the swept frame's, or the next frame's once that frame has begun), and where VALID is 1, COUNT is above the aged count and stamp 0 is less than 128 frames old, it writes the aged count into COUNT through the bit mask. Its gains use COUNT as read. A fresh sweep instead clears VALID of every word whose EPOCH is older than the swept frame's, so history that the fresh frames did not replace is never used. Epochs are compared modulo 8 against the newest look-ahead frame's, so the words of frames after the swept one are kept. The fresh sweep walks, in raster order, the largest grid that an enabled frame has opened with since the last fresh sweep that ended with no clear dropped and no enabled frame opened after its own, and writes only history words for the tiles outside its own grid. An epoch value is never reused while a valid word may hold it. A fresh sweep that ends with no clear dropped makes its own epoch the oldest that a valid word can hold. When an epoch starts whose value is that oldest epoch, fresh sweeps clear VALID of every word they read until one ends with no clear dropped and no epoch has started while it ran whose value is its own or the oldest, and those tiles begin their history again at their next measurement. A write-back goes out with the tile's record write and waits for the updater on its bank, and it is dropped if the updater has written to the bank since the sweep read the tile.
 
 The sweep reads word A, word B, the output record and the gain word of a tile in one cycle and writes three of them later. Reads of one column parity share cycles with writes of the other, so it issues up to one tile a cycle, and a full grid's token is visible about 1.75 cycles a tile after the close (627 cycles at 340 tiles, 921 at 510). The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per tile walked plus 64, so 2,104 cycles for 510 tiles.
 
