@@ -1,7 +1,7 @@
 Stepping D layout
 =================
 
-Stepping D is a new base-layer revision in stepping C's die, built as releases 3.0 and 3.1 and, with its function mended, as releases 3.2 and 3.3. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.3.patch``, made in ``build/release_3.3`` by ``make release-33``. Releases 3.0, 3.1 and 3.2 build from their own commits (Releases).
+Stepping D is a new base-layer revision in stepping C's die, built as releases 3.0 and 3.1 and, with its function mended, as releases 3.2, 3.3 and 3.4. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.4.patch``, made in ``build/release_3.4`` by ``make release-34``. Releases 3.0 to 3.3 build from their own commits (Releases).
 
 Flow
 ----
@@ -22,7 +22,9 @@ place      stepping C's, with           spare groups on every clock (``flow/d/sp
 cts        stepping C's                 none
 route      stepping C's                 Metal2 and Metal3 reserves 0.25, setup repaired to +0.3 ns on
                                         the global route, at most 20 gcells over by a track
-eco        stepping C's                 none
+eco        stepping C's, then           a diode beside one SRAM address pin and one spare tie net routed
+           ``flow/d/eco_nets.tcl``      again, where sign-off's antenna check and extraction read
+                                        apart from the router's (run 95)
 final      stepping C's                 none
 =========  ===========================  ================================================================
 
@@ -61,4 +63,4 @@ The ID's metal revision field comes from ``u_ahb_regs.u_metal_revision``, one ``
 Checks
 ------
 
-``make own-checks-d`` runs every own check of stepping D with its failing case: the locked bench with release 3.3's tests on RTL 3.3 in both simulators at 6.734 ns and once at 7.142 ns, the tests of releases 3.2 and 3.3 on RTL 3.0 and 3.2, where each must fail, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the reset paths to the outputs, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.3, the new tests of releases 3.2 and 3.3 on the RTL before them, and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.
+``make own-checks-d`` runs every own check of stepping D with its failing case: the locked bench with release 3.4's tests on RTL 3.4 in both simulators at 6.734 ns and once at 7.142 ns, the tests of releases 3.2, 3.3 and 3.4 on RTL 3.0, 3.2 and 3.3, where each must fail, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the reset paths to the outputs, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.4, the new tests of releases 3.2, 3.3 and 3.4 on the RTL before them, and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.

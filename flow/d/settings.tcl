@@ -67,3 +67,11 @@ set layer_adjustment {Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 
 # Half width of the soft blockages at the gain channel's mouths.
 set gain_mouth_depth 30.0
+
+# ECO NETS
+# Sign-off's antenna check read 205 against the limit of 200 on Metal3 of an SRAM
+# address net where the router's check read 191, and sign-off's extraction read a spare
+# tie net open between its driver and its loads where LVS joins them (run 95). The eco
+# stage puts a diode beside the first net's SRAM pin and routes the second again.
+set diode_nets {net5504}
+set reroute_nets {u_gain_ctrl.spare_4_tielo_3_net}
