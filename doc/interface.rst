@@ -282,3 +282,8 @@ Release 3.3 is stepping D with two more mends to its function, laid out again in
 
 - Bits 47:45 of history word A, read through the window, hold the epoch of the frame that last updated the word (:doc:`spec`, Tile history). Release 3.2 read them as zero.
 - The corrected video, FLASH_AREA, STATUS.VIOLATION and EVENTS differ only where release 3.2 broke the specification. It compared a tile that a fresh frame had left incomplete with the history of the old grid's tile at the same address, and it updated a look-ahead frame of 8 to 14 beats whose next SOF followed within 15 cycles of its own with the previous frame's stamp, fresh bit and thresholds.
+
+Release 3.4
+-----------
+
+Release 3.4 is stepping D with one more mend to its function, laid out again in the same die, pins and grid. Its ID reads 0x464C_4400, since release 3.3 was never signed off and no silicon carries it. Its ports, registers, fields, latencies and windows are release 3.3's. The corrected video, FLASH_AREA, STATUS.VIOLATION, EVENTS and the history words read through the window differ only where release 3.3 broke the specification: when an epoch step reached the oldest epoch while a fresh sweep ran, it kept history words whose epoch value had come round and compared later measurements with them.

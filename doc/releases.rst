@@ -1,11 +1,12 @@
 Releases
 ========
 
-Anteater-FLA has had eleven releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, release 2.2 is release 2.1 changed in the metal layers alone, release 3.0 is stepping D, new base layers in stepping C's outline at 148.5 MHz, release 3.1 is stepping D laid out again inside its area budget, release 3.2 is stepping D with seven causes in its function mended, and release 3.3 mends two more, each release laid out again. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts. Release 3.0 gave SIGNOFF PASS, but one of its own targets, the layout check's utilization, was missed. Releases 3.1 to 3.3 meet it and every other own check, but the plan's global route without overflow is not reached (4 gcells one track into the reserve in release 3.3) and stands in ``signoff/pending``, so stepping D is not signed off.
+Anteater-FLA has had twelve releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, release 2.2 is release 2.1 changed in the metal layers alone, release 3.0 is stepping D, new base layers in stepping C's outline at 148.5 MHz, release 3.1 is stepping D laid out again inside its area budget, release 3.2 is stepping D with seven causes in its function mended, release 3.3 mends two more and release 3.4 one more, each release laid out again. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts. Release 3.0 gave SIGNOFF PASS, but one of its own targets, the layout check's utilization, was missed. Releases 3.1 to 3.4 meet it and every other own check, but the plan's global route without overflow is not reached (3 gcells one track into the reserve in release 3.4) and stands in ``signoff/pending``, so stepping D is not signed off.
 
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
+3.4      16a9584  stepping D again, 53.9%, RTL 3.4        ``anteater_d``, not signed off      94 to 100
 3.3      4296795  stepping D again, 54.0%, RTL 3.3        ``anteater_d``, not signed off      86 to 93
 3.2      a758f08  stepping D again, 53.8%, RTL 3.2        ``anteater_d``, not signed off      80 to 85
 3.1      0ca6152  stepping D again, 53.9%, RTL 3.0        ``anteater_d``, not signed off      74 to 79
@@ -20,6 +21,38 @@ release  commit   layout                                  sign-off configuration
 =======  =======  ======================================  ==================================  ==========
 
 What each release changes for the chip is in the integration notes, under the release's name.
+
+Release 3.4
+-----------
+
+Release 3.4 is stepping D with one more cause in release 3.3's function mended (design review U3), laid out again in the same die, pins and grid. Its RTL is the main line with ``eco/release_3.4.patch``, which holds the changes of releases 3.0, 3.2 and 3.3 and this one: an epoch step that reaches the oldest epoch while a fresh sweep runs, or in the cycle it starts, keeps the epochs run out past that sweep's end, as a step to the sweep's own epoch does, so the next fresh sweep clears every word it reads (specification, Gain controller).
+
+The test ``epoch_round`` in the top-level bench passes on RTL 3.4 in both simulators and fails on RTL 3.3 on its own check (``make test-mends-34``). The control unit bench (``tb/unit/tb_control.sv``, run by hand, since no make target runs it) gains a sequence in which four SOFs during a fresh sweep reach the oldest epoch but not the sweep's own, and it fails on RTL 3.3 there. The ID stays ``0x464C_4400``, since release 3.3 was never signed off. The flow is release 3.3's but for the eco stage, which now ends with ``flow/d/eco_nets.tcl``: a diode beside one SRAM address pin, whose net sign-off's antenna check read at 205 against 200 where the router read 191, and one spare tie net routed again, which sign-off's extraction read open where LVS joins it (run 95).
+
+A clean ``make signoff`` of commit 16a9584 (run 97) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D, gave SIGNOFF PASS on ``anteater_d`` and ran every own check. The kit's extra DRC rules found no marker in its GDS (run 98). Run 95, the clean build of commit 1349fb6, passed every own check and failed sign-off's antenna and parasitics checks, which the eco stage mends (run 96).
+
+===  ===================================================  ==========================================================
+run  command                                              verdict
+===  ===================================================  ==========================================================
+94   trial layout of release 3.4                          passes every check run on it
+95   ``make signoff``, fresh clone of 1349fb6             SIGNOFF FAIL ``anteater_d``: antenna and parasitics;
+                                                          every own check passed
+96   the eco stage's trials on run 94's layout            a diode on the net and the tie net routed again pass
+                                                          sign-off's antenna, parasitics, drc and lvs checks
+97   ``make signoff``, fresh clone of 16a9584             SIGNOFF PASS ``anteater_d``, 30 passed; every own check
+98   ``make extra-drc-d`` on run 96's layout              0 markers over 862 rules
+===  ===================================================  ==========================================================
+
+Open items of release 3.4:
+
+- The route stage goes into detailed routing with 3 gcells one track into the router's reserve and none over its tracks, where the plan asked for none (``signoff/pending``). Detailed routing ends with no violation.
+- Mutant survivors 8 (the core synchronizer's reset pin inverted on its test-mode path, which no functional run takes), 18, 21 and 30 change nothing at the ports as read in the RTL, and none was proved equivalent. No test shows the dirty region's rule for a look-ahead frame that opens before the fresh sweep of the frame before it starts. The control unit bench has no make target, so neither the own checks nor CI run it.
+- A step to the oldest epoch during a fresh sweep that clears every word already keeps the epochs run out for one more fresh sweep, where the words that sweep kept need it only when a step reached its own epoch, so those tiles begin their history again one fresh sweep later than they could.
+- The worst setup path is +0.095 ns at the slow corner, against release 3.3's +0.214 ns, from a capture register of the history's word B through the updater to COUNT, and the eco stage starts at +0.037 ns, under design review T2's +0.32 ns. The worst hold is +0.057 ns at the fast corner on ``fsi_data[74]``.
+- The floorplan check's band before the tree ends at 54% for stepping D, its outline's budget, in place of stepping C's 52%; release 3.4 places at 52.1%.
+- An AHB write whose data phase ends in the two clk_fab edges before ``rst_fab_n`` reaches the block completes, also a window write to a table, so a master that shares the reset must keep its data valid to the end.
+- The model ages absent tiles at the swept frame's stamp, where the block uses the updater's stamp at the tile's read; they differ only for a sweep that runs after the next frame has begun, in a COUNT that the next update sets alike. The model sweeps at once, so it has no dirty region, no held copy, no dropped clear and no step while a sweep runs.
+- RTL 3.4 is not proved equal to RTL 2.2, scan patterns for the new netlist were not made, and the block has no metal fill. Release 2.2's other open items stand.
 
 Release 3.3
 -----------

@@ -46,12 +46,14 @@ Release 3.2 adds the history's write-back, which drives the bit masks and word B
 
 Release 3.3 adds the history epochs and the per-frame settle, 65 registers and 3,649 um2 of synthesis area (10,190 registers, 1,587,415 um2 with the macros) once the thresholds of an early SOF wait in the pending copy rather than in a third copy of their own. Sign-off read +0.086 ns of hold at the fast corner with 40 ps over the uncertainty everywhere, so hold is mended to 20 ps over it, and into the SRAMs to the uncertainty alone. The layout reads 54.0% (1,102,402 um2 of cells, 1,174 um2 under the budget) with 1,323 hold buffers, 19 of them on SRAM inputs (runs 86 and 90). The floorplan check's band before the tree ends at that budget, 54%, since stepping D keeps its outline; release 3.3 places at 52.2%.
 
+Release 3.4 adds no register. Its layout reads 53.9% (1,101,811 um2 of cells with the eco stage's diode, 1,765 um2 under the budget) with 1,047 hold buffers, 94 of them on SRAM inputs, and places at 52.1% (runs 94 and 97).
+
 Route
 -----
 
 Long nets lose 0.9 to 1.2 ns of setup between the tree's placement estimates and the route at 6.734 ns (runs 65 and 66). The route stage therefore repairs setup on the global route's parasitics whenever a path is under +0.3 ns, and to that margin, where stepping C repairs only below -0.10 ns. The repair resized 558 cells and added 0.1% of area in release 3.0's build.
 
-Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Release 3.2 reads the history's word B into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over their real tracks by the history macros and at the corridor's foot. It keeps 0.25 on Metal2, the setting of run 74 with the fewest gcells over, and leaves 1 gcell one track into the reserve (run 81). Release 3.3 leaves 4 (run 90); one of its trials left a gcell on the corridor foot's west flank over its real tracks, which the route stage refuses (run 86). Detailed routing ended with no violation in every build.
+Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Release 3.2 reads the history's word B into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over their real tracks by the history macros and at the corridor's foot. It keeps 0.25 on Metal2, the setting of run 74 with the fewest gcells over, and leaves 1 gcell one track into the reserve (run 81). Release 3.3 leaves 4 (run 90); one of its trials left a gcell on the corridor foot's west flank over its real tracks, which the route stage refuses (run 86). Release 3.4 leaves 3 (run 97). Detailed routing ended with no violation in every build.
 
 Metal revision
 --------------

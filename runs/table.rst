@@ -1052,5 +1052,60 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 
      - 
      - :doc:`87_release_33`
+   * - 94
+     - trial layout of release 3.4: the epochs stay run out when a step reaches the oldest epoch during a fresh sweep; passes every check run on it
+     - routed
+     - 
+     - +0.095
+     - 0
+     - +0.057 at 60 ps
+     - 3
+     - 0 (router)
+     - 1,101,805
+     - :doc:`94_release_34`
+   * - 95
+     - ``make signoff`` of 1349fb6 from a fresh clone: SIGNOFF FAIL ``anteater_d``, antenna on an SRAM address net and a spare tie net read open by the extraction; every own check passed
+     - sign-off
+     - 
+     - +0.095
+     - 0
+     - +0.057 at 60 ps
+     - 3
+     - 0
+     - 1,101,805
+     - :doc:`94_release_34`
+   * - 96
+     - the eco stage's net repairs on run 94's layout: the repair's margin on every net missed the net; a diode beside its SRAM pin and the tie net routed again pass sign-off's layout checks
+     - routed
+     - 
+     - +0.095
+     - 0
+     - +0.057 at 60 ps
+     - 3
+     - 0
+     - 1,101,811
+     - :doc:`94_release_34`
+   * - 97
+     - ``make signoff`` of release 3.4 from a fresh clone of 16a9584: SIGNOFF PASS ``anteater_d``, every own check
+     - sign-off
+     - 
+     - +0.095
+     - 0
+     - +0.057 at 60 ps
+     - 3
+     - 0
+     - 1,101,811
+     - :doc:`94_release_34`
+   * - 98
+     - the kit's extra DRC rules on run 96's GDS, the same geometry as run 97's
+     - sign-off DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`94_release_34`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
