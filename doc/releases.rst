@@ -29,7 +29,7 @@ Release 3.4 is stepping D with one more cause in release 3.3's function mended (
 
 The test ``epoch_round`` in the top-level bench passes on RTL 3.4 in both simulators and fails on RTL 3.3 on its own check (``make test-mends-34``). The control unit bench (``tb/unit/tb_control.sv``, run by hand, since no make target runs it) gains a sequence in which four SOFs during a fresh sweep reach the oldest epoch but not the sweep's own, and it fails on RTL 3.3 there. The ID stays ``0x464C_4400``, since release 3.3 was never signed off. The flow is release 3.3's but for the eco stage, which now ends with ``flow/d/eco_nets.tcl``: a diode beside one SRAM address pin, whose net sign-off's antenna check read at 205 against 200 where the router read 191, and one spare tie net routed again, which sign-off's extraction read open where LVS joins it (run 95).
 
-A clean ``make signoff`` of commit 16a9584 (run 97) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D, gave SIGNOFF PASS on ``anteater_d`` and ran every own check. The kit's extra DRC rules found no marker in its GDS (run 98). Run 95, the clean build of commit 1349fb6, passed every own check and failed sign-off's antenna and parasitics checks, which the eco stage mends (run 96).
+A clean ``make signoff`` of commit 16a9584 (run 97) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D, gave SIGNOFF PASS on ``anteater_d`` and ran every own check. The kit's extra DRC rules found no marker in its GDS (run 98), ``--release`` on that build passed (run 99), and CI passed on the records' commit (run 100). Run 95, the clean build of commit 1349fb6, passed every own check and failed sign-off's antenna and parasitics checks, which the eco stage mends (run 96).
 
 ===  ===================================================  ==========================================================
 run  command                                              verdict
@@ -41,6 +41,8 @@ run  command                                              verdict
                                                           sign-off's antenna, parasitics, drc and lvs checks
 97   ``make signoff``, fresh clone of 16a9584             SIGNOFF PASS ``anteater_d``, 30 passed; every own check
 98   ``make extra-drc-d`` on run 96's layout              0 markers over 862 rules
+99   ``signoff run --release`` on run 97's build          SIGNOFF PASS, 31 passed, record 17 of 17
+100  ``.ci/run``, fresh clone of 85d3ff0, empty HOME      ci: 20 passed, 0 failed, 983 s
 ===  ===================================================  ==========================================================
 
 Open items of release 3.4:

@@ -34,6 +34,9 @@ run  command                                                     result
 98   the kit's extra DRC rules on run 96's GDS (``make           0 markers over 862 rules, 1,695 s beside run 97; run 96's
      extra-drc-d`` in the trial's copy)                          GDS (64e48eae...) and run 97's hold the same geometry by
                                                                  KLayout's layout comparison
+99   ``signoff run --release`` on run 97's build, at 85d3ff0     SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17,
+                                                                 with the route row in the pending list; 1,054 s
+100  ``.ci/run``, fresh clone of 85d3ff0, empty HOME             ci: 20 passed, 0 failed, 983 s, beside run 99
 ===  ==========================================================  ===========================================================
 
 Cause and fix
@@ -48,7 +51,7 @@ The eco stage now ends with ``flow/d/eco_nets.tcl``, which puts an ``sg13g2_ante
 Figures
 -------
 
-Release 3.4's routed DEF is sha256 592931b5..., and its GDS 5abcfba1.... The hand-off reports at 140 MHz read +0.503 / +2.178 / +2.595 ns of setup (slow, typical, fast), and the 140 MHz timing views equal the 148.5 MHz ones byte for byte. ``make handoff-d`` built the hand-off folder from run 97's sign-off in its checkout, and ``runs/handoff/anteater_d_*`` now hold release 3.4's manifest and timing summaries (release 3.3's are in commit 51e424b). ``doc/images/routed_d.png`` is run 97's layout. The check lists are in ``runs/excerpts/`` (97 and 98).
+Release 3.4's routed DEF is sha256 592931b5..., and its GDS 5abcfba1.... The hand-off reports at 140 MHz read +0.503 / +2.178 / +2.595 ns of setup (slow, typical, fast), and the 140 MHz timing views equal the 148.5 MHz ones byte for byte. ``make handoff-d`` built the hand-off folder from run 97's sign-off in its checkout, and ``runs/handoff/anteater_d_*`` now hold release 3.4's manifest and timing summaries (release 3.3's are in commit 51e424b). ``doc/images/routed_d.png`` is run 97's layout. The check lists are in ``runs/excerpts/`` (97, 98 and 99).
 
 ==========================================  ===========================================  ===============================
 figure (sign-off unless named)              release 3.4 at 6.734 ns, run 97              release 3.3, run 90

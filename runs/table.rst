@@ -1107,5 +1107,27 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 
      - :doc:`94_release_34`
+   * - 99
+     - ``signoff run --release`` on run 97's build: SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17
+     - sign-off
+     - 
+     - +0.095
+     - 0
+     - +0.057 at 60 ps
+     - 3
+     - 0
+     - 1,101,811
+     - :doc:`94_release_34`
+   * - 100
+     - ``.ci/run`` from a fresh clone of 85d3ff0 with an empty HOME: ci, 20 passed, 0 failed, 983 s
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`94_release_34`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
