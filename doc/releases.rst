@@ -50,6 +50,7 @@ Open items of release 3.4:
 - The route stage goes into detailed routing with 3 gcells one track into the router's reserve and none over its tracks, where the plan asked for none (``signoff/pending``). Detailed routing ends with no violation.
 - Mutant survivors 8 (the core synchronizer's reset pin inverted on its test-mode path, which no functional run takes), 18, 21 and 30 change nothing at the ports as read in the RTL, and none was proved equivalent. No test shows the dirty region's rule for a look-ahead frame that opens before the fresh sweep of the frame before it starts. The control unit bench has no make target, so neither the own checks nor CI run it.
 - A step to the oldest epoch during a fresh sweep that clears every word already keeps the epochs run out for one more fresh sweep, where the words that sweep kept need it only when a step reached its own epoch, so those tiles begin their history again one fresh sweep later than they could.
+- The specification's sentence that an epoch value is never reused while a valid word may hold it is stricter than the block: once the values run out, a value is reused while words of its earlier use may still be valid, and the fresh hold and the sweeps that clear every word keep those words from use, not the value. The sentence stands as written.
 - The worst setup path is +0.095 ns at the slow corner, against release 3.3's +0.214 ns, from a capture register of the history's word B through the updater to COUNT, and the eco stage starts at +0.037 ns, under design review T2's +0.32 ns. The worst hold is +0.057 ns at the fast corner on ``fsi_data[74]``.
 - The floorplan check's band before the tree ends at 54% for stepping D, its outline's budget, in place of stepping C's 52%; release 3.4 places at 52.1%.
 - An AHB write whose data phase ends in the two clk_fab edges before ``rst_fab_n`` reaches the block completes, also a window write to a table, so a master that shares the reset must keep its data valid to the end.
