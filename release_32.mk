@@ -19,7 +19,7 @@ TARGETS_32 = release-32 tree-32 patch-32 bench-32 bench-32-140 xreset-32 test-xr
 # release 3.2's names.
 ifneq ($(RELEASE_30),$(RELEASE_32))
 $(TARGETS_32):
-	@$(MAKE) --no-print-directory $(@:-32=-30) $(AS_32)
+	@$(MAKE) --no-print-directory $(subst -32,-30,$@) $(AS_32)
 
 $(RTL_LIST_32): $(RELEASE_32_PATCH) FORCE
 	@$(MAKE) --no-print-directory release-30 $(AS_32)

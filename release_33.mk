@@ -17,7 +17,7 @@ TARGETS_33 = release-33 tree-33 patch-33 bench-33 bench-33-140 xreset-33 test-xr
 
 ifneq ($(RELEASE_30),$(RELEASE_33))
 $(TARGETS_33):
-	@$(MAKE) --no-print-directory $(@:-33=-30) $(AS_33)
+	@$(MAKE) --no-print-directory $(subst -33,-30,$@) $(AS_33)
 
 $(RTL_LIST_33): $(RELEASE_33_PATCH) FORCE
 	@$(MAKE) --no-print-directory release-30 $(AS_33)

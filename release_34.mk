@@ -17,7 +17,7 @@ TARGETS_34 = release-34 tree-34 patch-34 bench-34 bench-34-140 xreset-34 test-xr
 
 ifneq ($(RELEASE_30),$(RELEASE_34))
 $(TARGETS_34):
-	@$(MAKE) --no-print-directory $(@:-34=-30) $(AS_34)
+	@$(MAKE) --no-print-directory $(subst -34,-30,$@) $(AS_34)
 
 $(RTL_LIST_34): $(RELEASE_34_PATCH) FORCE
 	@$(MAKE) --no-print-directory release-30 $(AS_34)
