@@ -8,6 +8,7 @@ include release_30.mk
 include release_32.mk
 include release_33.mk
 include release_34.mk
+include release_35.mk
 include stepping_d.mk
 include spares_d.mk
 
@@ -578,7 +579,7 @@ test-proof-13-20: $(RTL_LIST_13) $(RTL_PROOF)
 # The function checks run on the main line's RTL and on the copy of release 3.0, and
 # the flow through placement on stepping D, whose floorplan reads release 2.1's. Older
 # releases' copies run in their own targets (function-a13, function-c22, xreset-22).
-CI_STEPS = function function-d xreset test-xreset xreset-34 test-xreset-34 test-mends-32 test-mends-33 test-mends-34 test-feed-points-c place-d frame-d test-frame-d \
+CI_STEPS = function function-d xreset test-xreset xreset-35 test-xreset-35 test-mends-32 test-mends-33 test-mends-34 test-mends-35 test-feed-points-c place-d frame-d test-frame-d \
   xreset-netlist-d test-xreset-response equivalence-d check-floorplan-d test-check-floorplan-d scan-shift-place-d early-d
 
 ci: $(CI_STEPS)

@@ -13,7 +13,7 @@ AS_34 = RELEASE_30=$(RELEASE_34) RELEASE_30_PATCH=$(RELEASE_34_PATCH) RELEASE_30
   BENCH_TESTS_30="$(BENCH_TESTS_34)"
 TARGETS_34 = release-34 tree-34 patch-34 bench-34 bench-34-140 xreset-34 test-xreset-34 unit-regs-34 unit-model-34
 
-.PHONY: $(TARGETS_34) test-mends-34 function-d
+.PHONY: $(TARGETS_34) test-mends-34
 
 ifneq ($(RELEASE_30),$(RELEASE_34))
 $(TARGETS_34):
@@ -29,10 +29,6 @@ MEND_SIGNS_34 = epoch_round) sign='epoch round, frame 19';;
 
 test-mends-34: $(RTL_LIST_33) $(RTL_LIST_34)
 	$(call test_mends,34,build/mends_3.3,$(RELEASE_33),3.3)
-
-# The sign-off command's function checks on stepping D's RTL. They need no layout.
-function-d: $(RTL_LIST_34)
-	signoff run signoff/anteater_d.toml -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function_d
 endif
 
 .DEFAULT_GOAL := $(goal_before_34)

@@ -7,8 +7,8 @@ D_NAME ?= anteater_d
 BUILD_D = build/$(D_NAME)
 STAMPS_D = $(BUILD_D)/stamps
 LOGS_D = $(BUILD_D)/logs
-RELEASE_D = $(RELEASE_34)
-RTL_LIST_D ?= $(RTL_LIST_34)
+RELEASE_D = $(RELEASE_35)
+RTL_LIST_D ?= $(RTL_LIST_35)
 rtl_files_d = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST_D) 2> /dev/null)
 SDC_D = constraints/func_d.sdc
 SDC_SHIFT_D = constraints/shift_d.sdc
@@ -295,8 +295,9 @@ power-duty-d: $(BUILD_D)/final.gds
 extra-drc-d: $(BUILD_D)/final.gds
 	signoff run signoff/anteater_d_extra_drc.toml -j $(SIGNOFF_THREADS) --only drc --out build/signoff/$(D_NAME)_extra_drc
 
-# Each runs even when another fails. The function checks take release 3.4's copy.
-OWN_CHECKS_D = bench-34 bench-34-140 unit-regs-34 test-unit-regs-32 unit-model-34 xreset-34 test-xreset-34 test-mends-32 test-mends-33 test-mends-34 \
+# Each runs even when another fails. The function checks take release 3.5's copy.
+OWN_CHECKS_D = bench-35 bench-35-140 unit-regs-35 test-unit-regs-32 unit-model-35 xreset-35 test-xreset-35 test-mends-32 test-mends-33 test-mends-34 \
+  test-mends-35 \
   bench-netlist-d xreset-netlist-d test-xreset-response equivalence-d frame-d test-frame-d paths-d test-paths-d \
   reset-paths-d test-reset-paths-d \
   revision-ties-d test-revision-ties-d spare-cells-d test-spare-cells-d pin-order-d test-pin-order-d \
@@ -339,7 +340,7 @@ handoff-d: $(BUILD_D)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 	rm -f $$grade/anteater.odb $$grade/anteater_*.spef $$grade/anteater.lef
 	@mkdir -p $(BUILD_D)/handoff/eco
 	cp $(BUILD_D)/scan_chains.txt $(BUILD_D)/spare_cells.txt $(BUILD_D)/handoff
-	cp $(RELEASE_34_PATCH) flow/d/metal_revision.tcl $(BUILD_D)/handoff/eco
+	cp $(RELEASE_35_PATCH) flow/d/metal_revision.tcl $(BUILD_D)/handoff/eco
 	grep -E '^eco:' $(LOGS_D)/eco.log > $(BUILD_D)/handoff/eco/eco_summary.txt
 	grep -E '^eco nets:' $(LOGS_D)/eco_nets.log >> $(BUILD_D)/handoff/eco/eco_summary.txt
 	$(call manifest,$(BUILD_D),$(HANDOFF_RUN_D),D)

@@ -129,7 +129,7 @@ A drop in gain is taken at once, because the flash is in the frame being correct
 
 The sweep writes G into half H of the gain word and I' into bits 31:16 of the output record. Unused tiles are skipped and keep their words. When all used tiles are written the sweep publishes a token that names half H and carries the frame's geometry and enable bit. The sweep of a disabled frame touches no memory, so it waits neither for the delayed stream nor for the look-ahead stream: it runs as soon as no other sweep runs, and publishes a token with the enable bit clear and the half unchanged.
 
-The sweep also ages the history of the tiles it visits. It reads word B with word A, takes the aged count of Tile history rule 2 at the frame stamp and WINDOW_FRAMES that the updater holds when the tile is read (the swept frame's, or the next frame's once that frame has begun), and where VALID is 1, COUNT is above the aged count and stamp 0 is less than 128 frames old, it writes the aged count into COUNT through the bit mask. Its gains use COUNT as read. A fresh sweep instead clears VALID of every word whose EPOCH is older than the swept frame's, so history that the fresh frames did not replace is never used. Epochs are compared modulo 8 against the newest look-ahead frame's, so the words of frames after the swept one are kept. The fresh sweep walks, in raster order, the largest grid that an enabled frame has opened with since the last fresh sweep that ended with no clear dropped and no enabled frame opened after its own, and writes only history words for the tiles outside its own grid. An epoch value is never reused while a valid word may hold it. A fresh sweep that ends with no clear dropped makes its own epoch the oldest that a valid word can hold. When an epoch starts whose value is that oldest epoch, fresh sweeps clear VALID of every word they read until one ends with no clear dropped and no epoch has started while it ran whose value is its own or the oldest, and those tiles begin their history again at their next measurement. A write-back goes out with the tile's record write and waits for the updater on its bank, and it is dropped if the updater has written to the bank since the sweep read the tile.
+The sweep also ages the history of the tiles it visits. It reads word B with word A, takes the aged count of Tile history rule 2 at the frame stamp and WINDOW_FRAMES that the updater holds when the tile is read (the swept frame's, or the next frame's once that frame has begun), and where VALID is 1, COUNT is above the aged count and stamp 0 is less than 128 frames old, it writes the aged count into COUNT through the bit mask. Its gains use COUNT as read. A fresh sweep instead clears VALID of every word whose EPOCH is older than the swept frame's, so history that the fresh frames did not replace is never used. Epochs are compared modulo 8 against the newest look-ahead frame's, so the words of frames after the swept one are kept. The fresh sweep walks, in raster order, the largest grid that an enabled frame has opened with since the last fresh sweep that ended with no clear dropped and no enabled frame opened after its own, and writes only history words for the tiles outside its own grid. An epoch value is never reused while a valid word may hold it. A fresh sweep that ends with no clear dropped makes its own epoch the oldest that a valid word can hold. When an epoch starts whose value is that oldest epoch, the values have run out: its first frame is fresh, fresh sweeps clear VALID of every word they read until one ends with no clear dropped and no epoch has started while it ran whose value is its own or the oldest, and the frames stay fresh until the fresh sweep after that one starts (Frame pairing), so that no frame that is not fresh reads a word of the value's earlier use. Those tiles begin their history again at their next measurement. A write-back goes out with the tile's record write and waits for the updater on its bank, and it is dropped if the updater has written to the bank since the sweep read the tile.
 
 The sweep reads word A, word B, the output record and the gain word of a tile in one cycle and writes three of them later. Reads of one column parity share cycles with writes of the other, so it issues up to one tile a cycle, and a full grid's token is visible about 1.75 cycles a tile after the close (627 cycles at 340 tiles, 921 at 510). The updater wins every conflict on a history bank and the sweep then waits. The worst case is 4 cycles per tile walked plus 64, so 2,104 cycles for 510 tiles.
 
@@ -151,7 +151,7 @@ delayed        at a delayed SOF that finds a new token      interpolator, limite
 
 Each look-ahead frame's stamp, epoch, fresh bit and thresholds reach the updater and the predictor 15 cycles after its SOF, after the last tile of the frame before and before the frame's own first tile (14 cycles from its beat to the updater), and the predictor is cleared then. Every SOF passes through a 15-stage line with its frame's enable bit, so each frame is updated with its own values however soon the next SOF follows. The fresh bit and epoch are kept for the newest frame and for the last frame before it that lasted 8 cycles or more, since a frame of fewer than 8 beats completes no tile. An SOF that comes while such a frame waits for its settle leaves its thresholds in the pending copy until that settle. A closed frame's AREA and VIOLATION are taken 24 cycles after its close, when its last tile has left the meter and the updater, or 15 cycles after the next look-ahead SOF if that comes first. From release 1.2 an enabled frame that closes early is never swept: its pending sweep is discarded at the next close (see Source shorter than the programmed height).
 
-A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, and always for the first frame after a core reset. Freshness then holds for every later frame until the sweep of an enabled fresh frame of the newest epoch has published its token, so a fresh frame that closes early, and is never swept, passes it on. That sweep starts from I = 0 and G_prev = unity for every used tile. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, its frame's AREA has been taken, no other sweep runs, the initialization pass is over, and either:
+A look-ahead frame is fresh when its active size, tile size or enable bit differs from the previous look-ahead frame's, when its SOF starts an epoch whose value has run out (Gain controller), and always for the first frame after a core reset. Freshness then holds for every later frame until the sweep of an enabled fresh frame of the newest epoch has published its token, where that sweep started with the epoch values not run out, so a fresh frame that closes early, and is never swept, passes it on. That sweep starts from I = 0 and G_prev = unity for every used tile. The sweep pending copy is replaced when another look-ahead frame closes before the sweep started, so an older pending sweep is discarded. A sweep starts when one is pending, its frame's AREA has been taken, no other sweep runs, the initialization pass is over, and either:
 
 - no look-ahead frame is open, no delayed frame is in progress, the meters and the updater have nothing to write, and for an enabled sweep the delayed stream reads the newest token or that token is visible, or
 - the pending look-ahead frame closed at its counted end, and the delayed frame in progress runs beside it, its SOF has reached the corrected stream, and it reads the half of the newest published token (or reads no gains, in a disabled frame). The output meter's record writes then win their banks.

@@ -1,5 +1,5 @@
 include = ["signoff/anteater_d.limits.toml", "signoff/anteater_block.toml", "signoff/anteater_c_feed.toml"]
-design = "eco/design_3.4.json"
+design = "eco/design_3.5.json"
 
 # Release 3.0: stepping D, clk_core at 148.5 MHz in stepping C's outline, with spare
 # flops on every clock. The duty run's power is judged with -D workload=duty.

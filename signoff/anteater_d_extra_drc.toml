@@ -1,7 +1,7 @@
 # Release 3.0's GDS against the kit's extra rules, which the full run leaves out at
 # this size. Run with --only drc.
 include = ["signoff/anteater_d.limits.toml", "signoff/anteater_block.toml", "signoff/anteater_c_feed.toml"]
-design = "eco/design_3.4.json"
+design = "eco/design_3.5.json"
 
 [vars]
 results = "build/anteater_d"

@@ -1,5 +1,5 @@
 include = ["signoff/anteater_d.limits.toml", "signoff/anteater_block.toml", "signoff/anteater_c_feed.toml"]
-design = "eco/design_3.4.json"
+design = "eco/design_3.5.json"
 
 # A trial metal revision of release 3.0 that reads 0x464C_4401, judged by the frozen
 # check alone (--only frozen). It is not a release.
