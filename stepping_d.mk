@@ -92,16 +92,9 @@ $(eval $(call stage_d,place,pdn,$(SPARE_STEP_D) flow/c21/spares.tcl flow/c21/set
 $(eval $(call stage_d,groute,place,,^(wns|tns)|Total))
 $(eval $(call stage_d,cts,place,,^(reserve sinks|free sinks|cts (slow|fast)|cts: .*hold buffers|clk_core: SRAM lead)))
 $(eval $(call stage_d,route,cts,,^(groute|repaired)[ :]))
-# The eco stage ends with stepping D's repairs of nets that sign-off reads apart from the
-# flow's own checks.
-$(STAMPS_D)/eco.sum: $(BUILD_D)/route.odb FORCE
-	$(call stamp_d,$< flow/c/eco.tcl flow/d/stage.tcl flow/eco_steps.tcl flow/d/eco_nets.tcl $(timing_d))
-
-$(BUILD_D)/eco.odb: $(STAMPS_D)/eco.sum
-	$(call run_d,eco,env STAGE=eco $(LAYOUT_D) flow/d/stage.tcl)
-	@grep -E '^(start|routed|repaired|transition|eco)[ :]' $(LOGS_D)/eco.log || true
-	$(call run_d,eco_nets,$(LAYOUT_D) flow/d/eco_nets.tcl)
-	@grep -E '^eco nets:' $(LOGS_D)/eco_nets.log
+# Release 3.4's layout ended the eco stage with flow/d/eco_nets.tcl (commit 16a9584);
+# release 3.5's layout needs no such repair, and the script is not run.
+$(eval $(call stage_d,eco,route,flow/eco_steps.tcl,^(start|routed|repaired|transition|eco)[ :]))
 $(eval $(call stage_d,final,eco,,^(final|free sinks)[ :]))
 
 $(BUILD_D)/final.gds: $(BUILD_D)/final.odb scripts/merge_gds.py flow/layouts.tcl
@@ -342,7 +335,6 @@ handoff-d: $(BUILD_D)/final.gds flow/handoff.tcl scripts/handoff_manifest.py
 	cp $(BUILD_D)/scan_chains.txt $(BUILD_D)/spare_cells.txt $(BUILD_D)/handoff
 	cp $(RELEASE_35_PATCH) flow/d/metal_revision.tcl $(BUILD_D)/handoff/eco
 	grep -E '^eco:' $(LOGS_D)/eco.log > $(BUILD_D)/handoff/eco/eco_summary.txt
-	grep -E '^eco nets:' $(LOGS_D)/eco_nets.log >> $(BUILD_D)/handoff/eco/eco_summary.txt
 	$(call manifest,$(BUILD_D),$(HANDOFF_RUN_D),D)
 
 handoff-records-d:

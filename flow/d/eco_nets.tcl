@@ -1,3 +1,5 @@
+# Release 3.4's repair of two nets at the end of the eco stage (commit 16a9584, runs 95
+# and 96), with the nets in flow/d/settings.tcl. Release 3.5's build does not run it.
 source flow/d/settings.tcl
 source flow/eco_steps.tcl
 

@@ -69,9 +69,11 @@ set layer_adjustment {Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set gain_mouth_depth 30.0
 
 # ECO NETS
-# Sign-off's antenna check read 205 against the limit of 200 on Metal3 of an SRAM
-# address net where the router's check read 191, and sign-off's extraction read a spare
-# tie net open between its driver and its loads where LVS joins them (run 95). The eco
-# stage puts a diode beside the first net's SRAM pin and routes the second again.
+# Release 3.4's layout only (commit 16a9584), read by flow/d/eco_nets.tcl, which release
+# 3.5's build does not run. Sign-off's antenna check read 205 against the limit of 200 on
+# Metal3 of an SRAM address net where the router's check read 191, and sign-off's
+# extraction read a spare tie net open between its driver and its loads where LVS joins
+# them (run 95). The eco stage put a diode beside the first net's SRAM pin and routed the
+# second again.
 set diode_nets {net5504}
 set reroute_nets {u_gain_ctrl.spare_4_tielo_3_net}
