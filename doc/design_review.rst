@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. A reading of release 2.1's main line added N1 to N4, and the plan of release 2.2 P1 to P5. A reading of release 2.2 added Q1 to Q3, and the plan of stepping D (release 3.0) T1 to T4. Driving release 3.1 through its ports added R1 to R7, and the two cases that release 3.2 left open added U1 and U2. A case that release 3.3 left open added U3. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. A second review of the plan added cases S1 to S4. The plans of releases 1.1, 1.2 and 1.3 were reviewed the same way, against the requirements, the specification and the released RTL, and added cases E1 to E5, G1 to G5 and H1 to H6. The plan of stepping C (release 2.0) added cases J1 to J5, and a reading of release 1.3's main line added K1 to K5. A reading of release 2.0's main line added L1 to L5, and the plan of release 2.1 M1 to M4. A reading of release 2.1's main line added N1 to N4, and the plan of release 2.2 P1 to P5. A reading of release 2.2 added Q1 to Q3, and the plan of stepping D (release 3.0) T1 to T4. Driving release 3.1 through its ports added R1 to R7, and the two cases that release 3.2 left open added U1 and U2. A case that release 3.3 left open added U3, and one that release 3.4 left open U4. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` argument. Which runs have passed is recorded in Releases and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +350,17 @@ The plan was reviewed against the requirements before any design work, by workin
    * - Q3
      - The route stage went on into detailed routing with up to 120 gcells of overflow.
      - serious
-     - Stepping D's route stage stops above 20 gcells over by a track after repair, or any gcell over its tracks without the reserve. Zero was planned and not reached: 3 to 10 gcells stay at two passages by the macros that are at capacity in the router's model even with no reserve (3 in release 3.4, 4 in release 3.3, 1 in release 3.2, 10 in release 3.1, 1 at best in run 74's trials). Open, in ``signoff/pending``.
+     - Stepping D's route stage stops above 20 gcells over by a track after repair, or any gcell over its tracks without the reserve. Zero was planned and not reached: 3 to 10 gcells stay at two passages by the macros that are at capacity in the router's model even with no reserve (2 in release 3.5, 3 in release 3.4, 4 in release 3.3, 1 in release 3.2, 10 in release 3.1, 1 at best in run 74's trials). Open, in ``signoff/pending``.
      - runs 65 and 74, :doc:`stepping_d`, Route
    * - T1
      - Stepping C's floorplan script derives the core from the synthesized area, so a few hundred um2 move the outline and pins.
      - serious
-     - Stepping D's floorplan reads the die, core, rows, tracks, macro places, pins and grid from stepping C's floorplan DEF and derives none. The area budget at 54% is stated. Release 3.0 was 0.1 point over it, release 3.1 reads 53.9% with less hold margin into the SRAMs, release 3.2 53.8%, release 3.3 54.0% with 20 ps of hold margin, and release 3.4 53.9%. Stepping D's floorplan check holds the placed cells to that budget too (52.1% in release 3.4).
+     - Stepping D's floorplan reads the die, core, rows, tracks, macro places, pins and grid from stepping C's floorplan DEF and derives none. The area budget at 54% is stated. Release 3.0 was 0.1 point over it, release 3.1 reads 53.9% with less hold margin into the SRAMs, release 3.2 53.8%, release 3.3 54.0% with 20 ps of hold margin, release 3.4 53.9%, and release 3.5 53.7%. Stepping D's floorplan check holds the placed cells to that budget too (52.1% in releases 3.4 and 3.5).
      - ``make frame-d``, sign-off's ``frozen`` against release 2.2, ``make layout-targets-d``, runs 67, 75 and 81
    * - T2
      - Placed slack does not protect the routed margin: it fell by up to 0.24 ns to sign-off.
      - serious
-     - The RTL was changed from a trial route's paths after the tree and on extracted parasitics (runs 65, 66). The RTL changes alone reached +0.097 ns on the trial route; with the route stage's setup repair to +0.3 ns release 3.0 starts its ECO at +0.334 ns, release 3.1 at +0.242 ns, release 3.2 at +0.328 ns, release 3.3 at +0.137 ns and release 3.4 at +0.037 ns.
+     - The RTL was changed from a trial route's paths after the tree and on extracted parasitics (runs 65, 66). The RTL changes alone reached +0.097 ns on the trial route; with the route stage's setup repair to +0.3 ns release 3.0 starts its ECO at +0.334 ns, release 3.1 at +0.242 ns, release 3.2 at +0.328 ns, release 3.3 at +0.137 ns, release 3.4 at +0.037 ns and release 3.5 at +0.149 ns.
      - ``make paths-d``, runs 65 to 67
    * - T3
      - No spare group fits by the pass-through's first stage.
@@ -422,3 +422,8 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - A step to the oldest epoch while a fresh sweep runs keeps the epochs run out past its end, as a step to the sweep's own epoch does, so the next fresh sweep clears every word it reads.
      - ``epoch_round``, ``tb/unit/tb_control.sv``
+   * - U4
+     - While the epoch values were run out, the freshness hold was released at the start of a fresh sweep of the newest epoch. When that sweep dropped a clear, or when the 128-frame rule brought the value round after the hold was released, the first frame after the sweep's end was not fresh and measured against a word of the value's earlier use.
+     - serious
+     - The hold is released only by a fresh sweep that starts with the values not run out, and a step that brings the values round makes its frame fresh and sets the hold, so the frames stay fresh until a clearing sweep has ended with no clear dropped and the next fresh sweep starts.
+     - ``dropped_clear``, ``due_round``, ``tb/unit/tb_control.sv``

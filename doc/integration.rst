@@ -58,7 +58,7 @@ Power
 - The chip must run TopMetal2 straps of each net across the block at a pitch of 150 um or less, with vias down to every TopMetal1 strap of the same net that they cross. Those crossings are the block's feed points.
 - The block's static drop and the chip's drop down to the feed points add up, and together they must stay within 3% of the supply at the workload's activity.
 
-The block's drop is measured by the sign-off IR check (``signoff run --only ir``) with the feed points of the 150 um pitch as its sources, and the rest of the 3% is the chip's share. Release 3.4's block drop is 0.099% on VDD and 0.191% on VSS (run 97), on the grid of 308 VDD and 281 VSS feed points that releases 2.0 to 3.4 keep, so the chip's share is at most 2.901% on VDD and 2.809% on VSS.
+The block's drop is measured by the sign-off IR check (``signoff run --only ir``) with the feed points of the 150 um pitch as its sources, and the rest of the 3% is the chip's share. Release 3.5's block drop is 0.105% on VDD and 0.162% on VSS (run 102), on the grid of 308 VDD and 281 VSS feed points that releases 2.0 to 3.5 keep, so the chip's share is at most 2.895% on VDD and 2.838% on VSS.
 
 Metal fill and density
 ----------------------
@@ -433,6 +433,33 @@ power, workload run, typical                43.34 mW                        43.6
 ==========================================  ==============================  ==============================
 
 The worst hold at the block's edge is an input of the pass-through (``fsi_data[74]``, +0.057 ns at the fast corner), and the chip's delay on that input must not fall below the constraints' minimum input delay. The clears that the reset synchronizers drive reach ``fso_*`` with +0.196 ns and the AHB outputs with +1.348 ns to spare within their output delays at the slow corner (``make reset-paths-d``). The 140 MHz timing views in ``grade_140`` equal the 148.5 MHz ones byte for byte at every corner. Release 3.4's folder is built by ``make handoff-d`` from run 97's sign-off, and its manifest names the GDS and DEF that sign-off read (sha256 5abcfba1... and 592931b5...).
+
+Release 3.5 (stepping D, one more mend)
+---------------------------------------
+
+Release 3.5 is stepping D with one more cause in its function mended (Releases, Release 3.5), laid out again. ``anteater_d`` gives SIGNOFF PASS on it with every own check passing. The plan's global route without overflow is still not reached (2 gcells one track into the reserve, ``signoff/pending``), so stepping D is not counted as signed off; detailed routing ended with no violation and sign-off's DRC and LVS are clean. Releases 3.0 to 3.4 are not to be taken.
+
+The chip keeps the die outline, core, pin shapes, places and order, the TopMetal1 grid and its feed points, the ID ``0x464C_4400``, the constraints' budgets, and release 3.4's ports, registers and history words. Sign-off's frozen check holds the pins, pin order, outline, TopMetal1 and TopVia1 against release 2.2's routed DEF with 0 changes. The chip must take again, against release 3.4:
+
+- the GDS and every base-layer mask, the routed netlist, the abstract and the parasitics at every corner;
+- the timing views and reports at both grades;
+- the scan chains and the test patterns;
+- DRC and LVS of the chip with the new GDS.
+
+==========================================  ==============================  ==============================
+figure, sign-off unless named               release 3.5 at 148.5 MHz,       release 3.4 at 148.5 MHz,
+                                            run 102                         run 97
+==========================================  ==============================  ==============================
+setup WNS, func, slow / typical / fast      +0.219 / +1.768 / +2.205 ns     +0.095 / +1.768 / +2.187 ns
+the same at 140 MHz, hand-off reports       +0.627 / +2.177 / +2.612 ns     +0.503 / +2.178 / +2.595 ns
+hold WNS at 60 ps, slow / typical / fast    +0.171 / +0.119 / +0.063 ns     +0.216 / +0.133 / +0.057 ns
+output ports, setup / hold WNS, slow        +2.070 / +0.446 ns              +1.729 / +0.393 ns
+worst transition, slow                      0.708 ns                        0.686 ns
+static IR drop, VDD / VSS                   0.105% / 0.162%                 0.099% / 0.191%
+power, workload run, typical                43.2 mW                         43.34 mW
+==========================================  ==============================  ==============================
+
+The worst hold at the block's edge is an input of the pass-through (``fsi_data[87]``, +0.063 ns at the fast corner), and the chip's delay on that input must not fall below the constraints' minimum input delay. The clears that the reset synchronizers drive reach ``fso_*`` with +0.183 ns and the AHB outputs with +2.603 ns to spare within their output delays at the slow corner (``make reset-paths-d``). The 140 MHz timing views in ``grade_140`` equal the 148.5 MHz ones byte for byte at every corner. Release 3.5's folder is built by ``make handoff-d`` from run 102's sign-off, and its manifest names the GDS and DEF that sign-off read (sha256 4ee0bb99... and a1ae88e8...).
 
 Hand-off folder
 ---------------

@@ -287,3 +287,8 @@ Release 3.4
 -----------
 
 Release 3.4 is stepping D with one more mend to its function, laid out again in the same die, pins and grid. Its ID reads 0x464C_4400, since release 3.3 was never signed off and no silicon carries it. Its ports, registers, fields, latencies and windows are release 3.3's. The corrected video, FLASH_AREA, STATUS.VIOLATION, EVENTS and the history words read through the window differ only where release 3.3 broke the specification: when an epoch step reached the oldest epoch while a fresh sweep ran, it kept history words whose epoch value had come round and compared later measurements with them.
+
+Release 3.5
+-----------
+
+Release 3.5 is stepping D with one more mend to its function, laid out again in the same die, pins and grid. Its ID reads 0x464C_4400, since release 3.4 was never signed off and no silicon carries it. Its ports, registers, fields, latencies and windows are release 3.4's. The corrected video, FLASH_AREA, STATUS.VIOLATION, EVENTS and the history words read through the window differ only where release 3.4 broke the specification: while the epoch values were run out, a frame that opened after a fresh sweep had dropped a clear, or after the 128-frame rule had brought the value round, was not fresh and compared its measurements with history of the value's earlier use. In release 3.5 those frames are fresh (:doc:`spec`, Frame pairing): they count no transition, and once the values have run out the frames stay fresh until the fresh sweep after a clean clearing sweep starts, one frame longer than release 3.4 held them.

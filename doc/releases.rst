@@ -1,11 +1,12 @@
 Releases
 ========
 
-Anteater-FLA has had twelve releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, release 2.2 is release 2.1 changed in the metal layers alone, release 3.0 is stepping D, new base layers in stepping C's outline at 148.5 MHz, release 3.1 is stepping D laid out again inside its area budget, release 3.2 is stepping D with seven causes in its function mended, release 3.3 mends two more and release 3.4 one more, each release laid out again. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts. Release 3.0 gave SIGNOFF PASS, but one of its own targets, the layout check's utilization, was missed. Releases 3.1 to 3.4 meet it and every other own check, but the plan's global route without overflow is not reached (3 gcells one track into the reserve in release 3.4) and stands in ``signoff/pending``, so stepping D is not signed off.
+Anteater-FLA has had thirteen releases. Releases 1.0 to 1.3 share release 1.0's layout and come in two steppings: stepping A is the full flow, and stepping B is a timing ECO on stepping A's routed database for the long-life grade. Release 2.0 is stepping C, a new layout that serves both grades, release 2.1 is stepping C laid out again with spare cells, release 2.2 is release 2.1 changed in the metal layers alone, release 3.0 is stepping D, new base layers in stepping C's outline at 148.5 MHz, release 3.1 is stepping D laid out again inside its area budget, release 3.2 is stepping D with seven causes in its function mended, release 3.3 mends two more, releases 3.4 and 3.5 one more each, each release laid out again. Every release was signed off by the ``signoff`` command from a fresh clone of its commit, and only a run that ended with SIGNOFF PASS counts. Release 3.0 gave SIGNOFF PASS, but one of its own targets, the layout check's utilization, was missed. Releases 3.1 to 3.5 meet it and every other own check, but the plan's global route without overflow is not reached (2 gcells one track into the reserve in release 3.5) and stands in ``signoff/pending``, so stepping D is not signed off.
 
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
+3.5      99c51ed  stepping D again, 53.7%, RTL 3.5        ``anteater_d``, not signed off      101 to 103
 3.4      16a9584  stepping D again, 53.9%, RTL 3.4        ``anteater_d``, not signed off      94 to 100
 3.3      4296795  stepping D again, 54.0%, RTL 3.3        ``anteater_d``, not signed off      86 to 93
 3.2      a758f08  stepping D again, 53.8%, RTL 3.2        ``anteater_d``, not signed off      80 to 85
@@ -21,6 +22,36 @@ release  commit   layout                                  sign-off configuration
 =======  =======  ======================================  ==================================  ==========
 
 What each release changes for the chip is in the integration notes, under the release's name.
+
+Release 3.5
+-----------
+
+Release 3.5 is stepping D with one more cause in release 3.4's function mended (design review U4), laid out again in the same die, pins and grid. Its RTL is the main line with ``eco/release_3.5.patch``, which holds the changes of releases 3.0 and 3.2 to 3.4 and this one: while the epoch values are run out, the fresh hold is released only by a fresh sweep that starts with them no longer run out, and a step that brings the values round makes its frame fresh and sets the hold (specification, Gain controller and Frame pairing). The frames therefore stay fresh until a sweep that clears every word it reads has ended with no clear dropped and the next fresh sweep starts, and no frame that is not fresh reads a word of a value's earlier use. Release 3.4 released the hold at the fresh sweep's start, so the cause showed when that sweep dropped a clear, and when the 128-frame rule, which changes neither size nor enable, brought the value round after the hold was gone.
+
+The tests ``dropped_clear`` and ``due_round`` in the top-level bench, one for each case, pass on RTL 3.5 in both simulators at 6.734 and 7.142 ns and fail on RTL 3.4 on their own checks (``make test-mends-35``); ``due_round`` also fails on the mend's first half alone, the release condition without the step's hold. The control unit bench (``tb/unit/tb_control.sv``, run by hand) follows the mended rule and gains a sequence in which the 128-frame rule brings the epoch to the base while a fresh sweep runs; it passes on RTL 3.5 in both simulators and fails on RTL 3.4. The ID stays ``0x464C_4400``, since release 3.4 was never signed off. The flow is release 3.4's without the eco stage's net repairs, which release 3.5's layout does not need (``flow/d/eco_nets.tcl`` stays, and runs at commit 16a9584).
+
+A clean ``make signoff`` of commit 99c51ed (run 102) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D with the trial's routed DEF byte for byte, gave SIGNOFF PASS on ``anteater_d`` and ran every own check, the bench at 7.142 ns among them, which the own checks of releases 3.2 to 3.4 listed but never ran (their make targets did nothing). The kit's extra DRC rules found no marker in the trial's GDS, of the same geometry (run 103).
+
+===  ===================================================  ==========================================================
+run  command                                              verdict
+===  ===================================================  ==========================================================
+101  trial layout of release 3.5                          every layout check of sign-off run on it passes
+102  ``make signoff``, fresh clone of 99c51ed             SIGNOFF PASS ``anteater_d``, 30 passed; every own check
+103  ``make extra-drc-d`` on run 101's layout             0 markers over 862 rules
+===  ===================================================  ==========================================================
+
+Open items of release 3.5:
+
+- The route stage goes into detailed routing with 2 gcells one track into the router's reserve and none over its tracks, where the plan asked for none (``signoff/pending``). Detailed routing ends with no violation.
+- Mutant survivors 8 (the core synchronizer's reset pin inverted on its test-mode path, which no functional run takes), 18, 21 and 30 change nothing at the ports as read in the RTL, and none was proved equivalent. No test shows the dirty region's rule for a look-ahead frame that opens before the fresh sweep of the frame before it starts. The control unit bench has no make target, so neither the own checks nor CI run it.
+- Once the values run out, the frames stay fresh one frame longer than the words need: the first fresh sweep after a clean clearing sweep releases the hold, where that clean sweep's end would do. A step to the oldest epoch during a fresh sweep that clears every word already keeps the epochs run out for one more fresh sweep, as in release 3.4.
+- By reasoning, not tested: while the values are run out, a source whose blanking stays under VBLANK_MIN can make every fresh sweep drop a clear, and the frames then stay fresh, counting no transition, until a fresh sweep ends clean (specification, Vertical blanking).
+- The specification's sentence that an epoch value is never reused while a valid word may hold it is stricter than the block: once the values run out, a value is reused while words of its earlier use may still be valid, and the fresh hold and the sweeps that clear every word keep those words from use, not the value. The sentence stands as written.
+- The eco stage starts at +0.149 ns, under design review T2's +0.32 ns. The worst setup path at sign-off is +0.219 ns, into the input meter's linearized value; the worst hold is +0.063 ns at the fast corner on ``fsi_data[87]``.
+- The floorplan check's band before the tree ends at 54% for stepping D, its outline's budget, in place of stepping C's 52%; release 3.5 places at 52.1%.
+- An AHB write whose data phase ends in the two clk_fab edges before ``rst_fab_n`` reaches the block completes, also a window write to a table, so a master that shares the reset must keep its data valid to the end.
+- The model ages absent tiles at the swept frame's stamp, where the block uses the updater's stamp at the tile's read; they differ only for a sweep that runs after the next frame has begun, in a COUNT that the next update sets alike. The model sweeps at once, so it has no dirty region, no held copy, no dropped clear and no step while a sweep runs.
+- RTL 3.5 is not proved equal to RTL 2.2, scan patterns for the new netlist were not made, and the block has no metal fill. Release 2.2's other open items stand.
 
 Release 3.4
 -----------
@@ -50,7 +81,7 @@ Open items of release 3.4:
 - The route stage goes into detailed routing with 3 gcells one track into the router's reserve and none over its tracks, where the plan asked for none (``signoff/pending``). Detailed routing ends with no violation.
 - Mutant survivors 8 (the core synchronizer's reset pin inverted on its test-mode path, which no functional run takes), 18, 21 and 30 change nothing at the ports as read in the RTL, and none was proved equivalent. No test shows the dirty region's rule for a look-ahead frame that opens before the fresh sweep of the frame before it starts. The control unit bench has no make target, so neither the own checks nor CI run it.
 - A step to the oldest epoch during a fresh sweep that clears every word already keeps the epochs run out for one more fresh sweep, where the words that sweep kept need it only when a step reached its own epoch, so those tiles begin their history again one fresh sweep later than they could.
-- The specification's sentence that an epoch value is never reused while a valid word may hold it is stricter than the block: once the values run out, a value is reused while words of its earlier use may still be valid, and the fresh hold and the sweeps that clear every word keep those words from use, not the value. The sentence stands as written.
+- The specification's sentence that an epoch value is never reused while a valid word may hold it is stricter than the block: once the values run out, a value is reused while words of its earlier use may still be valid. Release 3.4 released the fresh hold at the start of a fresh sweep of the newest epoch even then, so after a clearing sweep that dropped a clear, or after the 128-frame rule brought the value round, a frame that was not fresh measured against such a word (mended in release 3.5, design review U4).
 - The worst setup path is +0.095 ns at the slow corner, against release 3.3's +0.214 ns, from a capture register of the history's word B through the updater to COUNT, and the eco stage starts at +0.037 ns, under design review T2's +0.32 ns. The worst hold is +0.057 ns at the fast corner on ``fsi_data[74]``.
 - The floorplan check's band before the tree ends at 54% for stepping D, its outline's budget, in place of stepping C's 52%; release 3.4 places at 52.1%.
 - An AHB write whose data phase ends in the two clk_fab edges before ``rst_fab_n`` reaches the block completes, also a window write to a table, so a master that shares the reset must keep its data valid to the end.

@@ -289,7 +289,7 @@ margin                                     224
 total (VBLANK_MIN)                       2,400
 ====================================  ========
 
-VBLANK_MIN is 2,400 clk_core cycles (17 us), and it binds both streams: neither the next look-ahead SOF nor the next delayed SOF may come earlier than VBLANK_MIN after the later of the look-ahead frame's last beat and the previous delayed frame's last beat. The sweep then ends before the next look-ahead frame can update any tile, so it reads the history of its own frame. 1080p60 has 45 blank lines, about 93,000 clk_core cycles. A shorter blanking is legal, but a delayed frame may then reuse the previous gains and count a late sweep, and the sweep may read tiles that the next look-ahead frame has already updated.
+VBLANK_MIN is 2,400 clk_core cycles (17 us), and it binds both streams: neither the next look-ahead SOF nor the next delayed SOF may come earlier than VBLANK_MIN after the later of the look-ahead frame's last beat and the previous delayed frame's last beat. The sweep then ends before the next look-ahead frame can update any tile, so it reads the history of its own frame. 1080p60 has 45 blank lines, about 93,000 clk_core cycles. A shorter blanking is legal, but a delayed frame may then reuse the previous gains and count a late sweep, and the sweep may read tiles that the next look-ahead frame has already updated. A fresh sweep then may drop clears, and while the epoch values are run out (Gain controller) the frames stay fresh, counting no transition, until a fresh sweep ends with no clear dropped.
 
 Clocks and resets
 -----------------

@@ -1,7 +1,7 @@
 Stepping D layout
 =================
 
-Stepping D is a new base-layer revision in stepping C's die, built as releases 3.0 and 3.1 and, with its function mended, as releases 3.2, 3.3 and 3.4. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.4.patch``, made in ``build/release_3.4`` by ``make release-34``. Releases 3.0 to 3.3 build from their own commits (Releases).
+Stepping D is a new base-layer revision in stepping C's die, built as releases 3.0 and 3.1 and, with its function mended, as releases 3.2 to 3.5. It runs clk_core at 148.5 MHz (6.734 ns), the 1080p60 pixel rate, and the same die serves the 140 MHz grade (specification, Clock grades). It adds spare groups with flops on clk_fab and clk_fs, and its ID reads ``0x464C_4400`` with the metal revision field taken from tie cells (:doc:`interface`, ID register). It is signed off as ``anteater_d`` (``signoff/anteater_d.toml``), whose locked limits are release 2.2's with the clk_core period at 6.734 ns. Its RTL is the main line with ``eco/release_3.5.patch``, made in ``build/release_3.5`` by ``make release-35``. Releases 3.0 to 3.4 build from their own commits (Releases).
 
 Flow
 ----
@@ -22,9 +22,9 @@ place      stepping C's, with           spare groups on every clock (``flow/d/sp
 cts        stepping C's                 none
 route      stepping C's                 Metal2 and Metal3 reserves 0.25, setup repaired to +0.3 ns on
                                         the global route, at most 20 gcells over by a track
-eco        stepping C's, then           a diode beside one SRAM address pin and one spare tie net routed
-           ``flow/d/eco_nets.tcl``      again, where sign-off's antenna check and extraction read
-                                        apart from the router's (run 95)
+eco        stepping C's                 none; release 3.4's ended with ``flow/d/eco_nets.tcl``, a
+                                        diode beside one SRAM address pin and one spare tie net routed
+                                        again (run 95), which release 3.5's layout does not need
 final      stepping C's                 none
 =========  ===========================  ================================================================
 
@@ -46,14 +46,14 @@ Release 3.2 adds the history's write-back, which drives the bit masks and word B
 
 Release 3.3 adds the history epochs and the per-frame settle, 65 registers and 3,649 um2 of synthesis area (10,190 registers, 1,587,415 um2 with the macros) once the thresholds of an early SOF wait in the pending copy rather than in a third copy of their own. Sign-off read +0.086 ns of hold at the fast corner with 40 ps over the uncertainty everywhere, so hold is mended to 20 ps over it, and into the SRAMs to the uncertainty alone. The layout reads 54.0% (1,102,402 um2 of cells, 1,174 um2 under the budget) with 1,323 hold buffers, 19 of them on SRAM inputs (runs 86 and 90). The floorplan check's band before the tree ends at that budget, 54%, since stepping D keeps its outline; release 3.3 places at 52.2%.
 
-Release 3.4 adds no register. Its layout reads 53.9% (1,101,811 um2 of cells with the eco stage's diode, 1,765 um2 under the budget) with 1,047 hold buffers, 94 of them on SRAM inputs, and places at 52.1% (runs 94 and 97).
+Release 3.4 adds no register. Its layout reads 53.9% (1,101,811 um2 of cells with the eco stage's diode, 1,765 um2 under the budget) with 1,047 hold buffers, 94 of them on SRAM inputs, and places at 52.1% (runs 94 and 97). Release 3.5 adds no register either. Its layout reads 53.7% (1,094,526 um2 of cells, 9,050 um2 under the budget) with 668 hold buffers, 70 of them on SRAM inputs, and places at 52.1% (runs 101 and 102).
 
 Route
 -----
 
 Long nets lose 0.9 to 1.2 ns of setup between the tree's placement estimates and the route at 6.734 ns (runs 65 and 66). The route stage therefore repairs setup on the global route's parasitics whenever a path is under +0.3 ns, and to that margin, where stepping C repairs only below -0.10 ns. The repair resized 558 cells and added 0.1% of area in release 3.0's build.
 
-Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Release 3.2 reads the history's word B into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over their real tracks by the history macros and at the corridor's foot. It keeps 0.25 on Metal2, the setting of run 74 with the fewest gcells over, and leaves 1 gcell one track into the reserve (run 81). Release 3.3 leaves 4 (run 90); one of its trials left a gcell on the corridor foot's west flank over its real tracks, which the route stage refuses (run 86). Release 3.4 leaves 3 (run 97). Detailed routing ended with no violation in every build.
+Detailed routing starts from a global route with at most 20 gcells over by a track after repair, and none over its tracks without the reserve. The plan was none at all. The gcells that stay are at the passage between the two lower gain macros, the gain channel's west mouth and the east history macros' corner by the corridor, where the router's model is at capacity even with no reserve (run 65). Soft blockages at the gain channel's mouths, taken out again by the spare step once global placement has used them, and a Metal3 reserve of 0.25 in place of 0.4 left 3 to 10 in stepping D's builds, where a build without the blockages left 13. Run 74 tried density caps at the gain macro's corner, a routability target under the router's capacity, smaller Metal2 and Metal4 reserves and longer routes on release 3.1's layout, and each left 1 to 23 gcells over (run 74), so zero overflow stays open. Release 3.2 reads the history's word B into the sweep, and with 0.4 on Metal2 two of its trial layouts left gcells over their real tracks by the history macros and at the corridor's foot. It keeps 0.25 on Metal2, the setting of run 74 with the fewest gcells over, and leaves 1 gcell one track into the reserve (run 81). Release 3.3 leaves 4 (run 90); one of its trials left a gcell on the corridor foot's west flank over its real tracks, which the route stage refuses (run 86). Release 3.4 leaves 3 (run 97), and release 3.5 2 (run 102). Detailed routing ended with no violation in every build.
 
 Metal revision
 --------------
@@ -65,4 +65,4 @@ The ID's metal revision field comes from ``u_ahb_regs.u_metal_revision``, one ``
 Checks
 ------
 
-``make own-checks-d`` runs every own check of stepping D with its failing case: the locked bench with release 3.4's tests on RTL 3.4 in both simulators at 6.734 ns and once at 7.142 ns, the tests of releases 3.2, 3.3 and 3.4 on RTL 3.0, 3.2 and 3.3, where each must fail, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the reset paths to the outputs, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.4, the new tests of releases 3.2, 3.3 and 3.4 on the RTL before them, and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.
+``make own-checks-d`` runs every own check of stepping D with its failing case: the locked bench with release 3.5's tests on RTL 3.5 in both simulators at 6.734 ns and once at 7.142 ns, the tests of releases 3.2 to 3.5 on RTL 3.0, 3.2, 3.3 and 3.4, where each must fail, the register and model unit benches, the reset bench at the new ratio, the bench and reset runs on the netlists, the placed netlist's proof, the frame, the reset paths to the outputs, the path report by kind (``make paths-d``), the revision ties, the spare check on every clock, pin order, the floorplan and layout targets, hold at 60 ps, transition, the scan shift through ten chains, free sinks, gate enables, and the trial metal revision. ``make ci`` runs the function checks on the main line and release 3.5, the new tests of releases 3.2 to 3.5 on the RTL before them, and stepping D's flow through placement with the frame, floorplan, scan shift, proof and early checks.

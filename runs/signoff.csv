@@ -154,16 +154,16 @@ anteater_c22,timed_endpoints,44592
 anteater_c22,wire_length_um,4.24431e+06
 anteater_d,bench_cycles,121327
 anteater_d,bench_pixels_per_cycle,2
-anteater_d,cell_area_um2,1.10181e+06
+anteater_d,cell_area_um2,1.09453e+06
 anteater_d,core_area_um2,3.49234e+06
 anteater_d,die_area_um2,3.54996e+06
 anteater_d,excepted_endpoints,3422
 anteater_d,exceptions,24
-anteater_d,hold_slack_ns,0.05727
+anteater_d,hold_slack_ns,0.062739
 anteater_d,max_delays_ns,34.734
 anteater_d,period_ns,6.734
-anteater_d,power_mw,43.336
-anteater_d,setup_slack_ns,0.094693
-anteater_d,synth_cells,42809
+anteater_d,power_mw,43.2
+anteater_d,setup_slack_ns,0.218696
+anteater_d,synth_cells,42813
 anteater_d,timed_endpoints,46036
-anteater_d,wire_length_um,4.44908e+06
+anteater_d,wire_length_um,4.48213e+06

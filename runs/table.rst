@@ -1129,5 +1129,38 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 
      - 
      - :doc:`94_release_34`
+   * - 101
+     - trial layout of RTL 3.5 in a copy of the working tree: release 3.4's net repairs not needed; sign-off's layout checks pass
+     - sign-off checks
+     - 
+     - +0.219
+     - 0
+     - +0.063 at 60 ps
+     - 2
+     - 0
+     - 1,094,526
+     - :doc:`101_release_35`
+   * - 102
+     - ``make signoff`` of release 3.5 from a fresh clone of 99c51ed: SIGNOFF PASS ``anteater_d``, every own check
+     - sign-off
+     - 
+     - +0.219
+     - 0
+     - +0.063 at 60 ps
+     - 2
+     - 0
+     - 1,094,526
+     - :doc:`101_release_35`
+   * - 103
+     - the kit's extra DRC rules on run 101's GDS, the same geometry as run 102's
+     - sign-off DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`101_release_35`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
