@@ -6,7 +6,7 @@ Anteater-FLA has had thirteen releases. Releases 1.0 to 1.3 share release 1.0's 
 =======  =======  ======================================  ==================================  ==========
 release  commit   layout                                  sign-off configurations             runs
 =======  =======  ======================================  ==================================  ==========
-3.5      99c51ed  stepping D again, 53.7%, RTL 3.5        ``anteater_d``, not signed off      101 to 103
+3.5      99c51ed  stepping D again, 53.7%, RTL 3.5        ``anteater_d``, not signed off      101 to 105
 3.4      16a9584  stepping D again, 53.9%, RTL 3.4        ``anteater_d``, not signed off      94 to 100
 3.3      4296795  stepping D again, 54.0%, RTL 3.3        ``anteater_d``, not signed off      86 to 93
 3.2      a758f08  stepping D again, 53.8%, RTL 3.2        ``anteater_d``, not signed off      80 to 85
@@ -30,7 +30,7 @@ Release 3.5 is stepping D with one more cause in release 3.4's function mended (
 
 The tests ``dropped_clear`` and ``due_round`` in the top-level bench, one for each case, pass on RTL 3.5 in both simulators at 6.734 and 7.142 ns and fail on RTL 3.4 on their own checks (``make test-mends-35``); ``due_round`` also fails on the mend's first half alone, the release condition without the step's hold. The control unit bench (``tb/unit/tb_control.sv``, run by hand) follows the mended rule and gains a sequence in which the 128-frame rule brings the epoch to the base while a fresh sweep runs; it passes on RTL 3.5 in both simulators and fails on RTL 3.4. The ID stays ``0x464C_4400``, since release 3.4 was never signed off. The flow is release 3.4's without the eco stage's net repairs, which release 3.5's layout does not need (``flow/d/eco_nets.tcl`` stays, and runs at commit 16a9584).
 
-A clean ``make signoff`` of commit 99c51ed (run 102) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D with the trial's routed DEF byte for byte, gave SIGNOFF PASS on ``anteater_d`` and ran every own check, the bench at 7.142 ns among them, which the own checks of releases 3.2 to 3.4 listed but never ran (their make targets did nothing). The kit's extra DRC rules found no marker in the trial's GDS, of the same geometry (run 103).
+A clean ``make signoff`` of commit 99c51ed (run 102) built releases 2.1 and 2.2 with their routed DEFs byte for byte, built stepping D with the trial's routed DEF byte for byte, gave SIGNOFF PASS on ``anteater_d`` and ran every own check, the bench at 7.142 ns among them, which the own checks of releases 3.2 to 3.4 listed but never ran (their make targets did nothing). The kit's extra DRC rules found no marker in the trial's GDS, of the same geometry (run 103), ``--release`` on run 102's build passed (run 104), and CI passed on the records' commit (run 105).
 
 ===  ===================================================  ==========================================================
 run  command                                              verdict
@@ -38,6 +38,8 @@ run  command                                              verdict
 101  trial layout of release 3.5                          every layout check of sign-off run on it passes
 102  ``make signoff``, fresh clone of 99c51ed             SIGNOFF PASS ``anteater_d``, 30 passed; every own check
 103  ``make extra-drc-d`` on run 101's layout             0 markers over 862 rules
+104  ``signoff run --release`` on run 102's build         SIGNOFF PASS, 31 passed, record 17 of 17
+105  ``.ci/run``, fresh clone of 1db0007, empty HOME      ci: 21 passed, 0 failed, 1,372 s
 ===  ===================================================  ==========================================================
 
 Open items of release 3.5:

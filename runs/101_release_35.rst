@@ -1,4 +1,4 @@
-Runs 101 to 103: release 3.5
+Runs 101 to 105: release 3.5
 ============================
 
 Release 3.5 is commit 99c51ed: stepping D with the mend of commit 232d785 and without release 3.4's eco stage net repairs (commit 99c51ed). Every clean build below had ``build/`` as a link to an empty folder under /var/cache and ``LAYOUT_THREADS=8 SYNTH_THREADS=8 SIGNOFF_THREADS=8``.
@@ -26,6 +26,9 @@ run  command                                                     result
 103  the kit's extra DRC rules on run 101's GDS (``make          0 markers over 862 rules, 1,988 s beside run 102; run
      extra-drc-d`` in the trial's copy)                          101's GDS (c3610daf...) and run 102's hold the same
                                                                  geometry by KLayout's layout comparison
+104  ``signoff run --release`` on run 102's build, at 1db0007    SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17;
+                                                                 1,312 s
+105  ``.ci/run``, fresh clone of 1db0007, empty HOME             ci: 21 passed, 0 failed, 1,372 s, beside run 104
 ===  ==========================================================  ===========================================================
 
 Cause and fix
@@ -42,7 +45,7 @@ Making the own checks run showed that ``bench-32-140`` to ``bench-34-140`` never
 Figures
 -------
 
-Release 3.5's routed DEF is sha256 a1ae88e8..., and its GDS 4ee0bb99.... The hand-off reports at 140 MHz read +0.627 / +2.177 / +2.612 ns of setup (slow, typical, fast), and the 140 MHz timing views equal the 148.5 MHz ones byte for byte. ``make handoff-d`` built the hand-off folder from run 102's sign-off in its checkout, and ``runs/handoff/anteater_d_*`` now hold release 3.5's manifest and timing summaries (release 3.4's are in commit 7bde356). ``doc/images/routed_d.png`` is run 102's layout. The check lists are in ``runs/excerpts/`` (102 and 103).
+Release 3.5's routed DEF is sha256 a1ae88e8..., and its GDS 4ee0bb99.... The hand-off reports at 140 MHz read +0.627 / +2.177 / +2.612 ns of setup (slow, typical, fast), and the 140 MHz timing views equal the 148.5 MHz ones byte for byte. ``make handoff-d`` built the hand-off folder from run 102's sign-off in its checkout, and ``runs/handoff/anteater_d_*`` now hold release 3.5's manifest and timing summaries (release 3.4's are in commit 7bde356). ``doc/images/routed_d.png`` is run 102's layout. The check lists are in ``runs/excerpts/`` (102, 103 and 104).
 
 ==========================================  ===========================================  ===============================
 figure (sign-off unless named)              release 3.5 at 6.734 ns, run 102             release 3.4, run 97

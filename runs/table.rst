@@ -1162,5 +1162,27 @@ Every run below is the full-size design at the slow corner (1.08 V, 125 C) with 
      - 0
      - 
      - :doc:`101_release_35`
+   * - 104
+     - ``signoff run --release`` on run 102's build: SIGNOFF PASS ``anteater_d``, 31 passed, record 17 of 17
+     - sign-off
+     - 
+     - +0.219
+     - 0
+     - +0.063 at 60 ps
+     - 2
+     - 0
+     - 1,094,526
+     - :doc:`101_release_35`
+   * - 105
+     - ``.ci/run`` from a fresh clone of 1db0007 with an empty HOME: ci, 21 passed, 0 failed, 1,372 s
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`101_release_35`
 
 Runs 6, 8, 12, 13 and 14 were reverted. Cell areas of runs 2 to 14 were not kept, because each run overwrote the last one's reports.
